@@ -1,0 +1,246 @@
+=========================
+Cyllene-DES specification
+=========================
+
+Cyllene-DES is the forward-channel video receiver of a display-side automotive link deserializer. It takes one
+40-bit link word per ``link_clk`` cycle from the PHY, finds the frame by its marker word, corrects each codeword
+with a Reed-Solomon decoder, descrambles the data, parses packets, routes virtual channels (VCs) to two panel
+streams, buffers each stream across the link and pixel clock domains and drives two 1920 x 720 panels. A PI loop
+steers the external fractional-N PLL that makes ``pix_clk``, so that the pixel clock follows the source. The block
+is one flat level, ``cyllene_des``, in IHP SG13G2.
+
+The ports and the register map are in :doc:`interface`. This document gives the link format, the function of each
+unit, the clocking, the floorplan and the power grid.
+
+Link format
+===========
+
+Frame and bit order
+-------------------
+
+A frame is 51 link words: one marker word followed by one codeword of 50 words. ``phy_data[39]`` is the first bit
+on the wire. The PHY delivers word-aligned words, so the marker is found by comparing whole words.
+
+The marker word is ``40'hA7F23C58E1``. It is sent neither scrambled nor encoded.
+
+The framer has three states.
+
+============ ====================================================================================================
+state        behaviour
+============ ====================================================================================================
+``HUNT``     Every valid word is compared with the marker. A match starts ``CHECK`` with a count of one.
+``CHECK``    The word 51 valid words after the last marker must be a marker. A match increments the count, and
+             the third marker in a row enters ``LOCK``. A mismatch or a word with ``phy_valid`` low returns to
+             ``HUNT``. No codeword is delivered in ``CHECK``.
+``LOCK``     The 50 words after each marker position are delivered as a codeword. A marker position that does not
+             hold the marker counts as missed, and the codeword before it is flagged uncorrectable. Four missed
+             markers in a row return to ``HUNT`` (loss of lock). A word with ``phy_valid`` low is a framing error:
+             the codeword in progress is discarded and counted, and the framer returns to ``HUNT``.
+============ ====================================================================================================
+
+The first codeword delivered after entering ``LOCK``, and the first after any discard, carries the resync mark.
+
+Reed-Solomon code
+-----------------
+
+The code is RS(255,251) over GF(2^8), shortened to 250 symbols (246 data and 4 parity symbols). The field
+polynomial is x^8+x^4+x^3+x^2+1 (``0x11D``) and alpha is ``0x02``. The generator polynomial is
+g(x) = (x+alpha^0)(x+alpha^1)(x+alpha^2)(x+alpha^3). The code is systematic: the parity is the remainder of
+m(x)·x^4 divided by g(x).
+
+Symbol k of the codeword (k = 0 to 249) is byte ``[39-8j : 32-8j]`` of codeword word w, with k = 5w + j. Symbol 0
+is received first and is the coefficient of x^249. Symbols 0 to 245 (words 0 to 48 and symbol 0 of word 49) are
+data; symbols 246 to 249 are parity.
+
+The syndromes are S_i = r(alpha^i) for i = 0 to 3. The decoder is a bounded-distance decoder: if a codeword lies
+within two symbol errors of the received word, at positions inside the 250 symbols, the decoder delivers it;
+otherwise the codeword is flagged uncorrectable and delivered unchanged. With three or more errors, about 47% of
+random patterns lie within two errors of another codeword and are delivered as that codeword without a flag. The
+model follows the same rule, so model and RTL agree on every received word.
+
+A codeword is also flagged uncorrectable when the marker that follows it is missed.
+
+Scrambling
+----------
+
+The transmitter scrambles the data symbols, then encodes, then inserts the marker. The scrambler is
+self-synchronizing with the polynomial x^58+x^39+1 and runs over the serial bit order of the codeword symbols,
+skipping marker words. Its history holds every codeword bit as sent, parity included. The receiver computes
+out(n) = in(n) XOR in(n-39) XOR in(n-58) over every codeword bit after the decoder and uses the result for the data
+symbols only. The descrambler sits after the decoder because one wire bit error before it would become three
+symbol errors.
+
+After a resync the descrambler history is stale for the first 58 bits, so the data of a codeword with the resync
+mark is not used; it only primes the descrambler.
+
+Data bytes and the pointer
+--------------------------
+
+The 246 data symbols of a codeword are data bytes 0 to 245, in symbol order. Data byte 0 is the pointer, and bytes
+1 to 245 carry the packet stream, which runs on from codeword to codeword without gaps.
+
+=============== ==============================================================================
+pointer value   meaning
+=============== ==============================================================================
+1 to 245        A packet header starts at data byte p of this codeword, and none starts before it.
+255             No packet header starts in this codeword.
+0, 246 to 254   Invalid: counted as a pointer error.
+=============== ==============================================================================
+
+Packets
+-------
+
+A packet is a 4-byte header, a payload of 0 to 1,024 bytes and a 2-byte CRC. Packets follow each other with no gap
+bytes; a source with nothing to send sends idle packets.
+
+======= ==================================================================
+byte    content
+======= ==================================================================
+0       VC ID in bits 7:4, type in bits 3:0
+1, 2    payload length in bytes, high byte first
+3       header check: CRC-8 with polynomial x^8+x^2+x+1, initial value 0, over bytes 0 to 2
+======= ==================================================================
+
+A header whose check fails, or whose length exceeds 1,024, is a header error. The CRC-16 is CCITT
+(x^16+x^12+x^5+1), with initial value ``16'hFFFF``, no reflection and no final inversion, over the header and the
+payload. It is sent high byte first after the payload.
+
+======= =================================================================================================
+type    packet
+======= =================================================================================================
+1       Video, continuing a line.
+2       Video, first packet of a line (pixel position 0).
+3       Video, first packet of a frame (line 0, pixel position 0).
+15      Idle. Checked and counted, never routed.
+other   Data for other receivers. Checked and counted, never routed.
+======= =================================================================================================
+
+A video payload starts with a 4-byte position, the line number and then the pixel position of its first pixel,
+both 16 bits and high byte first, followed by whole pixels of one line, 3 bytes each in the order R, G, B. A video
+packet therefore has a length of 4 + 3n bytes with n from 1 to 340.
+
+Capacity
+--------
+
+A frame carries 245 packet bytes in 51 link cycles, 4.80 bytes a cycle or 564 MB/s at 117.5 MHz. The line buffer
+holds less than a line, so each line of both streams must cross the link within one panel line time: with six
+packets a line and 10 bytes of overhead each, a line of both streams is 2 x 5,820 bytes and needs 20.6 us. At
+100 MHz this is an htotal of at least 2,054 pixels, and at 60 Hz at most 811 total lines. The reset timing
+(2,080 x 750 at 93.6 MHz, 60 Hz) keeps to it with a line time of 22.2 us. The source sends the two streams'
+packets interleaved, each line within its own line time.
+
+Units and pipeline
+==================
+
+Every unit runs at one link word per cycle and nothing applies backpressure. The table gives the units, their clock
+and their planned size in instances.
+
+=================== ======= ==================================================================== =========
+module              clock   function                                                             estimate
+=================== ======= ==================================================================== =========
+cyl_rx_front        link    port registers, marker search, lock state machine, discard marking   900
+cyl_rs_syndrome     link    four syndromes, five symbols a cycle                                 1,200
+cyl_rs_solver       link    key equation for up to two errors, at most five cycles               2,500
+cyl_rs_chien        link    five-lane Chien search and Forney evaluation                         2,500
+cyl_rs_buffer       link    three ``cyl_sram_sp64x64`` banks in rotation, correction             1,000
+cyl_descrambler     link    40-bit self-synchronizing descrambler                                300
+cyl_fwd_pipe        link    the serializer's two 96-bit stages                                   200
+cyl_pkt_parser      link    pointer check, header extraction, two CRC-16 trees, counters         4,500
+cyl_vc_router       link    ``NUM_VC`` contexts, positions, fill, counters                       1,200 each
+cyl_packer          link    pixels to 64-bit words, write pointer, frame start, overflow          1,800 each
+cyl_unpacker        pix     read pointer, occupancy, prefetch, clearing, underflow               1,000 each
+cyl_panel_timing    pix     programmable timing, alignment, DE, HS and VS                        500 each
+cyl_clk_track       pix     PI loop on the master stream's occupancy                             1,000
+cyl_ahb_regs        hclk    AHB-Lite slave, registers, interrupt, crossings                      4,500
+=================== ======= ==================================================================== =========
+
+``cyl_rs_decoder`` groups the four decoder units and ``cyl_stream_out`` groups a stream's unpacker and panel timing.
+``cyl_cfg_capture``, ``cyl_cnt_capture`` and ``cyl_event_sync`` carry configuration, counters and events between the
+clock domains. The wrappers ``cyl_sram_sp64x64``, ``cyl_sram_dp512x32``, ``cyl_clkgate``, ``cyl_sync`` and
+``cyl_rst_sync`` hold every macro, clock gate and synchronizer.
+
+Interfaces between the units
+----------------------------
+
+The front end delivers each codeword to the decoder as 50 words in 50 consecutive cycles.
+
+================== =================================================================================================
+signal             meaning
+================== =================================================================================================
+``fe_valid``       A codeword word is on ``fe_data``.
+``fe_first``       Word 0 of a codeword. ``fe_resync`` is valid with it.
+``fe_last``        Word 49 of a codeword.
+``fe_abort``       One-cycle pulse without ``fe_valid``: the codeword in progress is discarded.
+``fe_marker_miss`` One-cycle pulse exactly one cycle after ``fe_last``: the marker after that codeword was missed.
+================== =================================================================================================
+
+The decoder output has the same form. ``dec_valid`` marks each of the 50 words, which leave in 50 consecutive
+cycles, and ``dec_resync`` and ``dec_uncorr`` are held for every word of the codeword. A discarded codeword leaves
+no word. The descrambler adds one cycle and keeps the form (``ds_*``).
+
+The parser gives the router one packet at a time.
+
+=============== ====================================================================================================
+signal          meaning
+=============== ====================================================================================================
+``pk_start``    A packet begins. ``pk_vc``, ``pk_type`` and ``pk_len`` are valid. Its first payload bytes may come
+                in the same cycle.
+``pk_data``     ``pk_count`` (0 to 5) payload bytes of the current packet, the first in bits 39:32.
+``pk_end``      The current packet is complete and ``pk_crc_ok`` gives its CRC result. All its payload bytes came in
+                this or earlier cycles. When ``pk_end`` and ``pk_start`` come together, the end belongs to the
+                earlier packet.
+``pk_abort``    The current packet is cut short by lost data. It has no ``pk_end``.
+=============== ====================================================================================================
+
+A header error gives no ``pk_start``. The parser passes idle and data packets, and the router drops them.
+
+The router gives each packer a stream of pixels and position commands.
+
+=================== ================================================================================================
+signal              meaning
+=================== ================================================================================================
+``rt_frame_start``  The frame begins at the current write position, before this cycle's skip or pixels.
+``rt_skip``         Advance the write position by ``rt_skip_count`` pixels without writing them.
+``rt_pix_count``    0 to 2 pixels on ``rt_pix_data``: the first in bits 47:24, each as R, G, B from the high byte.
+=================== ================================================================================================
+
+``rt_skip`` and pixels never come in the same cycle.
+
+Line buffer
+-----------
+
+Each stream's line buffer is one 512 x 64 memory made of two 512 x 32 macros, the high word in ``u_lb_hi``. It is a
+ring of 4,096 bytes (1,365 pixels) that holds the stream's active pixels as a byte stream: byte address b lies in
+word b[11:3], in bits ``[63-8*b[2:0] -: 8]``. Since 4,096 is not a multiple of 3, a pixel can lie across two words
+and across the end of the ring.
+
+The write pointer counts complete words written (10 bits, the ninth bit counting laps) and crosses to the pixel
+side in Gray code. The read pointer counts words that the pixel side has read and cleared, and crosses back in Gray
+code. Occupancy is the difference in words, 0 to 512; the midpoint is 256 words (682 pixels) and a quarter of the
+buffer is 128 words (341 pixels). The frame-start pointer is the byte address of pixel 0 of line 0, and crosses with
+a toggle handshake while the address is held.
+
+The pixel side writes the fill colour into each word after reading it, so a pixel that the packer skips reads back
+as the fill colour on the next pass.
+
+Clock tracking
+--------------
+
+The loop samples the master stream's occupancy once a panel line, at the first cycle of HS on every line,
+vertical blanking included. With e = occupancy - 256 (words, signed), each sample computes:
+
+.. code-block:: text
+
+   integ_candidate = integ + (e << ki_shift)
+   ffw_raw         = nominal + (e << kp_shift) + (integ_candidate >>> 8)
+   if ffw_raw > ffw_max:   ffw = ffw_max, integ unchanged
+   elif ffw_raw < ffw_min: ffw = ffw_min, integ unchanged
+   else:                   ffw = ffw_raw, integ = integ_candidate
+
+``integ`` is a 32-bit signed register in units of 2^-8 FFW steps. While tracking is disabled, ``integ`` is zero and
+``pll_ffw`` equals ``nominal``. While the master stream is disabled or not aligned, the loop holds ``integ`` and
+``pll_ffw``. Each new value of ``pll_ffw`` comes with a one-cycle ``pll_ffw_upd``.
+
+The PLL model takes a 24 MHz reference and an integer part of 3: f_pix = 24 MHz x (3 + FFW / 2^24). The reset
+nominal word, 15,099,494, gives 93.6 MHz, and the reset range of +/-65,431 steps is +/-1,000 ppm, so the highest
+tracked frequency stays below the 100 MHz that the constraints time.
