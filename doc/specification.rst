@@ -223,6 +223,52 @@ a toggle handshake while the address is held.
 The pixel side writes the fill colour into each word after reading it, so a pixel that the packer skips reads back
 as the fill colour on the next pass.
 
+Parser rules
+------------
+
+The parser keeps packet sync with the pointer. Out of sync, it waits for a codeword with a valid pointer other than
+255 and starts at that byte. In sync, it compares each codeword's pointer with the position of the first header that
+its own count places in that codeword (255 if none). A mismatch counts a pointer error, aborts the open packet and
+restarts at the pointer, or waits out of sync if the pointer is invalid or 255. A codeword with the resync mark or
+the uncorrectable flag aborts the open packet, is not parsed, and leaves the parser out of sync. A header error is
+counted and leaves the parser out of sync. A CRC error is counted at the packet's end, but the payload has been
+passed on by then.
+
+Router rules
+------------
+
+A context maps one VC ID to one stream. A packet takes the lowest enabled context with its VC ID, and a packet with
+none is counted as unmapped, unless it is an idle packet. Each context tracks the linear position
+E = line x h_active + pixel of the next pixel it expects, from 0 to the frame size h_active x v_active, and whether
+it is aligned. The router loads a new configuration only between packets; a context whose VC ID, stream or enable
+changes becomes unaligned. At most one enabled context may target a stream, and the frame size must be below 2^21.
+
+For a video packet of type t, position (L, P) and n = (length - 4) / 3 pixels:
+
+#. The packet is a position error and is dropped if its length is not 4 + 3n with n of at least 1, if P + n exceeds
+   h_active or L is not below v_active, if t = 3 and (L, P) is not (0, 0), or if t = 2 and P is not 0.
+#. An unaligned context drops every packet until one of type 3, which aligns it: the router issues a frame start
+   and sets E to 0.
+#. An aligned context that receives type 3 with E above 0 skips the rest of the frame (frame size - E pixels),
+   issues a frame start and sets E to 0. With E = 0 it does nothing more.
+#. For types 1 and 2, a context with E at the frame size first issues a frame start and sets E to 0. With
+   N = L x h_active + P below E, the packet is late: a position error, dropped. With N above E, the router skips
+   N - E pixels.
+#. The pixels are then written, and E advances by one for each whole pixel. An aborted packet loses its remaining
+   pixels and any partial pixel.
+
+Skipped pixels read back as the fill colour. Position errors and unmapped packets also raise the routing error
+event. A good CRC at the end of a packet counts for its context.
+
+Pixel side
+----------
+
+The timing generator's frame begins with the first active line, and each line begins with its active pixels,
+followed by the front porch, the sync and the back porch. After reset, after enable and after any overflow,
+underflow or loss of lock, a stream is unaligned: its outputs stay inactive until a frame-start pointer has arrived
+and the occupancy has reached 256 words. The generator then moves the read pointer to that frame start and begins a
+frame, and the stream is aligned.
+
 Clock tracking
 --------------
 
