@@ -290,3 +290,57 @@ vertical blanking included. With e = occupancy - 256 (words, signed), each sampl
 The PLL model takes a 24 MHz reference and an integer part of 3: f_pix = 24 MHz x (3 + FFW / 2^24). The reset
 nominal word, 15,099,494, gives 93.6 MHz, and the reset range of +/-65,431 steps is +/-1,000 ppm, so the highest
 tracked frequency stays below the 100 MHz that the constraints time.
+
+Clocks and crossings
+====================
+
+============ ========= ============= ===================================================================================
+clock        period    source        clocks
+============ ========= ============= ===================================================================================
+``link_clk`` 8.51 ns   CDR, west     front end, decoder, descrambler, parser, router, packers, forwarding bus
+``pix_clk``  10.0 ns   PLL, south    unpackers, panel timing generators, clock tracking
+``hclk``     20.0 ns   fabric, south AHB slave, registers, interrupt
+============ ========= ============= ===================================================================================
+
+The three clocks are asynchronous to each other. The pixel clock is timed at 100 MHz, the top of the panel range,
+although the reset timing runs it at 93.6 MHz. In scan shift every clock runs at 40 ns.
+
+Every signal that crosses between the domains uses one of these schemes.
+
+=========================== ============================== ===========================================================
+crossing                    scheme                         bound
+=========================== ============================== ===========================================================
+line-buffer write pointer   Gray code, two-flop sync       link to pix
+line-buffer read pointer    Gray code, two-flop sync       pix to link
+frame-start pointer         toggle, held data              link to pix
+pointer clear, realignment  toggles, two-flop sync         both ways
+configuration               apply toggle, held shadow      hclk to link and to pix, acknowledged back
+counter snapshot            request toggle, held counters  link and pix to hclk, acknowledged back
+events                      level handshake                link and pix to hclk
+status                      two-flop sync                  link and pix to hclk
+=========================== ============================== ===========================================================
+
+Each crossing path has a maximum delay of the smaller period involved, without clock latency, and no hold check.
+There are no clock groups, so every path between the clocks that is not a crossing is timed.
+
+Resets
+======
+
+``rst_n`` is asynchronous and active low. It asserts every flip-flop at once and releases through ``cyl_rst_sync``,
+two flip-flops in each domain, so each domain leaves reset on its own clock. A domain whose clock is stopped stays in
+reset until that clock runs, and the other domains see its crossings at their reset values meanwhile: a
+configuration apply or a snapshot towards it stays busy, and no AHB access waits for it. In test mode the raw
+``rst_n`` drives the scan flip-flops.
+
+Clock gating and test
+=====================
+
+Clock gates are ``cyl_clkgate`` instances of ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. Each stream has a
+gate on its packer's link clock and one on its unpacker's and timing generator's pixel clock. The decoder gates its
+solver, Chien and Forney, and correction registers per stage, each with the ``errors_present`` bit of the codeword
+that the stage holds.
+
+Scan has eight chains. No chain crosses a clock domain, so the chains are shared among the domains in proportion to
+their flip-flops and balanced within each domain. Flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after the first global placement. No chain ends on the first stage of a synchronizer. The
+``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at 40 ns.

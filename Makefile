@@ -1,0 +1,31 @@
+PYTHON ?= python3
+BUILD := build
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIGNOFF_CONFIG := signoff/cyllene_des.toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: ci model-test lint bench bench-mutants signoff clean
+
+ci: model-test lint bench synth early eqcheck place check-floorplan
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module cyllene_des \
+	  -Mdir $(BUILD)/lint $(RTL_FILES)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*
