@@ -316,7 +316,7 @@ frame-start pointer         toggle, held data              link to pix
 pointer clear, realignment  toggles, two-flop sync         both ways
 configuration               apply toggle, held shadow      hclk to link and to pix, acknowledged back
 counter snapshot            request toggle, held counters  link and pix to hclk, acknowledged back
-events                      level handshake                link and pix to hclk
+events                      toggle, acknowledged back      link and pix to hclk
 status                      two-flop sync                  link and pix to hclk
 =========================== ============================== ===========================================================
 

@@ -640,7 +640,9 @@ module cyllene_des #(
   );
 
   // control registers
-  cyl_ahb_regs u_ahb_regs (
+  cyl_ahb_regs #(
+    .NUM_VC (NUM_VC)
+  ) u_ahb_regs (
     .clk             (hclk),
     .rst_n           (rst_hclk_n),
     .ahb_hsel        (ahb_hsel),

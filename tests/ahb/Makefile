@@ -1,0 +1,22 @@
+ROOT  ?= ../..
+RTL   ?= $(ROOT)/rtl
+BUILD ?= $(ROOT)/build/ahb/bench
+
+SOURCES := \
+	$(RTL)/cyl_pkg.sv \
+	$(RTL)/cyl_sync.sv \
+	$(RTL)/cyl_rst_sync.sv \
+	$(RTL)/cyl_cfg_capture.sv \
+	$(RTL)/cyl_cnt_capture.sv \
+	$(RTL)/cyl_event_sync.sv \
+	$(RTL)/cyl_ahb_regs.sv \
+	tb_ahb.sv
+
+.PHONY: run
+
+run: $(BUILD)/Vtb_ahb
+	$(BUILD)/Vtb_ahb
+
+$(BUILD)/Vtb_ahb: $(SOURCES)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_ahb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(BUILD) $(SOURCES)
