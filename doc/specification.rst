@@ -223,6 +223,9 @@ a toggle handshake while the address is held.
 The pixel side writes the fill colour into each word after reading it, so a pixel that the packer skips reads back
 as the fill colour on the next pass.
 
+The frame size h_active x v_active must be a multiple of 8 pixels, so that every frame ends on a word boundary and
+its last word counts in the write pointer before the next frame begins. The reset panel of 1920 x 720 meets it.
+
 Parser rules
 ------------
 
@@ -272,8 +275,10 @@ frame, and the stream is aligned.
 Clock tracking
 --------------
 
-The loop samples the master stream's occupancy once a panel line, at the first cycle of HS on every line,
-vertical blanking included. With e = occupancy - 256 (words, signed), each sample computes:
+The loop samples the master stream's occupancy once a panel line, at the first active pixel of each active line,
+and holds through vertical blanking. The source sends no pixels in vertical blanking, so the buffer drains at the
+end of each frame and a sample there would drive the FFW to its limit (see the clock-tracking results). With
+e = occupancy - 256 (words, signed), each sample computes:
 
 .. code-block:: text
 
@@ -286,6 +291,9 @@ vertical blanking included. With e = occupancy - 256 (words, signed), each sampl
 ``integ`` is a 32-bit signed register in units of 2^-8 FFW steps. While tracking is disabled, ``integ`` is zero and
 ``pll_ffw`` equals ``nominal``. While the master stream is disabled or not aligned, the loop holds ``integ`` and
 ``pll_ffw``. Each new value of ``pll_ffw`` comes with a one-cycle ``pll_ffw_upd``.
+
+The reset values are ``kp_shift`` = 11 and ``ki_shift`` = 12. They give a natural frequency of 0.013 radians a line
+and a damping of 0.85, and the reference model derives them.
 
 The PLL model takes a 24 MHz reference and an integer part of 3: f_pix = 24 MHz x (3 + FFW / 2^24). The reset
 nominal word, 15,099,494, gives 93.6 MHz, and the reset range of +/-65,431 steps is +/-1,000 ppm, so the highest

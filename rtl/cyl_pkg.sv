@@ -53,8 +53,8 @@ package cyl_pkg;
   localparam logic [11:0] RST_V_BACK   = 12'd15;
 
   // clock tracking reset values: 24 MHz reference, integer part 3, 93.6 MHz nominal
-  localparam logic [3:0]  RST_TRK_KP      = 4'd9;
-  localparam logic [3:0]  RST_TRK_KI      = 4'd8;
+  localparam logic [3:0]  RST_TRK_KP      = 4'd11;
+  localparam logic [3:0]  RST_TRK_KI      = 4'd12;
   localparam logic [23:0] RST_TRK_NOMINAL = 24'd15099494;
   localparam logic [23:0] RST_TRK_MIN     = 24'd15034063;
   localparam logic [23:0] RST_TRK_MAX     = 24'd15164925;

@@ -1,3 +1,5 @@
+import cyl_pkg::*;
+
 module cyllene_des #(
   parameter int NUM_VC = 4
 ) (
@@ -42,7 +44,6 @@ module cyllene_des #(
   output logic [7:0]  scan_out
 );
 
-  import cyl_pkg::*;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
