@@ -1,0 +1,62 @@
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS)/4_2_scan_stitch.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# ports get a buffer each, then the cells are placed again from where the
+# first placement left them, for timing at the mission's clocks and for routes
+buffer_ports
+global_placement -timing_driven -routability_driven -skip_initial_place \
+  -density $::env(PLACE_DENSITY)
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(RESULTS)/4_3_place.odb
+write_def $::env(RESULTS)/4_3_place.def
+
+# timing at the slow corner, each clock's worst paths
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area > $reports/4_3_place_area.rpt
+report_worst_slack -max -digits 3 > $reports/4_3_place_timing.rpt
+report_tns -digits 3 >> $reports/4_3_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $reports/4_3_place_timing.rpt
+foreach clock {link_clk pix_clk hclk} {
+  report_checks -path_delay max -path_group $clock -fields {slew cap fanout} \
+    -digits 3 >> $reports/4_3_place_timing.rpt
+}
+
+# global route on the placed cells for the congestion figures; Metal2 and
+# Metal3 lose most to pin access, the upper layers little
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -verbose \
+  -congestion_report_file $reports/4_3_place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/4_3_place_groute_timing.rpt
+report_tns -digits 3 >> $reports/4_3_place_groute_timing.rpt
+
+# facts for the floorplan check: constraints that leave endpoints open, and
+# cells with a supply pin on no net
+check_setup -verbose > $reports/4_3_place_check_setup.rpt
+set facts [open $reports/4_3_place_facts.txt w]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+puts $facts "routing_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]\
+  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts $facts "unconnected_supply_pins [llength $open_supplies] [lrange $open_supplies 0 9]"
+close $facts
