@@ -37,11 +37,29 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "cyllene_des_tb",
-    "files": ["tb/cyllene_des_tb.sv"],
+    "files": [
+      "tb/ahb_checker.sv",
+      "tb/panel_checker.sv",
+      "tb/tracking_checker.sv",
+      "tb/pll_model.sv",
+      "tb/cyllene_des_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=fec_single",
+      "+test=fec_multi",
+      "+test=framing",
+      "+test=packets",
+      "+test=overflow",
+      "+test=config",
+      "+test=ahb",
+      "+test=track_open",
+      "+test=track_closed",
+      "+test=startup"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cyllene_model/__init__.py",

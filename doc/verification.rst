@@ -1,0 +1,256 @@
+============
+Verification
+============
+
+The top-level testbench ``cyllene_des_tb`` checks the whole block at its ports against the Cyllene-DES specification
+and the Cyllene-DES interface document. It drives link words, the forwarding bus and AHB transfers, and checks every
+panel pixel and sync, the PLL word, the counters, the interrupt and the AHB responses. The expected values come from
+the reference model (the Reference model document), which writes the vectors of each run into ``tests/cases/``. The
+testbench was written from the documents, not from the RTL.
+
+Structure
+=========
+
+================================ ===========================================================================================
+file                             content
+================================ ===========================================================================================
+``tb/cyllene_des_tb.sv``         Clocks, reset, the design as ``dut``, the link word driver, the forwarding bus check,
+                                 the AHB master, the register script, the open-loop check of the PI loop and the verdict.
+``tb/panel_checker.sv``          One per stream. Panel timing, frame content, alignment and the stops of a stream.
+``tb/ahb_checker.sv``            AHB-Lite responses in every ``hclk`` cycle, in and out of reset.
+``tb/tracking_checker.sv``       Rules of ``pll_ffw`` and ``pll_ffw_upd`` in every ``pix_clk`` cycle.
+``tb/pll_model.sv``              The external PLL, f = 24 MHz x (3 + FFW / 2^24), for the closed-loop run.
+``model/gen_cases.py``           Builds every run's vectors with the reference model.
+``tests/cases/<run>/``           The vectors of one run, as described below.
+================================ ===========================================================================================
+
+``link_clk`` runs at the period given by ``+period_ns`` (8.51 ns), ``pix_clk`` at 10 ns and ``hclk`` at 20 ns, with
+their edges offset from each other. In the closed-loop run ``pix_clk`` comes from the PLL model instead. The bench
+drives every input on the falling edge of its clock and samples every output on the falling edge, so that each
+sample is the value that the next rising edge sees. The AHB checker samples 1 ns after the falling edge, when the
+master's own drives have settled. ``rst_n`` starts high and falls at 101 ns, so that the reset synchronizers have
+risen before and every flip-flop behind them sees the reset as an edge. No output is judged before that first reset.
+After configuring the block the bench waits 8 us before the first link word, because the pixel side clears its line
+buffer after an enable before it takes a frame start. A run is selected by ``+test=<run>``, and ``+verbose`` prints
+each script step.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog derived from the run's length ends a run that hangs
+with ``BENCH FAIL`` and a summary of where it stood.
+
+Small panels
+============
+
+The runs use small panel geometries so that each run stays short. Every geometry has 128 or 340 active pixels per
+line, and every frame holds more pixels than the 1,365-pixel line buffer, so the buffer wraps within each frame as it
+does with the real panels. Each geometry keeps to the specification's capacity rule: both streams' packets of one line
+cross the link within one line time.
+
+=============== ======== =========================== =========================== ===================================
+geometry        active   horizontal front/sync/back  vertical front/sync/back    use
+=============== ======== =========================== =========================== ===================================
+shortest        128 x 16 4, 4, 4 (total 140)         1, 2, 1                     workload
+base            128 x 12 8, 8, 16 (total 160)        1, 2, 1                     most runs
+long blanking   128 x 12 40, 8, 224 (total 400)      1, 2, 1                     open-loop clock tracking
+wide            340 x 5  20, 20, 60 (total 440)      1, 1, 1                     packets
+=============== ======== =========================== =========================== ===================================
+
+A line of 128 pixels is one packet of 394 bytes, and both streams need 788 bytes. At 8.51 ns a line time of 140
+pixel cycles carries 790.3 bytes, so the shortest geometry is the shortest line time at which the link still carries
+both streams, and 139 would not fit.
+
+Checks
+======
+
+Panels
+------
+
+Each panel checker starts a frame at the first cycle of ``pnlN_de`` after the stream was inactive, since the start
+phase is not fixed. From there it predicts DE, HS and VS in every cycle from the programmed timing and polarity, which
+it takes at each frame start from the configuration last applied, and it compares every displayed pixel with the
+expected frames. ``pnlN_rgb`` must be zero while DE is low. While a stream is not aligned its outputs must be
+inactive, and in reset they must all be low.
+
+A frame that follows the previous one without a stop must be the next expected frame. After a stop or at start-up
+the checker takes the first expected frame, from the next one on, that matches the displayed pixels in full. Frames
+can be marked required (they must be displayed in full and match) or unchecked (the content at a disruption is not
+predictable). The first frame after reset or enable is checked when it is shown but is not required, because the
+pixel side may still be clearing its buffer when that frame starts, and the specification does not bound this time.
+A stream that goes inactive in the middle of a frame is an error unless the run allows stops, and a disabled stream
+must stop exactly at the end of a frame.
+
+A pixel that no packet wrote shows the fill colour, except within the first pass through the buffer after a start,
+where its content is not defined and is not compared.
+
+Counters and interrupt
+----------------------
+
+After the last required frame the bench takes a pixel-side snapshot. Underflow counters are compared with the run's
+expected range, and each realignment counter must equal the number of frames that the panel checker saw start after
+waiting for alignment. After the last link word and a pause of 300 link cycles it takes a link-side snapshot and
+compares all 20 link-side counters with the model. It then reads IRQ_STATUS against the link events that the model
+raised, checks ``irq``, clears every bit and checks that ``irq`` falls.
+
+AHB
+---
+
+The AHB checker requires in every cycle after reset a zero-wait OKAY response, also after IDLE transfers with
+``ahb_hsel`` high, and ``ahb_hrdata`` zero outside read data phases. In reset ``ahb_hreadyout``, ``ahb_hrdata`` and
+``irq`` must be low, and ``ahb_hreadyout`` must rise at the third or fourth ``hclk`` edge after ``rst_n`` rises.
+
+Forwarding bus and PLL word
+---------------------------
+
+``fwd_in`` takes a random word in every link cycle, and ``fwd_out`` must show it exactly two cycles later. In reset
+``fwd_out`` must be zero. ``pll_ffw`` may change only with ``pll_ffw_upd``, which is never high for two cycles, gives
+at most one update per line of the master stream, and holds the reset nominal word in reset. With tracking disabled
+``pll_ffw`` must equal the applied nominal word, and with tracking enabled it must stay within the applied range once
+the loop has sampled with the new fields.
+
+Clock tracking
+--------------
+
+The open-loop check compares ``pll_ffw`` bit for bit with the specification's equations, fed with the RTL's own
+occupancy samples. The sample is taken inside the block at the first cycle of HS and is not visible at the ports, so
+the bench finds it from the word itself. The run's gains (``kp_shift`` 3 and 4, ``ki_shift`` 5 and 3) make every word
+of occupancy move ``pll_ffw`` by at least 8 steps, and the unlimited word rises with the sample, so at most one sample
+in 0 to 512 gives the word that the loop put out. After each HS edge of the master stream the bench takes a
+pixel-side snapshot, searches the sample that gives ``pll_ffw`` from its own integrator, and carries the integrator
+on with that sample. A word that no sample gives is an error, so a fault in the integrator, its carry, the limits or
+the shifts shows at the first sample that it touches. At a limit the sample is not known, and the bench carries every
+integrator that the limit allows. SNAP_FFW must equal ``pll_ffw``, and SNAP_OCC, read a few dozen cycles after the
+sample, must lie within 64 words of the sample found. The run uses a long horizontal blanking, so that no packet
+arrives near the sample, and limits that both ends of the range reach. The expected words are not taken from the
+model's line-level occupancy, because the synchronized write pointer arrives two or three cycles late and one sample
+would differ by a word.
+
+The closed-loop run drives ``pix_clk`` from ``pll_ffw`` through the PLL model at a nominal 93.6 MHz. The source runs
+500 ppm fast for three frames and 500 ppm slow for three more. The run requires every frame to be displayed, no stop,
+no underflow or overflow and the word within its range. The settling of the occupancy within 341 pixels of the
+midpoint takes far longer than a bench run and is shown with the model.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 12 18
+
+   * - run
+     - content
+     - findings
+     - plan, section 8
+   * - ``workload``
+     - Both panels at the shortest line time, ``phy_valid`` high in every cycle, four frames each, IDLE transfers. Prints ``FIGURE link_gbps`` (40 bits per link cycle) after every expected pixel arrived.
+     - DR-3, DR-6
+     - workload, throughput
+   * - ``fec_single``
+     - One symbol error in each of the 250 positions, parity included, half of them single wire bit errors, with clean codewords between.
+     - DR-5
+     - 0 and 1 errors
+   * - ``fec_multi``
+     - Two symbol errors covering every position, errors in the last words followed by a clean codeword, then 3 to 8 errors as the model decodes them (flagged, or delivered wrongly and caught by the header check or the CRC).
+     - DR-1, DR-10
+     - 2 and 3 or more errors
+   * - ``framing``
+     - Hunting through noise and a lone marker, markers missed three times and once, four missed markers with loss of lock and relock, a ``phy_valid`` gap inside a codeword and one on a marker word.
+     - DR-7
+     - marker loss, relock, ``phy_valid`` gaps
+   * - ``packets``
+     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid and wrong pointers, CRC errors, unmapped VCs, data packets, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
+     - DR-2, DR-6, DR-7
+     - header, pointer and CRC failures, byte lanes, unmapped VCs
+   * - ``overflow``
+     - Stream 0 loses seven lines and underflows, stream 1 has a panel slower than its source and overflows. Both realign at a later frame.
+     - DR-8
+     - overflow, underflow
+   * - ``config``
+     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, stream 1 disabled and enabled again, and a context moved to another VC between packets.
+     - DR-9
+     - configuration changes, stream disable
+   * - ``ahb``
+     - Reset values, every field, unlisted bits, unmapped addresses, byte and halfword writes, back-to-back transfers, IDLE transfers, a reset and a write in the first cycle after the fabric domain leaves it, ``rst_n`` in mid-traffic with a transfer that falls in reset, and W1C writes in every cycle against routing error events.
+     - DR-6
+     - AHB IDLE, accesses that meet a hardware update, reset
+   * - ``track_open``
+     - Open-loop check of the PI loop on stream 0 and then stream 1, with tracking disabled between them.
+     - DR-4
+     - clock tracking, open loop
+   * - ``track_closed``
+     - ``pix_clk`` from the PLL model, the source 500 ppm fast and then 500 ppm slow.
+     - DR-4, DR-8
+     - clock tracking, closed loop
+   * - ``startup``
+     - The link starts in the middle of a frame, stream 1 is enabled later, and each panel must start on a whole frame.
+     - DR-8
+     - start-up alignment
+
+The W1C writes in the ``ahb`` run clear the routing error bit in every cycle while eight spaced events arrive, so
+each event meets a clear. Since the event wins, each one must show as exactly one cycle of ``irq``.
+
+Vectors
+=======
+
+Each file starts with the line ``// generated by model/gen_cases.py``. ``python3 model/gen_cases.py [RUN ...]``
+writes them again, and the generator stops with an error when a case does not hold what it was built for (the byte
+lanes of the packet boundaries, or the framer events, for example).
+
+=================== ================================================================================================
+file                content
+=================== ================================================================================================
+``params.hex``      32-bit words: the number of link words, run flags (bit 0 workload figure, bit 1 closed loop,
+                    bits 2 and 3 stops allowed on stream 0 and 1), the watchdog in microseconds, and the least
+                    number of frames that each stream must display in full.
+``link.hex``        One 41-bit word per link cycle, ``{phy_valid, phy_data}``. The run ends with eight cycles of
+                    ``phy_valid`` low, which the model sees too, and the bench holds ``phy_valid`` low after them.
+``script.hex``      52-bit entries ``{operation[7:0], address[11:0], data[31:0]}``, the register script.
+``pixels0.hex``,    Expected frames of each stream in display order. A header word
+``pixels1.hex``     ``{4'h8, flags, h_active[11:0], v_active[11:0]}`` (flag 0 required, flag 1 unchecked) precedes
+                    each frame's pixels, one word each, with bit 24 set where the pixel is not compared.
+                    ``32'hF0000000`` ends the file.
+=================== ================================================================================================
+
+The script runs in order. Its operations:
+
+====== ============ ====================================================================================================
+code   operation    action
+====== ============ ====================================================================================================
+0      end          The run's checks are summed and the verdict printed.
+1      write        Word write.
+2      read         Word read, compared under the mask of the preceding mask operation.
+3      mask         The mask for the next read.
+4      poll         Reads until the bits in the data are clear.
+5      wait link    Waits for a link word index. The run fails when the link is already more than 100 words past.
+6      wait line    Waits until a stream (address bit 0) shows a line (data bits 15:0) after a number of frames
+                    (bits 31:16).
+7      wait done    Waits for the end of the link words (bit 0) or for all required frames (bit 1).
+8      irq          Compares ``irq`` with data bit 0.
+9      reset        Pulses ``rst_n`` for the data's nanoseconds. Bit 31 releases it between ``hclk`` edges and
+                    continues in the first cycle after the fabric domain leaves reset. Bit 30 makes the next address
+                    phase meet a bus that another slave has just made ready.
+10     idle         IDLE transfers with ``ahb_hsel`` high, every fourth one while another slave holds
+                    ``ahb_hready`` low.
+11     wait hclk    Waits a number of ``hclk`` cycles.
+12     start        Starts the link words.
+13     track        Checks a number of loop samples of a stream (bit 31 starts the integrator from zero).
+14     burst        Random writes and then reads of a register range, back to back.
+15     range        Reads a counter and requires bits 15:0 within data bits 15:0 to 31:16.
+16     contexts     Reads CONTEXTS and checks that the contexts from there up read as zero.
+17     irq storm    W1C writes of one IRQ_STATUS bit in every cycle, counting the events that set it.
+18     accumulate   Link snapshot that clears the counters, summed by the bench.
+19     total        Compares a summed counter.
+20, 21 narrow write  Byte and halfword writes.
+22     pipeline     The next entries run as back-to-back transfers.
+23     realigns     Compares CNT_REALIGN of a stream with the alignments that its panel checker saw.
+====== ============ ====================================================================================================
+
+Running
+=======
+
+``signoff run signoff/cyllene_des.toml --only design,bench`` builds the bench in Verilator and runs all eleven runs,
+as design.json lists them. Together they take about 4.5 s of processor time in Verilator. One run alone can be built
+and run with Verilator as signoff does it (``--binary --timing``, the RTL and bench files of design.json, and models of
+the kit's SRAM macros and clock gate cell) and started with ``+test=<run> +period_ns=8.51``.
+
+The checks were each seen to fail once on a copy of the RTL with a planted fault: a dropped carry in the PI loop's
+integrator failed ``track_open`` at its first sample, an HS pulse one cycle too long failed ``workload`` at the
+first line, and a wait state after IDLE transfers failed the AHB checker in ``ahb``.
