@@ -221,7 +221,7 @@ address name             access reset        content
 0x090   S0_POLARITY      RW     0x00000003   Stream 0 sync polarity.
 0x094   S0_FILL          RW     0x00000000   Stream 0 fill colour.
 0x0C0   S1_H_ACT_FRONT   RW     0x00300780   Stream 1, the same six registers at 0x0C0 to 0x0D4.
-0x100   TRK_CTRL         RW     0x00008900   Clock tracking control.
+0x100   TRK_CTRL         RW     0x0000CB00   Clock tracking control.
 0x104   TRK_NOMINAL      RW     0x00E66666   Bits 23:0, the nominal FFW (15,099,494).
 0x108   TRK_FFW_MIN      RW     0x00E566CF   Bits 23:0, the lowest FFW (15,034,063).
 0x10C   TRK_FFW_MAX      RW     0x00E765FD   Bits 23:0, the highest FFW (15,164,925).
