@@ -65,7 +65,7 @@
   "model": "model/cyllene_model/__init__.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_link_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

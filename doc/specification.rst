@@ -223,8 +223,8 @@ a toggle handshake while the address is held.
 The pixel side writes the fill colour into each word after reading it, so a pixel that the packer skips reads back
 as the fill colour on the next pass.
 
-The frame size h_active x v_active must be a multiple of 8 pixels, so that every frame ends on a word boundary and
-its last word counts in the write pointer before the next frame begins. The reset panel of 1920 x 720 meets it.
+The packer writes a partly filled word in any idle cycle, and the unpacker may read a frame's last word before it
+counts in the write pointer, so a frame of any size ends cleanly.
 
 Parser rules
 ------------
@@ -288,7 +288,8 @@ e = occupancy - 256 (words, signed), each sample computes:
    elif ffw_raw < ffw_min: ffw = ffw_min, integ unchanged
    else:                   ffw = ffw_raw, integ = integ_candidate
 
-``integ`` is a 32-bit signed register in units of 2^-8 FFW steps. While tracking is disabled, ``integ`` is zero and
+``integ`` is a 32-bit signed register in units of 2^-8 FFW steps. The sums are formed at full width, and only the
+stored ``integ`` keeps 32 bits. While tracking is disabled, ``integ`` is zero and
 ``pll_ffw`` equals ``nominal``. While the master stream is disabled or not aligned, the loop holds ``integ`` and
 ``pll_ffw``. Each new value of ``pll_ffw`` comes with a one-cycle ``pll_ffw_upd``.
 

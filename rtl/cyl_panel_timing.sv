@@ -230,20 +230,27 @@ module cyl_panel_timing
   // sync polarity runs on the free clock so that a stopped stream shows the configured inactive level
   logic hs_active_high;
   logic vs_active_high;
+  logic hs_flag_polarity;
+  logic vs_flag_polarity;
 
+  // the polarity taken at a frame end is delayed a cycle to line up with the raster flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hs_active_high <= 1'b1;
-      vs_active_high <= 1'b1;
-      pnl_hs         <= 1'b0;
-      pnl_vs         <= 1'b0;
+      hs_active_high   <= 1'b1;
+      vs_active_high   <= 1'b1;
+      hs_flag_polarity <= 1'b1;
+      vs_flag_polarity <= 1'b1;
+      pnl_hs           <= 1'b0;
+      pnl_vs           <= 1'b0;
     end else begin
       if (load) begin
         hs_active_high <= cfg_panel[P_HS_POL];
         vs_active_high <= cfg_panel[P_VS_POL];
       end
-      pnl_hs <= hs_flag ~^ hs_active_high;
-      pnl_vs <= vs_flag ~^ vs_active_high;
+      hs_flag_polarity <= hs_active_high;
+      vs_flag_polarity <= vs_active_high;
+      pnl_hs           <= hs_flag ~^ hs_flag_polarity;
+      pnl_vs           <= vs_flag ~^ vs_flag_polarity;
     end
   end
 

@@ -550,9 +550,9 @@ module stream_tb;
   always @(negedge pix_clk) begin
     pix_cycle++;
 
-    // outputs take reset values at once, and the polarity settles on the first clock after reset
+    // outputs take reset values at once, and the polarity settles on the second clock after reset
     if (!rst_pix_n) begin
-      reset_window = 3;
+      reset_window = 4;
     end
     if (reset_window > 0) begin
       reset_window--;
