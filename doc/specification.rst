@@ -231,11 +231,13 @@ Parser rules
 
 The parser keeps packet sync with the pointer. Out of sync, it waits for a codeword with a valid pointer other than
 255 and starts at that byte. In sync, it compares each codeword's pointer with the position of the first header that
-its own count places in that codeword (255 if none). A mismatch counts a pointer error, aborts the open packet and
-restarts at the pointer, or waits out of sync if the pointer is invalid or 255. A codeword with the resync mark or
-the uncorrectable flag aborts the open packet, is not parsed, and leaves the parser out of sync. A header error is
-counted and leaves the parser out of sync. A CRC error is counted at the packet's end, but the payload has been
-passed on by then.
+its own count places in that codeword (255 if none). A mismatch counts a pointer error and aborts the open packet
+before it takes any byte of that codeword, because the pointer shows that the count is wrong, so no byte of the
+codeword before the new header can be trusted to belong to the open packet. The parser then restarts at the
+pointer, or waits out of sync if the pointer is invalid or 255. A codeword with the resync mark or the
+uncorrectable flag aborts the open packet, is not parsed, and leaves the parser out of sync. A header error is
+counted and leaves the parser out of sync, and the parser restarts at the codeword's pointer if it has not yet
+reached that byte. A CRC error is counted at the packet's end, but the payload has been passed on by then.
 
 Router rules
 ------------

@@ -433,6 +433,35 @@ module cyl_pkt_parser (
     end
   end
 
+  // pointer of word 0 against the first header of the own count, outside the loop
+  logic [7:0]  word_pointer;
+  logic [11:0] count_head;
+  logic        count_mismatch;
+
+  assign word_pointer = word_data[39:32];
+
+  always_comb begin
+    if (in_body) begin
+      count_head = 12'(body_left) + 12'd1;
+    end else if (header_index != 2'd0) begin
+      count_head = 12'(continued_length) + 12'd7 - 12'(header_index);
+    end else begin
+      count_head = 12'd1;
+    end
+
+    // a pointer inside the rest of a header from the last codeword is a mismatch whatever the header's check.
+    // a header that fails is no mismatch: the header error stands and the loop restarts at the pointer.
+    if (!in_body && (header_index != 2'd0) && (word_pointer <= 8'(3'd4 - 3'(header_index)))) begin
+      count_mismatch = 1'b1;
+    end else if (!in_body && (header_index != 2'd0) && !continued_good) begin
+      count_mismatch = 1'b0;
+    end else if (word_pointer == 8'd255) begin
+      count_mismatch = count_head <= 12'd245;
+    end else begin
+      count_mismatch = count_head != 12'(word_pointer);
+    end
+  end
+
   // starting state for the lane scan
   logic        scan_valid;
   logic [39:0] scan_data;
@@ -441,6 +470,7 @@ module cyl_pkt_parser (
   logic        scan_skip;
   logic [4:0]  scan_pointer_hit;
   logic        scan_pointer_bad;
+  logic        scan_mismatch;
   logic        scan_sync;
   logic        scan_body;
   logic [1:0]  scan_index;
@@ -463,6 +493,7 @@ module cyl_pkt_parser (
       scan_skip        <= 1'b0;
       scan_pointer_hit <= '0;
       scan_pointer_bad <= 1'b0;
+      scan_mismatch    <= 1'b0;
       scan_sync        <= 1'b0;
       scan_body        <= 1'b0;
       scan_index       <= '0;
@@ -485,6 +516,7 @@ module cyl_pkt_parser (
       scan_skip        <= word_skip;
       scan_pointer_hit <= word_pointer_hit;
       scan_pointer_bad <= word_pointer_bad;
+      scan_mismatch    <= word_first && sync && count_mismatch;
       scan_sync        <= sync;
       scan_body        <= in_body;
       scan_index       <= header_index;
@@ -533,8 +565,13 @@ module cyl_pkt_parser (
   assign scan_lane_low  = scan_first ? 3'd1 : 3'd0;
   assign scan_lane_high = scan_last ? 3'd0 : 3'd4;
 
+  // after a mismatch at word 0 the scan drops every byte until the parser restarts at the pointer
+  logic dropping;
+  logic lane_dropping;
+
   always_comb begin
-    lane_sync           = scan_sync;
+    lane_dropping       = dropping && !scan_first;
+    lane_sync           = scan_sync && !lane_dropping;
     lane_body           = scan_body;
     lane_index          = scan_index;
     lane_left_low       = scan_left_low;
@@ -564,6 +601,13 @@ module cyl_pkt_parser (
         found_pointer_error = scan_pointer_bad;
         lane_sync           = 1'b0;
         lane_open           = 1'b0;
+      end else if (scan_mismatch) begin
+        // the open packet gets no byte of a codeword whose pointer disagrees with the own count
+        found_abort         = lane_body;
+        found_pointer_error = 1'b1;
+        lane_sync           = 1'b0;
+        lane_dropping       = 1'b1;
+        lane_open           = 1'b1;
       end else begin
         lane_open = 1'b1;
       end
@@ -572,29 +616,15 @@ module cyl_pkt_parser (
     for (int lane = 0; lane < 5; lane++) begin
       if (scan_valid && !scan_skip && (3'(lane) >= scan_lane_low) && (3'(lane) <= scan_lane_high)) begin
 
-        // pointer check
+        // start at the pointer, or meet it at the own header when in sync
         if (lane_open && scan_pointer_hit[lane]) begin
-          if (!(lane_sync && !lane_body && (lane_index == 2'd0))) begin
-            found_pointer_error = found_pointer_error || lane_sync;
-
-            // a cut packet loses this word's bytes, and one that started in this word is not started
-            if (lane_sync && lane_body) begin
-              if (lane_started) begin
-                found_start = 1'b0;
-              end else begin
-                found_abort = 1'b1;
-              end
-              found_payload = '0;
-            end
-            lane_started = 1'b0;
-            lane_sync    = 1'b1;
-            lane_body    = 1'b0;
-            lane_index   = 2'd0;
+          if (!lane_sync) begin
+            lane_sync     = 1'b1;
+            lane_body     = 1'b0;
+            lane_index    = 2'd0;
+            lane_dropping = 1'b0;
           end
           lane_open = 1'b0;
-        end else if (lane_open && lane_sync && !lane_body && (lane_index == 2'd0)) begin
-          found_pointer_error = 1'b1;
-          lane_sync           = 1'b0;
         end
 
         if (lane_sync) begin
@@ -642,6 +672,14 @@ module cyl_pkt_parser (
           found_tree[lane] = lane_tree;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else if (scan_valid) begin
+      dropping <= lane_dropping;
     end
   end
 

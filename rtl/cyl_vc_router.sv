@@ -127,6 +127,7 @@ module cyl_vc_router #(
   logic [11:0]      lookup_h_active;
   logic [11:0]      lookup_v_active;
   logic             lookup_video;
+  logic             lookup_length_good;
   logic             lookup_positioned;
 
   always_comb begin
@@ -147,7 +148,8 @@ module cyl_vc_router #(
     lookup_v_active      = cfg_load ? new_v_active[lookup_stream] : v_active[lookup_stream];
     lookup_video         = lookup_hit && lookup_stream_enable
                            && ((pk_type == TYPE_LINE) || (pk_type == TYPE_FIRST) || (pk_type == TYPE_FRAME));
-    lookup_positioned    = lookup_video && (pk_len >= 11'd4);
+    lookup_length_good   = (pk_len >= 11'd7) && ((pk_len % 11'd3) == 11'd1);
+    lookup_positioned    = lookup_video && lookup_length_good;
   end
 
   // open packet
@@ -175,7 +177,7 @@ module cyl_vc_router #(
   logic [2:0]       position_take;
   logic [31:0]      position_next;
   logic             position_done;
-  logic             short_video;
+  logic             misfit_video;
   logic [39:0]      pixel_bytes;
   logic [2:0]       pixel_count;
 
@@ -207,9 +209,11 @@ module cyl_vc_router #(
     position_next = (position_take == 3'd0) ? current_held : (current_held << (8 * position_take))
                     | 32'(pk_data >> (40 - 8 * position_take));
     position_done = (current_need != 3'd0) && (position_take == current_need);
-    short_video   = pk_start && lookup_video && (pk_len < 11'd4);
     pixel_bytes   = pk_data << (8 * position_take);
     pixel_count   = (current_video && (current_need == position_take)) ? pk_count - position_take : 3'd0;
+
+    // a video packet of a wrong length is a position error from its start, also if it is cut before its position
+    misfit_video = pk_start && lookup_video && !lookup_length_good;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -345,7 +349,7 @@ module cyl_vc_router #(
       check_line         <= '0;
       check_pixel        <= '0;
     end else begin
-      check_valid        <= position_done || short_video;
+      check_valid        <= position_done || misfit_video;
       check_has_position <= position_done;
       check_kill         <= 1'b0;
       check_type         <= current_type;
@@ -360,7 +364,6 @@ module cyl_vc_router #(
   end
 
   // P + n <= h_active is checked as 3P + length <= 3 h_active + 4, which needs no division
-  logic        length_good;
   logic        line_good;
   logic        pixel_good;
   logic        type_good;
@@ -368,7 +371,6 @@ module cyl_vc_router #(
   logic [17:0] h_active_times3;
 
   always_comb begin
-    length_good      = (check_len >= 11'd7) && ((check_len % 11'd3) == 11'd1);
     line_good        = check_line < 16'(check_v_active);
     pixel_end_times3 = 18'(check_pixel) * 18'd3 + 18'(check_len);
     h_active_times3  = 18'(check_h_active) * 18'd3 + 18'd4;
@@ -412,7 +414,7 @@ module cyl_vc_router #(
       sum_valid        <= check_valid;
       sum_has_position <= check_has_position;
       sum_kill         <= check_kill || (cfg_load && ctx_changed[check_ctx]);
-      sum_good         <= check_has_position && length_good && line_good && pixel_good && type_good;
+      sum_good         <= check_has_position && line_good && pixel_good && type_good;
       sum_type         <= check_type;
       sum_ctx          <= check_ctx;
       sum_stream       <= check_stream;

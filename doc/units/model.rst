@@ -99,7 +99,7 @@ call                                                   result
 ``Receiver(link_config, fill)``                        The receive path. ``fill`` holds both streams' fill colours.
 ``.feed(words, valid)``, ``.finish()``                 Takes link words. ``finish`` closes the last frame.
 ``receive(words, valid, link_config, fill)``           ``Receiver``, fed and finished.
-``.apply_link_config(config)``                         A new configuration, taken before the next packet.
+``.apply_link_config(config)``                         A new configuration, taken at the next packet start.
 ``.codewords``                                         ``CodewordRecord`` per delivered codeword: ``first_cycle``,
                                                        ``resync``, ``marker_missed``, ``decoder`` (``clean``,
                                                        ``corrected``, ``uncorrectable``), ``positions``, ``values``,
@@ -181,14 +181,15 @@ output for all 50 words, parity included, although only the data symbols are use
 Parser
 ------
 
-Out of sync, a pointer of 0 or 246 to 254 counts a pointer error and 255 is passed over silently. After a header
-error the rest of the codeword is ignored, and the parser waits for the next codeword's pointer.
+Out of sync, a pointer of 0 or 246 to 254 counts a pointer error and 255 is passed over silently. On a mismatch
+the open packet is aborted before any byte of the codeword reaches it. After a header error the rest of the codeword
+is ignored up to its pointer, if the parser has not reached it yet, and otherwise up to the next codeword's pointer.
 
 A header that began in the previous codeword is completed from the first bytes of the next one before its pointer
-is checked. If the header fails its check, only a header error is counted and the pointer of that codeword is not
-used. If it passes, the expected pointer is the byte after its packet. On a mismatch that packet is never started,
-so the router sees no ``pk_start``. In every other mismatch the open packet is aborted before any byte of the
-codeword reaches it.
+is checked, unless the pointer is invalid or names one of those bytes. That is a mismatch, and the header is not
+checked. If the header fails its check, only a header error is counted, and the parser restarts at the pointer if
+it is valid. If it passes, the expected pointer is the byte after its packet. On a mismatch that packet is never
+started, so the router sees no ``pk_start``.
 
 The good-packet counter counts every packet with a good CRC, idle and data packets included.
 
@@ -201,8 +202,11 @@ the context, also when the router dropped it as unaligned, late or out of positi
 
 The length rule is checked when the packet starts, and a packet that fails it is a position error even if it is
 aborted later. The position rules are checked once the four position bytes have arrived, and a packet aborted
-before then is dropped without a count. A change of a stream's active size also makes the contexts that target it
-unaligned. A configuration with two enabled contexts on one stream is refused. A skip of zero pixels is not issued.
+before then is dropped without a count. Video packets of a context whose stream is disabled are dropped after
+counting, without the length and position rules. A change of a stream's enable or active size also makes the
+contexts that target it unaligned. Each packet is routed with the configuration that holds when it starts, and a
+new configuration is taken at the next packet start. A configuration with two enabled contexts on one stream is
+refused. A skip of zero pixels is not issued.
 
 Pixel side
 ----------

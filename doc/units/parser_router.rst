@@ -34,7 +34,7 @@ cycle   registers                 content
                                   begin in lane 0 or 1, this word's share of the check of a continued header, and the
                                   state after a restart at the pointer.
 2       ``sync`` and others       The packet position after the word (the only loop), and ``scan_*``, the word with
-                                  the state that it started from.
+                                  the state that it started from and, for word 0, the pointer check.
 3       ``role_*``                Byte roles from the lane scan, header fields, end, abort and error events.
 4       ``tree_*``, ``align_*``   CRC contribution and byte count of each CRC tree, payload aligned to bits 39:32.
 5       ``pk_*``                  Running CRC of each tree, the CRC result and all outputs.
@@ -49,8 +49,16 @@ pointer that is still open in a word restarts the header there whatever came bef
 takes the precomputed restart state. Otherwise the loop runs its own count through the lanes, and an own header
 start while the pointer is open loses sync. The loop therefore contains no CRC tree and no pointer comparison.
 
-The lane scan in cycle 3 repeats the count for the word from its registered starting state, now with the pointer
-check, to give the byte roles and events. It is outside the loop, so it may take the whole cycle.
+The pointer check is formed in cycle 2 beside the loop, from the loop's registers at word 0. The first header that
+the count places in the codeword is byte 1 with no packet open, the byte after the open packet, or the byte after
+the packet of a header that began in the last codeword, whose length and check are then complete in word 0. The
+result is registered with the word in ``scan_mismatch``.
+
+The lane scan in cycle 3 repeats the count for the word from its registered starting state to give the byte roles
+and events. It is outside the loop, so it may take the whole cycle. On a mismatch it aborts the open packet in word 0
+and drops every byte (``dropping``) until the pointer, where it starts afresh. The loop meanwhile runs its own count
+until the restart at the pointer, or until its own header start, which takes it out of sync, so the two agree again
+from the pointer on.
 
 CRC trees
 ---------
@@ -74,12 +82,15 @@ comes with a start belongs to the earlier packet.
 
 The rules that the specification leaves open are decided as follows.
 
-- A packet that is cut by the pointer loses its bytes of that word, and ``pk_abort`` comes with ``pk_count`` zero
-  unless a new packet starts in the same cycle, whose payload the bytes then are.
-- A packet whose header completes in the word where the pointer cuts it is not started, and gets no abort.
-- When the parser loses sync in a codeword (a header error, or an own header start while the pointer is open) and
-  that codeword's pointer names a byte not yet reached, the parser restarts there. Otherwise it waits for the next
-  codeword with a valid pointer.
+- On a pointer mismatch ``pk_abort`` comes in word 0 with ``pk_count`` zero, unless a packet restarted at a pointer
+  in word 0 brings payload bytes in the same cycle. The aborted packet gets no byte of the codeword.
+- A header that began in the last codeword is completed from the first bytes of word 0 and checked before the
+  pointer is compared, unless the pointer is invalid or names one of those bytes. That is a mismatch, and the header
+  is not checked. A header that passes gives the expected pointer, and on a mismatch its packet is never started,
+  so it gets neither ``pk_start`` nor ``pk_abort``.
+- When a header error takes the parser out of sync before the codeword's pointer, which only a header from the last
+  codeword can do, the parser counts the header error alone and restarts at the pointer if it is valid. Otherwise it
+  waits for the next codeword with a valid pointer.
 - An invalid pointer (0 or 246 to 254) counts one pointer error in sync and out of sync. In sync it also aborts the
   open packet at word 0.
 - A codeword with the resync mark or the uncorrectable flag is not parsed, so its pointer is neither checked nor
@@ -118,8 +129,8 @@ stages while the pixel bytes wait in a delay line. Cycle 0 is the cycle in which
 ======= ================================= ===========================================================================
 cycle   registers                         content
 ======= ================================= ===========================================================================
-1       ``check_*``, ``bytes_*``          Position, length and the context's stream sizes. The length, line and
-                                          pixel rules are taken here (P + n <= ``h_active`` as 3P + length <=
+1       ``check_*``, ``bytes_*``          Position, length and the context's stream sizes. The line and pixel
+                                          rules are taken here (P + n <= ``h_active`` as 3P + length <=
                                           3 ``h_active`` + 4), with the products of L and of ``v_active`` with each
                                           half of ``h_active``. Pixel bytes of the packet.
 2       ``sum_*``, ``beat_data[0]``       Rule result and partial products. Whole pixels with the packet's residue.
@@ -150,7 +161,9 @@ type 1 or 2, N > E                       skip of N - E, E = N
 type 1 or 2, N = E                       none
 ======================================== =====================================================================
 
-A skip of zero pixels is not issued. A video packet shorter than 4 bytes is a position error when it starts.
+A skip of zero pixels is not issued. The length rule is taken when the packet starts. A video packet whose length
+is not 4 + 3n with n of at least 1 enters the check without a position and is a position error at the decision,
+also when it is aborted before then.
 
 Pixels and the packers
 ----------------------
@@ -201,8 +214,14 @@ unit                NUM_VC   arrival     worst path                             
 ``cyl_vc_router``   8        6.29 ns     ``beat_count`` through the E update to ``ctx_position``   +1.42 ns
 =================== ======== =========== ======================================================== ===========
 
+The figures above were taken before the pointer check at word 0 and the length rule at the start were added. The
+old and the new version of each unit, synthesized alone with the same settings, differ by 106 cells in the parser
+(2.6%) and by 21 cells in the router at ``NUM_VC`` = 4, and the worst path of a build for speed is no longer than
+before in either unit.
+
 The loop in cycle 2 of the parser is not the worst path. In a first version the header check and the pointer
-comparison sat inside the loop, which then was the worst path, so they were moved to cycle 1 and to the lane scan.
+comparison sat inside the loop, which then was the worst path, so the header check was moved to cycle 1 and the
+pointer comparison out of the loop.
 
 Unit bench
 ==========
@@ -214,29 +233,33 @@ parser and router rules, with the decisions above. The bench drives the words, c
 fields, payload bytes, end with its CRC result, abort) and every packer command and pixel in order against the
 model, and checks all counters and the error events at checkpoints. It also checks that a skip never comes with
 pixels and that an end never comes with an abort. The generator fails unless the cases reach every boundary lane
-and each of the listed parser and router situations, such as a cut of a packet that started in the same word, a
-pointer inside a header, a header error with the pointer ahead, an aborted packet with and without a partial pixel,
-a late packet, a realignment with a skip and a line packet at the frame end.
+and each of the listed parser and router situations, such as a mismatch with the pointer before and after the end
+of the open packet, a mismatch at a packet boundary, a pointer inside a header from the last codeword, a header
+error with the pointer ahead, a video packet of a wrong length cut before its position, an aborted packet with and
+without a partial pixel, a late packet, a realignment with a skip and a line packet at the frame end.
 
 ========== ============================================================================= ================
 case       content                                                                       result
 ========== ============================================================================= ================
 lanes      packets of 0 to 40 bytes and video on both streams, headers in every lane      pass
            and across codewords
-errors     pointers moved, 255 and invalid, header check and length errors, CRC errors    pass
-           with the last byte in every lane, resync and uncorrectable codewords, a gap
+errors     pointers moved, 255 and invalid, also at a packet boundary, header check and   pass
+           length errors, CRC errors with the last byte in every lane, resync and
+           uncorrectable codewords, a gap
 faults     headers across the codeword boundary under pointer, header and resync faults,  pass
            restarts in lanes 0 and 1, 900 short packets under random faults
 router     unaligned drops, skips, a late packet, frame end and wrap, realignment,        pass
            position errors, unmapped and idle packets, configuration changes between
-           packets, stream disable, lowest context, packets cut by the pointer
+           packets, stream disable, lowest context, packets cut by a pointer mismatch,
+           a packet of a wrong length cut before its position
 random     two streams of video and other packets under random faults                    pass
 ========== ============================================================================= ================
 
-The bench passes all five cases with seed 1, in about 20 s including the build. Seeds 1 to 80 were also run
-outside the bench and all passed.
+The bench passes all five cases with seed 1, in about 20 s including the build. Seeds 1 to 40 were also run
+outside the bench on the present units and all passed.
 
-Three faults were planted in copies of the units to see the bench fail. Each was caught.
+Faults were planted in copies of the units to see the bench fail. Each was caught. The last two are the rules
+that the units had before the pointer check at word 0 and the length rule at the start.
 
 ======================================================= =====================================================
 planted fault                                           cases that failed
@@ -245,6 +268,9 @@ one CRC tree for all packets                            all five
 the end of a packet that starts in its end word not     errors, faults, lanes, router
 delayed
 every skip to a packet one pixel short                  errors, lanes, random, router
+a mismatch that cuts the open packet in the word of     errors, faults, random
+the pointer instead of word 0
+the length rule taken with the position                 router
 ======================================================= =====================================================
 
 Not covered

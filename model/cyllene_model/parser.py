@@ -36,7 +36,7 @@ class ParserCounters:
 
 
 class Parser:
-    def __init__(self, on_packet=None):
+    def __init__(self, on_packet=None, on_start=None):
         self.in_sync = False
         self.header = []
         self.current = None
@@ -45,7 +45,14 @@ class Parser:
         self.events = []
         self.packets = []
         self.on_packet = on_packet
+        self.on_start = on_start
         self.codeword_index = -1
+
+    def _start(self, packet):
+        self.current = packet
+        self.remaining = packet.length + CRC_BYTES
+        if self.on_start is not None:
+            self.on_start(packet)
 
     def _emit(self, packet):
         self.packets.append(packet)
@@ -98,39 +105,49 @@ class Parser:
             self._parse(data, pointer)
             return
 
+        # the first header that the own count places in this codeword
         position = 1
-        straddling = None
+        starting = None
         if self.header:
-            # a header that began in the last codeword completes in this one's first bytes
+            # a header that began in the last codeword is checked only when the pointer lies beyond it
             missing = HEADER_BYTES - len(self.header)
-            self.header.extend(data[1:1 + missing])
-            position = 1 + missing
-            straddling = self._header_packet()
-            self.header = []
-            if straddling is None:
-                self._error("header")
-                self.in_sync = False
-                return
-            self.remaining = straddling.length + CRC_BYTES
-
-        if straddling is not None or self.current is not None:
-            end = position + self.remaining
-            expected = end if end <= DATA_BYTES - 1 else POINTER_NONE
+            if pointer == POINTER_NONE or (pointer_valid(pointer) and pointer > missing):
+                self.header.extend(data[1:1 + missing])
+                position = 1 + missing
+                starting = self._header_packet()
+                self.header = []
+                if starting is None:
+                    self._error("header")
+                    self._restart(data, pointer)
+                    return
+                expected = self._header_at(position + starting.length + CRC_BYTES)
+            else:
+                expected = None
+        elif self.current is not None:
+            expected = self._header_at(position + self.remaining)
         else:
             expected = position
 
+        # on a mismatch the open packet gets no byte of this codeword
         if expected != pointer:
             self._error("pointer")
             self._abort()
-            if pointer_valid(pointer):
-                self._parse(data, pointer)
-            else:
-                self.in_sync = False
+            self._restart(data, pointer)
             return
 
-        if straddling is not None:
-            self.current = straddling
+        if starting is not None:
+            self._start(starting)
         self._parse(data, position)
+
+    @staticmethod
+    def _header_at(position):
+        return position if position < DATA_BYTES else POINTER_NONE
+
+    def _restart(self, data, pointer):
+        """Restarts at a valid pointer, or waits out of sync for the next codeword."""
+        self.in_sync = pointer_valid(pointer)
+        if self.in_sync:
+            self._parse(data, pointer)
 
     def _parse(self, data, position):
         while position < DATA_BYTES:
@@ -146,8 +163,7 @@ class Parser:
                     self._error("header")
                     self.in_sync = False
                     return
-                self.current = packet
-                self.remaining = packet.length + CRC_BYTES
+                self._start(packet)
                 continue
 
             take = min(self.remaining, DATA_BYTES - position)

@@ -67,7 +67,7 @@ class Receiver:
             FrameAssembler(config.h_active[s], config.v_active[s], config.stream_enable[s]) for s in range(2)
         ]
         self.router = Router(self.link_config, self.streams)
-        self.parser = Parser(on_packet=self.router.packet)
+        self.parser = Parser(on_packet=self.router.packet, on_start=self.router.start)
         self.codewords = []
         self.delivered = 0
         self.corrected = 0
@@ -75,7 +75,7 @@ class Receiver:
         self.events = []
 
     def apply_link_config(self, config):
-        """A new link-side configuration. The router takes it before the next packet."""
+        """A new link-side configuration. The router takes it at the next packet start."""
         self.router.apply(config)
 
     def feed(self, words, valid=None):

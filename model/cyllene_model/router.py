@@ -61,9 +61,10 @@ class Router:
         self.states = [ContextState() for _ in range(config.num_vc)]
         self.counters = RouterCounters()
         self.events = []
+        self.open = None
 
     def apply(self, config):
-        """A new configuration, loaded before the next packet."""
+        """A new configuration, loaded at the next packet start."""
         config.check()
         self.pending_config = config
 
@@ -77,8 +78,9 @@ class Router:
             before = old.context(index)
             after = new.context(index)
             stream = after.stream
-            size_changed = (old.h_active[stream], old.v_active[stream]) != (new.h_active[stream], new.v_active[stream])
-            if (before.enable, before.vc, before.stream) != (after.enable, after.vc, after.stream) or size_changed:
+            stream_changed = ((old.stream_enable[stream], old.h_active[stream], old.v_active[stream])
+                              != (new.stream_enable[stream], new.h_active[stream], new.v_active[stream]))
+            if (before.enable, before.vc, before.stream) != (after.enable, after.vc, after.stream) or stream_changed:
                 self.states[index] = ContextState()
         self.config = new
 
@@ -97,9 +99,16 @@ class Router:
         if packet.crc_ok:
             self.counters.context_packets[index] += 1
 
+    def start(self, packet):
+        """A packet begins. It is routed with the configuration that holds now."""
+        self._load_pending()
+        self.open = packet
+
     def packet(self, packet):
         """Takes one ReceivedPacket: complete, or aborted with the bytes that arrived."""
-        self._load_pending()
+        if packet is not self.open:
+            self._load_pending()
+        self.open = None
         if packet.type == TYPE_IDLE:
             return
         index = self._lookup(packet.vc)
@@ -107,7 +116,8 @@ class Router:
             self.counters.unmapped += 1
             self.events.append(("unmapped", packet))
             return
-        if packet.type not in VIDEO_TYPES:
+        stream = self.config.context(index).stream
+        if packet.type not in VIDEO_TYPES or not self.config.stream_enable[stream]:
             self._count_good(index, packet)
             return
         self._video(index, packet)

@@ -334,7 +334,7 @@ module tb_ahb #(
       if (address == base + 12'h00C) value = (32'd15 << 16) | 32'd5;
       if (address == base + 12'h010) value = 32'h3;
     end
-    if (address == A_TRK_CTRL) value = 32'h0000_8900;
+    if (address == A_TRK_CTRL) value = 32'h0000_CB00;
     if (address == A_TRK_CTRL + 12'h004) value = 32'd15099494;
     if (address == A_TRK_CTRL + 12'h008) value = 32'd15034063;
     if (address == A_TRK_CTRL + 12'h00C) value = 32'd15164925;
@@ -571,6 +571,28 @@ module tb_ahb #(
     hclk_step();
     ready_expected = 1'b1;
     read_check(A_IRQ_ENABLE, 32'h0000_0A5C);
+
+    // an address phase at the edge that ends the reset, while another slave holds hready high, has no effect
+    ready_expected = 1'b0;
+    reset_pulse();
+    @(posedge u_rst_hclk.stage1);
+    #1;
+    expect_equal("domain reset at the address phase", 32'(rst_hclk_n), 32'h0);
+    other_slave_ready = 1'b1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = A_IRQ_ENABLE;
+    ahb_hsize  = 3'd2;
+    hclk_step();
+    other_slave_ready = 1'b0;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0000_05A3;
+    expect_equal("hreadyout in the data phase of a transfer taken in reset", 32'(ahb_hreadyout), 32'h0);
+    hclk_step(2);
+    ready_expected = 1'b1;
+    read_check(A_IRQ_ENABLE, 32'h0);
 
     // the same with the block's own hreadyout on the bus: one wait, then the access completes
     ready_expected = 1'b0;

@@ -132,3 +132,42 @@ def test_straddling_header_with_a_wrong_pointer_is_never_started():
     # the restart lands in zero payload bytes, which pass as empty headers until the next pointer check
     assert parser.events[0] == (1, "pointer")
     assert [p.vc for p in parser.packets].count(2) == 0
+
+
+def test_mismatch_gives_the_open_packet_no_byte_of_the_codeword():
+    # the first packet fills codeword 0 after its header and ends at byte 161 of codeword 1
+    first = data_packet(1, 4, bytes(range(200)) * 2)
+    later = [data_packet(2, 4, bytes(30)) for _ in range(20)]
+    reference = LinkEncoder().encode([first] + later)
+    assert reference.data[1][0] == 162
+    for pointer in (100, 200, 255):
+        parser = parse(LinkEncoder().encode([first] + later, pointer_override={1: pointer}))
+        assert parser.events[0] == (1, "pointer")
+        assert parser.packets[0].aborted and len(parser.packets[0].payload) == 241
+
+
+def test_header_across_codewords_that_fails_restarts_at_the_pointer_beyond_it():
+    # the second header is split 2 + 2 across codewords 0 and 1, and the third packet starts at byte 55
+    first = data_packet(1, 4, bytes(237))
+    second = data_packet(2, 4, bytes(50))
+    third = data_packet(3, 4, bytes(range(20)))
+    second.corrupt_header(30)
+    link = LinkEncoder().encode([first, second, third, idle_packet(300)])
+    assert link.data[1][0] == 55
+    parser = parse(link)
+    assert parser.events == [(1, "header")]
+    assert payloads(parser)[:2] == sent([first, third])
+
+
+def test_invalid_pointer_or_one_inside_a_split_header_leaves_the_header_unchecked():
+    first = data_packet(1, 4, bytes(237))
+    second = data_packet(2, 4, bytes(50))
+    for corrupt in (False, True):
+        if corrupt:
+            second.corrupt_header(30)
+        for pointer in (1, 2, 0, 250):
+            link = LinkEncoder().encode([first, second, idle_packet(300)], pointer_override={1: pointer})
+            parser = parse(link)
+            # the split header is not checked, so no header error comes before the pointer error
+            assert parser.events[0] == (1, "pointer")
+            assert [p.vc for p in parser.packets].count(2) == 0

@@ -164,3 +164,50 @@ def test_changed_context_becomes_unaligned_between_packets():
     assert sinks[0].commands == [("frame_start",), ("pixels", 6)]
     router.packet(received(8, 3, 0, 0, 6))
     assert sinks[0].commands[-2:] == [("frame_start",), ("pixels", 6)]
+
+
+def test_wrong_length_is_a_position_error_even_when_cut_before_the_position():
+    router, sinks = make_router()
+    full_frame(router)
+    before = list(sinks[0].commands)
+    record = received(7, 1, 0, 0, 2, cut=2)
+    record.length = 9
+    router.packet(record)
+    assert router.counters.position_errors == 1
+    assert sinks[0].commands == before
+
+
+def disabled_stream_config(enable):
+    return LinkConfig(contexts=[Context(True, 7, 0), Context(True, 9, 1)], stream_enable=(enable, True),
+                      h_active=(H_ACTIVE, H_ACTIVE), v_active=(V_ACTIVE, V_ACTIVE))
+
+
+def test_disabled_stream_drops_video_without_position_checks_and_realigns_when_enabled():
+    router, sinks = make_router()
+    router.packet(received(7, 3, 0, 0, 6))
+    router.apply(disabled_stream_config(False))
+    router.packet(received(7, 1, 0, 6, 6))
+    router.packet(received(7, 1, 3, 0, 1))
+    assert router.counters.position_errors == 0
+    assert router.counters.context_packets[0] == 3
+    router.apply(disabled_stream_config(True))
+    router.packet(received(7, 1, 0, 6, 6))
+    assert sinks[0].commands == [("frame_start",), ("pixels", 6)]
+    router.packet(received(7, 3, 0, 0, 6))
+    assert sinks[0].commands[-2:] == [("frame_start",), ("pixels", 6)]
+
+
+def test_packet_in_progress_finishes_with_the_configuration_it_started_with():
+    router, sinks = make_router()
+    router.packet(received(7, 3, 0, 0, 6))
+    line = received(7, 1, 0, 6, 6)
+    router.start(line)
+    router.apply(LinkConfig(contexts=[Context(True, 8, 0), Context(True, 9, 1)],
+                            h_active=(H_ACTIVE, H_ACTIVE), v_active=(V_ACTIVE, V_ACTIVE)))
+    router.packet(line)
+    assert sinks[0].commands == [("frame_start",), ("pixels", 6), ("pixels", 6)]
+    # the next packet takes the new configuration, in which no context has VC 7
+    after = received(7, 1, 1, 0, 6)
+    router.start(after)
+    router.packet(after)
+    assert router.counters.unmapped == 1 and router.counters.context_packets[0] == 2

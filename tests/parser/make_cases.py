@@ -305,6 +305,11 @@ def case_errors(rng):
     for bad in (0, 246, 250, 254):
         link.fault(pointer=bad)
         traffic(10)
+    # codewords that begin on a packet boundary, with the pointer further on and with none
+    for moved in (3, 255):
+        link.fill()
+        link.fault(pointer=moved)
+        traffic(12)
     # a codeword inside one long packet, with a pointer where there is no header
     link.add(packet(3, 0, [rng.randrange(256) for _ in range(700)]))
     link.fault(pointer=100)
@@ -448,6 +453,11 @@ def case_router(rng):
         send(5, TYPE_LINE, 0, pixel, 30, frame=7)
         link.fault(pointer=2)
         pixel += 30
+    # a video packet of a wrong length that is cut before its position arrives is still a position error
+    link.fill()
+    link.align(241)
+    link.add(packet(5, TYPE_LINE, [0, 0, 0, 9, 1, 2, 3, 4]))
+    link.fault(pointer=255)
     link.fill()
     send(5, TYPE_LINE, 0, pixel, 30, frame=7)
     link.fill()
@@ -583,16 +593,17 @@ def case_random(rng):
 
 # situations of the parser rules that the cases must reach
 REQUIRED = [
-    "cut, started in an earlier word", "cut, started in the same word", "header check error", "length error",
-    "header error with the pointer ahead", "invalid pointer in sync", "invalid pointer out of sync",
-    "own header before the pointer or without one", "pointer before own header", "pointer inside a header",
-    "pointer out of sync", "resync or uncorrectable, packet open", "resync or uncorrectable, header open",
-    "start and end in one word",
+    "mismatch, packet open, pointer earlier", "mismatch, packet open, pointer later", "mismatch, no packet open",
+    "mismatch, header from the last codeword", "mismatch, pointer inside a header from the last codeword",
+    "header check error", "length error", "header error with the pointer ahead", "invalid pointer in sync",
+    "invalid pointer out of sync", "pointer out of sync", "resync or uncorrectable, packet open",
+    "resync or uncorrectable, header open", "start and end in one word",
 ]
 
 REQUIRED_ROUTER = [
     "aligned context changed", "routed packet aborted", "routed packet aborted with a partial pixel", "unmapped",
-    "position error, no position", "position error, rule 1", "aligned by a frame packet",
+    "position error, no position", "position error, length", "position error, length, cut before the position",
+    "position error, rule 1", "aligned by a frame packet",
     "realigned with a skip to the frame end", "frame packet at the frame end", "dropped while unaligned",
     "line packet at the frame end", "late packet", "skip to the packet",
 ]

@@ -50,7 +50,6 @@ class ParserModel:
         self.in_body = False
         self.header = []
         self.packet = None
-        self.word_tokens = []
         self.tokens = []
         self.good = 0
         self.header_errors = 0
@@ -68,15 +67,25 @@ class ParserModel:
     def note(self, situation):
         self.seen[situation] = self.seen.get(situation, 0) + 1
 
-    def cut(self):
-        """The open packet is cut short: this word's tokens of it are dropped."""
-        packet = self.packet
-        self.note("cut, started in an earlier word" if packet["start_word"] != self.word_number
-                  else "cut, started in the same word")
-        self.word_tokens = [entry for entry in self.word_tokens if entry[0] is not packet]
-        if packet["start_word"] != self.word_number:
-            self.word_tokens.append((packet, ("A",)))
-        self.packet = None
+    def expected_pointer(self, symbols, pointer):
+        """The first header that the own count places in this codeword, 255 if none, None when a header from
+        the last codeword fails its check and the pointer lies beyond it, and -1 when the pointer falls inside
+        that header."""
+        if self.in_body:
+            packet = self.packet
+            end = 1 + packet["length"] + 2 - (len(packet["bytes"]) - 4)
+        elif self.header:
+            missing = 4 - len(self.header)
+            if pointer <= missing:
+                return -1
+            header = self.header + symbols[1:1 + missing]
+            length = (header[1] << 8) | header[2]
+            if header_check(header[:3]) != header[3] or length > MAX_LENGTH:
+                return None
+            end = 1 + missing + length + 2
+        else:
+            end = 1
+        return end if end < DATA_BYTES else 255
 
     def codeword(self, codeword):
         pointer = codeword.symbols[0]
@@ -86,9 +95,7 @@ class ParserModel:
                       else "resync or uncorrectable, no packet open")
             if self.sync and self.in_body:
                 self.tokens.append(("A",))
-            self.sync = False
-            self.first_open = False
-            self.packet = None
+            self.lose_sync()
             self.word_number += WORDS
             return
         if pointer == 0 or 246 <= pointer <= 254:
@@ -96,38 +103,48 @@ class ParserModel:
             self.pointer_errors += 1
             if self.sync and self.in_body:
                 self.tokens.append(("A",))
-            self.sync = False
-            self.first_open = False
-            self.packet = None
+            self.lose_sync()
         else:
-            self.first_open = True
+            self.first_open = pointer != 255
+            if self.sync:
+                expected = self.expected_pointer(codeword.symbols, pointer)
+                if expected is not None and expected != pointer:
+                    # the open packet gets no byte of this codeword, and the parser restarts at the pointer
+                    self.note("mismatch, pointer inside a header from the last codeword" if expected == -1
+                              else "mismatch, header from the last codeword" if self.header
+                              else "mismatch, packet open, pointer earlier" if self.in_body and pointer < expected
+                              else "mismatch, packet open, pointer later" if self.in_body
+                              else "mismatch, no packet open")
+                    self.pointer_errors += 1
+                    if self.in_body:
+                        self.tokens.append(("A",))
+                    self.lose_sync()
+                    self.first_open = pointer != 255
         for word in range(WORDS):
-            self.word_tokens = []
             for lane in range(5):
                 symbol = 5 * word + lane
                 if 1 <= symbol < DATA_BYTES:
                     self.byte(codeword.symbols[symbol], symbol == pointer)
-            self.tokens.extend(token for _, token in self.word_tokens)
             self.word_number += 1
+
+    def lose_sync(self):
+        self.sync = False
+        self.first_open = False
+        self.in_body = False
+        self.header = []
+        self.packet = None
 
     def byte(self, value, pointer_here):
         if self.first_open and pointer_here:
-            if not (self.sync and not self.in_body and not self.header):
-                self.note("pointer before own header" if self.sync else "pointer out of sync")
-                if self.sync and self.header:
-                    self.note("pointer inside a header")
-                if self.sync:
-                    self.pointer_errors += 1
-                if self.sync and self.in_body:
-                    self.cut()
+            if not self.sync:
+                self.note("pointer out of sync")
                 self.sync = True
                 self.in_body = False
                 self.header = []
+            else:
+                # the check at the start of the codeword leaves no other case in sync
+                assert not self.in_body and not self.header
             self.first_open = False
-        elif self.first_open and self.sync and not self.in_body and not self.header:
-            self.note("own header before the pointer or without one")
-            self.pointer_errors += 1
-            self.sync = False
         if not self.sync:
             return
         if not self.in_body:
@@ -141,10 +158,11 @@ class ParserModel:
                         self.note("header error with the pointer ahead")
                     self.header_errors += 1
                     self.sync = False
+                    self.header = []
                     return
                 self.packet = {"bytes": list(self.header), "length": length,
                                "start_word": self.word_number}
-                self.word_tokens.append((self.packet, ("S", self.header[0] >> 4, self.header[0] & 15, length)))
+                self.tokens.append(("S", self.header[0] >> 4, self.header[0] & 15, length))
                 self.in_body = True
                 self.header = []
             return
@@ -152,7 +170,7 @@ class ParserModel:
         packet["bytes"].append(value)
         index = len(packet["bytes"]) - 4
         if index <= packet["length"]:
-            self.word_tokens.append((packet, ("D", value)))
+            self.tokens.append(("D", value))
         if index == packet["length"] + 2:
             body = packet["bytes"]
             received = (body[-2] << 8) | body[-1]
@@ -163,7 +181,7 @@ class ParserModel:
                 self.good += 1
             else:
                 self.crc_errors += 1
-            self.word_tokens.append((packet, ("E", crc_ok)))
+            self.tokens.append(("E", crc_ok))
             self.in_body = False
             self.packet = None
 
@@ -239,6 +257,8 @@ class RouterModel:
             self.packet = None
         elif kind == "A":
             packet = self.packet
+            if packet and packet["misfit"] and packet["payload"] < 4:
+                self.note("position error, length, cut before the position")
             if packet and packet["route"]:
                 self.note("routed packet aborted with a partial pixel" if packet["residue"]
                           else "routed packet aborted")
@@ -258,16 +278,19 @@ class RouterModel:
         video = (ctx is not None and packet_type in (TYPE_LINE, TYPE_FIRST, TYPE_FRAME)
                  and config.stream_enable[config.stream[ctx]])
         stream = config.stream[ctx] if ctx is not None else 0
+        length_good = length >= 7 and (length - 4) % 3 == 0
         self.packet = {"hit": ctx is not None, "ctx": ctx, "type": packet_type, "length": length,
-                       "video": video and length >= 4, "stream": stream,
+                       "video": video and length_good, "stream": stream,
                        "h": config.h_active[stream], "v": config.v_active[stream],
+                       "misfit": video and not length_good, "payload": 0,
                        "position": [], "residue": [], "route": False}
-        if video and length < 4:
-            self.note("position error, no position")
+        if video and not length_good:
+            self.note("position error, length" if length >= 4 else "position error, no position")
             self.position_errors += 1
 
     def data(self, value):
         packet = self.packet
+        packet["payload"] += 1
         if not packet["video"]:
             return
         if len(packet["position"]) < 4:
@@ -292,7 +315,7 @@ class RouterModel:
         ctx = packet["ctx"]
         out = self.out[packet["stream"]]
         count = (length - 4) // 3
-        good = (length >= 7 and (length - 4) % 3 == 0 and pixel + count <= h_active and line < v_active)
+        good = pixel + count <= h_active and line < v_active
         if kind == TYPE_FRAME and (line, pixel) != (0, 0):
             good = False
         if kind == TYPE_FIRST and pixel != 0:
