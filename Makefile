@@ -16,7 +16,7 @@ model-test:
 lint:
 	mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module cyllene_des \
-	  -Mdir $(BUILD)/lint $(RTL_FILES)
+	  -Mdir $(BUILD)/lint tests/lint/waivers.vlt tests/lint/kit_cells.sv $(RTL_FILES)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

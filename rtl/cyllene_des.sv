@@ -1,6 +1,6 @@
-import cyl_pkg::*;
-
-module cyllene_des #(
+module cyllene_des
+  import cyl_pkg::*;
+#(
   parameter int NUM_VC = 4
 ) (
   input  logic        link_clk,
@@ -532,31 +532,27 @@ module cyllene_des #(
 
   assign cnt_vc_packets_all = {{(16*(MAX_VC-NUM_VC)){1'b0}}, cnt_vc_packets};
 
-  assign cnt_link_live = {
-    cnt_vc_packets_all,
-    cnt_overflow[1],
-    cnt_overflow[0],
-    cnt_pos_err,
-    cnt_unmapped,
-    cnt_ptr_err,
-    cnt_crc_err,
-    cnt_hdr_err,
-    cnt_packets,
-    cnt_cw_uncorr,
-    cnt_cw_corrected,
-    cnt_discard,
-    cnt_lock_loss
-  };
+  assign cnt_link_live[16*CNT_LOCK_LOSS    +: 16] = cnt_lock_loss;
+  assign cnt_link_live[16*CNT_DISCARD      +: 16] = cnt_discard;
+  assign cnt_link_live[16*CNT_CW_CORRECTED +: 16] = cnt_cw_corrected;
+  assign cnt_link_live[16*CNT_CW_UNCORR    +: 16] = cnt_cw_uncorr;
+  assign cnt_link_live[16*CNT_PACKETS      +: 16] = cnt_packets;
+  assign cnt_link_live[16*CNT_HDR_ERR      +: 16] = cnt_hdr_err;
+  assign cnt_link_live[16*CNT_CRC_ERR      +: 16] = cnt_crc_err;
+  assign cnt_link_live[16*CNT_PTR_ERR      +: 16] = cnt_ptr_err;
+  assign cnt_link_live[16*CNT_UNMAPPED     +: 16] = cnt_unmapped;
+  assign cnt_link_live[16*CNT_POS_ERR      +: 16] = cnt_pos_err;
+  assign cnt_link_live[16*CNT_OVERFLOW0    +: 16] = cnt_overflow[0];
+  assign cnt_link_live[16*CNT_OVERFLOW1    +: 16] = cnt_overflow[1];
+  assign cnt_link_live[16*CNT_VC0          +: 16*MAX_VC] = cnt_vc_packets_all;
 
-  assign cnt_pix_live = {
-    occupancy[1],
-    occupancy[0],
-    pll_ffw,
-    cnt_realign[1],
-    cnt_realign[0],
-    cnt_underflow[1],
-    cnt_underflow[0]
-  };
+  assign cnt_pix_live[CNT_UNDERFLOW0 +: 16] = cnt_underflow[0];
+  assign cnt_pix_live[CNT_UNDERFLOW1 +: 16] = cnt_underflow[1];
+  assign cnt_pix_live[CNT_REALIGN0   +: 16] = cnt_realign[0];
+  assign cnt_pix_live[CNT_REALIGN1   +: 16] = cnt_realign[1];
+  assign cnt_pix_live[SNAP_FFW       +: 24] = pll_ffw;
+  assign cnt_pix_live[SNAP_OCC0      +: 10] = occupancy[0];
+  assign cnt_pix_live[SNAP_OCC1      +: 10] = occupancy[1];
 
   cyl_cnt_capture #(
     .WIDTH (CNT_LINK_W)
