@@ -88,7 +88,8 @@ After the last required frame the bench takes a pixel-side snapshot. Underflow c
 expected range, and each realignment counter must equal the number of frames that the panel checker saw start after
 waiting for alignment. After the last link word and a pause of 300 link cycles it takes a link-side snapshot and
 compares all 20 link-side counters with the model. It then reads IRQ_STATUS against the link events that the model
-raised, checks ``irq``, clears every bit and checks that ``irq`` falls.
+raised and the realignment of each stream, checks ``irq``, clears every bit and checks that ``irq`` falls. No stream
+realigns after the last link word, so the realignment bits must still be clear 40 ``hclk`` cycles later.
 
 AHB
 ---
@@ -101,7 +102,8 @@ Forwarding bus and PLL word
 ---------------------------
 
 ``fwd_in`` takes a random word in every link cycle, and ``fwd_out`` must show it exactly two cycles later. In reset
-``fwd_out`` must be zero. ``pll_ffw`` may change only with ``pll_ffw_upd``, which is never high for two cycles, gives
+``fwd_out`` must be zero, and it must stay zero through the third link edge after ``rst_n`` rises, because the link
+domain leaves reset at the second edge at the earliest and the bus has two stages. ``pll_ffw`` may change only with ``pll_ffw_upd``, which is never high for two cycles, gives
 at most one update per line of the master stream, and holds the reset nominal word in reset. With tracking disabled
 ``pll_ffw`` must equal the applied nominal word, and with tracking enabled it must stay within the applied range once
 the loop has sampled with the new fields.
@@ -118,7 +120,9 @@ pixel-side snapshot, searches the sample that gives ``pll_ffw`` from its own int
 on with that sample. A word that no sample gives is an error, so a fault in the integrator, its carry, the limits or
 the shifts shows at the first sample that it touches. At a limit the sample is not known, and the bench carries every
 integrator that the limit allows. SNAP_FFW must equal ``pll_ffw``, and SNAP_OCC, read a few dozen cycles after the
-sample, must lie within 64 words of the sample found. The run uses a long horizontal blanking, so that no packet
+sample, must lie within 64 words of the sample found, or at a limit within 64 words of a sample that reaches the
+limit. The snapshot is polled with reads of SNAP and SNAP_FFW back to back, and a SNAP_FFW read right after a read
+that shows the busy bit must return the previous snapshot. The run uses a long horizontal blanking, so that no packet
 arrives near the sample, and limits that both ends of the range reach. The expected words are not taken from the
 model's line-level occupancy, because the synchronized write pointer arrives two or three cycles late and one sample
 would differ by a word.
@@ -156,7 +160,7 @@ Runs
      - DR-7
      - marker loss, relock, ``phy_valid`` gaps
    * - ``packets``
-     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid and wrong pointers, CRC errors, unmapped VCs, data packets, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
+     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
      - DR-2, DR-6, DR-7
      - header, pointer and CRC failures, byte lanes, unmapped VCs
    * - ``overflow``
@@ -164,7 +168,7 @@ Runs
      - DR-8
      - overflow, underflow
    * - ``config``
-     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, stream 1 disabled and enabled again, and a context moved to another VC between packets.
+     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, stream 1 disabled and enabled again, a context moved to another VC between packets, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame.
      - DR-9
      - configuration changes, stream disable
    * - ``ahb``
@@ -254,3 +258,58 @@ the kit's SRAM macros and clock gate cell) and started with ``+test=<run> +perio
 The checks were each seen to fail once on a copy of the RTL with a planted fault: a dropped carry in the PI loop's
 integrator failed ``track_open`` at its first sample, an HS pulse one cycle too long failed ``workload`` at the
 first line, and a wait state after IDLE transfers failed the AHB checker in ``ahb``.
+
+Mutants
+=======
+
+``signoff run signoff/cyllene_des.toml --only coverage,mutants`` draws 30 mutants over the whole design and 20 more in
+control logic. A mutant is caught when a run fails or hangs.
+
+======= =========== ===========
+draw    needed      caught
+======= =========== ===========
+all     26 of 30    25 of 30
+control 14 of 20    19 of 20
+======= =========== ===========
+
+The all draw misses its bar by one mutant. Its five survivors and the one of the control draw are listed at the end
+of this section.
+
+These checks were added for mutants that had survived, and each was seen to fail on its mutant.
+
+======================================================== ========================================================== ================
+mutant                                                   check                                                      run
+======================================================== ========================================================== ================
+pixel snapshot copied while its acknowledge is in flight SNAP_FFW read right after a SNAP read that shows busy       ``track_open``
+link domain released by the raw ``rst_n``                ``fwd_out`` zero through the third link edge after reset   every run
+pending event of realign 1 never cleared                 realign bits still clear 40 ``hclk`` cycles after clearing every run
+``pll_ffw`` set to TRK_FFW_MAX at every sample           a word at a limit needs a sample near SNAP_OCC             ``track_open``
+late end lost for a packet whose header crosses a word   CNT_VC after short packets with such headers               ``packets``
+context stream loaded before the router takes the apply  contexts swapped between the streams                       ``config``
+======================================================== ========================================================== ================
+
+The first five survivors below change no port behaviour that the specification defines.
+
+* ``A_REN`` of bank 0 of the decoder buffer held high. The macro then drives the written word on its output during
+  writes. A bank is never read while it is written, and the read pipeline takes a bank's output only in the cycles
+  of its own reads, so the extra output is never used.
+* The clear-request synchronizer of the packer of stream 1 without reset. The unpacker drives its clear request high
+  from reset until it has cleared its buffer after an apply, so the synchronizer only passes that level two link
+  cycles early, to registers that hold their reset values already.
+* The pixel clock gate of stream 0 held open. A disabled stream's unpacker stays off and its timing generator stays
+  stopped, so the registers on that clock keep their values, and the synchronizers that it runs are read only after
+  the 512 cycles in which a new enable clears the buffer. Only the power changes.
+* The upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors, which the
+  ``packets`` run checks with 246, 249 and 254. The mutant also arms a restart at pointers 246 to 255. For 246 to 249
+  the restart falls in lanes 1 to 4 of word 49, which carry parity, and the invalid pointer has already blocked every
+  restart in that codeword. For 250 to 255 it falls beyond word 49, which never comes.
+* In the control draw, the router's write position advanced by the pixels of a dropped packet. That position is used
+  only while an accepted packet is routed, and the acceptance loads it on the same edge.
+
+The sixth, the frame-start pointer of stream 1 published without its hold, does change the panel outputs, but only
+where the design itself departs from the pixel-side rules. The hold delays a second frame start that follows within
+eight link cycles, and the pixel side takes every toggle either way. The one case found in which the ports differ is
+a frame cut short by a second type 3 packet whose skip overflows the buffer. The pixel side then seeks and clears the
+word of the second frame start before the held pointer arrives, so the design discards that frame start and waits
+for the next one, while the mutant aligns at once as the specification describes. The bench cannot require the
+design's outcome there, so it has no run that tells the two apart.

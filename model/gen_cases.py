@@ -81,6 +81,7 @@ IRQ_UNCORRECTABLE = 3
 IRQ_PACKET_ERROR = 4
 IRQ_ROUTING_ERROR = 5
 IRQ_OVERFLOW = (6, 7)
+IRQ_REALIGN = (10, 11)
 
 # params flags
 FLAG_WORKLOAD = 1 << 0
@@ -210,7 +211,7 @@ class Case:
             self.read_range(CNT_UNDERFLOW[stream], *underflow[stream])
             self.op(OP_REALIGNS, stream)
 
-    def check_link_irq(self, receiver, overflow=(False, False), cleared=0):
+    def check_link_irq(self, receiver, overflow=(False, False), cleared=0, realigned=(True, True)):
         expected = 0
         kinds = {event.kind for event in receiver.framer.events}
         if "lock_lost" in kinds:
@@ -229,15 +230,20 @@ class Case:
         for stream in range(2):
             if overflow[stream]:
                 expected |= 1 << IRQ_OVERFLOW[stream]
+            if realigned[stream]:
+                expected |= 1 << IRQ_REALIGN[stream]
         expected &= ~cleared
         self.write(IRQ_ENABLE, 0x0FF)
-        self.read(IRQ_STATUS, expected, 0x0FF)
+        self.read(IRQ_STATUS, expected, 0xCFF)
         self.op(OP_WAIT_HCLK, 0, 4)
-        self.op(OP_IRQ, 0, 1 if expected else 0)
+        self.op(OP_IRQ, 0, 1 if expected & 0x0FF else 0)
         self.write(IRQ_STATUS, 0xFFF)
         self.read(IRQ_STATUS, 0, 0x0FF)
         self.op(OP_WAIT_HCLK, 0, 4)
         self.op(OP_IRQ, 0, 0)
+        # no stream realigns after the last link word, so the realign bits stay clear
+        self.op(OP_WAIT_HCLK, 0, 40)
+        self.read(IRQ_STATUS, 0, 0xCFF)
 
     # link words
     def set_link(self, link, trailing_invalid=8):
@@ -476,6 +482,23 @@ def replace_idle(packets, start, replacement):
     raise ValueError(f"no idle packet of {need} bytes from index {start}")
 
 
+def place_in_lane(packets, start, packet, lane):
+    """Puts packet in place of an idle packet from index start, with its header from the given byte lane of a link
+    word inside a codeword; returns its index."""
+    offsets = packet_offsets(packets)
+    for index in range(start, len(packets)):
+        idle = packets[index]
+        if idle.type != 15 or idle.header_xor or idle.length_override is not None:
+            continue
+        for pad in range(6, idle.length - packet.length + 1):
+            rest = idle.length - pad - packet.length
+            data_byte = 1 + (offsets[index] + pad) % PACKET_BYTES_PER_CODEWORD
+            if (rest == 0 or rest >= 6) and data_byte % 5 == lane and 5 <= data_byte < 235:
+                packets[index:index + 1] = [idle_packet(pad - 6), packet] + ([idle_packet(rest - 6)] if rest else [])
+                return index + 1
+    raise ValueError(f"no idle packet from index {start} puts {packet.length} bytes in lane {lane}")
+
+
 def video_frames(packets, stream):
     """Index of the first packet of each frame of one stream."""
     return [i for i, p in enumerate(packets) if p.stream == stream and p.type == 3]
@@ -563,6 +586,12 @@ def case_packets():
         else:
             packet = data_packet(vc, kind, bytes(int(v) for v in case.rng.integers(0, 256, size=length)))
         begin = replace_idle(packets, begin, [packet]) + 2
+    # short packets of mapped VCs that end in the word in which their header ends, one word after it begins
+    short = []
+    for number, (lane, size) in enumerate([(2, 0), (2, 1), (2, 2), (3, 0), (3, 1), (4, 0)] * 2):
+        packet = data_packet((3, 5)[number % 2], 6, bytes(int(v) for v in case.rng.integers(0, 256, size=size)))
+        begin = place_in_lane(packets, begin, packet, lane) + 2
+        short.append(packet)
 
     # position errors on mapped VCs
     begin = video_frames(packets, 1)[2]
@@ -599,11 +628,17 @@ def case_packets():
     link = LinkEncoder().encode(packets, trailing_marker=True)
     offsets = packet_offsets(packets)
     frame_codeword = offsets[video_frames(packets, 0)[2]] // PACKET_BYTES_PER_CODEWORD
-    overrides = {frame_codeword + 3: 0, frame_codeword + 9: 250}
+    overrides = {frame_codeword + 3: 0, frame_codeword + 9: 250, frame_codeword + 21: 246, frame_codeword + 27: 249,
+                 frame_codeword + 33: 254}
     # a valid pointer that disagrees with the parser's count
     overrides[frame_codeword + 15] = 7
     link = LinkEncoder().encode(packets, pointer_override=overrides)
 
+    # each short packet begins in one word and ends in the next, within one codeword
+    for index in [i for i, p in enumerate(packets) if any(p is q for q in short)]:
+        first, last = offsets[index], offsets[index] + packets[index].length - 1
+        assert first // PACKET_BYTES_PER_CODEWORD == last // PACKET_BYTES_PER_CODEWORD
+        assert (1 + last % PACKET_BYTES_PER_CODEWORD) // 5 == (1 + first % PACKET_BYTES_PER_CODEWORD) // 5 + 1
     lanes_start = {(1 + o % PACKET_BYTES_PER_CODEWORD) % 5 for o in offsets}
     lanes_end = {(1 + (o + p.length - 1) % PACKET_BYTES_PER_CODEWORD) % 5 for o, p in zip(offsets, packets)}
     assert lanes_start == lanes_end == set(range(5)), (lanes_start, lanes_end)
@@ -611,7 +646,8 @@ def case_packets():
     contexts, config = two_streams(timing)
     receiver = receive(link, config)
     counters = receiver.parser.counters
-    assert counters.header_errors >= 2 and counters.crc_errors >= 3 and counters.pointer_errors >= 3, counters
+    assert counters.header_errors >= 2 and counters.crc_errors >= 3 and counters.pointer_errors >= 6, counters
+    assert sum(1 for p in receiver.parser.packets if p.type == 6 and p.crc_ok) == len(short)
     assert receiver.router.counters.unmapped > 0 and receiver.router.counters.position_errors >= 5
 
     case.set_link(link)
@@ -664,46 +700,57 @@ def case_overflow():
 
 
 def case_config():
-    """Timing, polarity and routing changes while running, a write right after apply, and a stream disabled."""
+    """Timing, polarity and routing changes while running, a write right after apply, a stream disabled, and the
+    contexts swapped between the streams."""
     case = Case("config", 7)
     timing = BASE
     changed = PanelTiming(**{**timing.__dict__, "h_sync": 12, "h_back": 12, "hs_active_high": False,
                              "vs_active_high": False})
-    frames = [random_frames(case.rng, 7, timing) for _ in range(2)]
+    frames = [random_frames(case.rng, 9, timing) for _ in range(2)]
     source = Source([StreamSpec(3, frames[0], 0), StreamSpec(5, frames[1], 1)], timing=timing, pixel_hz=PIXEL_HZ,
                     link_hz=LINK_HZ, tail_lines=12)
     packets = source.packets()
-    for packet in packets[video_frames(packets, 0)[4]:]:
+    starts = [video_frames(packets, stream) for stream in range(2)]
+    for packet in packets[starts[0][4]:]:
         if packet.stream == 0:
             packet.vc = 7
+    # the first packet of frame 7 of VC 7 is lost, so only a context that stayed aligned would take that frame
+    packets[starts[0][7]] = idle_packet(len(packets[starts[0][7]].payload))
     link = LinkEncoder().encode(packets)
     offsets = packet_offsets(packets)
 
     def window(stream, frame):
         """Link word in the blanking before a frame of a stream, after the previous frame's last packet."""
-        first = video_frames(packets, stream)[frame]
+        first = starts[stream][frame]
         last = max(i for i in range(first) if packets[i].stream == stream)
         return (word_of_byte(link, offsets[last] + packets[last].length) + word_of_byte(link, offsets[first])) // 2
 
     disable = window(1, 3)
     remap = window(0, 4)
     enable = window(1, 5)
+    swap = window(0, 7)
     contexts, config = two_streams(timing)
     remapped = [Context(True, 7, 0), Context(True, 5, 1)]
+    swapped = [Context(True, 7, 1), Context(True, 5, 0)]
 
-    def remap_action(receiver):
-        config.contexts = remapped
-        receiver.apply_link_config(LinkConfig(contexts=remapped, stream_enable=config.stream_enable,
-                                              h_active=config.h_active, v_active=config.v_active))
+    def load_contexts(new):
+        def action(receiver):
+            config.contexts = new
+            receiver.apply_link_config(LinkConfig(contexts=new, stream_enable=config.stream_enable,
+                                                  h_active=config.h_active, v_active=config.v_active))
+        return action
 
     receiver = Receiver(config, FILL)
     words = list(link.words) + [0] * 8
     valid = list(link.valid) + [False] * 8
     feed_with_changes(receiver, words, valid, [
         (disable, set_stream_enable(config, 1, False)),
-        (remap, remap_action),
+        (remap, load_contexts(remapped)),
         (enable, set_stream_enable(config, 1, True)),
+        (swap, load_contexts(swapped)),
     ])
+    # stream 0 takes VC 5 from frame 7 on, and stream 1 skips frame 7 of VC 7
+    assert len(receiver.frames(0)) == 9 and len(receiver.frames(1)) == 6
 
     case.set_link(link)
     case.flags |= FLAG_STOPS[1]
@@ -729,10 +776,15 @@ def case_config():
     case.op(OP_WAIT_LINK, 0, enable)
     case.write(STREAM_EN, 3)
     case.apply(3)
+    # both contexts change stream between frames and start unaligned
+    case.op(OP_WAIT_LINK, 0, swap)
+    case.write(CTX, context_word(swapped[0]))
+    case.write(CTX + 4, context_word(swapped[1]))
+    case.apply(1)
     standard_end(case, receiver)
     case.add_frames(receiver, 0)
-    case.add_frames(receiver, 1, required=(1, 2, 4))
-    print(f"config: windows at words {disable}, {remap}, {enable}; frames {len(receiver.frames(0))} and "
+    case.add_frames(receiver, 1, required=(1, 2, 4, 5))
+    print(f"config: windows at words {disable}, {remap}, {enable}, {swap}; frames {len(receiver.frames(0))} and "
           f"{len(receiver.frames(1))}")
     return case
 
