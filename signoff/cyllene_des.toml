@@ -1,0 +1,86 @@
+include = "signoff/cyllene_des.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/cyllene_des.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in operation: the quarter of the chain clock's period outside that shift mode gives them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through a two-stage synchronizer per clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw reset to every clear so that scan controls it; the tester holds it released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_stream*.u_packer.wr_ptr_gray", "g_stream*.u_stream_out.u_unpacker.rd_ptr_gray"]
+reason = "line-buffer pointers in Gray code, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_stream*.u_packer.fs_toggle", "g_stream*.u_packer.clr_ack", "g_stream*.u_packer.realign_req", "g_stream*.u_stream_out.u_unpacker.clr_req"]
+reason = "frame-start toggle, realign toggle and the pointer clear handshake, levels held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_stream*.u_packer.fs_ptr"]
+reason = "frame-start address, held from its toggle until the next one and captured after the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_link_req", "u_ahb_regs.cfg_pix_req", "u_ahb_regs.snap_link_req", "u_ahb_regs.snap_pix_req", "u_cfg_link.req_seen", "u_cfg_pix.req_seen", "u_snap_link.ack", "u_snap_pix.ack"]
+reason = "configuration apply and counter snapshot, request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_link_shadow", "u_ahb_regs.cfg_pix_shadow", "u_ahb_regs.snap_link_clear", "u_ahb_regs.snap_pix_clear"]
+reason = "configuration shadows and the clear bit, held by the slave from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snap_link.held", "u_snap_pix.held"]
+reason = "counter snapshots, held from the capture until the next request and copied after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_ev_link*.u_event_sync.src_req", "g_ev_link*.u_event_sync.dst_ack", "g_ev_pix*.u_event_sync.src_req", "g_ev_pix*.u_event_sync.dst_ack"]
+reason = "interrupt events, a request toggle per event and its acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_front.stat_locked", "g_stream*.u_stream_out.u_timing.running"]
+reason = "lock and alignment status, slow levels read as register bits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,65 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR_EXE ?= laypnr
+VIEWER_EXE ?= openroad
+
+BUILD ?= build
+PYTHON ?= python3
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIGNOFF_CONFIG ?= signoff/cyllene_des.toml
+
+NUM_VC ?= 4
+PLANNED_CELLS ?= 31000
+SYNTH_THREADS ?= 4
+SYNTH_DIR := $(BUILD)/syn
+EQCHECK_DIR := $(BUILD)/eqcheck
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: synth eqcheck early FORCE
+
+# a new NUM_VC rebuilds the netlist
+$(SYNTH_DIR)/parameters: FORCE
+	@mkdir -p $(@D)
+	@echo "NUM_VC=$(NUM_VC)" | cmp -s - $@ || echo "NUM_VC=$(NUM_VC)" > $@
+
+$(SYNTH_DIR)/cyllene_des.v: $(SYNTH_DIR)/parameters design.json tools/synth.tcl constraints/func.sdc \
+  constraints/crossings.sdc constraints/scan_ports.sdc $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(GATESYN) tools/synth.tcl files $(SYNTH_DIR)/files.f sdc constraints/func.sdc num_vc $(NUM_VC) \
+	  threads $(SYNTH_THREADS) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep 'no register matches' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/cyllene_des.v scripts/cell_count.py
+	$(PYTHON) scripts/cell_count.py $(SYNTH_DIR)/cyllene_des.hier.v --liberty $(CELL_LIB) --top cyllene_des \
+	  --planned $(PLANNED_CELLS) > $@.tmp
+	mv $@.tmp $@
+	@tail -5 $@
+
+synth: $(SYNTH_DIR)/cyllene_des.v $(SYNTH_DIR)/cell_count.txt
+
+# the netlist of synthesis, or of a later step with its chains stitched; scan outputs are compared in neither
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/cyllene_des.v
+
+# the checker refuses linked paths and inputs in its own folder, so it runs in the real folder on copies
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/cyllene_des.v
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top cyllene_des -G NUM_VC=$(NUM_VC) $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) \
+	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py $(EQCHECK_NETLIST) --top cyllene_des --port scan_out \
+	  --output $(EQCHECK_DIR)/in/cyllene_des.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	sed 's|@KIT@|$(KIT_REF)|g' tools/eqcheck/cyllene_des.yaml > $(EQCHECK_DIR)/job.yaml
+	cd "$$(readlink -f $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	@grep -i 'verdict' $(EQCHECK_DIR)/run.log
+
+early: $(SYNTH_DIR)/cyllene_des.v
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/cyllene_des.v --out $(BUILD)/signoff/early
