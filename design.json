@@ -2,6 +2,7 @@
   "top": "cyllene_des",
   "files": [
     "rtl/cyl_pkg.sv",
+    "rtl/cyl_gf_pkg.sv",
     "rtl/cyl_sync.sv",
     "rtl/cyl_rst_sync.sv",
     "rtl/cyl_clkgate.sv",

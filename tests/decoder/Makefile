@@ -9,7 +9,7 @@ SRAM_MODEL ?= own
 OBJ ?= $(BUILD)/obj_$(SRAM_MODEL)_seed$(SEED)
 
 RTL_DIR ?= $(ROOT)/rtl
-RTL := $(addprefix $(RTL_DIR)/,cyl_clkgate.sv cyl_sram_sp64x64.sv cyl_rx_front.sv cyl_rs_syndrome.sv \
+RTL := $(addprefix $(RTL_DIR)/,cyl_gf_pkg.sv cyl_clkgate.sv cyl_sram_sp64x64.sv cyl_rx_front.sv cyl_rs_syndrome.sv \
   cyl_rs_solver.sv cyl_rs_chien.sv cyl_rs_buffer.sv cyl_rs_decoder.sv cyl_descrambler.sv)
 
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
