@@ -6,9 +6,9 @@ SIGNOFF_CONFIG := signoff/cyllene_des.toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: ci model-test lint bench bench-mutants signoff clean
+.PHONY: ci model-test lint bench unit-benches signoff clean
 
-ci: model-test lint bench synth early eqcheck place check-floorplan
+ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -19,10 +19,13 @@ lint:
 	  -Mdir $(BUILD)/lint tests/lint/waivers.vlt tests/lint/kit_cells.sv $(RTL_FILES)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+unit-benches:
+	$(MAKE) -C tests/decoder run
+	$(MAKE) -C tests/parser run
+	$(MAKE) -C tests/stream
+	$(MAKE) -C tests/ahb
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
