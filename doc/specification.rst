@@ -355,3 +355,64 @@ Scan has eight chains. No chain crosses a clock domain, so the chains are shared
 their flip-flops and balanced within each domain. Flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location after the first global placement. No chain ends on the first stage of a synchronizer. The
 ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at 40 ns.
+
+Floorplan
+=========
+
+The core is a rectangle of width to height 1.6. Its size follows from the synthesized netlist: the standard-cell
+area at the start of placement, with every flip-flop counted as its scan flip-flop, is 52% of the placeable area,
+which is the core less each macro with a 20 um ring around it. ``flow/outline.py`` computes it, and the result is
+frozen at RTL freeze. The sign-off figure ``utilisation_pct`` counts cells and macros over the whole core and
+reads about 61% at the start.
+
+.. code-block:: text
+
+                               north edge (no pins)
+   +------------------------------------------+-----------------------------+--+
+   | DB0  R0 (pins down)                      |  LB0a  R0 (pins down)       |  |
+   | bank channel, 80 um: capture, write, ties|  stream 0 channel           |  | pnl0_*
+   | DB1  MX (pins up)                        |  LB0b  MX (pins up)         |  |
+ W | DB2  R0 (pins down), back to back w. DB1 +-----------------------------+  | E
+   |                                          |  centre channel: stage B    |  | fwd_out
+ phy_  front end   decoder core   descrambler +-----------------------------+  |
+ fwd_in ===== stage A ===== corridor =====>   |  LB1a  R0 (pins down)       |  |
+   |  parser   VC router   clock tracking     |  stream 1 channel           |  | pnl1_*
+   |  AHB slave                               |  LB1b  MX (pins up)         |  |
+   +------------------------------------------+-----------------------------+--+
+      south edge, west part: ahb_*, irq, hclk, rst_n, pll_*, pix_clk, scan_*, test_mode
+
+The three delay-buffer banks stand at the north-west corner, 40 um from the west edge. DB0 and DB1 face each other
+across an 80 um bank channel that is open for placement and holds the capture and write registers. DB2 lies back to
+back with DB1 and faces the decoder core. The four line-buffer macros form an east column 30 um from the east edge.
+Each stream's pair faces across its channel, which holds the packer's write registers and the unpacker's capture
+registers, and the centre channel between the two pairs holds forwarding stage B. Stage A is held within 100 um of
+the west pins and stage B within 100 um of the east pins by placement regions.
+
+Halos are hard on the blank sides of the macros and narrow on the pin sides. Where a blank side lies nearer the
+core edge than the least channel of 60 um, the blockage runs on to the edge, because the strip beside it otherwise
+took cells whose wires overflowed the vertical layers. The floorplan script finds macros and ports by name
+pattern and computes every position from the die and the LEF sizes. The trials that set these choices are recorded
+under ``runs/placement``.
+
+Power grid
+==========
+
+========== ============ ========= =================================================================================
+layer      direction    width     use
+========== ============ ========= =================================================================================
+Metal1     horizontal   rail      standard-cell rails, fed by via stacks under every TopMetal1 strap
+Metal5     horizontal   1.6 um    over the SRAMs only, 12.6 um pitch, joining their Metal4 supply pins
+TopMetal1  vertical     2.2 um    straps at 20 rows (75.6 um) pitch
+TopMetal2  horizontal   4.0 um    straps at 75.6 um pitch across the whole block, which are the block's supply pins
+========== ============ ========= =================================================================================
+
+The SRAM pins ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The plan also put Metal5 straps
+over the standard-cell rows, but with them the grid builder found no connection for the ``VSS`` rails beside each
+strap, and the stacks under TopMetal1 already feed every rail, so Metal5 carries supply only over the SRAMs and
+stays free for signals elsewhere. TopMetal1 is 2.2 um wide because its via stacks block Metal2 to Metal4 beneath
+it: 3.0 um straps raised the global-route overflow, and 1.8 um straps left no room for the vias to the SRAM
+straps.
+
+Static IR drop is limited to 3% per rail. Sign-off feeds the grid only where the chip top's straps land on the
+block pins, not over the whole pins; the integration notes give that pitch, and the chip top adds its own drop to
+the block's.
