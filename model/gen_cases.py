@@ -573,7 +573,7 @@ def case_packets():
     """Packet boundaries in every byte lane, longest packets, header, pointer, CRC, routing and position errors."""
     case = Case("packets", 5)
     timing = WIDE
-    frames = [random_frames(case.rng, 4, timing) for _ in range(2)]
+    frames = [random_frames(case.rng, 5, timing) for _ in range(2)]
     packets, slots = paced_packets([(3, 0, frames[0], 340), (5, 1, frames[1], 43)], timing, tail_lines=10)
 
     # data packets and unmapped VCs in place of idle packets, from frame 1 on
@@ -624,6 +624,10 @@ def case_packets():
     packets[index].corrupt_header(13)
     index = replace_idle(packets, video_frames(packets, 0)[3] - 30, [idle_packet(8)])
     packets[index].length_override = 1030
+    # a one-pixel frame start just before the first packet of frame 4 of stream 1: the second frame start comes
+    # within the hold of the first, and the skip to the end of the short frame overflows the buffer
+    restart = video_frames(packets, 1)[4]
+    packets.insert(restart, video_packet(packets[restart].vc, 3, 0, 0, [0x5A5AA5]))
 
     link = LinkEncoder().encode(packets, trailing_marker=True)
     offsets = packet_offsets(packets)
@@ -649,8 +653,11 @@ def case_packets():
     assert counters.header_errors >= 2 and counters.crc_errors >= 3 and counters.pointer_errors >= 6, counters
     assert sum(1 for p in receiver.parser.packets if p.type == 6 and p.crc_ok) == len(short)
     assert receiver.router.counters.unmapped > 0 and receiver.router.counters.position_errors >= 5
+    cut = receiver.frames(1)[4]
+    assert len(receiver.frames(1)) == 6 and cut.filled_count() == timing.h_active * timing.v_active - 1
 
     case.set_link(link)
+    case.flags |= FLAG_STOPS[1]
     standard_start(case, (timing, timing), contexts)
     # snapshots that clear the counters while packets end, summed by the bench
     for part in range(1, 8):
@@ -660,11 +667,14 @@ def case_packets():
     case.check_pixel_counters()
     case.op(OP_WAIT_DONE, 0, 1)
     case.op(OP_ACCUMULATE)
+    # the model keeps no buffer, so the one overflow of stream 1 is given here
+    overflows = [0, 1]
     for index, value in enumerate(receiver.counters):
-        case.op(OP_TOTAL, index, value)
-    case.check_link_irq(receiver)
-    for stream in range(2):
-        case.add_frames(receiver, stream)
+        case.op(OP_TOTAL, index, overflows[index - 10] if index in (10, 11) else value)
+    case.check_link_irq(receiver, overflow=(False, True))
+    case.add_frames(receiver, 0)
+    # stream 1 stops somewhere in frame 3, never shows the cut frame and realigns at frame 4
+    case.add_frames(receiver, 1, required=(1, 2, 5), unchecked=(4,))
     print(f"packets: {counters}, router {receiver.router.counters}")
     return case
 

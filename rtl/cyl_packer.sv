@@ -318,6 +318,8 @@ module cyl_packer (
 
   assign pub_ptr_next = pub_ptr + 10'd1;
 
+  // the pointer waits while a frame start is held, because an unpacker that seeks after an overflow
+  // would otherwise clear the frame's first word before the held frame start reaches it
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pub_ptr     <= '0;
@@ -325,7 +327,7 @@ module cyl_packer (
     end else if (clr_req_sync) begin
       pub_ptr     <= '0;
       wr_ptr_gray <= '0;
-    end else if (pub_ptr != byte_pos[12:3]) begin
+    end else if ((pub_ptr != byte_pos[12:3]) && !fs_pending) begin
       pub_ptr     <= pub_ptr_next;
       wr_ptr_gray <= pub_ptr_next ^ (pub_ptr_next >> 1);
     end

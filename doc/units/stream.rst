@@ -51,8 +51,9 @@ frame start     The position is recorded as the frame-start pointer.
 
 The write pointer is the word count of the position, so a word counts once the position has passed it. The
 published pointer follows it one word per cycle, because a skip can move the position by up to 512 words at once
-and a Gray code may change only one bit per update. ``wr_ptr_gray`` changes on the edge on which the macro takes
-the last write of the word, and drives the crossing straight from its register.
+and a Gray code may change only one bit per update. It waits while a frame start is held, as described below.
+``wr_ptr_gray`` changes on the edge on which the macro takes the last write of the word, and drives the
+crossing straight from its register.
 
 Overflow
 --------
@@ -70,8 +71,10 @@ Frame-start pointer
 ``fs_ptr`` holds the byte address of the frame start and ``fs_toggle`` changes with it. Both are held for 8
 ``link_clk`` cycles (68 ns), which covers the unpacker's capture, 4 ``pix_clk`` cycles after the toggle, for a
 pixel clock above 59 MHz. A frame start inside this hold is kept and sent when the hold ends, and a later one
-replaces it. A toggle that does not wait for the hold leaves at least one cycle before the write pointer can pass
-the frame's first word. A delayed one can come later than that, and the unpacker then drops it as described below.
+replaces it. While a frame start is held, the published pointer waits, for at most 8 cycles, and moves on one
+cycle after the toggle. Every toggle therefore leaves at least one cycle before the write pointer passes the
+frame's first word. Without the wait, an unpacker that seeks after an overflow would clear that word before the
+held frame start arrives, drop the frame start and miss the whole frame.
 
 Clear handshake and clock gate
 ------------------------------
@@ -265,7 +268,8 @@ underflow inside a frame's last word            The bytes that are missing read 
                                                 underflow event. The frame-end check then realigns the stream.
 packer input while ``cfg_enable`` is low        Written. The enable only keeps the clock running.
 frame start while the packer is dropping        Resumes writing at the position where the overflow left it.
-two frame starts within 8 link cycles           The later one is sent when the hold of the earlier one ends.
+two frame starts within 8 link cycles           The later one is sent when the hold of the earlier one ends, and the
+                                                published pointer waits until then.
 frame-start pointer behind the read pointer     Dropped in SEEK. The stream waits for the next frame start.
 new frame start while waiting for occupancy     The unpacker moves on to it, unless the start is already committed.
 counter clear and event in one cycle            The counter restarts at one.
@@ -283,21 +287,23 @@ at the start, middle and end of lines and across lines. The checker follows the 
 compares every cycle's ``pnl_de``, ``pnl_hs``, ``pnl_vs``, ``line_strobe`` and, for active pixels, ``pnl_rgb``
 against the byte stream as sent, with skipped pixels as the fill colour.
 
-The run injects an underflow (the source pauses for five lines), an overflow (six lines sent early), a frame restart
-in mid-frame, a disable in mid-line of the pixel side followed by the link side, and a reset of both domains in
-mid-line released 3 pixel cycles and 7 link cycles later. A second ``cyl_clk_track`` takes random occupancies,
-strobes, gains, limits and enables, and both instances are compared with the equations, written out in the bench,
-at every update.
+The run injects an underflow (the source pauses for five lines), an overflow (six lines sent early), a cut frame (a
+one-pixel frame whose skip to its end overflows, with the next frame starting two cycles after it, inside the hold),
+a frame restart in mid-frame, a disable in mid-line of the pixel side followed by the link side, and a reset of both
+domains in mid-line released 3 pixel cycles and 7 link cycles later. A second ``cyl_clk_track`` takes random
+occupancies, strobes, gains, limits and enables, and both instances are compared with the equations, written out in
+the bench, at every update.
 
 ========================= ========================================================================================
 check                     result
 ========================= ========================================================================================
 start-up                  aligned after 4,562 pixel cycles
-frames                    20 frames complete, 48,025 pixels compared, 0 errors
+frames                    19 frames complete, 48,023 pixels compared, 0 errors
 skips                     2,222 skipped pixels read as the fill colour
 underflow                 1 underflow, its pixel shown as the fill colour
-overflow                  1 overflow
-realignment               5 starts after waiting, 2 stops in mid-frame, 1 stop at a frame end for the restart
+overflow                  2 overflows
+held frame                the frame before the cut frame stopped, the frame after it shown in full
+realignment               6 starts after waiting, 3 stops in mid-frame, 1 stop at a frame end for the restart
 disable                   parked at the frame end, pointers cleared, no edge on either gated clock while off
 re-enable                 5 frames after the enable
 reset                     3 frames after the reset, counters restarted
@@ -315,6 +321,7 @@ candidate shifted by 7 in place of 8                                183 and 432 
 binary in place of Gray code on ``wr_ptr_gray``                     9 of 12 checks fail
 no read of a frame's last word before it is complete                16 underflows, 17 stops in mid-frame
 no write of a part-filled word in cycles without pixels             30 pixel errors
+published pointer not waiting while a frame start is held          the frame after the cut frame not shown
 =================================================================== ==============================================
 
 A run takes under a second after a build of about 15 seconds.
@@ -330,7 +337,7 @@ and without scan flip-flops. Instances are cells without buffers and ties.
 ====================== ========= ========== ================ ==========================================================
 unit                   instances flip-flops worst slack (ns) worst path
 ====================== ========= ========== ================ ==========================================================
-``cyl_packer``         1,504     343        0.66             byte position to the byte mask of the word being filled
+``cyl_packer``         1,511     343        0.21             byte position to the byte mask of the word being filled
 ``cyl_unpacker``       1,805     440        2.89             macro read data to the capture register
 ``cyl_panel_timing``   756       181        5.00             segment counter
 ``cyl_stream_out``     2,706     622        2.89             macro read data to the capture register

@@ -27,6 +27,7 @@ module stream_tb;
   // source frames and the frames that carry faults
   localparam int NUM_FRAMES      = 30;
   localparam int UNDERFLOW_FRAME = 5;
+  localparam int HELD_FRAME      = 8;
   localparam int OVERFLOW_FRAME  = 10;
   localparam int RESTART_FRAME   = 14;
   localparam int DISABLE_FRAME   = 18;
@@ -340,6 +341,18 @@ module stream_tb;
     logic [47:0] data;
     x     = 0;
     first = (line == 0);
+
+    // a one-pixel frame cut short by the held frame: its skip overflows, and the held frame starts
+    // while the first frame start is still held
+    if ((frame == HELD_FRAME) && first) begin
+      data = {pixel_value(200, 0, 0), 24'd0};
+      link_cycle(2'd1, data, 1'b0, 21'd0, 1'b1);
+      for (int c = 0; c < 3; c++) begin
+        model_bytes.push_back(int'(data[47 - 8*c -: 8]));
+      end
+      link_cycle(2'd0, 48'd0, 1'b1, 21'(FRAME - 1), 1'b0);
+    end
+
     if (first) begin
       fs_position[frame] = model_bytes.size();
       skip_until         = 0;
@@ -438,6 +451,8 @@ module stream_tb;
   int  align_count     = 0;
   int  first_align     = -1;
   int  reset_window    = 0;
+  int  align_frame     = 0;
+  bit  frame_shown[int];
 
   function automatic logic [23:0] expected_pixel(input int position, output bit known);
     logic [23:0] value;
@@ -498,8 +513,9 @@ module stream_tb;
           if (!fs_position.exists(int'(pnl_rgb[23:16]))) begin
             error($sformatf("first pixel %h names no frame", pnl_rgb));
           end else begin
-            base       = fs_position[int'(pnl_rgb[23:16])];
-            base_known = 1'b1;
+            base        = fs_position[int'(pnl_rgb[23:16])];
+            base_known  = 1'b1;
+            align_frame = int'(pnl_rgb[23:16]);
           end
         end
         exp_rgb = expected_pixel(base + 3 * n, known);
@@ -521,6 +537,7 @@ module stream_tb;
       if ((h == H_TOTAL - 1) && (v == V_TOTAL - 1)) begin
         if (frame_errors == 0) begin
           frames_complete++;
+          frame_shown[align_frame + frame_index] = 1'b1;
         end
         frame_errors = 0;
       end
@@ -813,8 +830,11 @@ module stream_tb;
     check("skips", fill_checked >= 200, $sformatf("%0d skipped pixels read back as fill", fill_checked));
     check("underflow", (underflow_before_reset == 1) && (underflow_fill == 1),
           $sformatf("underflow count %0d, fill pixels at underflow %0d", underflow_before_reset, underflow_fill));
-    check("overflow", overflow_before_reset == 1, $sformatf("overflow count %0d", overflow_before_reset));
-    check("realign", (realign_before_reset == 5) && (parked_mid_before == 2) && (align_before_reset == 5),
+    check("overflow", overflow_before_reset == 2, $sformatf("overflow count %0d", overflow_before_reset));
+    check("held frame", frame_shown.exists(HELD_FRAME) && !frame_shown.exists(HELD_FRAME - 1),
+          $sformatf("frame before the cut shown %0b, held frame shown %0b", frame_shown.exists(HELD_FRAME - 1),
+                    frame_shown.exists(HELD_FRAME)));
+    check("realign", (realign_before_reset == 6) && (parked_mid_before == 3) && (align_before_reset == 6),
           $sformatf("realign count %0d, stopped mid-frame %0d, alignments %0d", realign_before_reset,
                     parked_mid_before, align_before_reset));
     check("re-enable", frames_after_enable >= 4, $sformatf("%0d frames after re-enable", frames_after_enable));
