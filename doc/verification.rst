@@ -160,7 +160,7 @@ Runs
      - DR-7
      - marker loss, relock, ``phy_valid`` gaps
    * - ``packets``
-     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
+     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
      - DR-2, DR-6, DR-7
      - header, pointer and CRC failures, byte lanes, unmapped VCs
    * - ``overflow``
@@ -306,10 +306,10 @@ The first five survivors below change no port behaviour that the specification d
 * In the control draw, the router's write position advanced by the pixels of a dropped packet. That position is used
   only while an accepted packet is routed, and the acceptance loads it on the same edge.
 
-The sixth, the frame-start pointer of stream 1 published without its hold, does change the panel outputs, but only
-where the design itself departs from the pixel-side rules. The hold delays a second frame start that follows within
-eight link cycles, and the pixel side takes every toggle either way. The one case found in which the ports differ is
-a frame cut short by a second type 3 packet whose skip overflows the buffer. The pixel side then seeks and clears the
-word of the second frame start before the held pointer arrives, so the design discards that frame start and waits
-for the next one, while the mutant aligns at once as the specification describes. The bench cannot require the
-design's outcome there, so it has no run that tells the two apart.
+The sixth, the frame-start pointer of stream 1 published without its hold, survives although the ``packets`` run
+now sends a one-pixel frame start just before stream 1's frame 4, so that two frame starts come within the hold and
+the second one's skip overflows the buffer. The design holds its write pointer while the second frame start waits,
+so the pixel side stops its clearing at that frame's first word and shows frame 4, and the bench requires it. The
+mutant sends the pointer at once and shows frame 4 too. The router cannot place two frame starts closer than about
+three link cycles, so a pointer that the mutant replaces is always captured again with the later toggle, and no
+traffic was found that tells the two apart at the ports.
