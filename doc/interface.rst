@@ -304,7 +304,7 @@ TRK_FFW_MAX      23:0    highest FFW                                            
 ================ ======= ====================================================== ======
 
 The reset panel timing is 1920 x 720 active in 2,080 x 750 total. Every timing field must be at least 1, and the
-specification's capacity rule bounds the line time. The block has ``NUM_VC`` contexts, set when it is built (4 in
+specification's capacity rule bounds the line time. The block has ``NUM_VC`` contexts, set when it is built (2 in
 this build, 2 to 8 allowed). CTXi from ``NUM_VC`` up reads as zero and ignores writes, and its counter reads as zero.
 
 Counters

@@ -132,32 +132,59 @@ packets interleaved, each line within its own line time.
 Units and pipeline
 ==================
 
-Every unit runs at one link word per cycle and nothing applies backpressure. The table gives the units, their clock
-and their planned size in instances.
+Every unit runs at one link word per cycle and nothing applies backpressure. The table gives the units, their clock,
+their planned size in instances and the count of the synthesized netlist at ``NUM_VC`` = 2 (see Size below).
 
-=================== ======= ==================================================================== =========
-module              clock   function                                                             estimate
-=================== ======= ==================================================================== =========
-cyl_rx_front        link    port registers, marker search, lock state machine, discard marking   900
-cyl_rs_syndrome     link    four syndromes, five symbols a cycle                                 1,200
-cyl_rs_solver       link    key equation for up to two errors, at most five cycles               2,500
-cyl_rs_chien        link    five-lane Chien search and Forney evaluation                         2,500
-cyl_rs_buffer       link    three ``cyl_sram_sp64x64`` banks in rotation, correction             1,000
-cyl_descrambler     link    40-bit self-synchronizing descrambler                                300
-cyl_fwd_pipe        link    the serializer's two 96-bit stages                                   200
-cyl_pkt_parser      link    pointer check, header extraction, two CRC-16 trees, counters         4,500
-cyl_vc_router       link    ``NUM_VC`` contexts, positions, fill, counters                       1,200 each
-cyl_packer          link    pixels to 64-bit words, write pointer, frame start, overflow          1,800 each
-cyl_unpacker        pix     read pointer, occupancy, prefetch, clearing, underflow               1,000 each
-cyl_panel_timing    pix     programmable timing, alignment, DE, HS and VS                        500 each
-cyl_clk_track       pix     PI loop on the master stream's occupancy                             1,000
-cyl_ahb_regs        hclk    AHB-Lite slave, registers, interrupt, crossings                      4,500
-=================== ======= ==================================================================== =========
+=================== ========= ============================================================ ========== ===============
+module              clock     function                                                     estimate   count
+=================== ========= ============================================================ ========== ===============
+cyl_rx_front        link      port registers, marker search, lock, discard marking         900        358
+cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      413
+cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,176
+cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      973
+cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      754
+cyl_descrambler     link      40-bit self-synchronizing descrambler                        300        300
+cyl_fwd_pipe        link      the serializer's two 96-bit stages                           200        192
+cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,368
+cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,733
+cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,608 and 1,613
+cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 1,770 and 1,736
+cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   937 and 904
+cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,181
+cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      6,094
+cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                144 and 904
+cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 334
+cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      97
+wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  244
+top level                     glue logic of ``cyllene_des``                                           247
+=================== ========= ============================================================ ========== ===============
 
 ``cyl_rs_decoder`` groups the four decoder units and ``cyl_stream_out`` groups a stream's unpacker and panel timing.
 ``cyl_cfg_capture``, ``cyl_cnt_capture`` and ``cyl_event_sync`` carry configuration, counters and events between the
 clock domains. The wrappers ``cyl_sram_sp64x64``, ``cyl_sram_dp512x32``, ``cyl_clkgate``, ``cyl_sync`` and
 ``cyl_rst_sync`` hold every macro, clock gate and synchronizer.
+
+Size
+----
+
+The block is built with ``NUM_VC`` = 2, the default of the top level's parameter. At that size synthesis
+(``make synth``) gives 32,761 instances, counted as logic cells without buffers and tie cells by
+``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 470 instances.
+
+=========== ================
+``NUM_VC``  instances
+=========== ================
+2           32,761
+3           33,261
+4           33,791
+5           34,099
+6           34,669
+7           35,004
+8           35,571
+=========== ================
+
+No allowed ``NUM_VC`` reaches the 31,000 instances that were planned, so the smallest one comes nearest, and the
+planned size is corrected from about 31,000 instances to 32,761. No function was added or removed to meet the plan.
 
 Interfaces between the units
 ----------------------------

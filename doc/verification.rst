@@ -98,6 +98,11 @@ The AHB checker requires in every cycle after reset a zero-wait OKAY response, a
 ``ahb_hsel`` high, and ``ahb_hrdata`` zero outside read data phases. In reset ``ahb_hreadyout``, ``ahb_hrdata`` and
 ``irq`` must be low, and ``ahb_hreadyout`` must rise at the third or fourth ``hclk`` edge after ``rst_n`` rises.
 
+The bench runs the design at its default ``NUM_VC`` of 2, and every run routes with contexts 0 and 1 only. The
+``ahb`` run requires CONTEXTS to read 2 and CTX2 to CTX7 to read as zero after writes of all ones. The ``packets``
+run writes enabled contexts for its unmapped VCs into CTX2 to CTX7 before it starts, and the counters then require
+those VCs to stay unmapped.
+
 Forwarding bus and PLL word
 ---------------------------
 
@@ -160,7 +165,7 @@ Runs
      - DR-7
      - marker loss, relock, ``phy_valid`` gaps
    * - ``packets``
-     - Packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
+     - Enabled contexts written at CTX2 to CTX7 for the unmapped VCs, packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
      - DR-2, DR-6, DR-7
      - header, pointer and CRC failures, byte lanes, unmapped VCs
    * - ``overflow``
@@ -238,7 +243,8 @@ code   operation    action
 13     track        Checks a number of loop samples of a stream (bit 31 starts the integrator from zero).
 14     burst        Random writes and then reads of a register range, back to back.
 15     range        Reads a counter and requires bits 15:0 within data bits 15:0 to 31:16.
-16     contexts     Reads CONTEXTS and checks that the contexts from there up read as zero.
+16     contexts     Reads CONTEXTS, requires the data as the count (data 0 accepts 2 to 8), and checks that the
+                    contexts from there up read as zero and ignore writes.
 17     irq storm    W1C writes of one IRQ_STATUS bit in every cycle, counting the events that set it.
 18     accumulate   Link snapshot that clears the counters, summed by the bench.
 19     total        Compares a summed counter.
@@ -251,7 +257,7 @@ Running
 =======
 
 ``signoff run signoff/cyllene_des.toml --only design,bench`` builds the bench in Verilator and runs all eleven runs,
-as design.json lists them. Together they take about 4.5 s of processor time in Verilator. One run alone can be built
+as design.json lists them. Together they take about 4 s of processor time in Verilator. One run alone can be built
 and run with Verilator as signoff does it (``--binary --timing``, the RTL and bench files of design.json, and models of
 the kit's SRAM macros and clock gate cell) and started with ``+test=<run> +period_ns=8.51``.
 

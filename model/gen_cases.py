@@ -50,7 +50,7 @@ OP_REALIGNS = 23
 
 RESET_AT_DOMAIN = 1 << 31
 RESET_BUS_READY = 1 << 30
-NUM_VC = 4
+NUM_VC = 2
 
 # registers
 ID = 0x000
@@ -321,7 +321,8 @@ def standard_end(case, receiver, underflow=((0, 0), (0, 0)), overflow=None, over
 
 def two_streams(timing):
     contexts = [Context(True, 3, 0), Context(True, 5, 1)]
-    config = LinkConfig(contexts=contexts, h_active=(timing.h_active,) * 2, v_active=(timing.v_active,) * 2)
+    config = LinkConfig(contexts=contexts, num_vc=NUM_VC, h_active=(timing.h_active,) * 2,
+                        v_active=(timing.v_active,) * 2)
     return contexts, config
 
 
@@ -520,8 +521,9 @@ def set_stream_enable(config, stream, enable):
         flags = list(config.stream_enable)
         flags[stream] = enable
         config.stream_enable = tuple(flags)
-        receiver.apply_link_config(LinkConfig(contexts=list(config.contexts), stream_enable=config.stream_enable,
-                                              h_active=config.h_active, v_active=config.v_active))
+        receiver.apply_link_config(LinkConfig(contexts=list(config.contexts), num_vc=config.num_vc,
+                                              stream_enable=config.stream_enable, h_active=config.h_active,
+                                              v_active=config.v_active))
         receiver.streams[stream].enabled = enable
     return action
 
@@ -656,9 +658,12 @@ def case_packets():
     cut = receiver.frames(1)[4]
     assert len(receiver.frames(1)) == 6 and cut.filled_count() == timing.h_active * timing.v_active - 1
 
+    # contexts from NUM_VC up ignore writes, so the VCs that they would map stay unmapped
+    absent = [Context(True, vc, stream) for vc in (9, 12, 0) for stream in range(2)][:8 - NUM_VC]
+
     case.set_link(link)
     case.flags |= FLAG_STOPS[1]
-    standard_start(case, (timing, timing), contexts)
+    standard_start(case, (timing, timing), contexts + absent)
     # snapshots that clear the counters while packets end, summed by the bench
     for part in range(1, 8):
         case.op(OP_WAIT_LINK, 0, part * len(link.words) // 8)
@@ -746,8 +751,9 @@ def case_config():
     def load_contexts(new):
         def action(receiver):
             config.contexts = new
-            receiver.apply_link_config(LinkConfig(contexts=new, stream_enable=config.stream_enable,
-                                                  h_active=config.h_active, v_active=config.v_active))
+            receiver.apply_link_config(LinkConfig(contexts=new, num_vc=config.num_vc,
+                                                  stream_enable=config.stream_enable, h_active=config.h_active,
+                                                  v_active=config.v_active))
         return action
 
     receiver = Receiver(config, FILL)

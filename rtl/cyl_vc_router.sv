@@ -1,5 +1,5 @@
 module cyl_vc_router #(
-  parameter int NUM_VC = 4
+  parameter int NUM_VC = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

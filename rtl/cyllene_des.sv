@@ -1,7 +1,7 @@
 module cyllene_des
   import cyl_pkg::*;
 #(
-  parameter int NUM_VC = 4
+  parameter int NUM_VC = 2
 ) (
   input  logic        link_clk,
   input  logic        pix_clk,

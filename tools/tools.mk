@@ -8,7 +8,7 @@ PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_CONFIG ?= signoff/cyllene_des.toml
 
-NUM_VC ?= 4
+NUM_VC ?= 2
 PLANNED_CELLS ?= 31000
 SYNTH_THREADS ?= 4
 SYNTH_DIR := $(BUILD)/syn

@@ -227,7 +227,9 @@ Unit bench
 ==========
 
 ``make -C tests/parser run`` calls ``run_bench.py``, which writes the cases into ``build/pkt``, builds
-``tb_parser_router.sv`` with Verilator and runs each case.
+``tb_parser_router.sv`` with Verilator and runs each case. It runs at the design's ``NUM_VC`` of 2, and
+``NUM_VC=n`` on the make command line selects another size for both the cases and the bench. Every case uses
+contexts 0 and 1 only.
 ``make_cases.py`` builds the traffic and the faults, and ``packet_model.py`` gives the expected tokens from the
 parser and router rules, with the decisions above. The bench drives the words, checks every parser output (start
 fields, payload bytes, end with its CRC result, abort) and every packer command and pixel in order against the
@@ -250,8 +252,9 @@ faults     headers across the codeword boundary under pointer, header and resync
            restarts in lanes 0 and 1, 900 short packets under random faults
 router     unaligned drops, skips, a late packet, frame end and wrap, realignment,        pass
            position errors, unmapped and idle packets, configuration changes between
-           packets, stream disable, lowest context, packets cut by a pointer mismatch,
-           a packet of a wrong length cut before its position
+           packets, stream disable, a disabled context passed over, lowest context,
+           packets cut by a pointer mismatch, a packet of a wrong length cut before
+           its position
 random     two streams of video and other packets under random faults                    pass
 ========== ============================================================================= ================
 
@@ -268,6 +271,7 @@ one CRC tree for all packets                            all five
 the end of a packet that starts in its end word not     errors, faults, lanes, router
 delayed
 every skip to a packet one pixel short                  errors, lanes, random, router
+the highest matching context taking the packet          router
 a mismatch that cuts the open packet in the word of     errors, faults, random
 the pointer instead of word 0
 the length rule taken with the position                 router

@@ -16,7 +16,7 @@ class Context:
 @dataclass
 class LinkConfig:
     contexts: list = field(default_factory=list)
-    num_vc: int = 4
+    num_vc: int = 2
     stream_enable: tuple = (True, True)
     h_active: tuple = (1920, 1920)
     v_active: tuple = (720, 720)

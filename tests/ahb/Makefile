@@ -1,6 +1,7 @@
 ROOT  ?= ../..
 RTL   ?= $(ROOT)/rtl
-BUILD ?= $(ROOT)/build/ahb/bench
+NUM_VC ?= 2
+BUILD ?= $(ROOT)/build/ahb/vc$(NUM_VC)
 
 SOURCES := \
 	$(RTL)/cyl_pkg.sv \
@@ -18,5 +19,5 @@ run: $(BUILD)/Vtb_ahb
 	$(BUILD)/Vtb_ahb
 
 $(BUILD)/Vtb_ahb: $(SOURCES)
-	verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_ahb \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_ahb -GNUM_VC=$(NUM_VC) \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(BUILD) $(SOURCES)

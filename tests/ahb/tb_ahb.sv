@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module tb_ahb #(
-  parameter int NUM_VC = 4
+  parameter int NUM_VC = 2
 );
 
   import cyl_pkg::*;

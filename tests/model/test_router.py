@@ -21,7 +21,7 @@ def received(vc, packet_type, line, pixel, count, payload=None, crc_ok=True, cut
     return record
 
 
-def make_router(contexts=None, num_vc=4):
+def make_router(contexts=None, num_vc=2):
     contexts = contexts or [Context(True, 7, 0), Context(True, 9, 1)]
     config = LinkConfig(contexts=contexts, num_vc=num_vc, h_active=(H_ACTIVE, H_ACTIVE), v_active=(V_ACTIVE, V_ACTIVE))
     sinks = [FrameAssembler(H_ACTIVE, V_ACTIVE), FrameAssembler(H_ACTIVE, V_ACTIVE)]
@@ -148,6 +148,18 @@ def test_lowest_enabled_context_takes_the_packet():
     router.packet(received(7, 3, 0, 0, 6))
     assert router.counters.context_packets[:3] == [0, 1, 0]
     assert sinks[0].frames and not sinks[1].frames
+
+
+def test_lowest_of_two_contexts_takes_the_packet():
+    router, sinks = make_router([Context(True, 7, 0), Context(True, 7, 1)])
+    router.packet(received(7, 3, 0, 0, 6))
+    assert router.counters.context_packets[:2] == [1, 0]
+    assert sinks[0].frames and not sinks[1].frames
+
+
+def test_more_contexts_than_the_router_has_are_refused():
+    with pytest.raises(ValueError):
+        make_router([Context(True, 1, 0), Context(True, 2, 1), Context(True, 3, 0)])
 
 
 def test_two_contexts_on_one_stream_are_refused():

@@ -14,7 +14,7 @@ import sys
 from packet_model import (Codeword, ParserModel, RouterConfig, RouterModel, crc16, header_check,
                           DATA_BYTES, TYPE_FIRST, TYPE_FRAME, TYPE_IDLE, TYPE_LINE, WORDS)
 
-NUM_VC = 4
+NUM_VC = 2
 PAYLOAD_BYTES = DATA_BYTES - 1
 
 
@@ -221,6 +221,7 @@ def lane_coverage(link):
 
 
 def video_config(h_active, v_active, mapping):
+    assert len(mapping) <= NUM_VC
     config = RouterConfig(NUM_VC)
     for ctx, (vc, stream) in enumerate(mapping):
         config.enable[ctx] = 1
@@ -254,9 +255,7 @@ def frame_packets(vc, stream_h, stream_v, rng, frame, chunk=7):
 def case_lanes(rng):
     """Clean traffic of every length from 0 to 40 bytes and of video, so that every boundary meets every lane."""
     link = Link(rng)
-    config = video_config((24, 16), (3, 4), [(1, 0), (2, 1), (5, 0), (6, 1)])
-    config.enable[2] = 0
-    config.enable[3] = 0
+    config = video_config((24, 16), (3, 4), [(1, 0), (2, 1)])
     link.configure(config)
     link.gap(4)
     frames = [frame_packets(1, 24, 3, rng, 1, chunk=5), frame_packets(2, 16, 4, rng, 2, chunk=3)]
@@ -350,9 +349,7 @@ def case_router(rng):
     link = Link(rng)
     h_active = (20, 12)
     v_active = (3, 5)
-    config = video_config(h_active, v_active, [(1, 0), (2, 1), (1, 1), (7, 0)])
-    config.enable[2] = 0
-    config.enable[3] = 0
+    config = video_config(h_active, v_active, [(1, 0), (2, 1)])
     link.configure(config)
     link.gap(4)
 
@@ -400,9 +397,7 @@ def case_router(rng):
     link.clear()
 
     # new configuration between packets: vc 2 moves to stream 0 with a new width, vc 7 takes stream 1
-    config = video_config((8, 12), (3, 5), [(2, 0), (7, 1), (1, 1), (1, 0)])
-    config.enable[2] = 0
-    config.enable[3] = 0
+    config = video_config((8, 12), (3, 5), [(2, 0), (7, 1)])
     link.configure(config)
     link.gap(4)
     send(2, TYPE_LINE, 0, 0, 4, frame=3)
@@ -429,28 +424,33 @@ def case_router(rng):
     send(7, TYPE_FRAME, 0, 0, 6, frame=5)
     link.fill()
 
-    # two contexts on vc 5, one per stream: the lower one takes the packets
-    config = video_config((8, 12), (3, 5), [(1, 1), (5, 0), (2, 1), (5, 1)])
+    # a disabled context on vc 5 is passed over: context 1 takes the packets to stream 0
+    config = video_config((8, 12), (3, 5), [(5, 1), (5, 0)])
     config.enable[0] = 0
-    config.enable[2] = 0
     link.configure(config)
     link.gap(4)
     send(5, TYPE_FRAME, 0, 0, 5, frame=6)
-    send(5, TYPE_LINE, 0, 6, 2, frame=6)
+    send(5, TYPE_LINE, 0, 5, 3, frame=6)
+    link.fill()
+
+    # two contexts on vc 5, one per stream: the lower one takes the packets
+    config = video_config((8, 12), (3, 5), [(5, 0), (5, 1)])
+    link.configure(config)
+    link.gap(4)
+    send(5, TYPE_FRAME, 0, 0, 5, frame=7)
+    send(5, TYPE_LINE, 0, 6, 2, frame=7)
     link.fill()
 
     # routed packets cut short by a pointer into their body; the start offsets leave 0, 1 and 2 residue bytes
-    config = video_config((200, 12), (4, 5), [(1, 1), (5, 0), (2, 1), (5, 1)])
-    config.enable[0] = 0
-    config.enable[2] = 0
+    config = video_config((200, 12), (4, 5), [(5, 0), (5, 1)])
     link.configure(config)
     link.gap(4)
-    send(5, TYPE_FRAME, 0, 0, 10, frame=7)
+    send(5, TYPE_FRAME, 0, 0, 10, frame=8)
     pixel = 10
     for start in (200, 201, 202, 203):
         link.fill()
         link.align(start)
-        send(5, TYPE_LINE, 0, pixel, 30, frame=7)
+        send(5, TYPE_LINE, 0, pixel, 30, frame=8)
         link.fault(pointer=2)
         pixel += 30
     # a video packet of a wrong length that is cut before its position arrives is still a position error
@@ -459,7 +459,7 @@ def case_router(rng):
     link.add(packet(5, TYPE_LINE, [0, 0, 0, 9, 1, 2, 3, 4]))
     link.fault(pointer=255)
     link.fill()
-    send(5, TYPE_LINE, 0, pixel, 30, frame=7)
+    send(5, TYPE_LINE, 0, pixel, 30, frame=8)
     link.fill()
     link.gap(12)
     link.check()
@@ -548,8 +548,7 @@ def case_random(rng):
     link = Link(rng)
     h_active = (40, 31)
     v_active = (5, 3)
-    config = video_config(h_active, v_active, [(1, 0), (2, 1), (3, 0), (1, 1)])
-    config.enable[2] = 0
+    config = video_config(h_active, v_active, [(1, 0), (2, 1)])
     link.configure(config)
     link.gap(4)
     streams = [frame_packets(1, 40, 5, rng, 0, chunk=11) * 3, frame_packets(2, 31, 3, rng, 0, chunk=13) * 4]
@@ -608,6 +607,13 @@ REQUIRED_ROUTER = [
     "line packet at the frame end", "late packet", "skip to the packet",
 ]
 
+def set_contexts(count):
+    global NUM_VC
+    if not 2 <= count <= 8:
+        sys.exit(f"the router has 2 to 8 contexts, not {count}")
+    NUM_VC = count
+
+
 CASES = {
     "lanes": case_lanes,
     "errors": case_errors,
@@ -621,7 +627,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="where the case folders are written")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--num-vc", type=int, default=NUM_VC, help="router contexts, 2 to 8")
     arguments = parser.parse_args()
+    set_contexts(arguments.num_vc)
     seen = {}
     for name, builder in CASES.items():
         rng = random.Random(f"{arguments.seed}-{name}")

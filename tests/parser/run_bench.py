@@ -24,16 +24,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pkt"), help="build folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--num-vc", type=int, default=2, help="router contexts, 2 to 8")
     arguments = parser.parse_args()
     started = time.time()
 
     cases = os.path.join(arguments.build, "cases")
     objects = os.path.join(arguments.build, "obj")
-    subprocess.run([sys.executable, os.path.join(HERE, "make_cases.py"), cases, "--seed", str(arguments.seed)],
+    subprocess.run([sys.executable, os.path.join(HERE, "make_cases.py"), cases, "--seed", str(arguments.seed),
+                    "--num-vc", str(arguments.num_vc)],
                    check=True)
     # the runs take under a second, so the model is compiled without optimisation to save build time
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-CFLAGS", "-O0", "--top-module", "tb_parser_router",
-                    "--Mdir", objects, "-o", "tb_parser_router"] + SOURCES, check=True,
+                    f"-GNUM_VC={arguments.num_vc}", "--Mdir", objects, "-o", "tb_parser_router"] + SOURCES, check=True,
                    stdout=subprocess.DEVNULL)
 
     names = sorted(os.listdir(cases))

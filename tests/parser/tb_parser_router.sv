@@ -1,6 +1,7 @@
-module tb_parser_router;
+module tb_parser_router #(
+  parameter int NUM_VC = 2
+);
 
-  localparam int NUM_VC = 4;
   localparam int DRAIN = 40;
 
   logic clk;
