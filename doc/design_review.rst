@@ -23,74 +23,74 @@ status column names the run that closed it.
      - high
      - An ``errors_present`` bit travels with each codeword, and every stage's clock gate, the correction, the flag and
        the counters use the bit of the codeword that the stage holds.
-     - decoder unit bench, clean and errored codewords back to back; bench run ``errors_fec``
-     - open
+     - decoder unit bench (``tests/decoder``), clean and errored codewords back to back; bench run ``fec_multi``
+     - closed by the decoder unit bench and ``fec_multi``
    * - DR-2
      - One CRC engine could not close one packet and open the next in the same word.
      - high
      - Two byte-masked CRC-16 trees in the parser.
-     - parser unit bench, boundaries in every byte lane; bench run ``packets``
-     - open
+     - parser unit bench (``tests/parser``), boundaries in every byte lane; bench run ``packets``
+     - closed by the parser unit bench and ``packets``
    * - DR-3
      - The link capacity was checked per frame although the line buffer holds less than a line.
      - high
      - Each line of both streams must cross within one line time (htotal at least 2,054 at 100 MHz); the source keeps
        to it.
      - model capacity rule; bench run ``workload`` at the shortest line time
-     - open
+     - closed by ``workload``
    * - DR-4
      - A closed-loop bit-for-bit check of the FFW could not pass on correct RTL.
      - medium
      - The loop is checked bit for bit in open loop on the RTL's own samples, and the closed loop against the bounds.
-     - bench run ``clock_tracking``; clock-tracking results under ``runs/clock_tracking``
-     - open
+     - bench runs ``track_open`` and ``track_closed``; clock-tracking results under ``runs/clock_tracking``
+     - closed by ``track_open``, ``track_closed`` and the model results
    * - DR-5
      - A descrambler ahead of the decoder turned one wire bit error into three symbol errors.
      - high
      - The marker is unscrambled, the decoder works on raw words and the descrambler follows it.
-     - model test of every single wire bit error; bench run ``errors_fec``
-     - open
+     - model test of every single wire bit error; bench run ``fec_single``
+     - closed by the model test and ``fec_single``
    * - DR-6
      - Registering every AHB input broke zero-wait responses to IDLE transfers.
      - medium
      - The address phase is decoded from the ports, and only the response is registered.
-     - AHB protocol checker in every bench run; AHB unit bench
-     - open
+     - AHB protocol checker in every bench run; bench run ``ahb``; AHB unit bench
+     - closed by ``ahb`` and the AHB unit bench
    * - DR-7
      - Lost bytes shifted the rest of the frame.
      - high
      - The framer marks the first codeword after a discard or relock, video packets carry their position, and the
        router skips missing pixels, which read back as the fill colour.
-     - bench runs ``errors_link`` and ``errors_packets``
-     - open
+     - bench runs ``framing`` and ``packets``
+     - closed by ``framing`` and ``packets``
    * - DR-8
      - Nothing aligned the panel frame at start-up, and the loop could wind up.
      - high
      - Each timing generator waits for its frame start and the midpoint occupancy, the integrator holds until the
        master is aligned, and the FFW saturates below the 100 MHz that the constraints time.
-     - bench runs ``workload`` and ``clock_tracking``; model results
-     - open
+     - bench runs ``startup``, ``overflow`` and ``track_closed``; model results
+     - closed by ``startup``, ``overflow``, ``track_closed`` and the model results
    * - DR-9
      - Configuration changes while running could tear or freeze, and a stopped clock could stall the bus.
      - high
      - Shadow registers held until acknowledged, changes at safe points, disable by handshake, no AHB wait on
        another clock.
      - bench run ``config``; AHB unit bench with a stopped destination clock
-     - open
+     - closed by ``config`` and the AHB unit bench
    * - DR-10
      - About 47% of codewords with three or more errors decode wrongly without a flag.
      - medium
      - The bench follows the model's decoding, a missed marker flags its codeword, the parser checks pointers and
        lengths.
-     - model statistics test; bench run ``errors_fec``
-     - open
+     - model statistics test; bench runs ``fec_multi`` and ``packets``
+     - closed by the model test, ``fec_multi`` and ``packets``
    * - DR-11
      - The outline could not hold the floorplan.
      - high
      - Utilization over the core less a 20 um ring around each macro, line buffers in an east column, the decoder
        east of the delay-buffer stack.
      - floorplan script and placement run under ``runs/placement``
-     - open
+     - closed by the trial placement (52% at the start, setup met at placement)
    * - DR-12
      - The delay-buffer stack's channel was too narrow and blocked.
      - high
@@ -114,5 +114,5 @@ status column names the run that closed it.
      - The instance estimates added to 28,200, not 31,000.
      - low
      - The first synthesis count decides ``NUM_VC`` and the planned size.
-     - first synthesis count in the specification
-     - open
+     - first synthesis count in the specification (Size)
+     - closed: ``NUM_VC`` = 2, 32,761 logic cells
