@@ -186,6 +186,20 @@ The block is built with ``NUM_VC`` = 2, the default of the top level's parameter
 No allowed ``NUM_VC`` reaches the 31,000 instances that were planned, so the smallest one comes nearest, and the
 planned size is corrected from about 31,000 instances to 32,761. No function was added or removed to meet the plan.
 
+FEC latency
+-----------
+
+Cycle 0 is a word registered at the west port. The framer delivers it at cycle 1, the codeword's words enter the
+syndrome unit and the buffer at cycles 2 to 51, the syndromes are ready at 52, the solver works in cycles 53 to 56,
+and Chien search and Forney evaluation hold word 0's correction from cycle 60. The bank is read at 61, the read data
+are registered at the macro pins at 62, and the corrected word is registered at the decoder output at 63. The
+latency D is therefore 63 link cycles for every word, within the requirement's 64. Assertions in the decoder hold the
+schedule, and the decoder unit bench measures D on every codeword. The decoder document gives the schedule in full.
+
+After an uncorrectable codeword the descrambler's history holds the wrong bits, so the first 58 bits of the next
+codeword, its pointer included, can descramble wrongly without a flag. The parser's pointer check, the header check
+and the CRC see such damage, and the bench follows the reference model's decoding.
+
 Interfaces between the units
 ----------------------------
 
