@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/cyllene_des.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: ci model-test lint bench unit-benches signoff clean
 

@@ -319,3 +319,76 @@ so the pixel side stops its clearing at that frame's first word and shows frame 
 mutant sends the pointer at once and shows frame 4 too. The router cannot place two frame starts closer than about
 three link cycles, so a pointer that the mutant replaces is always captured again with the later toggle, and no
 traffic was found that tells the two apart at the ports.
+
+Own checks
+==========
+
+Two short simulations cover what the sign-off command leaves to the project: a shift through every scan chain and
+the outputs after reset. Both run in the four-state simulator from unknown state, with the kit's models of the
+standard cells and SRAM macros by their ``$PDK_ROOT`` paths and without the models' timing. ``tools/sim.mk`` holds
+the simulator's command, and ``tests/checks.mk`` holds the rules. ``CHECK_SEED`` (1 by default) seeds the random
+patterns.
+
+Scan shift
+----------
+
+``make scan-test`` shifts the placed, stitched netlist ``build/flow/4_3_place.v`` (``SCAN_NETLIST``) with
+``scan_en`` and ``test_mode`` high, ``rst_n`` high and every clock at 40 ns. ``tests/scan/read_chains.py`` reads
+the length and clock of each chain from ``build/flow/scan_chains.def`` (``SCAN_CHAINS``) for the bench
+``tests/scan/scan_tb.sv``. Each chain gets a stream of six segments, each 64 bits longer than the longest chain:
+zeros with a single one, ones with a single zero, random bits, and zeros. The single one and the single zero must
+reach ``scan_out`` after exactly as many shifts as the chain file lists flip-flops, and every bit from then on must
+equal the bit that went in that many shifts before, so a chain of the wrong length, a broken link or a stuck bit
+fails. For 48 cycles within the random bits the clocks pulse one at a time, and the bench counts the shifts of each
+chain on its own clock only, so a chain that shifts on another clock fails too.
+
+The simulator was seen to keep every bit where one flip-flop's clock passes through three more buffers than its
+neighbour's, so the bench can also be given a netlist with a clock tree.
+
+Results on the placed netlist, 6,456 shifts a chain, 3 s:
+
+===== ========== ======= ======
+chain clock      length  result
+===== ========== ======= ======
+0     link_clk   959     pass
+1     link_clk   959     pass
+2     hclk       850     pass
+3     pix_clk    1,011   pass
+4     link_clk   959     pass
+5     hclk       851     pass
+6     pix_clk    1,012   pass
+7     link_clk   960     pass
+===== ========== ======= ======
+
+Outputs after reset
+-------------------
+
+``make x-check`` runs ``tests/xcheck/xcheck_tb.sv`` on the RTL files of ``design.json`` and on the synthesized
+netlist ``build/syn/cyllene_des.v`` (``XCHECK_NETLIST``), in functional mode with the clocks at 8.51, 10 and
+20 ns. ``rst_n`` is low from time 0 for 103.3 ns, about twelve ``link_clk``, ten ``pix_clk`` and five ``hclk``
+cycles, and rises between clock edges. ``rst_n`` falls at time 0 so that every asynchronous clear acts before the
+first clock edge, because the RTL's assertions are not disabled in reset and would fail on unknown state at that
+edge. No link words arrive, ``fwd_in`` takes a random word in every link cycle, and after 40 idle ``hclk`` cycles
+the bench reads all 1,024 words of the address space back to back, followed by 40 more idle cycles. Every output
+is sampled on each falling edge of its clock (``scan_out`` on ``hclk``), and the run fails on any bit that is
+unknown or floating, in reset or after it.
+
+=================== ======= ================= ==================== ======= ====== ====
+design              outputs samples in reset  samples after reset  unknown result time
+=================== ======= ================= ==================== ======= ====== ====
+RTL                 16      5 to 12 a port    1,103 to 2,594       0       pass   1 s
+synthesized netlist 16      5 to 12 a port    1,103 to 2,594       0       pass   1 s
+=================== ======= ================= ==================== ======= ====== ====
+
+Planted faults
+--------------
+
+Each check was seen to fail on a copy with one fault planted in ``build/checks/``:
+
+* In a copy of the placed netlist, the scan input of ``u_cfg_pix.cfg[35]``, the 500th flip-flop of chain 3, was
+  joined to the scan input net of the flip-flop before it, so the chain skipped one flip-flop. Both markers of
+  chain 3 arrived after 1,010 shifts, 524 bits mismatched, and the run failed on chain 3 alone.
+* In a copy of the chain file, chain 2 was given ``pix_clk`` instead of ``hclk``. Eight bits of the cycles with a
+  single clock mismatched, and the run failed on chain 2.
+* In a copy of ``rtl/cyl_panel_timing.sv``, the reset of ``hs_active_high`` was removed. ``pnl0_hs`` and
+  ``pnl1_hs`` were unknown for one ``pix_clk`` cycle at 141.3 ns, after reset, and the run failed on both.

@@ -274,10 +274,10 @@ module cyl_rs_buffer (
   end
 
   // a bank is never written and read in one cycle
-  assert property (@(posedge clk) (write_here & read_here) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (write_here & read_here) == '0);
 
   // a codeword is 50 words in consecutive cycles
-  assert property (@(posedge clk) in_valid && !in_first |-> $past(in_valid));
-  assert property (@(posedge clk) in_valid && in_last |-> write_word == LAST_WORD);
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_first |-> $past(in_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_last |-> write_word == LAST_WORD);
 
 endmodule

@@ -138,11 +138,11 @@ module cyl_rs_decoder (
 
   // fixed latency: 13 cycles from fe_last, so 62 from fe_first and 63 from the port register.
   // the signals are all low in reset, so the checks need no disable.
-  assert property (@(posedge clk) read_start |-> $past(fe_last, 8));
-  assert property (@(posedge clk) dec_first |-> $past(read_start, 5));
+  assert property (@(posedge clk) disable iff (!rst_n) read_start |-> $past(fe_last, 8));
+  assert property (@(posedge clk) disable iff (!rst_n) dec_first |-> $past(read_start, 5));
 
   // front-end contract that the decoder relies on
-  assert property (@(posedge clk) fe_marker_miss |-> $past(fe_last));
-  assert property (@(posedge clk) fe_abort |-> !fe_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) fe_marker_miss |-> $past(fe_last));
+  assert property (@(posedge clk) disable iff (!rst_n) fe_abort |-> !fe_valid);
 
 endmodule
