@@ -37,7 +37,8 @@ The first flip-flop's scan input is joined to ``scan_in[i]``, each flip-flop's `
 input, and the last ``Q`` to ``scan_out[i]``. The constant that drove ``scan_out`` in the netlist is removed, and
 placement puts a buffer at each scan port as at every other port. ``scan_en`` drives its loads through a buffer
 tree of groups of at most eight loads by location, which is the fanout limit of the library, with
-``sg13g2_buf_2`` at the leaves and ``sg13g2_buf_4`` above. The tree is kept from later repair.
+``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` one level up and ``sg13g2_buf_8`` above, where the wires span
+the die. The tree is kept from later repair.
 
 Chain file
 ==========

@@ -92,7 +92,7 @@ foreach inst $banks y [list $db0_y $db1_y $db2_y] orient {R0 MX R0} {
 # forwarding stages: A within reach of the west pins, B of the east pins; the
 # centre channel is made wide enough for stage B as scan flops
 set stage_reach 100.0
-set stage_density 0.6
+set stage_density 0.5
 proc scan_area {insts} {
   set db [ord::get_db]
   set area 0.0
@@ -187,6 +187,31 @@ foreach inst [concat $banks $lines] {
   }
 }
 block_region $bank_x [expr {$db2_y + $bank_height}] [expr {$bank_x + $bank_width}] $db1_y
+
+# the strip west of the delay-buffer stack carries the wires round the stack
+# and holds no cells; it runs on below DB2, where those wires turn east under
+# its pins, and its rows go, so that no rail and no stacked via under the
+# supply straps takes its vertical tracks
+set strip_below [expr {8 * $row_height}]
+set strip_y1 [expr {$db2_y - $strip_below}]
+block_region $core_lx $strip_y1 $bank_x $db2_y
+set strip_x [expr {round($bank_x * $dbu)}]
+set strip_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $strip_x || [$box yMin] < round($strip_y1 * $dbu)
+      || [$box yMax] > round(($db0_y + $bank_height) * $dbu)} {
+    continue
+  }
+  if {[$box xMax] > $strip_x} {
+    set sites [expr {([$box xMax] - $strip_x) / [[$row getSite] getWidth]}]
+    odb::dbRow_create $block [$row getName]_east [$row getSite] $strip_x [$box yMin] \
+      [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+  }
+  odb::dbRow_destroy $row
+  incr strip_rows
+}
+puts "rows removed from the strip west of the stack: $strip_rows"
 
 # pins by interface, spread over the stretch of edge that faces their logic
 proc ports_of {patterns} {

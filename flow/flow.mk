@@ -5,6 +5,9 @@ NETLIST ?= $(BUILD)/syn/$(DESIGN).v
 SDC_FUNC ?= constraints/func.sdc
 RESULTS ?= $(BUILD)/flow
 NUM_THREADS ?= 4
+# cores to pin the layout tool to, for example 8-11; empty runs it unpinned
+PIN_CORES ?=
+PIN := $(if $(PIN_CORES),taskset -c $(PIN_CORES))
 
 # views: the kit's platform first, then its SRAM folder, as sign-off finds them
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -14,10 +17,20 @@ TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS ?= $(foreach macro,$(MACROS),$(firstword $(wildcard \
   $(PLATFORM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lef/$(macro).lef)))
-SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(firstword $(wildcard \
-  $(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)))
+# the SRAMs' Liberty comes from the kit's SRAM folder: the platform's copy of
+# the 64x64 view gives its output load limit in the wrong unit (6.4e-14 pF)
+SRAM_LIBS_AT = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(1).lib)
+SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_LIBS_AT,slow_1p08V_125C)
+FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call SRAM_LIBS_AT,fast_1p32V_m55C)
+TYP_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call SRAM_LIBS_AT,typ_1p20V_25C)
 ALL_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+CELL_GDS ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(firstword $(wildcard \
+  $(PLATFORM_DIR)/gds/$(macro).gds $(SRAM_DIR)/gds/$(macro).gds)))
+# the SRAMs' layouts place empty cells of their bit kit
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_?P_BITKIT_*
+
+# cells that no step may add
+DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 
 # floorplan: outline at the starting utilization, macros, channels
 UTILIZATION ?= 52
@@ -31,12 +44,12 @@ MACRO_COUNT ?= 7
 PLACE_DENSITY ?= 0.60
 
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
-export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS LEAST_CHANNEL PLACE_DENSITY
+export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
 
 # one database a stage, each read by the next; a DEF beside each for pictures
 # and sign-off
 define run_stage
-$(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/$(1).log flow/$(2).tcl > /dev/null \
+$(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/$(1).log flow/$(2).tcl > /dev/null \
   || { tail -20 $(RESULTS)/$(1).log; exit 1; }
 endef
 FLOORPLAN_DB = $(RESULTS)/1_floorplan.odb
@@ -45,8 +58,12 @@ PDN_DB = $(RESULTS)/3_pdn.odb
 GLOBAL_DB = $(RESULTS)/4_1_global.odb
 SCAN_STITCH_DB = $(RESULTS)/4_2_scan_stitch.odb
 PLACE_DB = $(RESULTS)/4_3_place.odb
+CTS_DB = $(RESULTS)/5_cts.odb
+GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
+ROUTE_DB = $(RESULTS)/6_2_route.odb
+FINISH_DB = $(RESULTS)/7_finish.odb
 
-.PHONY: floorplan pdn place place-picture check-floorplan clean-flow
+.PHONY: floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate clean-flow
 
 $(RESULTS)/outline.tcl: $(NETLIST) flow/outline.py
 	@mkdir -p $(RESULTS)
@@ -78,15 +95,72 @@ $(RESULTS)/4_3_place.png: $(PLACE_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/4_3_place.def PICTURE=$(abspath $@) \
 	  $(VIEWER_EXE) -no_init -exit -log $(RESULTS)/4_3_place_picture.log flow/picture.tcl > /dev/null
 
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/timing_report.tcl $(SDC_FUNC)
+	$(call run_stage,5_cts,cts)
+
+$(GLOBAL_ROUTE_DB): $(CTS_DB) flow/global_route.tcl flow/timing_report.tcl
+	$(call run_stage,6_1_global_route,global_route)
+
+$(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl
+	$(call run_stage,6_2_route,route)
+
+$(FINISH_DB): $(ROUTE_DB) flow/finish.tcl flow/timing_report.tcl
+	$(call run_stage,7_finish,finish)
+
+$(RESULTS)/final.png: $(FINISH_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$(abspath $@) PICTURE_WIDTH=800 \
+	  $(VIEWER_EXE) -no_init -exit -log $(RESULTS)/final_picture.log flow/picture.tcl > /dev/null
+
+# the layout with the kit's layouts of its cells and macros, streamed by KLayout
+$(RESULTS)/final.gds: $(FINISH_DB) flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py --def $(RESULTS)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(ALL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(RESULTS)/final_gds.log 2>&1 \
+	  || { tail -5 $(RESULTS)/final_gds.log; exit 1; }
+
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 place-picture: $(RESULTS)/4_3_place.png
+cts: $(CTS_DB)
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTE_DB)
+finish: $(FINISH_DB) $(RESULTS)/final.gds
+route-picture: $(RESULTS)/final.png
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) flow/check_floorplan.py --results $(RESULTS) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
 	  --utilization $(UTILIZATION) --ring $(MACRO_RING) --channel $(LEAST_CHANNEL) \
 	  --macros $(MACRO_COUNT)
+
+# clock arrivals by register group, one session a corner, on the tree's
+# estimated wires and on the extracted routes
+define clock_report
+$(RESULTS)/reports/$(1)_clocks_$(2).rpt: $(RESULTS)/$(1).odb flow/clock_report.tcl
+	CORNER=$(2) CORNER_LIBS="$(3)" REPORT_DB=$$< PARASITICS=$(4) REPORT=$$@ \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/$(1)_clocks_$(2).log \
+	  flow/clock_report.tcl > /dev/null || { tail -20 $(RESULTS)/$(1)_clocks_$(2).log; exit 1; }
+endef
+$(eval $(call clock_report,5_cts,slow,$(SLOW_LIBS),estimate))
+$(eval $(call clock_report,5_cts,typ,$(TYP_LIBS),estimate))
+$(eval $(call clock_report,5_cts,fast,$(FAST_LIBS),estimate))
+$(eval $(call clock_report,7_finish,slow,$(SLOW_LIBS),extract))
+$(eval $(call clock_report,7_finish,typ,$(TYP_LIBS),extract))
+$(eval $(call clock_report,7_finish,fast,$(FAST_LIBS),extract))
+clock-report: $(foreach stage,5_cts 7_finish,$(foreach corner,slow typ fast,$(RESULTS)/reports/$(stage)_clocks_$(corner).rpt))
+
+# the second revision's edits, estimated on the tree's database and on the routed one
+$(RESULTS)/reports/5_cts_eco_estimate.rpt: $(CTS_DB) flow/eco_estimate.tcl
+	REPORT_DB=$< PARASITICS=estimate REPORT=$@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit \
+	  -log $(RESULTS)/5_cts_eco_estimate.log flow/eco_estimate.tcl > /dev/null
+$(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl
+	REPORT_DB=$< PARASITICS=extract REPORT=$@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit \
+	  -log $(RESULTS)/7_finish_eco_estimate.log flow/eco_estimate.tcl > /dev/null
+eco-estimate: $(RESULTS)/reports/5_cts_eco_estimate.rpt $(RESULTS)/reports/7_finish_eco_estimate.rpt
+
+# the sign-off's early checks on the placed layout, whose chains are stitched
+early-place: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_3_place.def --out $(BUILD)/signoff/early_place
 
 clean-flow:
 	rm -rf $(RESULTS)

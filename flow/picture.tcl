@@ -6,7 +6,8 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros, regions and pins; supply straps and names left out
-save_image -width 1200 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -4,7 +4,7 @@ foreach lib $::env(SLOW_LIBS) {
 read_db $::env(RESULTS)/4_2_scan_stitch.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ports get a buffer each, then the cells are placed again from where the
 # first placement left them, for timing at the mission's clocks and for routes
@@ -17,6 +17,7 @@ global_connect
 
 write_db $::env(RESULTS)/4_3_place.odb
 write_def $::env(RESULTS)/4_3_place.def
+write_verilog $::env(RESULTS)/4_3_place.v
 
 # timing at the slow corner, each clock's worst paths
 set reports $::env(RESULTS)/reports
@@ -31,10 +32,9 @@ foreach clock {link_clk pix_clk hclk} {
     -digits 3 >> $reports/4_3_place_timing.rpt
 }
 
-# global route on the placed cells for the congestion figures; Metal2 and
-# Metal3 lose most to pin access, the upper layers little
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# global route on the placed cells for the congestion figures, with the
+# capacity kept back for pin access as in the routing stage
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -verbose \
   -congestion_report_file $reports/4_3_place_congestion.rpt

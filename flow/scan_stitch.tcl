@@ -286,15 +286,18 @@ set points {}
 foreach iterm [$scan_enable getITerms] {
   lappend points [concat [centre_of [$iterm getInst]] [list $iterm]]
 }
+# the upper levels drive wires across the die, so they get the larger cells
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set level 0
 set tree {}
 while {[llength $points] > $fanout} {
-  set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
+  set master [$db findMaster [lindex $sizes [expr {min($level, [llength $sizes] - 1)}]]]
   set next {}
   foreach group [split_by_location $points $fanout] {
-    set name "scan_en_$level\_[llength $next]"
+    # buffers and their nets take different names, since a netlist may not give one name to both
+    set name "scan_en_buffer_$level\_[llength $next]"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_en_$level\_[llength $next]"]
     [$buffer findITerm X] connect $net
     set sum_x 0.0
     set sum_y 0.0

@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+Each run that decided something, in order, with its record. Setup is the worst slack at the slow corner and hold
+the worst at the fast corner, from the flow's reports at the stage reached, unless marked as the sign-off's.
+Overflow is in tracks of global routing, DRC the router's violations, area the standard-cell area. A dash is a
+figure that the run did not measure.
+
+=== ====== ===================================== ================ =========== === =========== ======== === ============
+run NUM_VC change                                stage reached    setup ns    TNS hold ns     overflow DRC area um2
+=== ====== ===================================== ================ =========== === =========== ======== === ============
+1   4      trial placement                       global route     +1.396      0   \-          75       \-  747,758 [1]_
+2   4      tree buffers at most 160 um apart     clock tree [2]_  \-          \-  \-          \-       \-  \-
+3   4      tree buffers without a distance       clock tree [2]_  \-          \-  \-          \-       \-  \-
+4   4      SRAM clock pins in the tree           clock tree       +1.773      0   +0.027      \-       \-  \-
+5   4      SRAM clock pins on own branches       clock tree       +1.905      0   +0.026      \-       \-  \-
+6   4      cuts 0.65, 0.5, 0.15, first floorplan global route     \-          \-  \-          73       \-  \-
+7   4      strip without rows, run on below DB2  global route     \-          \-  \-          0 to 2   \-  \-
+8   4      stage B region at 50%                 global route     \-          \-  \-          0        \-  \-
+9   4      first route to layout                 partial sign-off +1.859 [3]_ 0   -0.005 [3]_ 0        0   811,740
+10  2      hold repair on extracted wires        partial sign-off +1.526 [3]_ 0   +0.067 [3]_ 0        0   796,110
+11  2      branch loads counted at each trial    partial sign-off +1.461 [3]_ 0   +0.024 [3]_ 0        0   789,516
+12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.645 [3]_ 0   +0.060 [3]_ 0        0   792,446
+=== ====== ===================================== ================ =========== === =========== ======== === ============
+
+.. [1] At the start of placement, scan flip-flops counted.
+.. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
+.. [3] The sign-off's figure.
+
+Records:
+
+- run 1: Trial placement of the first netlist (``placement/placement.rst``), with the floorplan trials before it
+- runs 2 to 5: Clock tree (``cts/clock_tree.rst``)
+- runs 6 to 8: Global routing round the delay-buffer stack (``route/global_route.rst``)
+- runs 9 to 12: Routing to layout (``route/route.rst``); Edits of the second revision, estimated
+  (``cts/eco_estimate.rst``)
