@@ -7,9 +7,10 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 
-.PHONY: ci model-test lint bench unit-benches signoff clean
+.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff clean
 
-ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan
+ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan early-place eqcheck-place \
+  scan-test x-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -28,7 +29,12 @@ unit-benches:
 	$(MAKE) -C tests/stream
 	$(MAKE) -C tests/ahb
 
-signoff:
+# the last netlist of the flow that CI runs, with its scan chains stitched
+eqcheck-place: place
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/4_3_place.v
+
+# the whole sign-off on the routed layout, with the project's own checks beside it
+signoff: finish scan-test x-check unit-benches
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 clean:
