@@ -431,7 +431,10 @@ the west pins and stage B within 100 um of the east pins by placement regions.
 
 Halos are hard on the blank sides of the macros and narrow on the pin sides. Where a blank side lies nearer the
 core edge than the least channel of 60 um, the blockage runs on to the edge, because the strip beside it otherwise
-took cells whose wires overflowed the vertical layers. The floorplan script finds macros and ports by name
+took cells whose wires overflowed the vertical layers. The strip west of the delay-buffer stack has no rows and its
+blockage runs eight rows below DB2, since about 170 nets wrap round the stack there and the power stacks of empty
+rows took their vertical tracks. Stage B's region is sized for 50% density, which makes the centre channel about
+143 um wide and each stream channel about 98 um. The floorplan script finds macros and ports by name
 pattern and computes every position from the die and the LEF sizes. The trials that set these choices are recorded
 under ``runs/placement``.
 

@@ -15,7 +15,7 @@ if {$::env(PARASITICS) eq "extract"} {
 }
 
 # arrival of the rising edge at a clock pin, midway between early and late as
-# the port budgets take it, and its slew
+# the port budgets take it
 proc arrival_of {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }

@@ -21,7 +21,8 @@ set dbu [$block getDbUnitsPerMicron]
 # keeps the port registers on both edges close to their clock's mean arrival
 set leaf_size 8
 set skew_limit 0.15
-clock_tree_synthesis -sink_clustering_size $leaf_size -max_skew $skew_limit
+source $::env(PNR_HOOKS)
+clock_tree_synthesis -sink_clustering_size $leaf_size {*}[tree_skew_options $skew_limit]
 estimate_parasitics -placement
 
 proc driver_of {net} {

@@ -21,7 +21,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 9   4      first route to layout                 partial sign-off +1.859 [3]_ 0   -0.005 [3]_ 0        0   811,740
 10  2      hold repair on extracted wires        partial sign-off +1.526 [3]_ 0   +0.067 [3]_ 0        0   796,110
 11  2      branch loads counted at each trial    partial sign-off +1.461 [3]_ 0   +0.024 [3]_ 0        0   789,516
-12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.645 [3]_ 0   +0.060 [3]_ 0        0   792,446
+12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.

@@ -1,6 +1,8 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PNR_EXE ?= laypnr
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 VIEWER_EXE ?= openroad
 
 BUILD ?= build

@@ -49,11 +49,11 @@ NUM_VC  SRAM clock pins              setup link_clk    setup pix_clk     hold bu
 ======= ============================ ================= ================= =============== ==========================
 4       in the tree                  +1.773 ns         +2.440 ns         518             470, at 276 pins
 4       own branches, 7 of 11 pins   +1.905 ns         +2.929 ns         344             306, at 249 pins
-2       in the tree                  +1.772 ns         +2.409 ns         582             547, at 316 pins
-2       own branches, 3 of 11 pins   +1.725 ns         +2.409 ns         449             420, at 281 pins
+2       in the tree                  +1.878 ns         +2.415 ns         563             534, at 320 pins
+2       own branches, 3 of 11 pins   +1.749 ns         +2.417 ns         417             399, at 262 pins
 ======= ============================ ================= ================= =============== ==========================
 
-The branches keep 130 to 170 hold buffers out of the tree stage, and where they reach the line buffers' B ports they
+The branches keep 146 to 174 hold buffers out of the tree stage, and where they reach the line buffers' B ports they
 give the read path on ``pix_clk`` 0.5 ns. How many pins find a branch depends on the tree: the line buffers' A
 ports on ``link_clk`` gain little, because the packer registers beside them are all behind the packer's clock gate
 and the ungated nets of the ``link_clk`` tree lie 600 um away, so a branch arrives about when the tree does; and the
@@ -75,33 +75,33 @@ and fast corners. Excerpt for the routed database, final run:
 
   corner slow, parasitics extract on 7_finish.odb
   clock    group                     pins    mean     min     max  spread  offset    slew
-  link_clk all registers             3700   1.061   0.988   1.144   0.156   0.083   0.182
-  link_clk PHY input registers         41   1.053   1.048   1.058   0.011   0.013   0.122
-  link_clk forwarding stage A          96   1.046   1.033   1.065   0.032   0.028   0.131
-  link_clk forwarding stage B          96   1.060   1.044   1.071   0.027   0.017   0.149
-  link_clk SRAM clock pins              7   0.957   0.620   1.030   0.410   0.441   0.116
-  link_clk clock gates                  8   0.594   0.477   0.666   0.189   0.584   0.064
-  pix_clk  all registers             2023   1.213   1.102   1.270   0.168   0.111   0.137
-  pix_clk  panel output registers      54   1.229   1.102   1.252   0.151   0.111   0.121
-  pix_clk  PLL word registers          25   1.174   1.129   1.183   0.054   0.083   0.135
-  pix_clk  SRAM clock pins              4   0.903   0.652   1.155   0.503   0.561   0.090
-  hclk     all registers             1657   0.615   0.605   0.627   0.022   0.012   0.078
-  hclk     AHB input registers        808   0.616   0.608   0.626   0.018   0.010   0.078
-  hclk     AHB output registers        34   0.619   0.614   0.624   0.010   0.009   0.075
+  link_clk all registers             3700   1.072   0.994   1.149   0.156   0.078   0.184
+  link_clk PHY input registers         41   1.067   1.055   1.078   0.024   0.017   0.121
+  link_clk forwarding stage A          96   1.057   1.022   1.074   0.051   0.049   0.133
+  link_clk forwarding stage B          96   1.044   1.023   1.066   0.043   0.049   0.151
+  link_clk SRAM clock pins              7   0.915   0.418   1.028   0.609   0.653   0.104
+  link_clk clock gates                  8   0.602   0.484   0.680   0.196   0.587   0.084
+  pix_clk  all registers             2023   1.248   1.154   1.304   0.150   0.094   0.143
+  pix_clk  panel output registers      54   1.264   1.154   1.278   0.123   0.094   0.126
+  pix_clk  PLL word registers          25   1.215   1.209   1.221   0.012   0.039   0.125
+  pix_clk  SRAM clock pins              4   0.920   0.658   1.181   0.523   0.590   0.076
+  hclk     all registers             1657   0.647   0.624   0.661   0.037   0.023   0.134
+  hclk     AHB input registers        808   0.647   0.633   0.661   0.027   0.014   0.134
+  hclk     AHB output registers        34   0.648   0.624   0.656   0.032   0.023   0.131
 
   corner fast, parasitics extract on 7_finish.odb
   SRAM clock pin                                clock     arrival     lead
-  g_stream[0].u_lb_hi.u_macro/A_CLK             link_clk    0.451    0.011
-  g_stream[0].u_lb_hi.u_macro/B_CLK             pix_clk     0.484    0.038
-  g_stream[0].u_lb_lo.u_macro/A_CLK             link_clk    0.449    0.012
-  g_stream[0].u_lb_lo.u_macro/B_CLK             pix_clk     0.483    0.039
-  g_stream[1].u_lb_hi.u_macro/A_CLK             link_clk    0.449    0.013
-  g_stream[1].u_lb_hi.u_macro/B_CLK             pix_clk     0.277    0.245
-  g_stream[1].u_lb_lo.u_macro/A_CLK             link_clk    0.460    0.002
-  g_stream[1].u_lb_lo.u_macro/B_CLK             pix_clk     0.278    0.245
-  u_rs_decoder.u_buffer.u_bank0.u_macro/A_CLK   link_clk    0.438    0.023
-  u_rs_decoder.u_buffer.u_bank1.u_macro/A_CLK   link_clk    0.454    0.008
-  u_rs_decoder.u_buffer.u_bank2.u_macro/A_CLK   link_clk    0.256    0.206
+  g_stream[0].u_lb_hi.u_macro/A_CLK             link_clk    0.442    0.021
+  g_stream[0].u_lb_hi.u_macro/B_CLK             pix_clk     0.487    0.049
+  g_stream[0].u_lb_lo.u_macro/A_CLK             link_clk    0.430    0.033
+  g_stream[0].u_lb_lo.u_macro/B_CLK             pix_clk     0.488    0.048
+  g_stream[1].u_lb_hi.u_macro/A_CLK             link_clk    0.446    0.017
+  g_stream[1].u_lb_hi.u_macro/B_CLK             pix_clk     0.282    0.254
+  g_stream[1].u_lb_lo.u_macro/A_CLK             link_clk    0.455    0.008
+  g_stream[1].u_lb_lo.u_macro/B_CLK             pix_clk     0.282    0.254
+  u_rs_decoder.u_buffer.u_bank0.u_macro/A_CLK   link_clk    0.430    0.033
+  u_rs_decoder.u_buffer.u_bank1.u_macro/A_CLK   link_clk    0.430    0.033
+  u_rs_decoder.u_buffer.u_bank2.u_macro/A_CLK   link_clk    0.179    0.284
 
 Insertion delay (mean arrival) and skew (spread) per clock over all its registers, after the tree on estimated wires
 and after routing on extracted wires:
@@ -109,20 +109,20 @@ and after routing on extracted wires:
 ========== ========= ========================= ========================= =========================
 clock      database  slow                      typical                   fast
 ========== ========= ========================= ========================= =========================
-link_clk   tree      1.137 ns, 104 ps          0.753 ns, 87 ps           0.528 ns, 78 ps
-link_clk   routed    1.061 ns, 156 ps          0.686 ns, 108 ps          0.461 ns, 74 ps
-pix_clk    tree      1.359 ns, 76 ps           0.890 ns, 76 ps           0.609 ns, 72 ps
-pix_clk    routed    1.213 ns, 168 ps          0.782 ns, 113 ps          0.522 ns, 91 ps
-hclk       tree      0.679 ns, 18 ps           0.444 ns, 16 ps           0.304 ns, 18 ps
-hclk       routed    0.615 ns, 22 ps           0.394 ns, 13 ps           0.264 ns, 11 ps
+link_clk   tree      1.151 ns, 89 ps           0.755 ns, 98 ps           0.520 ns, 117 ps
+link_clk   routed    1.072 ns, 156 ps          0.690 ns, 99 ps           0.463 ns, 66 ps
+pix_clk    tree      1.381 ns, 92 ps           0.904 ns, 91 ps           0.621 ns, 100 ps
+pix_clk    routed    1.248 ns, 150 ps          0.804 ns, 110 ps          0.536 ns, 85 ps
+hclk       tree      0.721 ns, 39 ps           0.475 ns, 27 ps           0.324 ns, 26 ps
+hclk       routed    0.647 ns, 37 ps           0.416 ns, 25 ps           0.279 ns, 17 ps
 ========== ========= ========================= ========================= =========================
 
-Every port-path group stays within 111 ps of its clock's mean at every corner, against the 500 ps of the timing
-budgets, and the slowest register clock pin at the typical corner has a 123 ps edge. The clock gates' clock pins sit
+Every port-path group stays within 94 ps of its clock's mean at every corner, against the 500 ps of the timing
+budgets, and the slowest register clock pin at the typical corner has a 124 ps edge. The clock gates' clock pins sit
 0.2 to 0.9 ns ahead of the registers, which the tree builder's reports count as skew. The spread grows from the
-tree's estimated wires to the routed ones, most on ``pix_clk`` (76 to 168 ps at the slow corner), so the tree's
-bound of 150 ps holds only before routing. The sign-off run of the final database reads clock skew 171 ps, port skew
-121 ps and a clock slew of 120 ps at the typical corner, and passes its clock checks.
+tree's estimated wires to the routed ones (``link_clk`` 89 to 156 ps at the slow corner), so the tree's bound of
+150 ps holds only before routing. The sign-off run of the final database reads clock skew 165 ps, port skew 92 ps
+and a clock slew of 121 ps at the typical corner, and passes its clock checks.
 
 Margins
 =======

@@ -12,19 +12,20 @@ taken as one edit. It runs on the tree's database, before routing, and on the ro
 figure                                                     after the tree after routing
 ========================================================== ============== ==============
 parasitics                                                 estimated      extracted
-hold endpoints under 0 ns at 60 ps                         2              0
-hold endpoints under 20 ps at 60 ps                        82             0
-nets over 0.8 ns                                           2              4
-standard-cell instances                                    42,082         42,658
-edits, one cell each                                       84             4
-edits, share of instances (budget 3%)                      0.20%          0.01%
-hold buffers now, share of standard-cell area (budget 8%)  0.79%          1.10%
+hold endpoints under 0 ns at 60 ps                         0              0
+hold endpoints under 20 ps at 60 ps                        14             0
+nets over 0.8 ns                                           0              2
+standard-cell instances                                    42,437         43,253
+edits, one cell each                                       14             2
+edits, share of instances (budget 3%)                      0.03%          0.00%
+hold buffers now, share of standard-cell area (budget 8%)  0.72%          1.10%
 ========================================================== ============== ==============
 
-Before routing, the endpoints under 20 ps are mostly port paths into forwarding stage A and the PHY input registers,
-whose budgets count from a reference register chosen anew in each session. The hold repair after global routing
-and the one on extracted wires after detailed routing, at 45 ps, clear them. The nets over 0.8 ns after routing are
-three repair cells' outputs, each with one load, and one net of a panel timing generator; each takes one resized
-cell. The estimate rests on the flow's wires. The sign-off's worst hold slack on the same routed database is 60 ps
-at the fast corner (a configuration register into a panel timing generator, then DB1's write data), which leaves
-40 ps at 60 ps of uncertainty.
+Before routing, the endpoints under 20 ps are SRAM inputs: the write data of stream 1's line buffers on their
+``pix_clk`` port and two controls of DB0. The hold repair after global routing and the one on extracted wires after
+detailed routing, at 45 ps, clear them. The nets over 0.8 ns after routing are a repair cell's output with one load
+and one net of the packet parser; each takes one resized cell. The estimate rests on the flow's wires. The
+sign-off's worst hold slack on the same routed database is 74 ps at the fast corner (DB2's write data), which
+leaves 54 ps at 60 ps of uncertainty. On the netlist at ``NUM_VC`` = 4 the tree's database
+gave 81 endpoints under 0 ns and 134 edits (0.31%), nearly all port paths into
+forwarding stage A and the PHY input registers, 10 ps short at 60 ps.

@@ -78,11 +78,11 @@ On the final netlist, global routing ends with no overflow, before and after its
 
 ::
 
-  Metal2          305285         58315           19.10%             0 /  0 /  0
-  Metal3          359661         99364           27.63%             0 /  0 /  0
-  Metal4          362668         78963           21.77%             0 /  0 /  0
-  Metal5          577844        112230           19.42%             0 /  0 /  0
-  [INFO GRT-9011] Tightest area (820.8, 1051.2) (849.6, 1080.0) um: 105% of what detailed routing can fill;
+  Metal2          305285         58419           19.14%             0 /  0 /  0
+  Metal3          359661         99201           27.58%             0 /  0 /  0
+  Metal4          362668         78617           21.68%             0 /  0 /  0
+  Metal5          577844        113048           19.56%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (835.2, 1051.2) (864.0, 1080.0) um: 109% of what detailed routing can fill;
   0.1% of the die is above 100%.
 
 The tightest area is now the east mouth of the bank channel, beside DB1, where the read data turn south. Detailed

@@ -3,8 +3,8 @@ Routing to layout
 =================
 
 The flow ran from the synthesized netlist at ``NUM_VC`` = 2 (34,835 cells, 7,380 registers) to the GDS with ``make
-finish`` on four threads pinned to four cores, from an empty build folder; a second run wrote the same
-``final.def``. After placement come the clock tree (``flow/cts.tcl``), global routing with its repair and antenna
+finish`` on four threads pinned to four cores, from an empty build folder. Two such runs of an earlier state of
+the scripts wrote the same ``final.def``. After placement come the clock tree (``flow/cts.tcl``), global routing with its repair and antenna
 diodes (``flow/global_route.tcl``), detailed routing with a hold repair on extracted wires and a second route of the
 nets that it touched (``flow/route.tcl``), fill, the final DEF and netlist with timing on extracted wires
 (``flow/finish.tcl``), and the GDS, streamed by KLayout from the DEF and the kit's layouts (``flow/stream_gds.py``).
@@ -18,27 +18,27 @@ flow's extraction.
 ========== ======= ============= ============ ============= ============
 clock      corner  setup, tree   hold, tree   setup, routed hold, routed
 ========== ======= ============= ============ ============= ============
-link_clk   slow    +1.725        +0.059       +1.670        +0.199
-link_clk   fast    +3.491        +0.026       +3.452        +0.084
-pix_clk    slow    +2.409        +0.046       +2.409        +0.163
-pix_clk    fast    +4.463        +0.034       +4.618        +0.090
-hclk       slow    +5.544        +0.214       +5.525        +0.302
-hclk       fast    +8.348        +0.063       +8.407        +0.100
+link_clk   slow    +1.749        +0.069       +1.729        +0.158
+link_clk   fast    +3.457        +0.033       +3.457        +0.059
+pix_clk    slow    +2.417        +0.042       +2.430        +0.145
+pix_clk    fast    +4.472        +0.033       +4.592        +0.079
+hclk       slow    +5.896        +0.201       +5.894        +0.295
+hclk       fast    +8.504        +0.058       +8.550        +0.101
 ========== ======= ============= ============ ============= ============
 
-No endpoint fails, so the total negative slack is 0 at every stage. Recovery and removal keep +3.12 and +0.34 ns,
-the crossings' maximum delays +7.25 ns. The worst setup paths are in the packet parser on ``link_clk``.
+No endpoint fails, so the total negative slack is 0 at every stage. Recovery and removal keep +3.42 and +0.35 ns,
+the crossings' maximum delays +7.24 ns. The worst setup paths are in the packet parser on ``link_clk``.
 
 Layout
 ======
 
 ===================================== ============================================
 global-route overflow                 0 tracks, before and after its repair
-router violations                     0, after the detailed route and after fill
+router violations                     0 after the detailed route, 0 in the sign-off's check with fill
 antenna violations                    0; 17 diodes, 9 of them from global routing
-standard-cell area                    792,446 um2, of which hold buffers 1.10%
-cells and macros over the core        64.2%
-wire length                           2.52 m, 335,449 vias
+standard-cell area                    796,240 um2, of which hold buffers 1.10%
+cells and macros over the core        64.4%
+wire length                           2.51 m, 337,313 vias
 ===================================== ============================================
 
 The GDS takes the layer map of the kit's KLayout technology, which puts pin shapes on the kit's pin datatype (2,
@@ -53,20 +53,20 @@ Run times
 ============================== ========== =======================================================
 make target                    seconds    steps
 ============================== ========== =======================================================
-floorplan                      1.4        outline, floorplan
-pdn                            1.6        scan flops, power grid
-place                          11.1       first placement, scan stitch, placement, trial global route
-cts                            57.2       tree, SRAM clock branches, repair at two corners
-global-route                   33.2       global route, repair, antenna diodes
-route                          34.8       detailed route (9 s), hold repair, second route
-finish                         32.5       fill, DEF, netlist, extraction, reports, GDS (9 s)
-clock-report, eco-estimate     156        three corners on two databases, two estimates (three cores)
+floorplan                      1.5        outline, floorplan
+pdn                            1.5        scan flops, power grid
+place                          12.6       first placement, scan stitch, placement, trial global route
+cts                            58.4       tree, SRAM clock branches, repair at two corners
+global-route                   31.4       global route, repair, antenna diodes
+route                          35.7       detailed route (9 s), hold repair, second route
+finish                         30.6       fill, DEF, netlist, extraction, reports, GDS (9 s)
+clock-report, eco-estimate     150        three corners on two databases, two estimates (three cores)
 ============================== ========== =======================================================
 
 Sign-off, in part
 =================
 
-``signoff run signoff/cyllene_des.toml --only slack,electrical,clocks,placement,routing,antenna`` takes 9 to 10
+``signoff run signoff/cyllene_des.toml --only slack,electrical,clocks,placement,routing,antenna`` takes 9 to 13
 minutes on eight cores. Four runs:
 
 1. On the routed database of the netlist at ``NUM_VC`` = 4, hold failed by 4.8 ps at the fast corner. The flow's
@@ -88,35 +88,36 @@ minutes on eight cores. Four runs:
 4. The layout stages then took the SRAMs' Liberty from the kit's SRAM folder, since the platform's copy of the 64x64
    view states its output load limit in the wrong unit and the flow repaired against a limit of 0; the sign-off reads
    0.064 pF. The repair after detailed routing and the GDS were also moved to plain commands of the routing step
-   and to KLayout, with the same timing at the end. On the final database:
+   and to KLayout, with the same timing at the end. On the final database, built again once the ``scan_en`` tree's
+   buffers had taken names apart from their nets:
 
    ::
 
-     PASS  placement    3 of 3 items passed, 20 s
-     PASS  antenna      1 of 1 items passed, 75 s
-     PASS  electrical   19 of 19 items passed, 296 s
-     PASS  slack        39 of 39 items passed, 296 s
-     PASS  routing      6 of 6 items passed, 415 s
-     PASS  clocks       22 of 22 items passed, 596 s
-     figures: die_area_um2=2.4564e+06 core_area_um2=2.4077e+06 cell_area_um2=7.9245e+05 wire_length_um=2.5155e+06
-       period_ns=8.51 setup_slack_ns=1.6446 hold_slack_ns=0.06005
+     PASS  placement    3 of 3 items passed, 23 s
+     PASS  antenna      1 of 1 items passed, 118 s
+     PASS  electrical   19 of 19 items passed, 474 s
+     PASS  slack        39 of 39 items passed, 475 s
+     PASS  routing      6 of 6 items passed, 552 s
+     PASS  clocks       22 of 22 items passed, 783 s
+     figures: die_area_um2=2.4564e+06 core_area_um2=2.4077e+06 cell_area_um2=7.9624e+05 wire_length_um=2.5135e+06
+       period_ns=8.51 setup_slack_ns=1.6959 hold_slack_ns=0.074271
      SIGNOFF PARTIAL cyllene_des (not signed off): 6 passed
 
 ============ ========== ========== ==========
 mode         corner     setup      hold
 ============ ========== ========== ==========
-func         slow       +1.645 ns  +0.184 ns
-func         typical    +3.228 ns  +0.125 ns
-func         fast       +3.512 ns  +0.060 ns
-shift        slow       +24.363 ns +0.184 ns
-shift        typical    +26.364 ns +0.125 ns
-shift        fast       +27.469 ns +0.060 ns
+func         slow       +1.696 ns  +0.170 ns
+func         typical    +3.262 ns  +0.120 ns
+func         fast       +3.517 ns  +0.074 ns
+shift        slow       +24.731 ns +0.170 ns
+shift        typical    +26.605 ns +0.120 ns
+shift        fast       +27.631 ns +0.074 ns
 ============ ========== ========== ==========
 
-The worst setup path runs in the packet parser (``header_index`` to ``header_held``), the worst hold paths from the
-configuration shadow into a panel timing generator and from DB1's write data register. Clock skew is 171 ps, port
-skew 121 ps and the slowest register clock edge 120 ps at the typical corner. DRC, LVS, IR drop, power and the other
-checks were not run.
+The worst setup path runs in the packet parser (``header_index`` to ``header_held``), the worst hold paths into the
+SRAMs' write data (DB2, and a line buffer of stream 1) and from the configuration shadow into a panel timing
+generator. Clock skew is 165 ps, port skew 92 ps and the slowest register clock edge 121 ps at the typical corner.
+DRC, LVS, IR drop, power and the other checks were not run.
 
 Equivalence
 ===========
