@@ -96,20 +96,20 @@ status column names the run that closed it.
      - high
      - An 80 um bank channel open for placement.
      - placement and global route under ``runs/placement``
-     - open
+     - closed by the routed layout: no global-route overflow, no router violation (``runs/route``)
    * - DR-13
      - The ECO revision had no margin in the base.
      - high
      - The base repair runs with a hold margin and a transition target chosen for revision B, and the edit count is
        estimated before routing.
      - post-tree estimate on the base database
-     - open
+     - closed by the estimate on the base database: 0.03% of instances after the tree (``runs/cts/eco_estimate.rst``)
    * - DR-14
      - The IR budget was measured with the block fed over every top pin.
      - medium
      - Sign-off feeds the grid only where the chip top's straps land, and the integration notes give that pitch.
      - whole sign-off run with ``power.sources``
-     - open
+     - closed by sign-off ``ir`` fed at the strap ends: 0.27% and 0.24% (``runs/signoff``)
    * - DR-15
      - The instance estimates added to 28,200, not 31,000.
      - low

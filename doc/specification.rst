@@ -460,3 +460,11 @@ straps.
 Static IR drop is limited to 3% per rail. Sign-off feeds the grid only where the chip top's straps land on the
 block pins, not over the whole pins; the integration notes give that pitch, and the chip top adds its own drop to
 the block's.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``d47c3fb``, after the first routed layout and sign-off runs, with ``NUM_VC`` = 2 and
+the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computes from its netlist at 52% starting
+utilization. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
+commit message.

@@ -1,0 +1,69 @@
+====================
+First whole sign-off
+====================
+
+``signoff run signoff/cyllene_des.toml -D layout=build/lead/flow --record`` ran on the routed layout of commit
+``11aca82`` (RTL of ``d47c3fb``, ``NUM_VC`` = 2) in 51 minutes, most of it in the DRC deck's extra rules. It is the
+first whole run, and ``runs/signoff.csv`` holds its figures.
+
+Verdict
+=======
+
+::
+
+  PASS  lock, design, size, bench, placement, grid, antenna, coverage, equiv, macros, crossings, parasitics,
+        electrical, corners, slack, gatesim, power, routing, ir, constrained, clocks, exceptions, sdc, lvs, drc, goals
+  FAIL  structure    4 of 6 items passed
+        fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": ahb_hresp
+        fail unread_input: 5 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0],
+          ahb_hwdata[28], ahb_hwdata[29], ahb_hwdata[30], ahb_hwdata[31]
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 29 of 7336 registers' next states differ from the RTL: u_pkt_parser.header_error,
+          u_pkt_parser.role_end, u_pkt_parser.role_end_late, u_pkt_parser.role_end_tree, u_pkt_parser.role_head[0]
+          and 24 more
+        note: 3 registers of the RTL have no partner: u_pkt_parser.scan_fresh_low[2], u_pkt_parser.scan_fresh_low[0],
+          u_pkt_parser.scan_fresh_low[1]
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF FAIL cyllene_des (not signed off): 26 passed; failed: rtl, structure; open: mutants
+
+Diagnosis and what followed
+===========================
+
+The structure check found the AHB response tied low and five AHB inputs that no register reads. Both follow from
+the interface: the slave answers every transfer with OKAY and zero wait states, ``htrans[0]`` only tells SEQ from
+NONSEQ, and no register has a writable bit above 27. They are listed under ``[[allow]]`` with that reason, and a run
+of ``--only structure,power,ir`` on the same layout passed structure (7 of 7).
+
+The rtl check found no partner for three registers of the parser that synthesis removed (lane 1's low length bits
+of a fresh header), and then could not match the parser registers behind them. eqcheck proves the same netlist equal
+to the RTL. The parser is now listed under ``[[retimed]]``, so that its registers rest on the check's random runs.
+
+The first run fed the grid over all its TopMetal2 pins (0.11% drop). The configuration now feeds it only at both ends
+of every supply strap, where the chip top meets the block, and the same layout then read 0.27% on VDD and 0.24% on
+VSS.
+
+Figures
+=======
+
+========================== =========================== ============================
+figure                     value                       limit
+========================== =========================== ============================
+setup slack, func          +1.696 ns (slow)            0
+hold slack, func           +0.074 ns (fast)            0
+setup slack, shift         +24.73 ns (slow)            0
+hold slack, shift          +0.074 ns (fast)            0
+clock skew, port skew      165 ps, 92 ps               port registers within 500 ps
+clock slew at typical      121 ps                      150 ps
+IR drop, fed at strap ends 0.27% VDD, 0.24% VSS        3%
+power, workload            64.3 mW                     none
+DRC, LVS                   0 violations, clean         0
+router violations          0                           0
+logic cells                32,761                      1.5 x 62,000
+utilisation_pct            64.4%                       none
+coverage                   99.5% lines, 98.8% branches 90%
+mutants                    25 of 30, 19 of 20          26 of 30, 14 of 20
+========================== =========================== ============================
+
+Not checked by this run: the DRC deck's density rules (the note says density was not checked) and the inside of the
+kit's SRAM macros, which both decks take as black boxes.
