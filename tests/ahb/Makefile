@@ -19,5 +19,6 @@ run: $(BUILD)/Vtb_ahb
 	$(BUILD)/Vtb_ahb
 
 $(BUILD)/Vtb_ahb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_ahb -GNUM_VC=$(NUM_VC) \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(BUILD) $(SOURCES)

@@ -24,6 +24,7 @@ run: $(BUILD)/obj/Vstream_tb
 	$(BUILD)/obj/Vstream_tb
 
 $(BUILD)/obj/Vstream_tb: stream_tb.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 --top-module stream_tb --timescale 1ps/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
 	  -Mdir $(BUILD)/obj $(RTL) $(MODELS) stream_tb.sv
