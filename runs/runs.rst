@@ -22,6 +22,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 10  2      hold repair on extracted wires        partial sign-off +1.526 [3]_ 0   +0.067 [3]_ 0        0   796,110
 11  2      branch loads counted at each trial    partial sign-off +1.461 [3]_ 0   +0.024 [3]_ 0        0   789,516
 12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
+13  2      scan-enable nets renamed              whole sign-off   +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -35,3 +36,4 @@ Records:
 - runs 6 to 8: Global routing round the delay-buffer stack (``route/global_route.rst``)
 - runs 9 to 12: Routing to layout (``route/route.rst``); Edits of the second revision, estimated
   (``cts/eco_estimate.rst``)
+- run 13: First whole sign-off (``signoff/signoff.rst``)
