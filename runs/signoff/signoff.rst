@@ -37,7 +37,8 @@ of ``--only structure,power,ir`` on the same layout passed structure (7 of 7).
 
 The rtl check found no partner for three registers of the parser that synthesis removed (lane 1's low length bits
 of a fresh header), and then could not match the parser registers behind them. eqcheck proves the same netlist equal
-to the RTL. The parser is now listed under ``[[retimed]]``, so that its registers rest on the check's random runs.
+to the RTL. The parser is now listed under ``[[retimed]]``, so that its registers rest on the check's random runs. A run of
+``--only rtl`` on the same layout then passed (7 of 7).
 
 The first run fed the grid over all its TopMetal2 pins (0.11% drop). The configuration now feeds it only at both ends
 of every supply strap, where the chip top meets the block, and the same layout then read 0.27% on VDD and 0.24% on

@@ -42,7 +42,7 @@ item, listed with their causes in [runs/signoff/signoff.rst](runs/signoff/signof
 - `structure` failed on the always-OKAY AHB response and five AHB inputs that no register reads. They are now listed
   under `[[allow]]` with their reason, and the check passes on the same layout.
 - `rtl` failed on the parser, whose three registers synthesis removed. The parser is now listed under
-  `[[retimed]]`; eqcheck proves the netlist equal to the RTL.
+  `[[retimed]]`, eqcheck proves the netlist equal to the RTL, and the check passes on the same layout (7 of 7).
 - `mutants` catches 25 of 30 in the full draw, one short of the bar. Four of the five survivors change no port
   behaviour and the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants).
   It stands in `signoff/pending`.
