@@ -51,8 +51,9 @@ The RTL was frozen at commit `d47c3fb`; a later RTL change needs a reason from a
 test. Closed: the specification, interface and review table (all fifteen findings closed by their runs), the
 reference model and its tests, the RTL, the bench (eleven runs), constraints of both modes, synthesis and
 equivalence, the layout from floorplan to GDS, the scan shift test and the four-state reset check. Open: a whole
-sign-off run that passes with the two configuration fixes above; the ECO revision; the hand-off views (LEF, Liberty per corner, SPEF, SDC) as make targets; and the
-`cells` limit, which sign-off reads as the planned size and so allows 93,000 cells (`signoff/pending`).
+sign-off run that passes with the two configuration fixes above; the ECO revision; the hand-off views (LEF,
+Liberty per corner, SPEF, SDC) as make targets; and the `cells` limit, which sign-off reads as the planned size and
+so allows 93,000 cells (`signoff/pending`).
 
 ## Using the repository
 
