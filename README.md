@@ -43,9 +43,10 @@ item, listed with their causes in [runs/signoff/signoff.rst](runs/signoff/signof
   under `[[allow]]` with their reason, and the check passes on the same layout.
 - `rtl` failed on the parser, whose three registers synthesis removed. The parser is now listed under
   `[[retimed]]`, eqcheck proves the netlist equal to the RTL, and the check passes on the same layout (7 of 7).
-- `mutants` catches 25 of 30 in the full draw, one short of the bar. Four of the five survivors change no port
-  behaviour and the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants).
-  It stands in `signoff/pending`.
+- `mutants` catches 25 of 30 in the full draw, one short of the bar, after three rounds of better tests (19, then
+  25, then 25 again with a new case for a held frame start). Four of the five survivors change no port behaviour and
+  the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants). It stands in
+  `signoff/pending`.
 
 The RTL was frozen at commit `d47c3fb`; a later RTL change needs a reason from a report, a review finding or a failing
 test. Closed: the specification, interface and review table (all fifteen findings closed by their runs), the
