@@ -3,8 +3,8 @@ First whole sign-off
 ====================
 
 ``signoff run signoff/cyllene_des.toml -D layout=FOLDER --record`` ran on the routed layout of commit ``11aca82``,
-built by ``make finish RESULTS=FOLDER`` (RTL of ``d47c3fb``, ``NUM_VC`` = 2) in 51 minutes, most of it in the DRC deck's extra rules. It is the
-first whole run, and ``runs/signoff.csv`` holds its figures.
+built by ``make finish RESULTS=FOLDER`` (RTL of ``d47c3fb``, ``NUM_VC`` = 2) in 51 minutes, most of it in the DRC
+deck's extra rules. It is the first whole run, and ``runs/signoff.csv`` holds its figures.
 
 Verdict
 =======
