@@ -63,7 +63,7 @@ GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
 
-.PHONY: floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate clean-flow
+.PHONY: floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate views clean-flow
 
 $(RESULTS)/outline.tcl: $(NETLIST) flow/outline.py
 	@mkdir -p $(RESULTS)
@@ -157,6 +157,39 @@ $(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl
 	REPORT_DB=$< PARASITICS=extract REPORT=$@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit \
 	  -log $(RESULTS)/7_finish_eco_estimate.log flow/eco_estimate.tcl > /dev/null
 eco-estimate: $(RESULTS)/reports/5_cts_eco_estimate.rpt $(RESULTS)/reports/7_finish_eco_estimate.rpt
+
+# hand-off views of the finished block
+VIEWS_DIR = $(RESULTS)/views
+CORNER_SLOW = slow_1p08V_125C
+CORNER_TYP = typ_1p20V_25C
+CORNER_FAST = fast_1p32V_m40C
+
+# the models are written without the inputs' driving cell, which
+# write_timing_model would count into every arc; the extraction rules have one
+# corner, so each model reads the finished block's SPEF
+$(VIEWS_DIR)/$(DESIGN)_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' $< > $@
+
+define timing_view
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(FINISH_DB) flow/views.tcl $(VIEWS_DIR)/$(DESIGN)_model.sdc
+	CORNER=$(1) CORNER_LIBS="$(2)" VIEWS_DB=$$< VIEWS_SPEF=$(RESULTS)/final.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ $(3) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call timing_view,$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(VIEWS_DIR)/$(DESIGN).sdc))
+$(eval $(call timing_view,$(CORNER_TYP),$(TYP_LIBS)))
+$(eval $(call timing_view,$(CORNER_FAST),$(FAST_LIBS)))
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_$(CORNER_SLOW).lib
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS)/final.gds
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(FINISH_DB)
+	cp $(RESULTS)/final$(suffix $@) $@
+
+views: $(foreach corner,$(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach view,lef sdc gds v spef,$(VIEWS_DIR)/$(DESIGN).$(view))
 
 # the sign-off's early checks on the placed layout, whose chains are stitched
 early-place: $(PLACE_DB)

@@ -48,13 +48,13 @@ item, listed with their causes in [runs/signoff/signoff.rst](runs/signoff/signof
   the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants). It stands in
   `signoff/pending`.
 
-The RTL was frozen at commit `d47c3fb`; a later RTL change needs a reason from a report, a review finding or a failing
-test. Closed: the specification, interface and review table (all fifteen findings closed by their runs), the
+The RTL was frozen at commit `d47c3fb`; a later RTL change needs a reason from a report, a review finding or a
+failing test. Closed: the specification, interface and review table (all fifteen findings closed by their runs), the
 reference model and its tests, the RTL, the bench (eleven runs), constraints of both modes, synthesis and
 equivalence, the layout from floorplan to GDS, the scan shift test and the four-state reset check. Open: a whole
-sign-off run that passes with the two configuration fixes above; the ECO revision; the hand-off views (LEF,
-Liberty per corner, SPEF, SDC) as make targets; and the `cells` limit, which sign-off reads as the planned size and
-so allows 93,000 cells (`signoff/pending`).
+sign-off run that passes with the two configuration fixes above; the ECO revision; a chip-top check of the hand-off
+views (`make views` writes them, and their Liberty models leave out exceptions with `-through` or `-to`); and the
+`cells` limit, which sign-off reads as the planned size and so allows 93,000 cells (`signoff/pending`).
 
 ## Using the repository
 
@@ -63,6 +63,7 @@ so allows 93,000 cells (`signoff/pending`).
 | `make ci` | the test command: model tests, lint, unit benches, the bench with coverage and mutants, synthesis, early sign-off, equivalence, layout to placement with its checks, the scan and reset checks |
 | `make synth` | synthesis into `build/syn` |
 | `make finish` | layout from the netlist to the final DEF, netlist and GDS in `build/flow` |
+| `make views` | the hand-off views of the routed block in `build/flow/views`: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
 | `make signoff` | the whole sign-off run on the routed layout |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
 | `python3 model/track_results.py` | regenerates the clock-tracking results in `runs/clock_tracking` |
