@@ -36,4 +36,5 @@ Records:
 - runs 6 to 8: Global routing round the delay-buffer stack (``route/global_route.rst``)
 - runs 9 to 12: Routing to layout (``route/route.rst``); Edits of the second revision, estimated
   (``cts/eco_estimate.rst``)
-- run 13: First whole sign-off (``signoff/signoff.rst``)
+- run 13: Whole sign-off runs (``signoff/signoff.rst``), twice on the same layout, the second with the
+  configuration fixes (SIGNOFF OPEN, mutants pending)

@@ -1,6 +1,6 @@
-====================
-First whole sign-off
-====================
+===================
+Whole sign-off runs
+===================
 
 ``signoff run signoff/cyllene_des.toml -D layout=FOLDER --record`` ran on the routed layout of commit ``11aca82``,
 built by ``make finish RESULTS=FOLDER`` (RTL of ``d47c3fb``, ``NUM_VC`` = 2) in 51 minutes, most of it in the DRC
@@ -68,3 +68,20 @@ mutants                    25 of 30, 19 of 20          26 of 30, 14 of 20
 
 Not checked by this run: the DRC deck's density rules (the note says density was not checked) and the inside of the
 kit's SRAM macros, which both decks take as black boxes.
+
+Second whole run
+================
+
+The same command on the same layout, after the ``[[allow]]`` and ``[[retimed]]`` entries and the feed points at the
+strap ends, took 48 minutes and gave:
+
+::
+
+  PASS  lock, design, size, bench, placement, structure, grid, antenna, coverage, macros, equiv, crossings,
+        electrical, parasitics, slack, corners, gatesim, power, routing, ir, clocks, constrained, exceptions, sdc,
+        lvs, rtl, drc, goals
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF OPEN cyllene_des (not signed off): 28 passed; open: mutants
+
+``runs/signoff.csv`` now holds this run's figures.

@@ -11,7 +11,7 @@ It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the routed layout of commit `1e828a8` (RTL frozen at `d47c3fb`,
+Figures come from the whole sign-off runs on the routed layout of commit `1e828a8` (RTL frozen at `d47c3fb`,
 `NUM_VC` = 2) unless the row names another run; [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the
 report's lines.
 
@@ -27,7 +27,7 @@ report's lines.
 | modes (15) | func and scan shift at 25 MHz, eight chains, clock gating | both modes timed; 8 chains of 828 to 1,012 flops shift clean | sign-off, `make scan-test` |
 | outline (16) | 1.6:1, 52% at the start | core 1,959.84 x 1,228.50 um (1.595:1), 52.01% | `flow/outline.py` |
 | layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.27% VDD, 0.24% VSS, fed at the strap ends | sign-off `ir` (run of `--only structure,power,ir`) |
+| IR drop (17) | at most 3% per rail | 0.27% VDD, 0.24% VSS, fed at the strap ends | sign-off `ir` |
 | transition (18) | 1.2 ns signal, 0.5 ns clock | met | sign-off `electrical` |
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 99.5% and 98.8% | sign-off `coverage` |
@@ -36,23 +36,23 @@ report's lines.
 
 ## What is closed and what is open
 
-The block is **not signed off**. The whole sign-off run gave SIGNOFF FAIL with two failed checks and one open
-item, listed with their causes in [runs/signoff/signoff.rst](runs/signoff/signoff.rst):
+The block is **not signed off**. The second whole sign-off run, on the same layout after two configuration fixes,
+gave SIGNOFF OPEN: every check passed but `mutants`, which stands in `signoff/pending`. The first run and the fixes
+are in [runs/signoff/signoff.rst](runs/signoff/signoff.rst):
 
-- `structure` failed on the always-OKAY AHB response and five AHB inputs that no register reads. They are now listed
-  under `[[allow]]` with their reason, and the check passes on the same layout.
-- `rtl` failed on the parser, whose three registers synthesis removed. The parser is now listed under
-  `[[retimed]]`, eqcheck proves the netlist equal to the RTL, and the check passes on the same layout (7 of 7).
+- `structure` failed in the first run on the always-OKAY AHB response and five AHB inputs that no register reads.
+  They are listed under `[[allow]]` with their reason.
+- `rtl` failed in the first run on the parser, three of whose registers synthesis removed. The parser is listed under
+  `[[retimed]]`, and eqcheck proves the netlist equal to the RTL.
 - `mutants` catches 25 of 30 in the full draw, one short of the bar, after three rounds of better tests (19, then
   25, then 25 again with a new case for a held frame start). Four of the five survivors change no port behaviour and
-  the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants). It stands in
-  `signoff/pending`.
+  the fifth has no traffic found that shows it ([doc/verification.rst](doc/verification.rst), Mutants).
 
 The RTL was frozen at commit `d47c3fb`; a later RTL change needs a reason from a report, a review finding or a
 failing test. Closed: the specification, interface and review table (all fifteen findings closed by their runs), the
 reference model and its tests, the RTL, the bench (eleven runs), constraints of both modes, synthesis and
-equivalence, the layout from floorplan to GDS, the scan shift test and the four-state reset check. Open: a whole
-sign-off run that passes with the two configuration fixes above; the ECO revision; a chip-top check of the hand-off
+equivalence, the layout from floorplan to GDS, the scan shift test and the four-state reset check. Open: the mutant
+bar; the ECO revision; a chip-top check of the hand-off
 views (`make views` writes them, and their Liberty models leave out exceptions with `-through` or `-to`); and the
 `cells` limit, which sign-off reads as the planned size and so allows 93,000 cells (`signoff/pending`).
 
