@@ -51,7 +51,7 @@ geometry        active   horizontal front/sync/back  vertical front/sync/back   
 shortest        128 x 16 4, 4, 4 (total 140)         1, 2, 1                     workload
 base            128 x 12 8, 8, 16 (total 160)        1, 2, 1                     most runs
 long blanking   128 x 12 40, 8, 224 (total 400)      1, 2, 1                     open-loop clock tracking
-wide            340 x 5  20, 20, 60 (total 440)      1, 1, 1                     packets
+wide            340 x 5  20, 20, 60 (total 440)      1, 1, 1                     packets, startup
 =============== ======== =========================== =========================== ===================================
 
 A line of 128 pixels is one packet of 394 bytes, and both streams need 788 bytes. At 8.51 ns a line time of 140
@@ -97,6 +97,17 @@ AHB
 The AHB checker requires in every cycle after reset a zero-wait OKAY response, also after IDLE transfers with
 ``ahb_hsel`` high, and ``ahb_hrdata`` zero outside read data phases. In reset ``ahb_hreadyout``, ``ahb_hrdata`` and
 ``irq`` must be low, and ``ahb_hreadyout`` must rise at the third or fourth ``hclk`` edge after ``rst_n`` rises.
+
+A read whose address phase falls in the data phase of a write to the same register must return the register as
+written. The ``ahb`` run does this after word, byte and halfword writes of a staging register and of IRQ_ENABLE,
+after writes of APPLY and SNAP (both busy bits must read as set, in the written register and in STATUS), and after
+W1C writes of IRQ_STATUS.
+
+An apply or a snapshot must clear its busy bit within eight reads, or 16 ``hclk`` cycles, whatever the streams are
+doing, while the handshake itself takes about three cycles of the destination clock and three of ``hclk``. The
+``config``, ``startup`` and ``ahb`` runs poll with this bound (script operation 24): after an apply to a stream
+that waits for a frame start that no packet brings, to a stream whose source has stopped, and to a disabled stream
+whose clocks are gated.
 
 The bench runs the design at its default ``NUM_VC`` of 2, and every run routes with contexts 0 and 1 only. The
 ``ahb`` run requires CONTEXTS to read 2 and CTX2 to CTX7 to read as zero after writes of all ones. The ``packets``
@@ -173,11 +184,11 @@ Runs
      - DR-8
      - overflow, underflow
    * - ``config``
-     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, stream 1 disabled and enabled again, a context moved to another VC between packets, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame.
+     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, the source of stream 1 stopped in mid-frame and the stream disabled two lines later while its panel still shows buffered lines (it underflows and parks), a pixel-side apply of new sync polarities while stream 1 is disabled and its clocks are gated, a context moved to another VC between packets, stream 1 enabled again with its source restarted, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame. Each apply around the disable must leave busy within the bound.
      - DR-9
      - configuration changes, stream disable
    * - ``ahb``
-     - Reset values, every field, unlisted bits, unmapped addresses, byte and halfword writes, back-to-back transfers, IDLE transfers, a reset and a write in the first cycle after the fabric domain leaves it, ``rst_n`` in mid-traffic with a transfer that falls in reset, and W1C writes in every cycle against routing error events.
+     - Reset values, every field, unlisted bits, unmapped addresses, byte and halfword writes, back-to-back transfers, reads right after writes of every size to staging registers, IRQ_ENABLE, APPLY, SNAP and IRQ_STATUS, IDLE transfers, a reset and a write in the first cycle after the fabric domain leaves it, ``rst_n`` in mid-traffic with a transfer that falls in reset, and W1C writes in every cycle against routing error events.
      - DR-6
      - AHB IDLE, accesses that meet a hardware update, reset
    * - ``track_open``
@@ -189,9 +200,9 @@ Runs
      - DR-4, DR-8
      - clock tracking, closed loop
    * - ``startup``
-     - The link starts in the middle of a frame, stream 1 is enabled later, and each panel must start on a whole frame.
-     - DR-8
-     - start-up alignment
+     - Wide panels. The link starts in the middle of a frame while stream 0 is mapped to a VC that the source does not send, so no frame start reaches it. The mapping is then corrected together with new sync polarities, which the waiting stream must take, and each apply must leave busy within the bound. Stream 1 is enabled later, and each panel must start on a whole frame. In frame 3 a codeword with four symbol errors, which the decoder flags, holds the header of stream 0's 340-pixel packet of line 2, and the packet of line 3 follows it on the link with no byte between: line 2 must show the fill colour and line 3 every pixel at its place.
+     - DR-7, DR-8, DR-9
+     - start-up alignment, 3 or more errors, configuration changes
 
 The W1C writes in the ``ahb`` run clear the routing error bit in every cycle while eight spaced events arrive, so
 each event meets a clear. Since the event wins, each one must show as exactly one cycle of ``irq``.
@@ -249,21 +260,41 @@ code   operation    action
 18     accumulate   Link snapshot that clears the counters, summed by the bench.
 19     total        Compares a summed counter.
 20, 21 narrow write  Byte and halfword writes.
-22     pipeline     The next entries run as back-to-back transfers.
+22     pipeline     The next entries, which are writes of any size, reads and masks, run as back-to-back transfers.
 23     realigns     Compares CNT_REALIGN of a stream with the alignments that its panel checker saw.
+24     poll within  Reads until the bits in data bits 15:0 are clear, and fails when they are still set after the
+                    number of reads in bits 31:16.
 ====== ============ ====================================================================================================
 
 Running
 =======
 
 ``signoff run signoff/cyllene_des.toml --only design,bench`` builds the bench in Verilator and runs all eleven runs,
-as design.json lists them. Together they take about 4 s of processor time in Verilator. One run alone can be built
+as design.json lists them. Together they take about 5 s of processor time in Verilator. One run alone can be built
 and run with Verilator as signoff does it (``--binary --timing``, the RTL and bench files of design.json, and models of
 the kit's SRAM macros and clock gate cell) and started with ``+test=<run> +period_ns=8.51``.
 
 The checks were each seen to fail once on a copy of the RTL with a planted fault: a dropped carry in the PI loop's
 integrator failed ``track_open`` at its first sample, an HS pulse one cycle too long failed ``workload`` at the
 first line, and a wait state after IDLE transfers failed the AHB checker in ``ahb``.
+
+The checks of reads after writes, of the busy bound and of the fill were seen to fail in the same way.
+
+======================================================================== =============================================
+planted fault                                                            seen as
+======================================================================== =============================================
+read data from the registers as they were, without the write of the      14 back-to-back reads wrong in ``ahb``, the
+cycle                                                                    first at CTX0
+pixel side takes an apply only while stream 0 is aligned or disabled     the correcting apply still busy after eight
+                                                                         reads in ``startup``
+pixel side takes a disable of a running stream only once it has parked   the disable still busy after eight reads in
+                                                                         ``config``
+pixel side takes an apply only while stream 1 is enabled or being        the apply to the disabled stream still busy
+enabled                                                                  after eight reads in ``config``
+packer drops pixels for one cycle per skipped word after a skip          line 3 of frame 3 of stream 0 wrong in
+                                                                         ``startup``
+unpacker writes zero in place of the fill colour                         340 pixels of line 2 wrong in ``startup``
+======================================================================== =============================================
 
 Mutants
 =======

@@ -9,6 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from cyllene_model import (Context, LinkConfig, LinkEncoder, PanelTiming, Receiver, Source, StreamSpec,  # noqa: E402
                            data_packet, idle_packet, video_packet)
+from cyllene_model import rs  # noqa: E402
 from cyllene_model.linebuffer import UNWRITTEN  # noqa: E402
 from cyllene_model.source import PACKET_BYTES_PER_CODEWORD, idle_fill, line_packets  # noqa: E402
 
@@ -47,6 +48,7 @@ OP_WRITE_BYTE = 20
 OP_WRITE_HALF = 21
 OP_PIPELINE = 22
 OP_REALIGNS = 23
+OP_POLL_WITHIN = 24
 
 RESET_AT_DOMAIN = 1 << 31
 RESET_BUS_READY = 1 << 30
@@ -87,6 +89,10 @@ IRQ_REALIGN = (10, 11)
 FLAG_WORKLOAD = 1 << 0
 FLAG_CLOSED_LOOP = 1 << 1
 FLAG_STOPS = (1 << 2, 1 << 3)
+
+# An apply or a snapshot must leave busy within eight reads (16 hclk cycles) with the destination clock running,
+# whatever its streams do. The handshake itself takes about three destination and three hclk cycles.
+BUSY_READS = 8
 
 # frame header flags
 FRAME_REQUIRED = 1
@@ -171,11 +177,18 @@ class Case:
     def poll(self, address, mask):
         self.op(OP_POLL, address, mask)
 
-    def apply(self, sides=3):
-        self.write(APPLY, sides)
-        self.poll(APPLY, sides)
+    def poll_within(self, address, mask, reads=BUSY_READS):
+        self.op(OP_POLL_WITHIN, address, (reads << 16) | mask)
 
-    def configure(self, timings, contexts, stream_enable=(True, True), fill=FILL, irq_enable=0xFFF, track=None):
+    def apply(self, sides=3, reads=None):
+        self.write(APPLY, sides)
+        if reads is None:
+            self.poll(APPLY, sides)
+        else:
+            self.poll_within(APPLY, sides, reads)
+
+    def configure(self, timings, contexts, stream_enable=(True, True), fill=FILL, irq_enable=0xFFF, track=None,
+                  reads=None):
         for stream in range(2):
             for index, value in enumerate(timing_words(timings[stream])):
                 self.write(STREAM_BASE[stream] + 4 * index, value)
@@ -186,7 +199,7 @@ class Case:
         self.write(IRQ_ENABLE, irq_enable)
         if track is not None:
             self.track(**track)
-        self.apply(3)
+        self.apply(3, reads)
 
     def track(self, enable, master=0, kp=9, ki=8, nominal=RESET_NOMINAL, low=RESET_FFW_MIN, high=RESET_FFW_MAX):
         self.write(TRK_NOMINAL, nominal)
@@ -505,6 +518,26 @@ def video_frames(packets, stream):
     return [i for i, p in enumerate(packets) if p.stream == stream and p.type == 3]
 
 
+def flag_codeword(case, link, codeword, symbols, extra=3):
+    """Symbol errors at the given symbols and at extra others, drawn until the decoder flags the codeword.
+
+    Every error lies in symbols 1 to 239, clear of the codeword's last 58 bits, so that the descrambler's history
+    is right again for the next codeword."""
+    assert all(1 <= k < 240 for k in symbols)
+    candidates = [k for k in range(1, 240) if k not in symbols]
+    while True:
+        others = [int(k) for k in case.rng.choice(candidates, size=extra, replace=False)]
+        errors = {k: int(case.rng.integers(1, 256)) for k in list(symbols) + others}
+        received = list(link.sent[codeword])
+        for symbol, value in errors.items():
+            received[symbol] ^= value
+        if rs.decode(received).uncorrectable:
+            break
+    for symbol, value in errors.items():
+        link.add_symbol_error(codeword, symbol, value)
+    return errors
+
+
 def feed_with_changes(receiver, words, valid, changes):
     """Feeds the words, applying (word index, action) changes in order of index."""
     position = 0
@@ -514,6 +547,15 @@ def feed_with_changes(receiver, words, valid, changes):
         position = index
     receiver.feed(words[position:], valid[position:])
     return receiver.finish()
+
+
+def load_contexts(config, contexts):
+    def action(receiver):
+        config.contexts = contexts
+        receiver.apply_link_config(LinkConfig(contexts=contexts, num_vc=config.num_vc,
+                                              stream_enable=config.stream_enable, h_active=config.h_active,
+                                              v_active=config.v_active))
+    return action
 
 
 def set_stream_enable(config, stream, enable):
@@ -715,8 +757,8 @@ def case_overflow():
 
 
 def case_config():
-    """Timing, polarity and routing changes while running, a write right after apply, a stream disabled, and the
-    contexts swapped between the streams."""
+    """Timing, polarity and routing changes while running, a write right after apply, a stream disabled after its
+    source stopped, an apply while it is off, and the contexts swapped between the streams."""
     case = Case("config", 7)
     timing = BASE
     changed = PanelTiming(**{**timing.__dict__, "h_sync": 12, "h_back": 12, "hs_active_high": False,
@@ -729,18 +771,28 @@ def case_config():
     for packet in packets[starts[0][4]:]:
         if packet.stream == 0:
             packet.vc = 7
+    original = list(packets)
     # the first packet of frame 7 of VC 7 is lost, so only a context that stayed aligned would take that frame
     packets[starts[0][7]] = idle_packet(len(packets[starts[0][7]].payload))
+    # the source of stream 1 stops at line 6 of frame 2 and restarts with frame 5
+    stop_line = 6
+    for index in range(starts[1][2], starts[1][5]):
+        packet = packets[index]
+        if packet.stream == 1 and (index >= starts[1][3] or packet.line >= stop_line):
+            packets[index] = idle_packet(len(packet.payload))
     link = LinkEncoder().encode(packets)
     offsets = packet_offsets(packets)
 
     def window(stream, frame):
-        """Link word in the blanking before a frame of a stream, after the previous frame's last packet."""
+        """Link word in the blanking before a frame of a stream, after the previous frame's last original packet."""
         first = starts[stream][frame]
-        last = max(i for i in range(first) if packets[i].stream == stream)
-        return (word_of_byte(link, offsets[last] + packets[last].length) + word_of_byte(link, offsets[first])) // 2
+        last = max(i for i in range(first) if original[i].stream == stream)
+        return (word_of_byte(link, offsets[last] + original[last].length) + word_of_byte(link, offsets[first])) // 2
 
-    disable = window(1, 3)
+    # stream 1 is disabled two lines after its source stopped, while the panel still shows the buffered lines
+    stopped = [i for i in range(starts[1][2], starts[1][3])
+               if original[i].stream == 1 and original[i].line == stop_line + 2]
+    disable = word_of_byte(link, offsets[stopped[0]])
     remap = window(0, 4)
     enable = window(1, 5)
     swap = window(0, 7)
@@ -748,25 +800,19 @@ def case_config():
     remapped = [Context(True, 7, 0), Context(True, 5, 1)]
     swapped = [Context(True, 7, 1), Context(True, 5, 0)]
 
-    def load_contexts(new):
-        def action(receiver):
-            config.contexts = new
-            receiver.apply_link_config(LinkConfig(contexts=new, num_vc=config.num_vc,
-                                                  stream_enable=config.stream_enable, h_active=config.h_active,
-                                                  v_active=config.v_active))
-        return action
-
     receiver = Receiver(config, FILL)
     words = list(link.words) + [0] * 8
     valid = list(link.valid) + [False] * 8
     feed_with_changes(receiver, words, valid, [
         (disable, set_stream_enable(config, 1, False)),
-        (remap, load_contexts(remapped)),
+        (remap, load_contexts(config, remapped)),
         (enable, set_stream_enable(config, 1, True)),
-        (swap, load_contexts(swapped)),
+        (swap, load_contexts(config, swapped)),
     ])
     # stream 0 takes VC 5 from frame 7 on, and stream 1 skips frame 7 of VC 7
     assert len(receiver.frames(0)) == 9 and len(receiver.frames(1)) == 6
+    cut = receiver.frames(1)[2]
+    assert cut.filled_count() == (timing.v_active - stop_line) * timing.h_active, cut.filled_count()
 
     case.set_link(link)
     case.flags |= FLAG_STOPS[1]
@@ -782,25 +828,33 @@ def case_config():
     case.read(STREAM_BASE[0], timing.h_active | ((timing.h_front + 8) << 16), 0x0FFF0FFF)
     # tracking stays off while its nominal word changes
     case.write(TRK_NOMINAL, RESET_NOMINAL + 1000)
+    # The source of stream 1 has stopped, so its frame never ends and the panel underflows. The disable must
+    # still be taken at once, and the outputs park when the buffered lines run out.
     case.op(OP_WAIT_LINK, 0, disable)
+    case.read(STATUS, 0x7, 0x7)
     case.write(STREAM_BASE[0], timing_words(timing)[0])
     case.write(STREAM_EN, 1)
-    case.apply(3)
+    case.apply(3, reads=BUSY_READS)
+    # a pixel-side apply while stream 1 is disabled and its clocks are gated, and a link-side one
     case.op(OP_WAIT_LINK, 0, remap)
+    case.read(STATUS, 0x3, 0x7)
+    case.write(STREAM_BASE[1] + 16, timing_words(changed)[4])
+    case.apply(2, reads=BUSY_READS)
     case.write(CTX, context_word(remapped[0]))
-    case.apply(1)
+    case.apply(1, reads=BUSY_READS)
+    # stream 1 enabled again with its source restarted, and shown with the polarity applied while it was off
     case.op(OP_WAIT_LINK, 0, enable)
     case.write(STREAM_EN, 3)
-    case.apply(3)
+    case.apply(3, reads=BUSY_READS)
     # both contexts change stream between frames and start unaligned
     case.op(OP_WAIT_LINK, 0, swap)
     case.write(CTX, context_word(swapped[0]))
     case.write(CTX + 4, context_word(swapped[1]))
     case.apply(1)
-    standard_end(case, receiver)
+    standard_end(case, receiver, underflow=((0, 0), (1, 1)))
     case.add_frames(receiver, 0)
-    case.add_frames(receiver, 1, required=(1, 2, 4, 5))
-    print(f"config: windows at words {disable}, {remap}, {enable}, {swap}; frames {len(receiver.frames(0))} and "
+    case.add_frames(receiver, 1, required=(1, 4, 5), unchecked=(2,))
+    print(f"config: changes at words {disable}, {remap}, {enable}, {swap}; frames {len(receiver.frames(0))} and "
           f"{len(receiver.frames(1))}")
     return case
 
@@ -869,6 +923,10 @@ def register_checks(case):
 
     # a read right after a write to the same address, and back-to-back ranges
     case.pipeline([(OP_WRITE, CTX, 0x151), (OP_READ, CTX, 0x151), (OP_WRITE, CTX, 0), (OP_READ, CTX, 0)])
+    case.pipeline([(OP_WRITE_BYTE, fill + 2, 0x00CD0000), (OP_READ, fill, 0x00CD1234),
+                   (OP_WRITE_HALF, fill, 0x00005678), (OP_READ, fill, 0x00CD5678),
+                   (OP_WRITE_HALF, fill + 2, 0x00EF0000), (OP_READ, fill, 0x00EF5678),
+                   (OP_WRITE_BYTE, IRQ_ENABLE + 1, 0x00000A00), (OP_READ, IRQ_ENABLE, 0x00000AFF)])
     case.op(OP_BURST, STREAM_BASE[0], 4)
     case.op(OP_BURST, TRK_NOMINAL, 3)
     case.op(OP_IDLE, 0, 60)
@@ -876,6 +934,16 @@ def register_checks(case):
     # back to the reset values before the block is configured
     for address, value in RESET_VALUES[5:]:
         case.write(address, value)
+
+    # busy bits read right after the write that starts the transfer, which here applies the reset configuration
+    case.pipeline([(OP_WRITE, APPLY, 3), (OP_READ, APPLY, 3), (OP_MASK, 0, 0xF0), (OP_READ, STATUS, 0x30)])
+    case.poll_within(APPLY, 3)
+    case.pipeline([(OP_WRITE, SNAP, 3), (OP_READ, SNAP, 3), (OP_MASK, 0, 0xF0), (OP_READ, STATUS, 0xC0)])
+    case.poll_within(SNAP, 3)
+    case.pipeline([(OP_WRITE_BYTE, APPLY, 0x00000002), (OP_MASK, 0, 0x3), (OP_READ, APPLY, 2),
+                   (OP_WRITE_HALF, SNAP, 0x00000001), (OP_MASK, 0, 0xC0), (OP_READ, STATUS, 0x40)])
+    case.poll_within(APPLY, 3)
+    case.poll_within(SNAP, 3)
 
 
 def case_ahb():
@@ -929,6 +997,12 @@ def case_ahb():
     case.op(OP_WAIT_LINK, 0, reset_word - 800)
     case.op(OP_IDLE, 0, 30)
     case.read(STATUS, 0x7, 0xFF)
+    # W1C writes of words, bytes and halfwords, each read back at once: lock gained and both realign bits are set
+    case.read(IRQ_STATUS, 0xC02, 0xCFF)
+    case.pipeline([(OP_WRITE, IRQ_STATUS, 1 << IRQ_REALIGN[0]), (OP_MASK, 0, 0xCFF), (OP_READ, IRQ_STATUS, 0x802),
+                   (OP_WRITE_BYTE, IRQ_STATUS + 1, 1 << IRQ_REALIGN[1]), (OP_MASK, 0, 0xCFF),
+                   (OP_READ, IRQ_STATUS, 0x002),
+                   (OP_WRITE_HALF, IRQ_STATUS, 1 << IRQ_LOCK_GAINED), (OP_MASK, 0, 0xCFF), (OP_READ, IRQ_STATUS, 0)])
     # rst_n in mid-traffic, then a write whose address phase falls while the slave is still in reset
     case.op(OP_WAIT_LINK, 0, reset_word)
     case.op(OP_RESET, 0, RESET_BUS_READY | 200)
@@ -1004,46 +1078,93 @@ def case_track_closed():
 
 
 def case_startup():
-    """The link starts in mid-frame, stream 1 is enabled later, and each panel starts on a whole frame."""
+    """The link starts in mid-frame while stream 0 is mapped to a VC that the source does not send, the mapping is
+    corrected, stream 1 is enabled later, and each panel starts on a whole frame. Later a flagged codeword takes
+    the header of a 340-pixel packet, and the next packet follows at once."""
     case = Case("startup", 11)
-    timing = BASE
-    frames = [random_frames(case.rng, 4, timing) for _ in range(2)]
+    timing = WIDE
+    frames = [random_frames(case.rng, 5, timing) for _ in range(2)]
     source = Source([StreamSpec(3, frames[0], 0), StreamSpec(5, frames[1], 1)], timing=timing, pixel_hz=PIXEL_HZ,
-                    link_hz=LINK_HZ, tail_lines=12)
+                    link_hz=LINK_HZ, tail_lines=timing.v_total)
     packets = source.packets()
+
+    # Stream 0's packet of line 2 of frame 3 moves to the end of its line slot, after stream 1's packet and the
+    # idle packets, so that the packet of line 3 follows it with no byte between.
+    starts = video_frames(packets, 0)
+    lost = [i for i in range(starts[3], starts[4]) if packets[i].stream == 0 and packets[i].line == 2][0]
+    after = [i for i in range(starts[3], starts[4]) if packets[i].stream == 0 and packets[i].line == 3][0]
+    packets.insert(after - 1, packets.pop(lost))
+    lost, after = after - 1, after
+    assert len(packets[lost].payload) == 1024 and packets[after].pixel == 0
+
     link = LinkEncoder().encode(packets)
     offsets = packet_offsets(packets)
-    line_five = [i for i, p in enumerate(packets) if p.stream == 0 and p.line == 5][0]
-    cut = word_of_byte(link, offsets[line_five]) + 7
+    codeword, offset = divmod(offsets[lost], PACKET_BYTES_PER_CODEWORD)
+    assert (offsets[lost] + 3) // PACKET_BYTES_PER_CODEWORD == codeword, "the header spans two codewords"
+    # besides the lost packet, the flagged codeword holds idle packets only
+    begin, end = codeword * PACKET_BYTES_PER_CODEWORD, (codeword + 1) * PACKET_BYTES_PER_CODEWORD
+    sharing = [p for p, o in zip(packets, offsets) if o < end and o + p.length > begin and p is not packets[lost]]
+    assert all(p.type == 15 for p in sharing)
+    errors = flag_codeword(case, link, codeword, [1 + offset])
+
+    line_two = [i for i, p in enumerate(packets) if p.stream == 0 and p.line == 2][0]
+    cut = word_of_byte(link, offsets[line_two]) + 7
     words = list(link.words[cut:]) + [0] * 8
     valid = list(link.valid[cut:]) + [False] * 8
 
-    second = video_frames(packets, 1)[2]
-    last = max(i for i in range(second) if packets[i].stream == 1)
-    enable = (word_of_byte(link, offsets[last] + packets[last].length) + word_of_byte(link, offsets[second])) // 2 - cut
+    def window(stream, frame):
+        """Link word of the cut link in the blanking before a frame of a stream."""
+        first = video_frames(packets, stream)[frame]
+        last = max(i for i in range(first) if packets[i].stream == stream)
+        middle = (word_of_byte(link, offsets[last] + packets[last].length) + word_of_byte(link, offsets[first])) // 2
+        return middle - cut
+
+    # no frame start reaches stream 0 before the mapping is corrected in the blanking before frame 2
+    correct = window(0, 2)
+    enable = window(1, 3)
 
     contexts, config = two_streams(timing)
+    wrong = [Context(True, 2, 0), contexts[1]]
+    config.contexts = wrong
     config.stream_enable = (True, False)
     receiver = Receiver(config, FILL)
     receiver.streams[1].enabled = False
-    feed_with_changes(receiver, words, valid, [(enable, set_stream_enable(config, 1, True))])
+    feed_with_changes(receiver, words, valid, [(correct, load_contexts(config, contexts)),
+                                                (enable, set_stream_enable(config, 1, True))])
+    assert receiver.router.counters.unmapped > 0 and len(receiver.frames(0)) == 3 and len(receiver.frames(1)) == 2
+    assert receiver.uncorrectable == 1 and receiver.parser.counters.header_errors == 0
 
+    # exactly the 340 pixels of line 2 of frame 3 are missing, and every other pixel is the source's
+    shown = receiver.frames(0)[1].pixels.reshape(timing.v_active, timing.h_active)
+    assert (shown[2] == UNWRITTEN).all()
+    assert np.array_equal(np.delete(shown, 2, axis=0), np.delete(frames[0][3], 2, axis=0))
+    assert all(f.filled_count() == 0 for f in receiver.frames(1))
+
+    # stream 0 waits with active-low syncs, which it must take while it waits
+    waiting = PanelTiming(**{**timing.__dict__, "hs_active_high": False, "vs_active_high": False})
     case.words = words
     case.valid = valid
     case.op(OP_WAIT_HCLK, 0, 4)
-    case.configure((timing, timing), contexts, stream_enable=(True, False))
+    case.configure((timing, timing), wrong, stream_enable=(True, False), reads=BUSY_READS)
     case.read(STATUS, 0, 0x7)
     case.op(OP_WAIT_HCLK, 0, SETTLE_HCLK)
     case.op(OP_START)
+    case.op(OP_WAIT_LINK, 0, correct)
+    case.read(STATUS, 0x1, 0x7)
+    case.write(CTX, context_word(contexts[0]))
+    case.write(STREAM_BASE[0] + 16, timing_words(waiting)[4])
+    case.apply(3, reads=BUSY_READS)
     case.op(OP_WAIT_LINE, 0, 3)
     case.read(STATUS, 0x3, 0x7)
     case.op(OP_WAIT_LINK, 0, enable)
     case.write(STREAM_EN, 3)
-    case.apply(3)
+    case.apply(3, reads=BUSY_READS)
     standard_end(case, receiver)
     for stream in range(2):
         case.add_frames(receiver, stream)
-    print(f"startup: cut at word {cut}, frames {len(receiver.frames(0))} and {len(receiver.frames(1))}")
+    print(f"startup: cut at word {cut}, mapping corrected at word {correct}, stream 1 enabled at word {enable}, "
+          f"codeword {codeword} flagged with errors at symbols {sorted(errors)}, "
+          f"frames {len(receiver.frames(0))} and {len(receiver.frames(1))}")
     return case
 
 

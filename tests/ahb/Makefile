@@ -18,7 +18,10 @@ SOURCES := \
 run: $(BUILD)/Vtb_ahb
 	$(BUILD)/Vtb_ahb
 
+# The bench's initial block is kept in one function, because the simulator splits a large one and then declares
+# the join of a fork in a different function from its use, which does not compile.
 $(BUILD)/Vtb_ahb: $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_ahb -GNUM_VC=$(NUM_VC) \
+	  --output-split-cfuncs 1000000 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(BUILD) $(SOURCES)

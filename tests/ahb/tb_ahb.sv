@@ -965,6 +965,91 @@ module tb_ahb #(
     read_check(A_STATUS, 32'h0000_0002);
   endtask
 
+  // Each read below has its address phase in the data phase of the write before it, so ahb_hrdata loads on the
+  // edge at which the register takes ahb_hwdata and must already show the write.
+  task automatic test_read_after_write();
+    logic [11:0] timing;
+
+    // apply, read back in STATUS and APPLY
+    push_write(A_APPLY, 32'h3);
+    push_read(A_STATUS, 32'h30, 32'hF0);
+    push_read(A_APPLY, 32'h3);
+    bus_run();
+    expect_equal("cycles of an apply and two reads", 32'(bus_cycles), 32'd4);
+    wait_clear(A_APPLY, 32'h3);
+    push_write(A_APPLY, 32'h2);
+    push_read(A_APPLY, 32'h2);
+    bus_run();
+    wait_clear(A_APPLY, 32'h2);
+
+    // a halfword write over lanes 1 and 0 applies, a byte write of lane 0 too
+    push_write(A_APPLY, 32'hEEEE_0001, 3'd1);
+    push_read(A_APPLY, 32'h1, 32'h3);
+    bus_run();
+    wait_clear(A_APPLY, 32'h1);
+    push_write(A_APPLY, 32'hEEEE_EE03, 3'd0);
+    push_read(A_STATUS, 32'h30, 32'hF0);
+    bus_run();
+    wait_clear(A_APPLY, 32'h3);
+
+    // snapshot, read back in SNAP and STATUS
+    push_write(A_SNAP, 32'h3);
+    push_read(A_SNAP, 32'h3);
+    push_read(A_STATUS, 32'hC0, 32'hF0);
+    bus_run();
+    expect_equal("cycles of a snapshot and two reads", 32'(bus_cycles), 32'd4);
+    wait_clear(A_SNAP, 32'h3);
+    push_write(A_SNAP, 32'h1);
+    push_read(A_STATUS, 32'h40, 32'hF0);
+    push_write(A_SNAP, 32'hEEEE_EE02, 3'd0);
+    push_read(A_SNAP, 32'h2, 32'h2);
+    bus_run();
+    wait_clear(A_SNAP, 32'h3);
+
+    // staging registers and the interrupt enable
+    timing = A_S1 + 12'h008;
+    model_write(timing, 32'h0123_0456);
+    push_read(timing, 32'h0123_0456);
+    model_write(A_IRQ_ENABLE, 32'h0000_0A5A);
+    push_read(A_IRQ_ENABLE, 32'h0000_0A5A);
+    push_write(timing + 12'h2, 32'h0789_EEEE, 3'd1);
+    push_read(timing, 32'h0789_0456);
+    push_write(timing + 12'h1, 32'hEEEE_0AEE, 3'd0);
+    push_read(timing, 32'h0789_0A56);
+    push_write(A_IRQ_ENABLE + 12'h1, 32'hEEEE_05EE, 3'd0);
+    push_read(A_IRQ_ENABLE, 32'h0000_055A);
+    bus_run();
+    model[word(timing)] = 32'h0789_0A56;
+    model[word(A_IRQ_ENABLE)] = 32'h0000_055A;
+
+    // interrupt status: W1C writes of words, bytes and halfwords, each read back at once
+    write(A_IRQ_ENABLE, 32'h0);
+    model[word(A_IRQ_ENABLE)] = 32'h0;
+    link_pulse(0);
+    link_pulse(4);
+    link_pulse(7);
+    @(posedge pix_clk);
+    #1;
+    ev_pix_src = 4'b0101;
+    @(posedge pix_clk);
+    #1;
+    ev_pix_src = 4'b0000;
+    hclk_step(8);
+    read_check(A_IRQ_STATUS, 32'h0000_0591);
+    push_write(A_IRQ_STATUS, 32'h0000_0010);
+    push_read(A_IRQ_STATUS, 32'h0000_0581);
+    push_write(A_IRQ_STATUS + 12'h1, 32'hFFFF_01FF, 3'd0);
+    push_read(A_IRQ_STATUS, 32'h0000_0481);
+    push_write(A_IRQ_STATUS, 32'hFFFF_0081, 3'd1);
+    push_read(A_IRQ_STATUS, 32'h0000_0400);
+    push_write(A_IRQ_STATUS + 12'h2, 32'hFFFF_FFFF, 3'd1);
+    push_read(A_IRQ_STATUS, 32'h0000_0400);
+    push_write(A_IRQ_STATUS, 32'h0000_0FFF);
+    push_read(A_IRQ_STATUS, 32'h0000_0000);
+    bus_run();
+    expect_equal("cycles of ten back-to-back transfers", 32'(bus_cycles), 32'd11);
+  endtask
+
   task automatic test_reset_mid_traffic();
     // state that the reset must remove, and a snapshot held busy by a stopped clock
     write(A_IRQ_ENABLE, 32'hFFF);
@@ -1039,6 +1124,8 @@ module tb_ahb #(
     test_events();
     $display("%s", "test_status");
     test_status();
+    $display("%s", "test_read_after_write");
+    test_read_after_write();
     $display("%s", "test_reset_mid_traffic");
     test_reset_mid_traffic();
 

@@ -33,6 +33,14 @@ module stream_tb;
   localparam int DISABLE_FRAME   = 18;
   localparam int RESET_FRAME     = 25;
 
+  // a lost packet of 340 pixels: the skip at the start of line 4, then pixels at the full rate in the next cycle
+  localparam int LONG_SKIP      = 340;
+  localparam int LONG_SKIP_LINE = 4;
+
+  function automatic bit long_skip_frame(input int frame);
+    return (frame == 3) || (frame == 23);
+  endfunction
+
   logic link_clk   = 1'b0;
   logic pix_clk    = 1'b0;
   logic rst_link_n = 1'b1;
@@ -313,6 +321,9 @@ module stream_tb;
     if ((line == 8) && (x == H_ACTIVE - 3)) begin
       return 3;
     end
+    if (long_skip_frame(frame) && (line == LONG_SKIP_LINE) && (x == 0)) begin
+      return LONG_SKIP;
+    end
     return 0;
   endfunction
 
@@ -331,6 +342,42 @@ module stream_tb;
   int source_line  = 0;
   int skip_until   = 0;
   bit source_done  = 1'b0;
+
+  // byte positions of each long skip: its first byte, the first byte after it and the end of the pixels that follow,
+  // and the pixels of each that the checker saw match
+  int long_first[$];
+  int long_after[$];
+  int long_end[$];
+  int long_fill_seen[int];
+  int long_next_seen[int];
+
+  // the rest of the line where a long skip ends, two pixels in every cycle from the cycle after the skip
+  task automatic send_after_long_skip(input int frame, input int first_index);
+    int          index;
+    int          last;
+    int          count;
+    logic [47:0] data;
+    index = first_index;
+    last  = (first_index / H_ACTIVE + 1) * H_ACTIVE;
+    long_after.push_back(model_bytes.size());
+    while (index < last) begin
+      count = (index + 1 < last) ? 2 : 1;
+      data  = {pixel_value(frame, index / H_ACTIVE, index % H_ACTIVE),
+               pixel_value(frame, (index + 1) / H_ACTIVE, (index + 1) % H_ACTIVE)};
+      if (count == 1) begin
+        data[23:0] = '0;
+      end
+      link_cycle(2'(count), data, 1'b0, 21'd0, 1'b0);
+      for (int p = 0; p < count; p++) begin
+        model_bytes.push_back(int'(data[47 - 24*p -: 8]));
+        model_bytes.push_back(int'(data[39 - 24*p -: 8]));
+        model_bytes.push_back(int'(data[31 - 24*p -: 8]));
+      end
+      index += count;
+    end
+    long_end.push_back(model_bytes.size());
+    skip_until = last;
+  endtask
 
   task automatic send_line(input int frame, input int line);
     int  x;
@@ -366,10 +413,18 @@ module stream_tb;
       length = first ? 0 : skip_length(frame, index);
       if (length > 0) begin
         link_cycle(2'd0, 48'd0, 1'b1, 21'(length), 1'b0);
+        if (length == LONG_SKIP) begin
+          long_fill_seen[long_first.size()] = 0;
+          long_next_seen[long_first.size()] = 0;
+          long_first.push_back(model_bytes.size());
+        end
         for (int i = 0; i < 3 * length; i++) begin
           model_bytes.push_back(-1);
         end
         skip_until = index + length;
+        if (length == LONG_SKIP) begin
+          send_after_long_skip(frame, skip_until);
+        end
         x++;
         continue;
       end
@@ -531,6 +586,13 @@ module stream_tb;
           pixels_checked++;
           if (model_bytes[base + 3 * n] < 0) begin
             fill_checked++;
+          end
+          for (int k = 0; k < long_first.size(); k++) begin
+            if ((base + 3 * n >= long_first[k]) && (base + 3 * n < long_after[k])) begin
+              long_fill_seen[k]++;
+            end else if ((base + 3 * n >= long_after[k]) && (base + 3 * n < long_end[k])) begin
+              long_next_seen[k]++;
+            end
           end
         end
       end
@@ -756,6 +818,8 @@ module stream_tb;
     int underflow_before_reset;
     int overflow_before_reset;
     int realign_before_reset;
+    int long_shown;
+    string long_text;
 
     #1;
     rst_link_n = 1'b0;
@@ -828,6 +892,17 @@ module stream_tb;
           $sformatf("%0d frames complete, %0d pixels and %0d fill pixels checked, %0d errors",
                     frames_complete, pixels_checked, fill_checked, errors));
     check("skips", fill_checked >= 200, $sformatf("%0d skipped pixels read back as fill", fill_checked));
+    long_shown = 0;
+    long_text  = "";
+    for (int k = 0; k < long_first.size(); k++) begin
+      if ((long_fill_seen[k] == LONG_SKIP) && (long_next_seen[k] == (long_end[k] - long_after[k]) / 3)) begin
+        long_shown++;
+      end
+      long_text = {long_text, $sformatf(", %0d fill and %0d next pixels", long_fill_seen[k], long_next_seen[k])};
+    end
+    check("long skip", (long_first.size() == 2) && (long_shown == 2),
+          $sformatf("%0d of %0d skips of %0d pixels followed at the full rate shown in full%s", long_shown,
+                    long_first.size(), LONG_SKIP, long_text));
     check("underflow", (underflow_before_reset == 1) && (underflow_fill == 1),
           $sformatf("underflow count %0d, fill pixels at underflow %0d", underflow_before_reset, underflow_fill));
     check("overflow", overflow_before_reset == 2, $sformatf("overflow count %0d", overflow_before_reset));
