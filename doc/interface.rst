@@ -259,7 +259,7 @@ bit   event                  raised when
 0     lock lost              The frame lock leaves ``LOCK``.
 1     lock gained            The frame lock enters ``LOCK``.
 2     framing discard        A codeword is discarded because ``phy_valid`` fell while locked.
-3     uncorrectable          A codeword is flagged uncorrectable.
+3     uncorrectable          The decoder flags a codeword uncorrectable. A missed marker raises no event of its own.
 4     packet error           A header error, a CRC error or a pointer error.
 5     routing error          A packet of an unmapped VC or a position error.
 6     overflow 0             Stream 0's line buffer overflows.
@@ -319,7 +319,7 @@ address   name                  content
 0x200     CNT_LOCK_LOSS         Losses of lock.
 0x204     CNT_DISCARD           Codewords discarded for ``phy_valid`` low.
 0x208     CNT_CW_CORRECTED      Codewords with at least one corrected symbol.
-0x20C     CNT_CW_UNCORR         Codewords flagged uncorrectable.
+0x20C     CNT_CW_UNCORR         Codewords that the decoder flagged uncorrectable.
 0x210     CNT_PACKETS           Packets with a good CRC, of every type.
 0x214     CNT_HDR_ERR           Header errors.
 0x218     CNT_CRC_ERR           CRC errors.

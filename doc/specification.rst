@@ -33,12 +33,17 @@ state        behaviour
              the third marker in a row enters ``LOCK``. A mismatch or a word with ``phy_valid`` low returns to
              ``HUNT``. No codeword is delivered in ``CHECK``.
 ``LOCK``     The 50 words after each marker position are delivered as a codeword. A marker position that does not
-             hold the marker counts as missed, and the codeword before it is flagged uncorrectable. Four missed
-             markers in a row return to ``HUNT`` (loss of lock). A word with ``phy_valid`` low is a framing error:
-             the codeword in progress is discarded and counted, and the framer returns to ``HUNT``.
+             hold the marker counts as missed, and four missed markers in a row return to ``HUNT`` (loss of lock).
+             A word with ``phy_valid`` low is a framing error: the codeword in progress is discarded and counted,
+             and the framer returns to ``HUNT``. At a marker position no codeword is in progress, so the codeword
+             before it has been delivered whole.
 ============ ====================================================================================================
 
 The first codeword delivered after entering ``LOCK``, and the first after any discard, carries the resync mark.
+
+A missed marker acts on the lock state alone and never on the codeword before it. The marker has no FEC and takes
+40 of every 2,040 bits, so a flag for the codeword before a missed marker would turn about 2% of single wire bit
+errors into a lost codeword whose 245 packet bytes had arrived without error.
 
 Reed-Solomon code
 -----------------
@@ -56,9 +61,8 @@ The syndromes are S_i = r(alpha^i) for i = 0 to 3. The decoder is a bounded-dist
 within two symbol errors of the received word, at positions inside the 250 symbols, the decoder delivers it;
 otherwise the codeword is flagged uncorrectable and delivered unchanged. With three or more errors, about 47% of
 random patterns lie within two errors of another codeword and are delivered as that codeword without a flag. The
-model follows the same rule, so model and RTL agree on every received word.
-
-A codeword is also flagged uncorrectable when the marker that follows it is missed.
+model follows the same rule, so model and RTL agree on every received word. The uncorrectable flag comes from the
+decoder's result alone.
 
 Scrambling
 ----------
@@ -71,7 +75,10 @@ symbols only. The descrambler sits after the decoder because one wire bit error 
 symbol errors.
 
 After a resync the descrambler history is stale for the first 58 bits, so the data of a codeword with the resync
-mark is not used; it only primes the descrambler.
+mark is not used; it only primes the descrambler. An uncorrectable codeword is delivered as received, and any error
+in its last 58 bits stays in the history, so the first 58 bits of the next codeword (data bytes 0 to 7, the pointer
+included) can descramble wrongly although that codeword carries no flag. The codeword after an uncorrectable one
+therefore only refills the descrambler history, and its data are not used.
 
 Data bytes and the pointer
 --------------------------
@@ -196,9 +203,10 @@ are registered at the macro pins at 62, and the corrected word is registered at 
 latency D is therefore 63 link cycles for every word, within the requirement's 64. Assertions in the decoder hold the
 schedule, and the decoder unit bench measures D on every codeword. The decoder document gives the schedule in full.
 
-After an uncorrectable codeword the descrambler's history holds the wrong bits, so the first 58 bits of the next
-codeword, its pointer included, can descramble wrongly without a flag. The parser's pointer check, the header check
-and the CRC see such damage, and the bench follows the reference model's decoding.
+After an uncorrectable codeword the descrambler's history can hold wrong bits, so the parser takes nothing from the
+next codeword (see Parser rules). A codeword with three or more errors that the decoder delivers as another codeword
+without a flag leaves a wrong history too. The parser's pointer check, the header check and the CRC see such damage,
+and the bench follows the reference model's decoding.
 
 Interfaces between the units
 ----------------------------
@@ -212,7 +220,6 @@ signal             meaning
 ``fe_first``       Word 0 of a codeword. ``fe_resync`` is valid with it.
 ``fe_last``        Word 49 of a codeword.
 ``fe_abort``       One-cycle pulse without ``fe_valid``: the codeword in progress is discarded.
-``fe_marker_miss`` One-cycle pulse exactly one cycle after ``fe_last``: the marker after that codeword was missed.
 ================== =================================================================================================
 
 The decoder output has the same form. ``dec_valid`` marks each of the 50 words, which leave in 50 consecutive
@@ -275,10 +282,17 @@ The parser keeps packet sync with the pointer. Out of sync, it waits for a codew
 its own count places in that codeword (255 if none). A mismatch counts a pointer error and aborts the open packet
 before it takes any byte of that codeword, because the pointer shows that the count is wrong, so no byte of the
 codeword before the new header can be trusted to belong to the open packet. The parser then restarts at the
-pointer, or waits out of sync if the pointer is invalid or 255. A codeword with the resync mark or the
-uncorrectable flag aborts the open packet, is not parsed, and leaves the parser out of sync. A header error is
-counted and leaves the parser out of sync, and the parser restarts at the codeword's pointer if it has not yet
-reached that byte. A CRC error is counted at the packet's end, but the payload has been passed on by then.
+pointer, or waits out of sync if the pointer is invalid or 255. A header error is counted and leaves the parser
+out of sync, and the parser restarts at the codeword's pointer if it has not yet reached that byte. A CRC error is
+counted at the packet's end, but the payload has been passed on by then.
+
+Three kinds of codeword are not parsed: a codeword with the resync mark, a codeword with the uncorrectable flag, and
+the codeword delivered after one with the uncorrectable flag, whose pointer may have descrambled wrongly (see
+Scrambling). Such a codeword aborts the open packet and leaves the parser out of sync, and its pointer is neither
+checked nor counted. The parser then waits for the next codeword that it parses and starts at its pointer. If the
+codeword after an uncorrectable one is itself uncorrectable, the codeword after that is not parsed either. A
+codeword with the resync mark and no uncorrectable flag refills the history by itself, so the codeword after it is
+parsed unless that one is flagged.
 
 Router rules
 ------------

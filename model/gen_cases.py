@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from cyllene_model import (Context, LinkConfig, LinkEncoder, PanelTiming, Receiver, Source, StreamSpec,  # noqa: E402
-                           data_packet, idle_packet, video_packet)
+                           data_packet, idle_packet, rs, video_packet)
 from cyllene_model.linebuffer import UNWRITTEN  # noqa: E402
 from cyllene_model.source import PACKET_BYTES_PER_CODEWORD, idle_fill, line_packets  # noqa: E402
 
@@ -418,14 +418,27 @@ def case_fec_multi():
             safe |= set(range(offsets[first] // PACKET_BYTES_PER_CODEWORD + 1,
                               offsets[late] // PACKET_BYTES_PER_CODEWORD))
     last = len(link.codeword_first) - 3
+    # one codeword is uncorrectable with errors in its last 58 bits, and the two after it are clean
+    tail = [c for c in range(codeword, last, 2) if {c, c + 1, c + 2} <= safe and link.data[c + 1][0] != 255][0]
     while codeword < last:
         if codeword in safe:
             count = int(case.rng.choice([3, 3, 4, 5, 8]))
             for symbol in case.rng.choice(250, size=count, replace=False):
-                link.add_symbol_error(codeword, int(symbol), int(case.rng.integers(1, 256)))
+                value = int(case.rng.integers(1, 256))
+                if codeword not in (tail, tail + 2):
+                    link.add_symbol_error(codeword, int(symbol), value)
         codeword += 2
+    tail_errors(case, link, tail)
     contexts, config = two_streams(timing)
     receiver = receive(link, config)
+    # the parser takes nothing from the next codeword, whose pointer descrambles wrongly, and resumes at the
+    # pointer of the one after it
+    record = {r.first_cycle: r for r in receiver.codewords}
+    flagged, refill, after = (record[link.codeword_first[tail + i]] for i in range(3))
+    assert flagged.uncorrectable and not refill.uncorrectable and not after.uncorrectable
+    assert 1 <= refill.data[0] <= 245 and refill.data[0] != link.data[tail + 1][0]
+    assert not any(index == refill.index for index, _ in receiver.parser.events)
+    assert [p.codeword for p in receiver.parser.packets if p.codeword > flagged.index][0] == after.index
 
     case.set_link(link)
     standard_start(case, (timing, timing), contexts)
@@ -433,8 +446,25 @@ def case_fec_multi():
     for stream in range(2):
         case.add_frames(receiver, stream, required=range(1, len(receiver.frames(stream)) - 1))
     print(f"fec_multi: {receiver.corrected} corrected, {receiver.uncorrectable} uncorrectable, "
-          f"{receiver.parser.counters.header_errors} header and {receiver.parser.counters.crc_errors} CRC errors")
+          f"{receiver.parser.counters.header_errors} header and {receiver.parser.counters.crc_errors} CRC errors; "
+          f"codeword {tail} uncorrectable at its end, pointer of {tail + 1} read as {refill.data[0]} for "
+          f"{link.data[tail + 1][0]}")
     return case
+
+
+def tail_errors(case, link, codeword):
+    """Errors inside the last 58 bits of a codeword that the decoder cannot correct. The error in symbol 245 moves
+    the pointer of the next codeword to another valid value through the 39-bit tap."""
+    pointer = link.data[codeword + 1][0]
+    shift = [value for value in range(1, 128) if 1 <= pointer ^ (value << 1) <= 245][0]
+    while True:
+        errors = {symbol: int(case.rng.integers(1, 256)) for symbol in (244, 247, 248, 249)}
+        errors[245] = shift
+        received = [value ^ errors.get(symbol, 0) for symbol, value in enumerate(link.sent[codeword])]
+        if rs.decode(received).uncorrectable:
+            break
+    for symbol, value in errors.items():
+        link.add_symbol_error(codeword, symbol, value)
 
 
 def paced_packets(streams, timing, pixel_hz=PIXEL_HZ, ppm=0.0, lead_in_bytes=4 * PACKET_BYTES_PER_CODEWORD,
@@ -541,7 +571,7 @@ def case_framing():
     starts = [offsets[i] // PACKET_BYTES_PER_CODEWORD for i in video_frames(packets, 0)]
     middle = [(starts[k] + starts[k + 1]) // 2 for k in range(len(starts) - 1)]
 
-    # frame 1: three markers missed in a row and one more, lock kept
+    # frame 1: a single bit error in three markers in a row and in one more, lock kept and no codeword lost
     for marker in (middle[1] - 3, middle[1] - 2, middle[1] - 1, middle[1] + 4):
         link.drop_marker(marker, 1 << int(case.rng.integers(0, 40)))
     # frame 2: four markers missed in a row, lock lost
@@ -559,6 +589,9 @@ def case_framing():
     receiver = receive(link, config)
     kinds = [event.kind for event in receiver.framer.events]
     assert kinds.count("lock_lost") == 1 and kinds.count("discard") == 3, kinds
+    # single bit errors in the markers of frame 1 cost no codeword and no pixel
+    assert receiver.uncorrectable == 0
+    assert all(receiver.frames(stream)[1].filled_count() == 0 for stream in range(2))
 
     case.set_link(link)
     case.flags |= FLAG_STOPS[0] | FLAG_STOPS[1]

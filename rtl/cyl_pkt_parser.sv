@@ -81,8 +81,11 @@ module cyl_pkt_parser (
   logic       pointer_here;
   logic [2:0] pointer_here_lane;
   logic       in_skip;
+  logic       after_uncorr;
 
-  assign in_skip      = in_resync || in_uncorr;
+  // the codeword after an uncorrectable one only refills the descrambler history, since its first 58 bits, the
+  // pointer included, were descrambled with the uncorrected bits
+  assign in_skip      = in_resync || in_uncorr || after_uncorr;
   assign word_index   = in_first ? 6'd0 : word_count;
   assign pointer      = in_data[39:32];
   assign pointer_good = (pointer != 8'd0) && (pointer <= 8'd245);
@@ -106,12 +109,16 @@ module cyl_pkt_parser (
       pointer_armed     <= 1'b0;
       pointer_word_held <= '0;
       pointer_lane_held <= '0;
+      after_uncorr      <= 1'b0;
     end else if (in_valid) begin
       word_count <= word_index + 6'd1;
       if (in_first) begin
         pointer_armed     <= pointer_good && !in_skip;
         pointer_word_held <= pointer_word;
         pointer_lane_held <= pointer_lane;
+      end
+      if (in_last) begin
+        after_uncorr <= in_uncorr;
       end
     end
   end

@@ -8,7 +8,6 @@ module cyl_rs_decoder (
   input  logic        fe_last,
   input  logic        fe_resync,
   input  logic        fe_abort,
-  input  logic        fe_marker_miss,
   output logic        dec_valid,
   output logic [39:0] dec_data,
   output logic        dec_first,
@@ -28,26 +27,23 @@ module cyl_rs_decoder (
   logic [7:0] syndrome_s2;
   logic [7:0] syndrome_s3;
   logic       syndrome_errors;
-  logic       syndrome_marker_miss;
   logic       syndrome_resync;
 
   cyl_rs_syndrome u_syndrome (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .in_data         (fe_data),
-    .in_first        (fe_first),
-    .in_last         (fe_last),
-    .in_resync       (fe_resync),
-    .in_marker_miss  (fe_marker_miss),
-    .out_valid       (syndrome_valid),
-    .out_s0          (syndrome_s0),
-    .out_s1          (syndrome_s1),
-    .out_s2          (syndrome_s2),
-    .out_s3          (syndrome_s3),
-    .out_errors      (syndrome_errors),
-    .out_marker_miss (syndrome_marker_miss),
-    .out_resync      (syndrome_resync)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_data    (fe_data),
+    .in_first   (fe_first),
+    .in_last    (fe_last),
+    .in_resync  (fe_resync),
+    .out_valid  (syndrome_valid),
+    .out_s0     (syndrome_s0),
+    .out_s1     (syndrome_s1),
+    .out_s2     (syndrome_s2),
+    .out_s3     (syndrome_s3),
+    .out_errors (syndrome_errors),
+    .out_resync (syndrome_resync)
   );
 
   // error locator and Forney coefficients
@@ -62,26 +58,25 @@ module cyl_rs_decoder (
   logic [7:0] solver_b;
 
   cyl_rs_solver u_solver (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (syndrome_valid),
-    .in_s0          (syndrome_s0),
-    .in_s1          (syndrome_s1),
-    .in_s2          (syndrome_s2),
-    .in_s3          (syndrome_s3),
-    .in_errors      (syndrome_errors),
-    .in_marker_miss (syndrome_marker_miss),
-    .in_resync      (syndrome_resync),
-    .out_valid      (solver_valid),
-    .out_fix        (solver_fix),
-    .out_uncorr     (solver_uncorr),
-    .out_resync     (solver_resync),
-    .out_l0         (solver_l0),
-    .out_l1         (solver_l1),
-    .out_l2         (solver_l2),
-    .out_a          (solver_a),
-    .out_b          (solver_b)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (syndrome_valid),
+    .in_s0      (syndrome_s0),
+    .in_s1      (syndrome_s1),
+    .in_s2      (syndrome_s2),
+    .in_s3      (syndrome_s3),
+    .in_errors  (syndrome_errors),
+    .in_resync  (syndrome_resync),
+    .out_valid  (solver_valid),
+    .out_fix    (solver_fix),
+    .out_uncorr (solver_uncorr),
+    .out_resync (solver_resync),
+    .out_l0     (solver_l0),
+    .out_l1     (solver_l1),
+    .out_l2     (solver_l2),
+    .out_a      (solver_a),
+    .out_b      (solver_b)
   );
 
   // Chien search and Forney values
@@ -142,7 +137,6 @@ module cyl_rs_decoder (
   assert property (@(posedge clk) disable iff (!rst_n) dec_first |-> $past(read_start, 5));
 
   // front-end contract that the decoder relies on
-  assert property (@(posedge clk) disable iff (!rst_n) fe_marker_miss |-> $past(fe_last));
   assert property (@(posedge clk) disable iff (!rst_n) fe_abort |-> !fe_valid);
 
 endmodule

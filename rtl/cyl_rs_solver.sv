@@ -10,7 +10,6 @@ module cyl_rs_solver
   input  logic [7:0] in_s2,
   input  logic [7:0] in_s3,
   input  logic       in_errors,
-  input  logic       in_marker_miss,
   input  logic       in_resync,
   output logic       out_valid,
   output logic       out_fix,
@@ -122,7 +121,6 @@ module cyl_rs_solver
   logic       gclk1;
   logic       stage1_valid;
   logic       stage1_errors;
-  logic       stage1_marker_miss;
   logic       stage1_resync;
   logic [7:0] stage1_s0;
   logic [7:0] stage1_s1;
@@ -158,7 +156,6 @@ module cyl_rs_solver
   logic       two_errors;
   logic       stage2_valid;
   logic       stage2_errors;
-  logic       stage2_marker_miss;
   logic       stage2_resync;
   logic       stage2_two_errors;
   logic       stage2_locator_ok;
@@ -217,7 +214,6 @@ module cyl_rs_solver
   logic       gclk3;
   logic       stage3_valid;
   logic       stage3_errors;
-  logic       stage3_marker_miss;
   logic       stage3_resync;
   logic       stage3_two_errors;
   logic       stage3_locator_ok;
@@ -284,39 +280,33 @@ module cyl_rs_solver
   // codeword tags, clocked every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid       <= 1'b0;
-      stage1_errors      <= 1'b0;
-      stage1_marker_miss <= 1'b0;
-      stage1_resync      <= 1'b0;
-      stage2_valid       <= 1'b0;
-      stage2_errors      <= 1'b0;
-      stage2_marker_miss <= 1'b0;
-      stage2_resync      <= 1'b0;
-      stage3_valid       <= 1'b0;
-      stage3_errors      <= 1'b0;
-      stage3_marker_miss <= 1'b0;
-      stage3_resync      <= 1'b0;
-      out_valid          <= 1'b0;
-      out_fix            <= 1'b0;
-      out_uncorr         <= 1'b0;
-      out_resync         <= 1'b0;
+      stage1_valid  <= 1'b0;
+      stage1_errors <= 1'b0;
+      stage1_resync <= 1'b0;
+      stage2_valid  <= 1'b0;
+      stage2_errors <= 1'b0;
+      stage2_resync <= 1'b0;
+      stage3_valid  <= 1'b0;
+      stage3_errors <= 1'b0;
+      stage3_resync <= 1'b0;
+      out_valid     <= 1'b0;
+      out_fix       <= 1'b0;
+      out_uncorr    <= 1'b0;
+      out_resync    <= 1'b0;
     end else begin
-      stage1_valid       <= in_valid;
-      stage1_errors      <= in_errors;
-      stage1_marker_miss <= in_marker_miss;
-      stage1_resync      <= in_resync;
-      stage2_valid       <= stage1_valid;
-      stage2_errors      <= stage1_errors;
-      stage2_marker_miss <= stage1_marker_miss;
-      stage2_resync      <= stage1_resync;
-      stage3_valid       <= stage2_valid;
-      stage3_errors      <= stage2_errors;
-      stage3_marker_miss <= stage2_marker_miss;
-      stage3_resync      <= stage2_resync;
-      out_valid          <= stage3_valid;
-      out_fix            <= stage3_valid && stage3_errors && correctable;
-      out_uncorr         <= stage3_valid && (stage3_marker_miss || (stage3_errors && !correctable));
-      out_resync         <= stage3_valid && stage3_resync;
+      stage1_valid  <= in_valid;
+      stage1_errors <= in_errors;
+      stage1_resync <= in_resync;
+      stage2_valid  <= stage1_valid;
+      stage2_errors <= stage1_errors;
+      stage2_resync <= stage1_resync;
+      stage3_valid  <= stage2_valid;
+      stage3_errors <= stage2_errors;
+      stage3_resync <= stage2_resync;
+      out_valid     <= stage3_valid;
+      out_fix       <= stage3_valid && stage3_errors && correctable;
+      out_uncorr    <= stage3_valid && stage3_errors && !correctable;
+      out_resync    <= stage3_valid && stage3_resync;
     end
   end
 

@@ -8,14 +8,12 @@ module cyl_rs_syndrome
   input  logic        in_first,
   input  logic        in_last,
   input  logic        in_resync,
-  input  logic        in_marker_miss,
   output logic        out_valid,
   output logic [7:0]  out_s0,
   output logic [7:0]  out_s1,
   output logic [7:0]  out_s2,
   output logic [7:0]  out_s3,
   output logic        out_errors,
-  output logic        out_marker_miss,
   output logic        out_resync
 );
 
@@ -113,21 +111,19 @@ module cyl_rs_syndrome
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      out_s0          <= '0;
-      out_s1          <= '0;
-      out_s2          <= '0;
-      out_s3          <= '0;
-      out_errors      <= 1'b0;
-      out_marker_miss <= 1'b0;
-      out_resync      <= 1'b0;
+      out_s0     <= '0;
+      out_s1     <= '0;
+      out_s2     <= '0;
+      out_s3     <= '0;
+      out_errors <= 1'b0;
+      out_resync <= 1'b0;
     end else begin
-      out_s0          <= acc0;
-      out_s1          <= acc1;
-      out_s2          <= acc2;
-      out_s3          <= acc3;
-      out_errors      <= |{acc0, acc1, acc2, acc3};
-      out_marker_miss <= in_marker_miss;
-      out_resync      <= codeword_resync;
+      out_s0     <= acc0;
+      out_s1     <= acc1;
+      out_s2     <= acc2;
+      out_s3     <= acc3;
+      out_errors <= |{acc0, acc1, acc2, acc3};
+      out_resync <= codeword_resync;
     end
   end
 

@@ -9,7 +9,6 @@ module cyl_rx_front (
   output logic        fe_last,
   output logic        fe_resync,
   output logic        fe_abort,
-  output logic        fe_marker_miss,
   output logic        stat_locked,
   output logic        ev_lock_lost,
   output logic        ev_lock_gained,
@@ -64,7 +63,6 @@ module cyl_rx_front (
   logic lock_lost;
   logic discard;
   logic abort;
-  logic marker_miss;
 
   assign is_marker      = port_data == MARKER;
   assign at_marker_slot = slot == MARKER_SLOT;
@@ -81,7 +79,6 @@ module cyl_rx_front (
     lock_lost           = 1'b0;
     discard             = 1'b0;
     abort               = 1'b0;
-    marker_miss         = 1'b0;
 
     case (state)
       HUNT: begin
@@ -112,12 +109,11 @@ module cyl_rx_front (
       end
 
       LOCK: begin
-        // a gap at the marker slot also misses that marker
+        // a gap at the marker slot discards no word, since the codeword before it is complete
         if (!port_valid) begin
-          state_next  = HUNT;
-          discard     = 1'b1;
-          abort       = !at_marker_slot;
-          marker_miss = at_marker_slot;
+          state_next = HUNT;
+          discard    = 1'b1;
+          abort      = !at_marker_slot;
         end else if (!at_marker_slot) begin
           slot_next = slot_after;
           deliver   = 1'b1;
@@ -128,13 +124,11 @@ module cyl_rx_front (
           slot_next           = FIRST_SLOT;
           markers_missed_next = 2'd0;
         end else if (markers_missed == 2'd3) begin
-          state_next  = HUNT;
-          marker_miss = 1'b1;
-          lock_lost   = 1'b1;
+          state_next = HUNT;
+          lock_lost  = 1'b1;
         end else begin
           slot_next           = FIRST_SLOT;
           markers_missed_next = markers_missed + 2'd1;
-          marker_miss         = 1'b1;
         end
       end
 
@@ -169,7 +163,6 @@ module cyl_rx_front (
       fe_last        <= 1'b0;
       fe_resync      <= 1'b0;
       fe_abort       <= 1'b0;
-      fe_marker_miss <= 1'b0;
       stat_locked    <= 1'b0;
       ev_lock_lost   <= 1'b0;
       ev_lock_gained <= 1'b0;
@@ -181,7 +174,6 @@ module cyl_rx_front (
       fe_last        <= deliver && slot == LAST_SLOT;
       fe_resync      <= deliver && slot == FIRST_SLOT && resync_pending;
       fe_abort       <= abort;
-      fe_marker_miss <= marker_miss;
       stat_locked    <= state_next == LOCK;
       ev_lock_lost   <= lock_lost;
       ev_lock_gained <= lock_gained;

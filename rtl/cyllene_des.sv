@@ -145,7 +145,6 @@ module cyllene_des
   logic        fe_last;
   logic        fe_resync;
   logic        fe_abort;
-  logic        fe_marker_miss;
   logic        stat_locked;
   logic        ev_lock_lost;
   logic        ev_lock_gained;
@@ -165,7 +164,6 @@ module cyllene_des
     .fe_last        (fe_last),
     .fe_resync      (fe_resync),
     .fe_abort       (fe_abort),
-    .fe_marker_miss (fe_marker_miss),
     .stat_locked    (stat_locked),
     .ev_lock_lost   (ev_lock_lost),
     .ev_lock_gained (ev_lock_gained),
@@ -195,7 +193,6 @@ module cyllene_des
     .fe_last          (fe_last),
     .fe_resync        (fe_resync),
     .fe_abort         (fe_abort),
-    .fe_marker_miss   (fe_marker_miss),
     .dec_valid        (dec_valid),
     .dec_data         (dec_data),
     .dec_first        (dec_first),

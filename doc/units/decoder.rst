@@ -25,8 +25,7 @@ cycle     unit                 register content
 1         ``cyl_rx_front``     ``fe_*``: word 0 with ``fe_first`` and ``fe_resync``
 2 to 51   ``cyl_rs_syndrome``  accumulators after words 0 to 49
 2 to 51   ``cyl_rs_buffer``    write pin registers for words 0 to 49, written at the end of each cycle
-51        ``cyl_rx_front``     ``fe_marker_miss`` for this codeword
-52        ``cyl_rs_syndrome``  syndromes S0 to S3, ``errors_present``, marker miss and resync tags
+52        ``cyl_rs_syndrome``  syndromes S0 to S3, ``errors_present`` and the resync tag
 53        ``cyl_rs_solver``    stage 1: det, n1, n2
 54        ``cyl_rs_solver``    stage 2: inverse of n1, three Forney products, locator choice
 55        ``cyl_rs_solver``    stage 3: locator coefficients, Forney coefficients a and b, trace argument, removed
@@ -63,8 +62,6 @@ output              meaning
 ``fe_first``        Word 0. ``fe_resync`` is high with it on the first codeword after entering LOCK.
 ``fe_last``         Word 49.
 ``fe_abort``        ``phy_valid`` was low in LOCK at a codeword slot: the codeword in progress is discarded.
-``fe_marker_miss``  The marker slot after a codeword held no marker or had ``phy_valid`` low, one cycle after
-                    ``fe_last``.
 ``stat_locked``     The framer is in LOCK.
 ``ev_lock_gained``  The third marker in a row entered LOCK.
 ``ev_lock_lost``    The fourth missed marker in a row left LOCK.
@@ -79,8 +76,8 @@ the five symbols of a word by Horner's rule, acc_i = acc_i alpha^(5i) + sum over
 is byte ``[39-8j -: 8]`` of the word; ``fe_first`` starts the sum from zero. The words of a codeword come in 50
 consecutive cycles, so the accumulators are clocked every cycle without an enable: what they hold between
 codewords is not used. In the cycle after ``fe_last`` the syndrome register takes the accumulators,
-``errors_present`` (any syndrome bit set), the marker miss and the resync tag. All multipliers in this unit are
-constant, written as 8 x 8 bit matrices.
+``errors_present`` (any syndrome bit set) and the resync tag. All multipliers in this unit are constant, written as
+8 x 8 bit matrices.
 
 Solver
 ======
@@ -120,7 +117,7 @@ trace (the parity of c under a constant mask) and the decision. A general multip
 and reduces each product bit as one XOR of a constant mask of them, which synthesis builds as a balanced tree.
 
 The decision gives two tags to the codeword: ``fix`` (errors present and correctable) and ``uncorr`` (errors
-present and not correctable, or the marker after the codeword missed).
+present and not correctable). A missed marker does not reach the decoder.
 
 Chien search and Forney values
 ==============================
@@ -222,13 +219,11 @@ Decisions
 
 The specification leaves these points open. Each was decided as a user of the block would expect.
 
-* A ``phy_valid`` low in LOCK at the marker slot is a framing error like any other: ``ev_discard`` pulses, the
-  framer returns to HUNT, and the marker counts as missed, so the codeword before it is flagged. No codeword is in
-  progress there, so ``fe_abort`` does not pulse.
+* A ``phy_valid`` low in LOCK at the marker slot is a framing error like any other: ``ev_discard`` pulses and the
+  framer returns to HUNT. No codeword is in progress there, so ``fe_abort`` does not pulse, and the codeword before
+  it leaves with the decoder's result.
 * ``ev_lock_lost`` and ``cnt_lock_loss`` count only the fourth missed marker. A framing error leaves LOCK too but
   is counted as a discard only.
-* A codeword flagged because its marker was missed is still corrected when it is correctable, so that the
-  descrambler's history stays right for the next codeword. It counts as uncorrectable, not as corrected.
 * The decoder needs no action on ``fe_abort``. A codeword enters the solver only at ``fe_last``, so a discarded one
   leaves no word, and its words in the bank are overwritten by the next codeword.
 * A word that fails the marker check in CHECK returns to HUNT and is not itself compared again.
@@ -236,7 +231,8 @@ The specification leaves these points open. Each was decided as a user of the bl
   ``dec_uncorr``.
 
 After a codeword that leaves uncorrected, the first 58 bits of the next codeword descramble with a wrong history
-(data bytes 0 to 7, the pointer included) and carry no flag. The parser's pointer check and CRCs see these bytes.
+(data bytes 0 to 7, the pointer included) and carry no flag, so the parser takes nothing from that codeword
+(specification, Parser rules).
 
 Assertions
 ==========
@@ -245,8 +241,8 @@ Assertions
 ``fe_last``, and ``dec_first`` 5 cycles after the read start. ``cyl_rs_buffer`` asserts that a codeword's words
 come in consecutive cycles and that ``fe_last`` is word 49, so ``dec_first`` follows ``fe_first`` by exactly 62
 cycles, 63 from the port register. Verilator warns of ``$past`` beyond 10 cycles, hence the two parts.
-``cyl_rs_decoder`` also asserts the front end's contract that ``fe_marker_miss`` follows ``fe_last`` and that
-``fe_abort`` comes without ``fe_valid``, and ``cyl_rs_buffer`` that no bank is read and written in one cycle. The
+``cyl_rs_decoder`` also asserts the front end's contract that ``fe_abort`` comes without ``fe_valid``, and
+``cyl_rs_buffer`` that no bank is read and written in one cycle. The
 signals are all low in reset, so the assertions need no disable condition. Verilator does not take a sequence
 before an implication, so the check that every complete codeword leaves is made by the unit bench.
 
@@ -264,19 +260,21 @@ descrambled codewords, and the counter values at check points.
 The vectors contain noise and lone markers, lock after three markers, single errors at all 250 positions and double
 errors covering all positions with clean codewords in between, errors in words 46, 48 and 49 next to clean
 codewords in both orders, 160 codewords with 3 to 10 errors and 12 random words, error patterns whose locator has
-a root at a removed position, 40 single wire bit errors, one, three and four missed markers, ``phy_valid`` gaps in
-CHECK and in LOCK at word 20, the marker slot, word 0 and word 49, and a counter clear alone and in the same cycle
-as an event of three counters. After the vectors, a reset in mid-traffic is followed by a marker in the first
-cycle after reset, and 131,080 frames drive both decoder counters into saturation.
+a root at a removed position, 40 single wire bit errors, one, three and four missed markers after clean and
+corrected codewords, ``phy_valid`` gaps in CHECK and in LOCK at word 20, the marker slot, word 0 and word 49, and a
+counter clear alone and in the same cycle as an event of three counters. After the vectors, a reset in mid-traffic
+is followed by a marker in the first cycle after reset, and 131,080 frames drive both decoder counters into
+saturation.
 
 The bench checks every front-end output in every cycle, every decoded and descrambled word with its tags, the
 latency of every codeword, ``ev_uncorr`` against the flagged first words, the counters at each check point, the
-outputs in reset and the lock 103 cycles after reset. It prints the measured latency and ends with ``BENCH PASS``.
+outputs in reset and the lock 103 cycles after reset. It prints the measured latency and ends with ``BENCH PASS``,
+or with ``BENCH FAIL`` and a non-zero exit code.
 
 Results
 =======
 
-The unit bench (seed 1) delivers 772 codewords: 511 corrected, 152 flagged and the rest clean. 538 of them are
+The unit bench (seed 1) delivers 772 codewords: 514 corrected, 135 flagged and the rest clean. 536 of them are
 also checked against the transmitter's data after descrambling, which ties the descrambler to the scrambler.
 It passes on the bench's own SRAM model and on the kit's behavioural model, and with seed 2. The measured latency
 of every codeword is 63 cycles from the west port register to ``dec_*``. A clean run, vectors and build
@@ -291,7 +289,7 @@ correction XOR uses the newest codeword's ``fix`` tag           141 errors, from
 correction XOR applied to every word                            5,222 errors, from word 0 of the next clean codeword
 no trace check in the solver                                    10,101 errors
 no removed-position check in the solver                         1,501 errors
-marker miss not flagged                                         1,805 errors
+a missed marker flags the codeword before it                    1,705 errors
 lock after two markers, loss after three misses                 90,798 and 6,706 errors
 resync mark kept after the first codeword                       76,100 errors
 wrong Chien step constant                                       1,466 errors

@@ -101,8 +101,8 @@ call                                                   result
 ``receive(words, valid, link_config, fill)``           ``Receiver``, fed and finished.
 ``.apply_link_config(config)``                         A new configuration, taken at the next packet start.
 ``.codewords``                                         ``CodewordRecord`` per delivered codeword: ``first_cycle``,
-                                                       ``resync``, ``marker_missed``, ``decoder`` (``clean``,
-                                                       ``corrected``, ``uncorrectable``), ``positions``, ``values``,
+                                                       ``resync``, ``decoder`` (``clean``, ``corrected``,
+                                                       ``uncorrectable``), ``positions``, ``values``,
                                                        ``received``, ``delivered``, ``descrambled``,
                                                        ``uncorrectable``, ``data``, ``delivered_words``,
                                                        ``descrambled_words``.
@@ -149,8 +149,8 @@ Framer
 
 In ``LOCK`` a word with ``phy_valid`` low counts one framing discard and returns to ``HUNT``. On a codeword word it
 discards that codeword, also when none of its words has arrived yet. At a marker position the codeword before it is
-complete, so the gap counts as a missed marker instead: that codeword is delivered and flagged uncorrectable, and the
-discard is still counted.
+complete, so it is delivered with the decoder's result, the gap is noted as a missed marker, and the discard is still
+counted.
 
 Loss of lock counts only four missed markers in a row. A framing discard also returns to ``HUNT`` and clears the
 locked status, but it counts as a discard and not as a loss of lock. ``CHECK`` counts valid words, and any word with
@@ -165,11 +165,10 @@ S1^2 + S0 S2 is nonzero and the locator has two distinct roots. Every root must 
 other syndromes are uncorrectable. These checks follow from the bounded-distance rule, and a decoder that omits one
 of them delivers a different word for some patterns of three or more errors.
 
-A codeword flagged for its missed marker still carries the decoder's corrections, and only the flag is added. A
-codeword that the decoder cannot correct is delivered as received. Each delivered codeword counts once: as
-uncorrectable when the decoder fails or its marker is missed, otherwise as corrected when the decoder changed a
-symbol. Codewords with the resync mark are counted in the same way. Discarded codewords count only as framing
-discards.
+A codeword that the decoder cannot correct is delivered as received. Each delivered codeword counts once: as
+uncorrectable when the decoder fails, otherwise as corrected when the decoder changed a symbol. A missed marker
+changes neither count. Codewords with the resync mark are counted in the same way. Discarded codewords count only as
+framing discards.
 
 Descrambler
 -----------
@@ -287,11 +286,13 @@ Tests
 independent references, every single-symbol error (all 250 positions with all 255 values), every pair of positions
 with random values, the share of miscorrected three-error patterns against an independent Berlekamp-Massey decoder,
 every single wire bit error in a codeword, the scrambler and descrambler against bit-serial references, the CRC check
-values, the framer's lock and unlock sequences, the parser's pointer and header rules, every router rule, the line
-buffer, the panel signals, the PI loop equations and the closed loop at +500 and -500 ppm. A test marked as an
-expected failure shows that the sampling rule of the specification does not meet the occupancy requirement.
+values, the framer's lock and unlock sequences, a single bit error in a marker, the parser's pointer and header
+rules, the codewords that the parser skips after a resync and after an uncorrectable codeword, every router rule,
+the line buffer, the panel signals, the PI loop equations and the closed loop at +500 and -500 ppm. A test marked as
+an expected failure shows that the sampling rule of the specification does not meet the occupancy requirement.
 
 Each test file was also run against copies of the model with one deliberate fault each (a wrong field polynomial,
 tap, CRC polynomial or initial value, symbol numbering, shortening range, lock or unlock count, pointer range,
-length limit, router rule, fill phase, loop shift or saturation, counter order, and the plan's loop gains), and
-every such copy failed.
+length limit, router rule, fill phase, loop shift or saturation, counter order, the plan's loop gains, a flag for
+the codeword before a missed marker, and a parsed codeword after an uncorrectable one), and every such copy
+failed.

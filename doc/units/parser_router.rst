@@ -93,8 +93,10 @@ The rules that the specification leaves open are decided as follows.
   waits for the next codeword with a valid pointer.
 - An invalid pointer (0 or 246 to 254) counts one pointer error in sync and out of sync. In sync it also aborts the
   open packet at word 0.
-- A codeword with the resync mark or the uncorrectable flag is not parsed, so its pointer is neither checked nor
-  counted.
+- A codeword with the resync mark or the uncorrectable flag is not parsed, and neither is the codeword after one
+  with the uncorrectable flag, so their pointers are neither checked nor counted. ``after_uncorr`` takes the flag at
+  each word 49 and holds it through the next codeword, whose words it marks to be skipped like those of a flagged
+  codeword.
 - The header check is the CRC-8 of bytes 0 to 2 with the most significant bit first, no reflection and no final
   inversion, as for the CRC-16.
 - A counter that is cleared in a cycle that also has its event reads 1 afterwards, so that no event is lost to a
@@ -238,7 +240,8 @@ pixels and that an end never comes with an abort. The generator fails unless the
 and each of the listed parser and router situations, such as a mismatch with the pointer before and after the end
 of the open packet, a mismatch at a packet boundary, a pointer inside a header from the last codeword, a header
 error with the pointer ahead, a video packet of a wrong length cut before its position, an aborted packet with and
-without a partial pixel, a late packet, a realignment with a skip and a line packet at the frame end.
+without a partial pixel, a late packet, a realignment with a skip, a line packet at the frame end, and a codeword
+after an uncorrectable one that is or is not flagged itself.
 
 ========== ============================================================================= ================
 case       content                                                                       result
@@ -256,18 +259,26 @@ router     unaligned drops, skips, a late packet, frame end and wrap, realignmen
            packets cut by a pointer mismatch, a packet of a wrong length cut before
            its position
 random     two streams of video and other packets under random faults                    pass
+resync     codewords with the resync mark whose pointer names a header that passes its   pass
+           check or is invalid, alone and two in a row
+refill     the codeword after an uncorrectable one with its pointer at a header that      pass
+           passes its check or at an invalid value, after two uncorrectable codewords
+           in a row and with the resync mark
 ========== ============================================================================= ================
 
-The bench passes all five cases with seed 1, in about 20 s including the build. Seeds 1 to 40 were also run
+The bench passes all seven cases with seed 1, in about 20 s including the build. Seeds 1 to 40 were also run
 outside the bench on the present units and all passed.
 
-Faults were planted in copies of the units to see the bench fail. Each was caught. The last two are the rules
-that the units had before the pointer check at word 0 and the length rule at the start.
+Faults were planted in copies of the units to see the bench fail. Each was caught. The last three are the rules
+that the units had before the pointer check at word 0, the length rule at the start and the refill after an
+uncorrectable codeword. Before that last change the ``refill`` case failed with
+``parser token 209: got S 0000000000310028, expected S 0000000000410016``, a false start of VC 3 in the codeword
+after the uncorrectable one.
 
 ======================================================= =====================================================
 planted fault                                           cases that failed
 ======================================================= =====================================================
-one CRC tree for all packets                            all five
+one CRC tree for all packets                            errors, faults, lanes, random, router
 the end of a packet that starts in its end word not     errors, faults, lanes, router
 delayed
 every skip to a packet one pixel short                  errors, lanes, random, router
@@ -275,6 +286,7 @@ the highest matching context taking the packet          router
 a mismatch that cuts the open packet in the word of     errors, faults, random
 the pointer instead of word 0
 the length rule taken with the position                 router
+the codeword after an uncorrectable one parsed          errors, faults, random, refill
 ======================================================= =====================================================
 
 Not covered

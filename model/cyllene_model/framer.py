@@ -42,7 +42,6 @@ class FramedCodeword:
     first_cycle: int
     last_cycle: int
     resync: bool
-    marker_missed: bool = False
 
 
 @dataclass
@@ -101,8 +100,8 @@ class Framer:
         else:
             if not valid:
                 if self.position == CODEWORD_WORDS:
-                    # a gap at the marker position misses the marker of a complete codeword
-                    delivered = FramedCodeword(self.pending, self.pending_first, cycle - 1, self.resync_next, True)
+                    # a gap at the marker position misses the marker of a complete codeword, which is delivered
+                    delivered = FramedCodeword(self.pending, self.pending_first, cycle - 1, self.resync_next)
                     self.events.append(FramerEvent(cycle, "marker_missed", {"misses": self.misses + 1}))
                 self.events.append(FramerEvent(cycle, "discard", {"words": len(self.pending)}))
                 self.pending = []
@@ -120,7 +119,6 @@ class Framer:
                         first_cycle=self.pending_first,
                         last_cycle=cycle - 1,
                         resync=self.resync_next,
-                        marker_missed=missed,
                     )
                     self.resync_next = False
                     self.pending = []

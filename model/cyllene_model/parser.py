@@ -47,6 +47,7 @@ class Parser:
         self.on_packet = on_packet
         self.on_start = on_start
         self.codeword_index = -1
+        self.after_uncorrectable = False
 
     def _start(self, packet):
         self.current = packet
@@ -89,7 +90,11 @@ class Parser:
         self.codeword_index += 1
         pointer = data[0]
 
-        if resync or uncorrectable:
+        # the codeword after an uncorrectable one only refills the descrambler history, since its first 58 bits,
+        # the pointer included, were descrambled with the uncorrected bits
+        refill = self.after_uncorrectable
+        self.after_uncorrectable = uncorrectable
+        if resync or uncorrectable or refill:
             self._abort()
             self.in_sync = False
             return

@@ -30,7 +30,6 @@ class CodewordRecord:
     index: int
     first_cycle: int
     resync: bool
-    marker_missed: bool
     decoder: str
     positions: list
     values: list
@@ -40,7 +39,7 @@ class CodewordRecord:
 
     @property
     def uncorrectable(self):
-        return self.marker_missed or self.decoder == rs.UNCORRECTABLE
+        return self.decoder == rs.UNCORRECTABLE
 
     @property
     def data(self):
@@ -90,7 +89,7 @@ class Receiver:
     def _codeword(self, framed):
         received = words_to_symbols(framed.words)
         result = rs.decode(received)
-        uncorrectable = framed.marker_missed or result.uncorrectable
+        uncorrectable = result.uncorrectable
         if uncorrectable:
             self.uncorrectable += 1
             self.events.append((framed.first_cycle, "uncorrectable"))
@@ -101,7 +100,6 @@ class Receiver:
             index=self.delivered,
             first_cycle=framed.first_cycle,
             resync=framed.resync,
-            marker_missed=framed.marker_missed,
             decoder=result.status,
             positions=result.positions,
             values=result.values,

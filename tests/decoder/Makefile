@@ -3,8 +3,8 @@
 
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/dec
-VECTORS := $(BUILD)/vectors_seed$(SEED)
 SEED ?= 1
+VECTORS := $(BUILD)/vectors_seed$(SEED)
 SRAM_MODEL ?= own
 OBJ ?= $(BUILD)/obj_$(SRAM_MODEL)_seed$(SEED)
 

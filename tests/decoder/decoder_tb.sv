@@ -28,7 +28,6 @@ module decoder_tb;
   logic        fe_last;
   logic        fe_resync;
   logic        fe_abort;
-  logic        fe_marker_miss;
   logic        stat_locked;
   logic        ev_lock_lost;
   logic        ev_lock_gained;
@@ -47,7 +46,6 @@ module decoder_tb;
     .fe_last        (fe_last),
     .fe_resync      (fe_resync),
     .fe_abort       (fe_abort),
-    .fe_marker_miss (fe_marker_miss),
     .stat_locked    (stat_locked),
     .ev_lock_lost   (ev_lock_lost),
     .ev_lock_gained (ev_lock_gained),
@@ -77,7 +75,6 @@ module decoder_tb;
     .fe_last          (fe_last),
     .fe_resync        (fe_resync),
     .fe_abort         (fe_abort),
-    .fe_marker_miss   (fe_marker_miss),
     .dec_valid        (dec_valid),
     .dec_data         (dec_data),
     .dec_first        (dec_first),
@@ -143,12 +140,12 @@ module decoder_tb;
   // front-end outputs against the reference, edge by edge
   always @(negedge clk) begin
     if (checking && edge_index >= 0 && edge_index < LINES) begin
-      logic [5:0] want;
-      logic [5:0] seen;
-      want = stimulus[edge_index][53:48];
-      seen = {fe_marker_miss, fe_abort, ev_discard, ev_lock_gained, ev_lock_lost, stat_locked};
+      logic [4:0] want;
+      logic [4:0] seen;
+      want = stimulus[edge_index][52:48];
+      seen = {fe_abort, ev_discard, ev_lock_gained, ev_lock_lost, stat_locked};
       if (seen !== want) begin
-        fail($sformatf("front end {miss, abort, discard, gained, lost, locked} = %b, expected %b", seen, want));
+        fail($sformatf("front end {abort, discard, gained, lost, locked} = %b, expected %b", seen, want));
       end
       if (stimulus[edge_index][45]) begin
         check_counters();
@@ -247,8 +244,8 @@ module decoder_tb;
 
   // outputs at rest, as after reset
   task automatic check_rest(input string phase);
-    if ({fe_valid, fe_first, fe_last, fe_resync, fe_abort, fe_marker_miss, stat_locked, ev_lock_lost, ev_lock_gained,
-         ev_discard, dec_valid, dec_first, dec_last, dec_resync, dec_uncorr, ev_uncorr, ds_valid} !== '0 ||
+    if ({fe_valid, fe_first, fe_last, fe_resync, fe_abort, stat_locked, ev_lock_lost, ev_lock_gained, ev_discard,
+         dec_valid, dec_first, dec_last, dec_resync, dec_uncorr, ev_uncorr, ds_valid} !== '0 ||
         {cnt_lock_loss, cnt_discard, cnt_cw_corrected, cnt_cw_uncorr} !== '0) begin
       fail($sformatf("outputs not at rest %s", phase));
     end
@@ -366,10 +363,11 @@ module decoder_tb;
 
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      // a non-zero exit code, so that make stops
+      $fatal(1, "BENCH FAIL: %0d errors", errors);
     end
-    $finish;
   end
 
   // watchdog

@@ -188,8 +188,8 @@ class Framer:
         self.start = 0
         self.words = []
         self.codewords = []
-        # registered outputs after each edge: locked, lock lost, lock gained, discard, abort, marker miss
-        self.outputs = [[0] * 6 for _ in range(count + 1)]
+        # registered outputs after each edge: locked, lock lost, lock gained, discard, abort
+        self.outputs = [[0] * 5 for _ in range(count + 1)]
 
     def step(self, line, valid, data):
         out = self.outputs[line + 1]
@@ -210,20 +210,16 @@ class Framer:
             else:
                 self.slot, self.seen = 1, self.seen + 1
         elif not valid:
-            # a gap at the marker slot also misses that marker
+            # a gap at the marker slot discards no word, since the codeword before it is complete
             out[3] = 1
-            if self.slot == 0:
-                self.miss(out)
-            else:
-                out[4] = 1
+            out[4] = int(self.slot != 0)
             self.state = "HUNT"
         elif self.slot != 0:
             if self.slot == 1:
                 self.start, self.words = line, []
             self.words.append(data)
             if self.slot == WORDS:
-                self.codewords.append({"start": self.start, "words": self.words, "resync": self.resync,
-                                       "marker_miss": False})
+                self.codewords.append({"start": self.start, "words": self.words, "resync": self.resync})
                 self.resync = False
                 self.slot = 0
             else:
@@ -231,18 +227,11 @@ class Framer:
         elif is_marker:
             self.slot, self.missed = 1, 0
         elif self.missed == 3:
-            self.miss(out)
             self.state = "HUNT"
             out[1] = 1
         else:
-            self.miss(out)
             self.slot, self.missed = 1, self.missed + 1
         out[0] = int(self.state == "LOCK")
-
-    def miss(self, out):
-        # in LOCK the marker slot always follows the last word of the codeword before it
-        self.codewords[-1]["marker_miss"] = True
-        out[5] = 1
 
     def run(self, lines):
         for line, entry in enumerate(lines):
@@ -310,6 +299,13 @@ class Stream:
 def random_errors(rng, count, positions=None):
     chosen = positions if positions is not None else rng.sample(range(N), count)
     return {p: rng.randrange(1, 256) for p in chosen}
+
+
+def uncorrectable_errors(rng, count):
+    while True:
+        errors = random_errors(rng, count)
+        if nearest_codeword([errors.get(k, 0) for k in range(N)])[0] is None:
+            return errors
 
 
 def removed_position_pattern(rng, degree):
@@ -385,7 +381,7 @@ def build(rng):
     for _ in range(40):
         s.frame(bit_flip=rng.randrange(40 * WORDS))
 
-    # missed markers: one, three, then four in a row
+    # missed markers after clean and corrected codewords, which are not flagged: one, three, then four in a row
     s.frame(errors=random_errors(rng, 1))
     s.frame(marker_flip=rng.randrange(40))
     s.frame()
@@ -423,7 +419,7 @@ def build(rng):
     s.check()
     for _ in range(3):
         s.frame()
-    start = s.frame(errors=random_errors(rng, 1))
+    start = s.frame(errors=uncorrectable_errors(rng, 3))
     s.frame(marker_flip=3)
     s.frame()
     s.clear_at(start + LATENCY + 1)
@@ -457,10 +453,8 @@ def decode_all(stream, framer):
         output = corrected if correctable else received
         dec_words = symbols_to_words(output)
         ds_words = descramble(dec_words, history)
-        records.append({"start": codeword["start"], "resync": codeword["resync"],
-                        "uncorr": (not correctable) or codeword["marker_miss"],
-                        "corrected": correctable and bool(errors) and not codeword["marker_miss"],
-                        "dec": dec_words, "ds": ds_words})
+        records.append({"start": codeword["start"], "resync": codeword["resync"], "uncorr": not correctable,
+                        "corrected": correctable and bool(errors), "dec": dec_words, "ds": ds_words})
 
         # the transmitter's data come back once the history holds a whole earlier codeword
         data, sent = stream.sent.get(codeword["start"], (None, None))
@@ -516,7 +510,7 @@ def main():
     checks = counter_checks(stream, framer, records)
     os.makedirs(args.out, exist_ok=True)
 
-    # line: expected front-end outputs after this edge in bits 53:48, controls, valid, data
+    # line: expected front-end outputs after this edge in bits 52:48, controls, valid, data
     with open(os.path.join(args.out, "stimulus.hex"), "w") as f:
         for line, entry in enumerate(stream.lines):
             flags = 0

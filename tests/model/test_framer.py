@@ -69,13 +69,19 @@ def test_invalid_marker_word_is_ignored_in_hunt():
     assert len(delivered) == 1 and delivered[0].resync
 
 
-def test_missed_marker_flags_the_codeword_before_it():
+def missed_at(framer):
+    return [event.cycle for event in framer.events if event.kind == "marker_missed"]
+
+
+def test_missed_marker_counts_for_lock_only():
+    # the codeword before the missed marker is delivered like any other
     rng = random.Random(25)
     words = frames(8, rng)
     words[5 * 51] ^= 1
     framer, delivered = run(words)
-    assert [d.marker_missed for d in delivered] == [False, False, True, False, False, False]
-    assert framer.state == LOCK
+    assert missed_at(framer) == [5 * 51]
+    assert [d.first_cycle for d in delivered] == [m * 51 + 1 for m in range(2, 8)]
+    assert framer.state == LOCK and framer.misses == 0
 
 
 def test_three_missed_markers_keep_lock_and_four_lose_it():
@@ -85,15 +91,16 @@ def test_three_missed_markers_keep_lock_and_four_lose_it():
         words[marker * 51] ^= 1
     framer, delivered = run(words)
     assert framer.state == LOCK
-    assert sum(d.marker_missed for d in delivered) == 3
+    assert missed_at(framer) == [4 * 51, 5 * 51, 6 * 51]
+    assert len(delivered) == 10
 
     words = frames(12, rng)
     for marker in (4, 5, 6, 7):
         words[marker * 51] ^= 1
     framer, delivered = run(words)
     assert kinds(framer).count("lock_lost") == 1
-    # codewords 2 to 6 are delivered, the last four flagged; markers 8 to 10 lock again
-    assert [d.marker_missed for d in delivered[:5]] == [False, True, True, True, True]
+    # codewords 2 to 6 are delivered, then markers 8 to 10 lock again
+    assert [d.first_cycle for d in delivered[:5]] == [m * 51 + 1 for m in range(2, 7)]
     assert [d.first_cycle for d in delivered[5:]] == [10 * 51 + 1, 11 * 51 + 1]
     assert delivered[5].resync
 
@@ -111,13 +118,13 @@ def test_phy_valid_low_in_lock_discards_one_codeword(slot):
     first_cycles = [d.first_cycle for d in delivered]
     assert first_cycles[:2] == [2 * 51 + 1, 3 * 51 + 1]
     assert 4 * 51 + 1 not in first_cycles
-    assert not any(d.marker_missed for d in delivered)
+    assert "marker_missed" not in kinds(framer)
     assert delivered[2].resync
     assert delivered[2].first_cycle >= 7 * 51 + 1
 
 
 def test_gap_at_the_marker_position_misses_the_marker_and_discards():
-    # the codeword before the gap is complete, so it is delivered and flagged; the gap still counts as a discard
+    # the codeword before the gap is complete, so it is delivered; the gap still counts as a discard
     rng = random.Random(28)
     words = frames(10, rng)
     valid = [True] * len(words)
@@ -126,6 +133,5 @@ def test_gap_at_the_marker_position_misses_the_marker_and_discards():
     framer, delivered = run(words, valid)
     assert kinds(framer)[:3] == ["lock_gained", "marker_missed", "discard"]
     assert kinds(framer).count("discard") == 1 and "lock_lost" not in kinds(framer)
-    assert [d.marker_missed for d in delivered[:2]] == [False, True]
     # the marker behind the gap starts the next hunt at once
     assert [d.first_cycle for d in delivered] == [2 * 51 + 1, 3 * 51 + 1] + [m * 51 + 3 for m in range(6, 10)]

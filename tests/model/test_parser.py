@@ -1,6 +1,6 @@
 import random
 
-from cyllene_model.packets import Packet, crc8, crc16, crc16_bitwise, data_packet, idle_packet
+from cyllene_model.packets import Packet, crc8, crc16, crc16_bitwise, data_packet, header_bytes, idle_packet
 from cyllene_model.parser import Parser
 from cyllene_model.source import LinkEncoder
 
@@ -171,3 +171,50 @@ def test_invalid_pointer_or_one_inside_a_split_header_leaves_the_header_unchecke
             # the split header is not checked, so no header error comes before the pointer error
             assert parser.events[0] == (1, "pointer")
             assert [p.vc for p in parser.packets].count(2) == 0
+
+
+def refill_link(override):
+    """Codewords 0 to 6: a data packet over codewords 1 and 2 whose payload holds a header that passes its check
+    (VC 3, video, 40 bytes) at data byte 40 of each, then a packet of VC 5 at data byte 13 of codewords 3 to 6.
+    override maps a codeword to its pointer."""
+    false_header = header_bytes(3, 1, 40)
+    filler = bytes(35) + bytes(false_header) + bytes(241) + bytes(false_header) + bytes(212)
+    packets = [idle_packet(239), data_packet(9, 4, filler), data_packet(5, 4, bytes(range(30)))]
+    for _ in range(4):
+        packets += [idle_packet(203), data_packet(5, 4, bytes(range(30)))]
+    link = LinkEncoder().encode(packets, pointer_override=override)
+    assert link.data[1][40:44] == link.data[2][40:44] == false_header
+    assert [link.data[k][0] for k in range(7)] == [1, override.get(1, 1), override.get(2, 255), 13, 13, 13, 13]
+    return link
+
+
+def test_codeword_after_an_uncorrectable_one_is_not_parsed():
+    # its pointer names a false header; parsed, it would open a video packet of VC 3
+    link = refill_link({1: 40})
+    parser = parse(link, uncorrectable={0})
+    assert (parser.packets[0].codeword, parser.packets[0].vc, parser.packets[0].crc_ok) == (3, 5, True)
+    assert parser.events == []
+
+    # the same codewords with no flag are parsed from the false header
+    parser = parse(link)
+    assert (parser.packets[1].codeword, parser.packets[1].vc, parser.packets[1].length) == (1, 3, 40)
+
+
+def test_refill_repeats_after_an_uncorrectable_codeword_and_not_after_a_resync_mark():
+    # codeword 1 is itself uncorrectable, so codeword 2 only refills the history as well
+    parser = parse(refill_link({1: 40, 2: 40}), uncorrectable={0, 1})
+    assert parser.packets[0].codeword == 3 and parser.events == []
+
+    # a codeword with the resync mark is not parsed, and the one after it is
+    for uncorrectable in (set(), {0}):
+        parser = parse(refill_link({1: 40, 2: 40}), uncorrectable=uncorrectable, resync={1})
+        opened = [(p.codeword, p.vc, p.length) for p in parser.packets if p.codeword in (1, 2)]
+        assert opened[0] == (2, 3, 40)
+
+
+def test_refill_codeword_pointer_is_not_checked():
+    packets = [idle_packet(1000)] + [data_packet(5, 4, bytes(40)) for _ in range(20)]
+    for value in (0, 250, 7):
+        link = LinkEncoder().encode(packets, pointer_override={1: value})
+        assert parse(link).events[:1] == [(1, "pointer")]
+        assert parse(link, uncorrectable={0}).events == []

@@ -1,6 +1,7 @@
 import numpy as np
 import pytest
 
+from cyllene_model import rs
 from cyllene_model import COUNTER_NAMES, Context, LinkConfig, LinkEncoder, PanelTiming, Receiver, Source, StreamSpec
 from cyllene_model.receiver import classify, receive
 from cyllene_model.source import CapacityError, frame_array
@@ -72,16 +73,18 @@ def test_single_bit_and_double_symbol_errors_are_all_corrected(frames):
     assert rx.counter("codewords_uncorrectable") == 0
 
 
-def test_missed_marker_flags_a_codeword_and_fills_its_pixels(frames):
+def test_single_bit_error_in_a_marker_loses_no_pixel(frames):
     link = transmit(frames)
-    # the marker after a codeword in which a video packet starts
+    # the markers after two codewords in which a video packet starts
     video = [i for i, d in enumerate(link.data) if d[0] != 255 and d[d[0]] & 0xF in (1, 2, 3)]
-    link.drop_marker(video[10] + 1)
+    for index in (video[10], video[20]):
+        link.drop_marker(index + 1, 1 << (index % 40))
     rx = receive(link.words, link.valid, config(), FILL)
-    assert rx.counter("codewords_uncorrectable") == 1
-    assert [r.marker_missed for r in rx.codewords].count(True) == 1
-    filled = check_frames(rx, frames, 0, allow_fill=True) + check_frames(rx, frames, 1, allow_fill=True)
-    assert 0 < filled < 2 * 96 * 2
+    assert [e.kind for e in rx.framer.events].count("marker_missed") == 2
+    assert rx.counter("codewords_uncorrectable") == 0
+    check_frames(rx, frames, 0)
+    check_frames(rx, frames, 1)
+    assert set(counters(rx)) == {"packets_good", "context_0_packets", "context_1_packets"}
 
 
 def test_valid_gap_discards_and_relocks(frames):
@@ -94,14 +97,62 @@ def test_valid_gap_discards_and_relocks(frames):
     check_frames(rx, frames, 1, allow_fill=True)
 
 
+def test_resync_codeword_only_primes_the_descrambler(frames):
+    link = transmit(frames)
+    link.insert_gap(link.codeword_first[30] + 10, 5)
+    rx = receive(link.words, link.valid, config(), FILL)
+    relock = [r for r in rx.codewords if r.resync][1]
+    # the history still holds the codeword before the gap, so the first 58 bits descramble wrongly
+    sent = link.data[link.codeword_at(relock.first_cycle)]
+    assert relock.data[:8] != sent[:8] and relock.data[8:] == sent[8:]
+    # the parser starts at the first pointer after it
+    later = [r for r in rx.codewords[relock.index + 1:] if r.data[0] != 255]
+    started = [p.codeword for p in rx.packets if p.codeword >= relock.index]
+    assert started[0] == later[0].index
+    assert rx.counter("pointer_errors") == rx.counter("header_errors") == 0
+
+
 def test_four_missed_markers_lose_lock(frames):
     link = transmit(frames)
     for marker in range(50, 54):
         link.drop_marker(marker)
     rx = receive(link.words, link.valid, config(), FILL)
     assert rx.counter("lock_losses") == 1
-    assert rx.counter("codewords_uncorrectable") == 4
+    assert rx.counter("codewords_uncorrectable") == 0
     assert [e.kind for e in rx.framer.events].count("lock_gained") == 2
+
+
+def test_codeword_after_an_uncorrectable_one_is_not_parsed(frames):
+    link = transmit(frames)
+    codeword = next(i for i in range(20, len(link.data) - 3) if link.data[i + 1][0] != 255 != link.data[i + 2][0])
+    pointer = link.data[codeword + 1][0]
+    # errors in the last 58 bits of the codeword; the one in symbol 245 moves the pointer of the next codeword to
+    # another valid value through the 39-bit tap
+    rng = np.random.default_rng(42)
+    shift = next(value for value in range(1, 128) if 1 <= pointer ^ (value << 1) <= 245)
+    while True:
+        errors = {245: shift, 244: int(rng.integers(1, 256)), 247: int(rng.integers(1, 256)),
+                  248: int(rng.integers(1, 256)), 249: int(rng.integers(1, 256))}
+        received = [v ^ errors.get(i, 0) for i, v in enumerate(link.sent[codeword])]
+        if rs.decode(received).uncorrectable:
+            break
+    for symbol, value in errors.items():
+        link.add_symbol_error(codeword, symbol, value)
+    rx = receive(link.words, link.valid, config(), FILL)
+
+    record = {r.first_cycle: r for r in rx.codewords}
+    flagged, refill, after = (record[link.codeword_first[codeword + i]] for i in range(3))
+    assert flagged.uncorrectable and not refill.uncorrectable and not after.uncorrectable
+    assert refill.data[0] == pointer ^ (shift << 1) and refill.data[8:] == link.data[codeword + 1][8:]
+    assert rx.counter("codewords_uncorrectable") == 1
+    assert rx.counter("pointer_errors") == rx.counter("header_errors") == rx.counter("crc_errors") == 0
+
+    # no packet starts in the refill codeword, and the parser resumes at the next codeword's pointer
+    resumed = [p for p in rx.packets if p.codeword > flagged.index]
+    assert resumed[0].codeword == after.index
+    start = link.data[codeword + 2][0]
+    assert resumed[0].header == link.data[codeword + 2][start:start + 4]
+    assert check_frames(rx, frames, 0, allow_fill=True) + check_frames(rx, frames, 1, allow_fill=True) > 0
 
 
 def test_three_symbol_errors_decode_as_the_decoder_does(frames):

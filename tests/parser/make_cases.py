@@ -590,13 +590,123 @@ def case_random(rng):
     return link
 
 
+def false_header(rng, vc, data_byte):
+    """A data packet of VC 9 for a codeword's data byte 1 whose payload holds, at data byte data_byte, the header of
+    a video packet of VC vc that passes its check."""
+    head = [(vc << 4) | TYPE_LINE, 0, 40]
+    head.append(header_check(head))
+    payload = [rng.randrange(256) for _ in range(180)]
+    payload[data_byte - 5:data_byte - 1] = head
+    return packet(9, 0, payload)
+
+
+def video_sender(link, rng):
+    """Video of VC 3 to stream 0 and VC 4 to stream 1, a packet of each stream per step."""
+    frames = [[], []]
+    for frame in range(1, 4):
+        frames[0] += frame_packets(3, 30, 4, rng, frame, chunk=5)
+        frames[1] += frame_packets(4, 30, 4, rng, frame, chunk=6)
+
+    def send(steps):
+        for _ in range(steps):
+            for stream in range(2):
+                kind, line, pixel, pixels = frames[stream].pop(0)
+                link.add(video(3 + stream, kind, line, pixel, pixels))
+    return send
+
+
+def case_resync(rng):
+    """Codewords with the resync mark only prime the descrambler, whatever their pointer names."""
+    link = Link(rng)
+    link.configure(video_config((30, 30), (4, 4), [(3, 0), (4, 1)]))
+    link.gap(4)
+    send = video_sender(link, rng)
+    send(4)
+    link.fill()
+
+    # a pointer at a header that passes its check, then the parser starts at the next codeword's pointer
+    link.fault(resync=True, pointer=60)
+    link.add(false_header(rng, 3, 60))
+    send(4)
+    link.check()
+    # an invalid pointer is not counted
+    link.fill()
+    link.fault(resync=True, pointer=250)
+    send(5)
+    link.fill()
+    link.check()
+    # two codewords in a row
+    link.fault(resync=True, pointer=60)
+    link.add(false_header(rng, 4, 60))
+    link.fill()
+    link.fault(resync=True, pointer=100)
+    link.add(false_header(rng, 3, 100))
+    send(6)
+    link.fill()
+    link.check()
+    return link
+
+
+def case_refill(rng):
+    """A codeword after an uncorrectable one only refills the descrambler history, whatever its pointer names."""
+    link = Link(rng)
+    link.configure(video_config((30, 30), (4, 4), [(3, 0), (4, 1)]))
+    link.gap(4)
+    send = video_sender(link, rng)
+    send(4)
+    link.fill()
+
+    # codeword k uncorrectable, k + 1 with its pointer at a header that passes its check, k + 2 with its own pointer
+    link.fault(uncorr=True)
+    send(3)
+    link.fill()
+    link.fault(pointer=60)
+    link.add(false_header(rng, 3, 60))
+    send(3)
+    link.check()
+    # k + 1 uncorrectable as well, so k + 2 only refills the history
+    link.fill()
+    link.fault(uncorr=True)
+    send(3)
+    link.fill()
+    link.fault(uncorr=True, pointer=60)
+    link.add(false_header(rng, 4, 60))
+    link.fill()
+    link.fault(pointer=100)
+    link.add(false_header(rng, 3, 100))
+    send(3)
+    link.check()
+    # k + 1 with the resync mark: k + 2 is parsed
+    link.fill()
+    link.fault(uncorr=True)
+    send(3)
+    link.fill()
+    link.fault(resync=True, pointer=60)
+    link.add(false_header(rng, 3, 60))
+    send(3)
+    link.check()
+    # an invalid pointer in k + 1 is not counted
+    link.fill()
+    link.fault(uncorr=True)
+    send(3)
+    link.fill()
+    link.fault(pointer=250)
+    send(6)
+    link.fill()
+    send(2)
+    link.fill()
+    link.check()
+    return link
+
+
 # situations of the parser rules that the cases must reach
 REQUIRED = [
     "mismatch, packet open, pointer earlier", "mismatch, packet open, pointer later", "mismatch, no packet open",
     "mismatch, header from the last codeword", "mismatch, pointer inside a header from the last codeword",
     "header check error", "length error", "header error with the pointer ahead", "invalid pointer in sync",
     "invalid pointer out of sync", "pointer out of sync", "resync or uncorrectable, packet open",
-    "resync or uncorrectable, header open", "start and end in one word",
+    "resync or uncorrectable, header open", "start and end in one word", "refill after an uncorrectable codeword",
+    "refill that is itself flagged",
 ]
 
 REQUIRED_ROUTER = [
@@ -620,6 +730,8 @@ CASES = {
     "faults": case_faults,
     "router": case_router,
     "random": case_random,
+    "resync": case_resync,
+    "refill": case_refill,
 }
 
 

@@ -56,6 +56,7 @@ class ParserModel:
         self.crc_errors = 0
         self.pointer_errors = 0
         self.word_number = 0
+        self.after_uncorr = False
         self.seen = {}
 
     def counters(self):
@@ -89,7 +90,13 @@ class ParserModel:
 
     def codeword(self, codeword):
         pointer = codeword.symbols[0]
-        if codeword.resync or codeword.uncorr:
+        # the codeword after an uncorrectable one only refills the descrambler history
+        refill = self.after_uncorr
+        self.after_uncorr = codeword.uncorr
+        if refill:
+            self.note("refill after an uncorrectable codeword" if not (codeword.resync or codeword.uncorr)
+                      else "refill that is itself flagged")
+        if codeword.resync or codeword.uncorr or refill:
             self.note("resync or uncorrectable, packet open" if self.sync and self.in_body
                       else "resync or uncorrectable, header open" if self.sync and self.header
                       else "resync or uncorrectable, no packet open")

@@ -46,8 +46,11 @@ def main():
         result = subprocess.run([os.path.join(objects, "tb_parser_router"), f"+case={os.path.join(cases, name)}"],
                                 capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.strip()]
-        print("\n".join(lines[-12:]))
-        if result.returncode != 0 or not any(line.startswith("PASS") for line in lines):
+        passed = result.returncode == 0 and any(line.startswith("PASS") for line in lines)
+        # a failing case shows its first mismatches as well as its summary
+        shown = lines[-12:] if passed or len(lines) <= 18 else lines[:6] + ["..."] + lines[-12:]
+        print("\n".join(shown))
+        if not passed:
             failed.append(name)
             print(result.stderr)
     print(f"{len(names) - len(failed)} of {len(names)} cases passed "
