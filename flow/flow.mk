@@ -63,17 +63,23 @@ GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
 
-.PHONY: floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate views clean-flow
+.PHONY: outline-now floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate views clean-flow
 
-$(RESULTS)/outline.tcl: $(NETLIST) flow/outline.py
+# the outline was computed at the RTL freeze and is kept since; outline-now
+# gives the one that the present netlist would have, for comparison
+$(RESULTS)/outline.tcl: flow/frozen_outline.tcl
+	@mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/outline_now.tcl: $(NETLIST) flow/outline.py
 	@mkdir -p $(RESULTS)
 	$(PYTHON) flow/outline.py --netlist $(NETLIST) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
 	  --site CoreSite --utilization $(UTILIZATION) --aspect $(ASPECT) --ring $(MACRO_RING) \
 	  --margin $(CORE_MARGIN) --channel $(LEAST_CHANNEL) --macros $(MACRO_COUNT) \
-	  --output $@ > $(RESULTS)/outline.log
-	@cat $(RESULTS)/outline.log
+	  --output $@ > $(RESULTS)/outline_now.log
+	@cat $(RESULTS)/outline_now.log
 
-$(FLOORPLAN_DB): $(RESULTS)/outline.tcl flow/floorplan.tcl
+$(FLOORPLAN_DB): $(NETLIST) $(RESULTS)/outline.tcl flow/floorplan.tcl
 	$(call run_stage,1_floorplan,floorplan)
 
 $(SCAN_SWAP_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
@@ -118,6 +124,7 @@ $(RESULTS)/final.gds: $(FINISH_DB) flow/stream_gds.py
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(RESULTS)/final_gds.log 2>&1 \
 	  || { tail -5 $(RESULTS)/final_gds.log; exit 1; }
 
+outline-now: $(RESULTS)/outline_now.tcl
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
