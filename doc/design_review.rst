@@ -80,8 +80,8 @@ status column names the run that closed it.
    * - DR-10
      - About 47% of codewords with three or more errors decode wrongly without a flag.
      - medium
-     - The bench follows the model's decoding, a missed marker flags its codeword, the parser checks pointers and
-       lengths.
+     - The bench follows the model's decoding, and the parser checks pointers and lengths. The plan also flagged a
+       codeword whose next marker was missed; DR-16 withdrew that rule.
      - model statistics test; bench runs ``fec_multi`` and ``packets``
      - closed by the model test, ``fec_multi`` and ``packets``
    * - DR-11
@@ -116,3 +116,66 @@ status column names the run that closed it.
      - The first synthesis count decides ``NUM_VC`` and the planned size.
      - first synthesis count in the specification (Size)
      - closed: ``NUM_VC`` = 2, 32,761 logic cells
+
+Second review
+=============
+
+A second reading of the plan against the requirements worked five more cases through it. Two were faults of the
+design as built and were fixed. The design already handled the other three, and each now has a directed test that
+was seen to fail on a copy of the RTL with the fault planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-16
+     - A single bit error in the unprotected marker flagged the clean codeword before it as uncorrectable. The
+       marker is 40 of every 2,040 bits, so about 2% of single wire bit errors lost a whole codeword, one every
+       108 s at a raw error rate of 1e-10.
+     - medium
+     - Missed markers drive only the lock state machine, and a codeword's flag comes from the decoder alone.
+     - model test of a one-bit marker error; decoder unit bench; bench run ``framing`` with four one-bit marker
+       errors next to clean codewords
+     - fixed; the three failed on the frozen RTL and pass now
+   * - DR-17
+     - A timing generator that takes its configuration only at a frame start would hold an apply busy for ever when
+       no frame start comes: a stream mapped to a VC that the source does not send, a stream disabled after its
+       source stopped, or one whose clocks are gated.
+     - high
+     - None needed: the destination captures the shadow and acknowledges on its free-running clock, and a stopped
+       timing generator loads its lengths at once.
+     - bench runs ``startup`` (wrong VC, then corrected) and ``config`` (disable after the source stopped, apply
+       while gated), each apply leaving busy within eight reads
+     - already handled
+   * - DR-18
+     - A gap that shows only when the next packet of a stream arrives cannot be filled by writing fill pixels,
+       since the packet's own pixels follow at 40 bits per cycle with nowhere to wait.
+     - high
+     - None needed: the packer moves its write position over the gap in one cycle, and the pixel side writes the
+       fill colour back into every word that it reads.
+     - bench run ``startup`` (a flagged codeword holds the header of a 340-pixel packet and the next packet follows
+       at once); stream unit bench (a 340-pixel skip followed by pixels at the full rate)
+     - already handled
+   * - DR-19
+     - A read whose address phase falls in the data phase of a write to the same register returns the old value,
+       so a busy bit read right after ``apply`` reads clear.
+     - medium
+     - None needed: the read data merges the write of the same cycle, busy bits and interrupt status included.
+     - bench run ``ahb``; AHB unit bench (reads right after writes of every size)
+     - already handled
+   * - DR-20
+     - The pointer of the first codeword after lost data is descrambled with a stale history. After a relock the
+       design already skipped that codeword; after an uncorrectable codeword it resynchronized on the next pointer,
+       and a false header passed the 8-bit check about once in 256.
+     - medium
+     - The codeword after an uncorrectable one only refills the descrambler history, and the parser resynchronizes
+       at the pointer of the codeword after it.
+     - model tests; parser unit bench (cases ``resync`` and ``refill``); bench run ``fec_multi`` with errors in the
+       last 58 bits of a flagged codeword
+     - fixed; ``refill`` and ``fec_multi`` failed on the frozen RTL and pass now

@@ -347,8 +347,11 @@ Configuration
 A write of 1 to an APPLY bit copies that side's fields from the staging registers into its shadow register, sets
 the busy bit and sends a request toggle. The destination domain synchronizes the toggle, takes the whole shadow in
 one cycle and returns an acknowledge toggle, and the busy bit clears when the acknowledge has been synchronized back.
-The shadow does not change while the bit is busy. With the destination clock running, busy lasts about three cycles
-of that clock plus three ``hclk`` cycles. The destination then uses the new fields at its safe points:
+The shadow does not change while the bit is busy. The destination takes the shadow on its free-running clock and
+never waits for a safe point before it acknowledges, so with the destination clock running, busy lasts about three
+cycles of that clock plus three ``hclk`` cycles. This holds also while a stream waits for a frame start that no
+packet brings, has stopped in mid-frame, or is disabled with its clocks gated. The destination then uses the new
+fields at its safe points:
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +362,9 @@ of that clock plus three ``hclk`` cycles. The destination then uses the new fiel
    * - contexts, link stream enables, ``h_active`` and ``v_active`` (link side)
      - By the router between packets. A packet in progress finishes with the old configuration. A context whose VC ID, stream or enable changes becomes unaligned.
    * - panel timing, polarity and fill
-     - By each stream's timing generator at its next frame start.
+     - By each stream's timing generator at its next frame start, or at once while it is stopped.
    * - pixel stream enables
-     - A stream that is disabled finishes its frame, then holds its outputs inactive and clears both pointers. A stream that is enabled starts unaligned and begins at a frame start, as the specification describes.
+     - A stream that is disabled finishes its frame, whose length its own timing sets, also when its source has stopped. It then holds its outputs inactive and clears both pointers. A stream that is enabled starts unaligned and begins at a frame start, as the specification describes.
    * - tracking fields
      - At the loop's next sample while tracking is enabled. Enabling tracking starts the integrator from zero. While tracking is disabled, a new nominal word reaches ``pll_ffw`` as the PLL word section gives.
 
@@ -428,6 +431,8 @@ Requests that meet
    * - Two enabled contexts targeting one stream
      - Not supported. The panel timing continues, but the stream's pixels are undefined.
    * - Read after a write to the same register in the next cycle
-     - The read returns the written value.
+     - The read returns the written value. After a write of 1 to APPLY or SNAP, the busy bit reads as set, there and in STATUS. After a write of 1 to an IRQ_STATUS bit, the bit reads as clear unless an event set it in that cycle.
+   * - Apply to a stream that waits for a frame start, has stopped, or is disabled with its clocks gated
+     - Taken and acknowledged at once. A stopped timing generator loads the new lengths and polarity at once.
    * - Transfer to the block while it is in reset
      - It is held until the reset ends, then completed with no effect.

@@ -145,25 +145,25 @@ their planned size in instances and the count of the synthesized netlist at ``NU
 =================== ========= ============================================================ ========== ===============
 module              clock     function                                                     estimate   count
 =================== ========= ============================================================ ========== ===============
-cyl_rx_front        link      port registers, marker search, lock, discard marking         900        358
+cyl_rx_front        link      port registers, marker search, lock, discard marking         900        353
 cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      413
-cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,176
-cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      973
-cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      754
+cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,178
+cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      951
+cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      750
 cyl_descrambler     link      40-bit self-synchronizing descrambler                        300        300
 cyl_fwd_pipe        link      the serializer's two 96-bit stages                           200        192
-cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,368
-cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,733
-cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,608 and 1,613
-cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 1,770 and 1,736
-cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   937 and 904
-cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,181
-cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      6,094
-cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                144 and 904
-cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 334
+cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,342
+cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,736
+cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,581 and 1,601
+cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 1,780 and 1,744
+cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   945 and 914
+cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,189
+cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      6,059
+cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                145 and 906
+cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 333
 cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      97
 wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  244
-top level                     glue logic of ``cyllene_des``                                           247
+top level                     glue logic of ``cyllene_des``                                           250
 =================== ========= ============================================================ ========== ===============
 
 ``cyl_rs_decoder`` groups the four decoder units and ``cyl_stream_out`` groups a stream's unpacker and panel timing.
@@ -175,13 +175,13 @@ Size
 ----
 
 The block is built with ``NUM_VC`` = 2, the default of the top level's parameter. At that size synthesis
-(``make synth``) gives 32,761 instances, counted as logic cells without buffers and tie cells by
+(``make synth``) gives 32,684 instances, counted as logic cells without buffers and tie cells by
 ``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 470 instances.
 
 =========== ================
 ``NUM_VC``  instances
 =========== ================
-2           32,761
+2           32,684
 3           33,261
 4           33,791
 5           34,099
@@ -191,7 +191,9 @@ The block is built with ``NUM_VC`` = 2, the default of the top level's parameter
 =========== ================
 
 No allowed ``NUM_VC`` reaches the 31,000 instances that were planned, so the smallest one comes nearest, and the
-planned size is corrected from about 31,000 instances to 32,761. No function was added or removed to meet the plan.
+planned size is corrected from about 31,000 instances to 32,684. No function was added or removed to meet the plan.
+The sweep over ``NUM_VC`` was made on the RTL of the freeze, which gave 32,761 at ``NUM_VC`` = 2; the changes after
+the freeze (DR-16 and DR-20) removed 77 instances, most of which is the variation of synthesis.
 
 FEC latency
 -----------
@@ -252,7 +254,7 @@ signal              meaning
 ``rt_pix_count``    0 to 2 pixels on ``rt_pix_data``: the first in bits 47:24, each as R, G, B from the high byte.
 =================== ================================================================================================
 
-``rt_skip`` and pixels never come in the same cycle.
+``rt_skip`` and pixels never come in the same cycle, but pixels may come in the cycle after a skip.
 
 Line buffer
 -----------
@@ -317,7 +319,8 @@ For a video packet of type t, position (L, P) and n = (length - 4) / 3 pixels:
 #. The pixels are then written, and E advances by one for each whole pixel. An aborted packet loses its remaining
    pixels and any partial pixel.
 
-Skipped pixels read back as the fill colour. Position errors and unmapped packets also raise the routing error
+A skip of any length moves the packer's write position in one cycle, so the packet that shows a gap is written
+at the full rate right behind it. Skipped pixels read back as the fill colour. Position errors and unmapped packets also raise the routing error
 event. A good CRC at the end of a packet counts for its context.
 
 Pixel side
@@ -417,8 +420,9 @@ Floorplan
 The core is a rectangle of width to height 1.6. Its size follows from the synthesized netlist: the standard-cell
 area at the start of placement, with every flip-flop counted as its scan flip-flop, is 52% of the placeable area,
 which is the core less each macro with a 20 um ring around it. ``flow/outline.py`` computes it, and the result is
-frozen at RTL freeze. The sign-off figure ``utilisation_pct`` counts cells and macros over the whole core and
-reads about 61% at the start.
+frozen at RTL freeze in ``flow/frozen_outline.tcl``. For the present netlist ``make outline-now`` computes a core
+1.92 um wider, and the frozen outline gives it a starting utilization of 52.08%. The sign-off figure
+``utilisation_pct`` counts cells and macros over the whole core and reads about 61% at the start.
 
 .. code-block:: text
 
@@ -479,6 +483,7 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit ``d47c3fb``, after the first routed layout and sign-off runs, with ``NUM_VC`` = 2 and
-the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computes from its netlist at 52% starting
-utilization. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
+the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computed from its netlist at 52% starting
+utilization, which ``flow/frozen_outline.tcl`` keeps. Two changes followed for review findings DR-16 and DR-20, each
+named in its commit. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
 commit message.

@@ -168,12 +168,12 @@ Runs
      - DR-5
      - 0 and 1 errors
    * - ``fec_multi``
-     - Two symbol errors covering every position, errors in the last words followed by a clean codeword, then 3 to 8 errors as the model decodes them (flagged, or delivered wrongly and caught by the header check or the CRC).
-     - DR-1, DR-10
+     - Two symbol errors covering every position, errors in the last words followed by a clean codeword, then 3 to 8 errors as the model decodes them (flagged, or delivered wrongly and caught by the header check or the CRC). One flagged codeword has errors in its last 58 bits, so that the next codeword's pointer descrambles wrongly (162 for 160); that codeword must only refill the descrambler, and no header error may follow.
+     - DR-1, DR-10, DR-20
      - 2 and 3 or more errors
    * - ``framing``
-     - Hunting through noise and a lone marker, markers missed three times and once, four missed markers with loss of lock and relock, a ``phy_valid`` gap inside a codeword and one on a marker word.
-     - DR-7
+     - Hunting through noise and a lone marker, a single bit error in three markers in a row and in one more next to clean codewords (no codeword flagged, no pixel lost), four missed markers with loss of lock and relock, a ``phy_valid`` gap inside a codeword and one on a marker word.
+     - DR-7, DR-16
      - marker loss, relock, ``phy_valid`` gaps
    * - ``packets``
      - Enabled contexts written at CTX2 to CTX7 for the unmapped VCs, packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
@@ -185,11 +185,11 @@ Runs
      - overflow, underflow
    * - ``config``
      - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, the source of stream 1 stopped in mid-frame and the stream disabled two lines later while its panel still shows buffered lines (it underflows and parks), a pixel-side apply of new sync polarities while stream 1 is disabled and its clocks are gated, a context moved to another VC between packets, stream 1 enabled again with its source restarted, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame. Each apply around the disable must leave busy within the bound.
-     - DR-9
+     - DR-9, DR-17
      - configuration changes, stream disable
    * - ``ahb``
      - Reset values, every field, unlisted bits, unmapped addresses, byte and halfword writes, back-to-back transfers, reads right after writes of every size to staging registers, IRQ_ENABLE, APPLY, SNAP and IRQ_STATUS, IDLE transfers, a reset and a write in the first cycle after the fabric domain leaves it, ``rst_n`` in mid-traffic with a transfer that falls in reset, and W1C writes in every cycle against routing error events.
-     - DR-6
+     - DR-6, DR-19
      - AHB IDLE, accesses that meet a hardware update, reset
    * - ``track_open``
      - Open-loop check of the PI loop on stream 0 and then stream 1, with tracking disabled between them.
@@ -201,7 +201,7 @@ Runs
      - clock tracking, closed loop
    * - ``startup``
      - Wide panels. The link starts in the middle of a frame while stream 0 is mapped to a VC that the source does not send, so no frame start reaches it. The mapping is then corrected together with new sync polarities, which the waiting stream must take, and each apply must leave busy within the bound. Stream 1 is enabled later, and each panel must start on a whole frame. In frame 3 a codeword with four symbol errors, which the decoder flags, holds the header of stream 0's 340-pixel packet of line 2, and the packet of line 3 follows it on the link with no byte between: line 2 must show the fill colour and line 3 every pixel at its place.
-     - DR-7, DR-8, DR-9
+     - DR-7, DR-8, DR-9, DR-17, DR-18
      - start-up alignment, 3 or more errors, configuration changes
 
 The W1C writes in the ``ahb`` run clear the routing error bit in every cycle while eight spaced events arrive, so
