@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/cyllene_des.toml
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
+include eco/eco.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff clean
 
@@ -33,9 +34,13 @@ unit-benches:
 eqcheck-place: place
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/4_3_place.v
 
-# the whole sign-off on the routed layout, with the project's own checks beside it
-signoff: finish scan-test x-check unit-benches
+# the whole sign-off of both revisions on their routed layouts, one after the
+# other, with the project's own checks beside them
+SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
+
+signoff: finish eco scan-test x-check unit-benches
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG_B) --out $(BUILD)/signoff/revision_b
 
 clean:
 	rm -rf $(BUILD)/*

@@ -165,38 +165,48 @@ $(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl
 	  -log $(RESULTS)/7_finish_eco_estimate.log flow/eco_estimate.tcl > /dev/null
 eco-estimate: $(RESULTS)/reports/5_cts_eco_estimate.rpt $(RESULTS)/reports/7_finish_eco_estimate.rpt
 
-# hand-off views of the finished block
+# hand-off views of a finished layout: $(1) the views' folder, $(2) the
+# layout's folder with its final netlist, SPEF and GDS, $(3) its database
 VIEWS_DIR = $(RESULTS)/views
 CORNER_SLOW = slow_1p08V_125C
 CORNER_TYP = typ_1p20V_25C
 CORNER_FAST = fast_1p32V_m40C
+VIEW_CORNERS = $(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST)
+block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib) \
+  $(foreach view,lef sdc gds v spef,$(1)/$(DESIGN).$(view))
 
 # the models are written without the inputs' driving cell, which
 # write_timing_model would count into every arc; the extraction rules have one
 # corner, so each model reads the finished block's SPEF
-$(VIEWS_DIR)/$(DESIGN)_model.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' $< > $@
+define model_sdc
+$(1)/$(DESIGN)_model.sdc: $(SDC_FUNC)
+	@mkdir -p $$(@D)
+	sed -e '/^set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' $$< > $$@
+endef
 
 define timing_view
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(FINISH_DB) flow/views.tcl $(VIEWS_DIR)/$(DESIGN)_model.sdc
-	CORNER=$(1) CORNER_LIBS="$(2)" VIEWS_DB=$$< VIEWS_SPEF=$(RESULTS)/final.spef \
-	  VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ $(3) \
-	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null \
-	  || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+$(1)/$(DESIGN)_$(4).lib: $(3) flow/views.tcl $(1)/$(DESIGN)_model.sdc
+	CORNER=$(4) CORNER_LIBS="$(5)" VIEWS_DB=$$< VIEWS_SPEF=$(2)/final.spef \
+	  VIEWS_SDC=$(1)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ $(6) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/$(4).log flow/views.tcl > /dev/null \
+	  || { tail -20 $(1)/$(4).log; exit 1; }
 endef
-$(eval $(call timing_view,$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(VIEWS_DIR)/$(DESIGN).sdc))
-$(eval $(call timing_view,$(CORNER_TYP),$(TYP_LIBS)))
-$(eval $(call timing_view,$(CORNER_FAST),$(FAST_LIBS)))
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_$(CORNER_SLOW).lib
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS)/final.gds
-	cp $< $@
-$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(FINISH_DB)
-	cp $(RESULTS)/final$(suffix $@) $@
+define layout_views
+$(1)/$(DESIGN).lef $(1)/$(DESIGN).sdc: $(1)/$(DESIGN)_$(CORNER_SLOW).lib
+$(1)/$(DESIGN).gds: $(2)/final.gds
+	cp $$< $$@
+$(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(3)
+	cp $(2)/final$$(suffix $$@) $$@
+endef
 
-views: $(foreach corner,$(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(foreach view,lef sdc gds v spef,$(VIEWS_DIR)/$(DESIGN).$(view))
+$(eval $(call model_sdc,$(VIEWS_DIR)))
+$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(VIEWS_DIR)/$(DESIGN).sdc))
+$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_TYP),$(TYP_LIBS)))
+$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_FAST),$(FAST_LIBS)))
+$(eval $(call layout_views,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB)))
+
+views: $(call block_views,$(VIEWS_DIR))
 
 # the sign-off's early checks on the placed layout, whose chains are stitched
 early-place: $(PLACE_DB)

@@ -1,0 +1,36 @@
+# revision B: an ECO on the routed base database, written to its own folder
+# so that the base stays as make built it
+ECO_RESULTS ?= $(RESULTS)/revision_b
+SDC_REVISION ?= constraints/revision_b.sdc
+ECO_DB = $(ECO_RESULTS)/8_eco.odb
+
+.PHONY: eco eco-picture views
+
+$(ECO_DB): $(FINISH_DB) eco/revision_b.tcl $(SDC_REVISION) flow/timing_report.tcl
+	@mkdir -p $(ECO_RESULTS)
+	BASE=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) SDC_REVISION=$(SDC_REVISION) FLOW_DIR=flow \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(ECO_RESULTS)/8_eco.log eco/revision_b.tcl > /dev/null \
+	  || { tail -20 $(ECO_RESULTS)/8_eco.log; exit 1; }
+
+$(ECO_RESULTS)/final.gds: $(ECO_DB) flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py --def $(ECO_RESULTS)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	  $(foreach lef,$(ALL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(ECO_RESULTS)/final_gds.log 2>&1 \
+	  || { tail -5 $(ECO_RESULTS)/final_gds.log; exit 1; }
+
+$(ECO_RESULTS)/final.png: $(ECO_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE=$(abspath $@) PICTURE_WIDTH=800 \
+	  $(VIEWER_EXE) -no_init -exit -log $(ECO_RESULTS)/final_picture.log flow/picture.tcl > /dev/null
+
+eco: $(ECO_RESULTS)/final.gds
+eco-picture: $(ECO_RESULTS)/final.png
+
+# the revision's hand-off views, beside the base's
+ECO_VIEWS_DIR = $(ECO_RESULTS)/views
+$(eval $(call model_sdc,$(ECO_VIEWS_DIR)))
+$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(ECO_VIEWS_DIR)/$(DESIGN).sdc))
+$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_TYP),$(TYP_LIBS)))
+$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_FAST),$(FAST_LIBS)))
+$(eval $(call layout_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB)))
+
+views: $(call block_views,$(ECO_VIEWS_DIR))
