@@ -73,15 +73,43 @@ The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in
 ====== ============ =========
 chain  clock        length
 ====== ============ =========
-0      ``link_clk`` 925
+0      ``link_clk`` 924
 1      ``hclk``     828
-2      ``link_clk`` 925
+2      ``link_clk`` 924
 3      ``pix_clk``  1,011
 4      ``hclk``     829
-5      ``link_clk`` 925
+5      ``link_clk`` 924
 6      ``pix_clk``  1,012
-7      ``link_clk`` 925
+7      ``link_clk`` 924
 ====== ============ =========
 
 The chain order is written by the flow in DEF scan-chain form, and ``make scan-test`` shifts patterns through every
 chain of the placed netlist.
+
+Revisions and views
+===================
+
+The block comes in two revisions with the same logic, pins, outline, clock tree and scan order. The base revision is
+timed with 40 ps of hold uncertainty and a 1.2 ns transition limit on signal nets. Revision B is an ECO of the routed
+base (``eco/revision_b.tcl``) that holds 60 ps of hold uncertainty on every clock and 0.8 ns on signal nets
+(``constraints/revision_b.sdc``). It only adds and resizes cells, so a chip top can take either without a change
+of its own floorplan.
+
+``make views`` writes the views of each revision into ``views`` beside its layout (``build/flow/views`` and
+``build/flow/revision_b/views``).
+
+================================== ======================================================================================
+view                               content
+================================== ======================================================================================
+``cyllene_des.lef``                abstract: outline, pins, obstructions
+``cyllene_des_<corner>.lib``       timing model at the slow, typical and fast corner, each written in a session of its
+                                   own, with the clocks' insertion delay in its arcs
+``cyllene_des.sdc``                the constraints that the models were written with
+``cyllene_des.v``, ``.spef``       the routed netlist and its extracted parasitics, for flat timing at the chip top
+``cyllene_des.gds``                the layout with the kit's cell and SRAM layouts
+================================== ======================================================================================
+
+The timing models are written from constraints without the inputs' driving cell, which the model would otherwise
+count into every arc. They leave out the timing exceptions that name a ``-through`` or ``-to`` point inside the block
+(the crossings' maximum delays), which flat timing with the netlist and SPEF keeps. The views have not been checked
+at a chip top.

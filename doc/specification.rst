@@ -479,6 +479,23 @@ Static IR drop is limited to 3% per rail. Sign-off feeds the grid only where the
 block pins, not over the whole pins; the integration notes give that pitch, and the chip top adds its own drop to
 the block's.
 
+Second revision
+===============
+
+Revision B holds 60 ps of hold uncertainty on every clock, at both corners and in both modes, and 0.8 ns of
+transition on the signal nets; the clock nets keep 0.5 ns. ``constraints/revision_b.sdc`` sets these limits and is
+read after each mode's own constraints. The revision is an ECO of the routed base: ``eco/revision_b.tcl``
+(``make eco``) reads the base database, removes the fill, repairs transitions and then hold with both corners
+loaded, legalizes with every unchanged cell locked, routes again only the nets of new and resized cells, and places
+the fill. It adds and resizes cells only. The logic, pins, outline, clock tree and scan order stay as in the base,
+and ``signoff/cyllene_des_revb.toml`` compares them with the base in its ``[frozen]`` table and proves the netlist
+equal to the same synthesized netlist.
+
+The base is built for this revision. Its repair after the clock tree works with a hold margin of 25 ps and a
+transition margin of 35%, and its hold repair on extracted wires after routing with 45 ps, so that few endpoints
+and nets are left for the revision's own edits. The budgets are 3% of the base's instances edited and hold buffers
+under 8% of the standard-cell area.
+
 RTL freeze
 ==========
 

@@ -351,6 +351,13 @@ mutant sends the pointer at once and shows frame 4 too. The router cannot place 
 three link cycles, so a pointer that the mutant replaces is always captured again with the later toggle, and no
 traffic was found that tells the two apart at the ports.
 
+The hold keeps the frame-start pointer stable while the pixel side synchronizes its toggle, so that the capture
+never sees some bits of one pointer and some of the next. In the bench's zero-delay simulation a capture sees either
+the whole old or the whole new pointer, and at pixel clocks of 80 MHz and above each toggle lasts long enough to be
+seen, so the mutant differs from the design only in a hazard that the bench cannot model. After the tests for the
+second review's cases (``startup``, ``config``, ``ahb`` and ``fec_multi`` changed) the draw is the same and catches
+the same 25 of 30.
+
 Own checks
 ==========
 

@@ -23,6 +23,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 11  2      branch loads counted at each trial    partial sign-off +1.461 [3]_ 0   +0.024 [3]_ 0        0   789,516
 12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
 13  2      scan-enable nets renamed              whole sign-off   +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
+14  2      RTL of DR-16 and DR-20, same outline  whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.

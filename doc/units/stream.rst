@@ -283,7 +283,8 @@ Unit testbench
 cell and the kit's two-port SRAM model read in place (``make -C tests/stream``). The link clock runs at 8.51 ns and
 the pixel clock at 10.0 ns. The source plays the router: it sends 30 frames of 203 x 10 pixels (the frame ends
 inside a word) on the panel's line period, with 1 and 2 pixels per cycle, idle cycles, and skips of 1 to 300 pixels
-at the start, middle and end of lines and across lines. The checker follows the raster from each alignment and
+at the start, middle and end of lines and across lines. In frames 3 and 23 a skip of 340 pixels is followed in the
+next cycle by two pixels in every cycle, as when a lost packet's gap shows only at the next packet. The checker follows the raster from each alignment and
 compares every cycle's ``pnl_de``, ``pnl_hs``, ``pnl_vs``, ``line_strobe`` and, for active pixels, ``pnl_rgb``
 against the byte stream as sent, with skipped pixels as the fill colour.
 
@@ -298,8 +299,9 @@ the bench, at every update.
 check                     result
 ========================= ========================================================================================
 start-up                  aligned after 4,562 pixel cycles
-frames                    19 frames complete, 48,023 pixels compared, 0 errors
-skips                     2,222 skipped pixels read as the fill colour
+frames                    19 frames complete, 48,029 pixels compared, 0 errors
+skips                     2,902 skipped pixels read as the fill colour
+long skip                 2 of 2 skips of 340 pixels shown in full, with the 66 pixels right behind each
 underflow                 1 underflow, its pixel shown as the fill colour
 overflow                  2 overflows
 held frame                the frame before the cut frame stopped, the frame after it shown in full
@@ -321,7 +323,7 @@ candidate shifted by 7 in place of 8                                183 and 432 
 binary in place of Gray code on ``wr_ptr_gray``                     9 of 12 checks fail
 no read of a frame's last word before it is complete                16 underflows, 17 stops in mid-frame
 no write of a part-filled word in cycles without pixels             30 pixel errors
-published pointer not waiting while a frame start is held          the frame after the cut frame not shown
+published pointer not waiting while a frame start is held           the frame after the cut frame not shown
 =================================================================== ==============================================
 
 A run takes under a second after a build of about 15 seconds.

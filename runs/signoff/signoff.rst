@@ -85,3 +85,47 @@ strap ends, took 48 minutes and gave:
   SIGNOFF OPEN cyllene_des (not signed off): 28 passed; open: mutants
 
 ``runs/signoff.csv`` now holds this run's figures.
+
+Third whole run: RTL after DR-16 and DR-20
+==========================================
+
+The RTL changes for review findings DR-16 and DR-20 (commit ``a3e3c61``) went through synthesis (32,684 logic
+cells) and the whole flow again, on the outline of the freeze, which ``flow/frozen_outline.tcl`` now keeps. The
+layout of commit ``404fec4`` (``make finish RESULTS=build/flow_s2 NUM_THREADS=4``, 3 min 28 s) was signed off with
+``signoff run signoff/cyllene_des.toml -D layout=build/flow_s2 --record`` in 58 minutes, 43 of them in DRC:
+
+::
+
+  PASS  lock, design, size, bench, placement, structure, grid, antenna, coverage, macros, equiv, crossings,
+        parasitics, electrical, corners, slack, gatesim, power, ir, routing, constrained, clocks, exceptions, sdc,
+        lvs, rtl, drc, goals
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF OPEN cyllene_des (not signed off): 28 passed; open: mutants
+
+``runs/signoff.csv`` now holds this run's figures. The mutant draw is the same as before, since the draw follows
+each expression's text, and the five survivors are the same.
+
+========================== =============================== ===============================
+figure                     second run (RTL of the freeze)  third run
+========================== =============================== ===============================
+setup slack, func          +1.696 ns (slow)                +1.677 ns (slow, parser)
+hold slack, func           +0.074 ns (fast)                +0.025 ns (fast)
+setup slack, shift         +24.73 ns (slow)                +24.60 ns (slow)
+hold slack, shift          +0.074 ns (fast)                +0.025 ns (fast)
+port skew, worst clock     92 ps                           80 ps (``link_clk``, slow)
+clock slew at typical      121 ps                          99 ps
+IR drop, fed at strap ends 0.27% VDD, 0.24% VSS            0.28% VDD, 0.28% VSS
+power, workload            64.3 mW                         64.1 mW
+cell area                  796,240 um2                     792,588 um2
+DRC, LVS                   0 violations, clean             0 violations, clean
+logic cells                32,761                          32,684
+========================== =============================== ===============================
+
+The worst hold path is now the write data of stream 1's line buffer (``g_stream[1].u_packer.mem_din_q[23]`` to
+``u_lb_lo`` ``A_DIN[23]``) at the fast corner, 49 ps less than before. In both layouts the tree found no earlier
+branch for the ``A_CLK`` pins of stream 1's two macros, which stay in the tree and take the clock about 30 ps after
+the mean of the ``link_clk`` registers at the fast corner (``5_cts.log``), so the hold repair covers their inputs
+with delay cells, and the margin that it leaves differs from run to run. The flow's own timing on its extraction gave
++0.060 ns for the worst ``link_clk`` hold at the fast corner. At revision B's 60 ps of hold uncertainty this path
+would keep 5 ps.
