@@ -30,13 +30,59 @@ foreach inst [$block getInsts] {
 report_check_types -max_slew -violators -digits 3 > $reports/8_eco_limits_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/8_eco_hold_before.rpt
 
-# transitions first, then hold at both corners; the margins cover the
-# difference between this extraction and the sign-off's
-set slew_margin 10
-set hold_margin 0.02
+# The sign-off's slow corner takes the extraction's capacitance 12% higher,
+# the repair below judges nets on its own estimates, and routing again can
+# lengthen a net that the edits pass: one net of 0.61 ns on the base's
+# extraction read 0.81 ns at the sign-off after the ECO. Drivers of nets whose
+# extracted transition is over 0.6 ns therefore first get the next stronger
+# cell of their kind
+set extracted_limit 0.6
+set_max_transition $extracted_limit [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+set_max_transition 0.8 [current_design]
+set drivers {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne ""} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} [$master getName] -> stem drive]} {
+    continue
+  }
+  foreach stronger {2 4 8 16} {
+    set candidate [[ord::get_db] findMaster $stem$stronger]
+    if {$stronger > $drive && $candidate ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $stem$stronger] < 0} {
+      puts "stronger driver for the extracted transition: $name [$master getName] -> $stem$stronger"
+      $inst swapMaster $candidate
+      set_dont_touch [get_cells $name]
+      break
+    }
+  }
+}
+
+# then transitions and hold at both corners on the repair's estimates; the
+# sign-off's fast corner has lighter wires than this extraction, and at 20 ps
+# of margin one SRAM data input missed hold there by 1 ps, so hold keeps the
+# base's 45 ps
+set slew_margin 20
+set hold_margin 0.045
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# the hold repair would size the stronger drivers down again, so they are
+# held until here
+foreach name [dict keys $drivers] {
+  unset_dont_touch [get_cells $name]
+}
 
 # only new and resized cells may move in legalization
 set unchanged {}
