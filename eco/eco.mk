@@ -6,7 +6,7 @@ ECO_DB = $(ECO_RESULTS)/8_eco.odb
 
 .PHONY: eco eco-picture views
 
-$(ECO_DB): $(FINISH_DB) eco/revision_b.tcl $(SDC_REVISION) flow/timing_report.tcl
+$(ECO_DB): $(FINISH_DB) eco/revision_b.tcl $(SDC_REVISION) flow/timing_report.tcl flow/cell_area.tcl
 	@mkdir -p $(ECO_RESULTS)
 	BASE=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) SDC_REVISION=$(SDC_REVISION) FLOW_DIR=flow \
 	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(ECO_RESULTS)/8_eco.log eco/revision_b.tcl > /dev/null \
@@ -27,10 +27,6 @@ eco-picture: $(ECO_RESULTS)/final.png
 
 # the revision's hand-off views, beside the base's
 ECO_VIEWS_DIR = $(ECO_RESULTS)/views
-$(eval $(call model_sdc,$(ECO_VIEWS_DIR)))
-$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(ECO_VIEWS_DIR)/$(DESIGN).sdc))
-$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_TYP),$(TYP_LIBS)))
-$(eval $(call timing_view,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(CORNER_FAST),$(FAST_LIBS)))
-$(eval $(call layout_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB)))
+$(eval $(call all_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB)))
 
 views: $(call block_views,$(ECO_VIEWS_DIR))

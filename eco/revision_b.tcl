@@ -148,22 +148,8 @@ write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
 # the edits against the budget of 3% of the base's instances
-set instances 0
-set cell_area 0.0
-set hold_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [lsearch -exact $fill_cells [$master getName]] >= 0} {
-    continue
-  }
-  incr instances
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
+source [file join $::env(FLOW_DIR) cell_area.tcl]
+lassign [cell_areas] instances cell_area hold_area
 set base_instances [dict size $before]
 set report [open $reports/8_eco_edits.rpt w]
 puts $report [format "%-44s %8d" "instances of the base, fill left out" $base_instances]

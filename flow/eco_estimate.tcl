@@ -53,23 +53,8 @@ foreach line [split $text \n] {
   }
 }
 
-set block [ord::get_db_block]
-set instances 0
-set cell_area 0.0
-set hold_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr instances
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
+source [file join [file dirname [info script]] cell_area.tcl]
+lassign [cell_areas] instances cell_area hold_area
 
 set under_reserve [hold_endpoints $hold_reserve]
 set failing [hold_endpoints 0.0]

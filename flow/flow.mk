@@ -157,10 +157,10 @@ $(eval $(call clock_report,7_finish,fast,$(FAST_LIBS),extract))
 clock-report: $(foreach stage,5_cts 7_finish,$(foreach corner,slow typ fast,$(RESULTS)/reports/$(stage)_clocks_$(corner).rpt))
 
 # the second revision's edits, estimated on the tree's database and on the routed one
-$(RESULTS)/reports/5_cts_eco_estimate.rpt: $(CTS_DB) flow/eco_estimate.tcl
+$(RESULTS)/reports/5_cts_eco_estimate.rpt: $(CTS_DB) flow/eco_estimate.tcl flow/cell_area.tcl
 	REPORT_DB=$< PARASITICS=estimate REPORT=$@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit \
 	  -log $(RESULTS)/5_cts_eco_estimate.log flow/eco_estimate.tcl > /dev/null
-$(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl
+$(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl flow/cell_area.tcl
 	REPORT_DB=$< PARASITICS=extract REPORT=$@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit \
 	  -log $(RESULTS)/7_finish_eco_estimate.log flow/eco_estimate.tcl > /dev/null
 eco-estimate: $(RESULTS)/reports/5_cts_eco_estimate.rpt $(RESULTS)/reports/7_finish_eco_estimate.rpt
@@ -200,11 +200,16 @@ $(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(3)
 	cp $(2)/final$$(suffix $$@) $$@
 endef
 
-$(eval $(call model_sdc,$(VIEWS_DIR)))
-$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_SDC_OUT=$(VIEWS_DIR)/$(DESIGN).sdc))
-$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_TYP),$(TYP_LIBS)))
-$(eval $(call timing_view,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(CORNER_FAST),$(FAST_LIBS)))
-$(eval $(call layout_views,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB)))
+# every view of one layout, with the same arguments as block_views' rules
+define all_views
+$(call model_sdc,$(1))
+$(call timing_view,$(1),$(2),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(1)/$(DESIGN).lef VIEWS_SDC_OUT=$(1)/$(DESIGN).sdc)
+$(call timing_view,$(1),$(2),$(3),$(CORNER_TYP),$(TYP_LIBS))
+$(call timing_view,$(1),$(2),$(3),$(CORNER_FAST),$(FAST_LIBS))
+$(call layout_views,$(1),$(2),$(3))
+endef
+
+$(eval $(call all_views,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB)))
 
 views: $(call block_views,$(VIEWS_DIR))
 
