@@ -24,11 +24,14 @@ run NUM_VC change                                stage reached    setup ns    TN
 12  2      kit's SRAM Liberty, plain route steps partial sign-off +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
 13  2      scan-enable nets renamed              whole sign-off   +1.696 [3]_ 0   +0.074 [3]_ 0        0   796,240
 14  2      RTL of DR-16 and DR-20, same outline  whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+15  2      revision B, rounds 1 to 5 [4]_        partial sign-off \-          \-  \-          \-       0   \-
+16  2      revision B, stronger drivers held     whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
+.. [4] Each failed electrical or slack at the sign-off; the record gives each round.
 
 Records:
 
@@ -39,3 +42,6 @@ Records:
   (``cts/eco_estimate.rst``)
 - run 13: Whole sign-off runs (``signoff/signoff.rst``), twice on the same layout, the second with the
   configuration fixes (SIGNOFF OPEN, mutants pending)
+- run 14: Third whole sign-off run, on the RTL after DR-16 and DR-20 (``signoff/signoff.rst``, SIGNOFF OPEN,
+  mutants pending)
+- runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)

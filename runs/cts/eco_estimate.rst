@@ -29,3 +29,9 @@ sign-off's worst hold slack on the same routed database is 74 ps at the fast cor
 leaves 54 ps at 60 ps of uncertainty. On the netlist at ``NUM_VC`` = 4 the tree's database
 gave 81 endpoints under 0 ns and 134 edits (0.31%), nearly all port paths into
 forwarding stage A and the PHY input registers, 10 ps short at 60 ps.
+
+On the routed layout of the third whole sign-off (``build/flow_s2``) the estimate gave 0 hold endpoints under 20 ps
+at 60 ps and 4 nets over 0.8 ns (0.01% of 42,913 instances, hold buffers 0.74% of the cell area). The ECO itself
+edited 0.56% of the instances (``runs/eco/revision_b.rst``): the estimate counts on the flow's extraction, while the
+ECO had to cover the sign-off's heavier slow corner with transition margins and its lighter fast corner with a
+45 ps hold margin. Both stay far inside the budgets of 3% and 8%.
