@@ -28,6 +28,9 @@ south      ``pll_ffw[23:0]``, ``pll_ffw_upd``, ``pix_clk``   the rest, up to the
 The floorplan script places the pins from the die size, so their positions follow the outline. The LEF abstract of
 the routed block gives them exactly.
 
+The block's layout carries filler cells but no metal or active fill, and the DRC run of its sign-off leaves the
+density rules out. The chip top's fill must cover the block, and the density rules are checked on the chip.
+
 Forwarding bus
 ==============
 

@@ -43,7 +43,10 @@ The first codeword delivered after entering ``LOCK``, and the first after any di
 
 A missed marker acts on the lock state alone and never on the codeword before it. The marker has no FEC and takes
 40 of every 2,040 bits, so a flag for the codeword before a missed marker would turn about 2% of single wire bit
-errors into a lost codeword whose 245 packet bytes had arrived without error.
+errors into a lost codeword whose 245 packet bytes had arrived without error. The price is paid when the word
+alignment slips: the up to four codewords delivered before loss of lock are not flagged for the missed markers, the
+decoder flags about 53% of them, and the others reach the parser as wrong data, where the pointer check, the header
+check with its length limit and the CRC stand against them.
 
 Reed-Solomon code
 -----------------
@@ -78,7 +81,8 @@ After a resync the descrambler history is stale for the first 58 bits, so the da
 mark is not used; it only primes the descrambler. An uncorrectable codeword is delivered as received, and any error
 in its last 58 bits stays in the history, so the first 58 bits of the next codeword (data bytes 0 to 7, the pointer
 included) can descramble wrongly although that codeword carries no flag. The codeword after an uncorrectable one
-therefore only refills the descrambler history, and its data are not used.
+therefore only refills the descrambler history, and its data are not used, so an uncorrectable codeword costs the
+packet bytes of two codewords (490 bytes).
 
 Data bytes and the pointer
 --------------------------
