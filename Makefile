@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 include eco/eco.mk
+include tools/eco_equiv.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff clean
 
@@ -38,7 +39,7 @@ eqcheck-place: place
 # other, with the project's own checks beside them
 SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 
-signoff: finish eco scan-test x-check unit-benches
+signoff: finish eco eco-equiv scan-test x-check unit-benches
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 	signoff run $(SIGNOFF_CONFIG_B) --out $(BUILD)/signoff/revision_b
 

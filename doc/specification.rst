@@ -493,7 +493,8 @@ read after each mode's own constraints. The revision is an ECO of the routed bas
 loaded, legalizes with every unchanged cell locked, routes again only the nets of new and resized cells, and places
 the fill. It adds and resizes cells only. The logic, pins, outline, clock tree and scan order stay as in the base,
 and ``signoff/cyllene_des_revb.toml`` compares them with the base in its ``[frozen]`` table and proves the netlist
-equal to the same synthesized netlist.
+equal to the same synthesized netlist. ``make eco-equiv`` also proves revision B's final netlist equal to the base's,
+register by register.
 
 The base is built for this revision. Its repair after the clock tree works with a hold margin of 25 ps and a
 transition margin of 35%, and its hold repair on extracted wires after routing with 45 ps, so that few endpoints

@@ -30,3 +30,20 @@ ECO_VIEWS_DIR = $(ECO_RESULTS)/views
 $(eval $(call all_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB)))
 
 views: $(call block_views,$(ECO_VIEWS_DIR))
+
+# setup and hold of each path group and the worst transitions of both
+# revisions at one corner, with the constraints of the sign-off's functional
+# mode: scan_en held at 0, and revision B's limits on top for revision B
+define worst_report
+$(1): $(2) flow/worst_report.tcl flow/timing_report.tcl $(4)
+	CORNER=$(5) CORNER_LIBS="$(6)" REPORT_DB=$(2) REPORT_SPEF=$(3) REPORT_SDC="$(4)" REPORT=$$@ \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(basename $(1)).log flow/worst_report.tcl > /dev/null \
+	  || { tail -20 $(basename $(1)).log; exit 1; }
+endef
+$(eval $(call worst_report,$(RESULTS)/reports/7_finish_worst_slow.rpt,$(FINISH_DB),$(RESULTS)/final.spef,$(SDC_FUNC),slow,$(SLOW_LIBS)))
+$(eval $(call worst_report,$(RESULTS)/reports/7_finish_worst_fast.rpt,$(FINISH_DB),$(RESULTS)/final.spef,$(SDC_FUNC),fast,$(FAST_LIBS)))
+$(eval $(call worst_report,$(ECO_RESULTS)/reports/8_eco_worst_slow.rpt,$(ECO_DB),$(ECO_RESULTS)/final.spef,$(SDC_FUNC) $(SDC_REVISION),slow,$(SLOW_LIBS)))
+$(eval $(call worst_report,$(ECO_RESULTS)/reports/8_eco_worst_fast.rpt,$(ECO_DB),$(ECO_RESULTS)/final.spef,$(SDC_FUNC) $(SDC_REVISION),fast,$(FAST_LIBS)))
+
+.PHONY: eco-worst
+eco-worst: $(foreach corner,slow fast,$(RESULTS)/reports/7_finish_worst_$(corner).rpt $(ECO_RESULTS)/reports/8_eco_worst_$(corner).rpt)

@@ -103,21 +103,30 @@ check_placement
 set added 0
 set resized 0
 set moved 0
+set edited 0
 set rerouted {}
+set edits {}
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
+    lappend edits "added $name [[$inst getMaster] getName]"
   } else {
     lassign [dict get $before $name] location master
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
       continue
     }
+    incr edited
     if {$master ne [[$inst getMaster] getName]} {
       incr resized
+      lappend edits "resized $name $master -> [[$inst getMaster] getName]"
     }
     if {$location ne [$inst getLocation]} {
       incr moved
+      set from [lmap value $location {format %.3f [expr {double($value) / $dbu}]}]
+      set to [lmap value [$inst getLocation] {format %.3f [expr {double($value) / $dbu}]}]
+      lappend edits "moved $name ($from) -> ($to)"
     }
   }
   foreach iterm [$inst getITerms] {
@@ -132,6 +141,7 @@ set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
+    lappend edits "removed $name [lindex [dict get $before $name] 1]"
   }
 }
 global_route -end_incremental
@@ -158,10 +168,15 @@ puts $report [format "%-44s %8d" "cells removed" $removed]
 puts $report [format "%-44s %8d" "cells resized" $resized]
 puts $report [format "%-44s %8d" "cells moved" $moved]
 puts $report [format "%-44s %8.3f" "edited, percent of the base's instances" \
-  [expr {100.0 * ($added + $removed + $resized + $moved) / $base_instances}]]
+  [expr {100.0 * ($added + $removed + $edited) / $base_instances}]]
 puts $report [format "%-44s %8d" "nets routed anew" [dict size $rerouted]]
 puts $report [format "%-44s %8.2f" "hold buffers, percent of standard-cell area" [expr {100.0 * $hold_area / $cell_area}]]
 close $report
+
+# each edit, one line an instance and kind, locations in um
+set edit_list [open $reports/8_eco_edit_list.rpt w]
+puts $edit_list [join [lsort $edits] \n]
+close $edit_list
 
 # timing on extracted wires at both corners, with the second revision's limits
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -14,7 +14,9 @@ proc cell_areas {} {
     incr instances
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    # delay cells count wherever they came from, since an earlier hold repair
+    # turns slew buffers into delay cells and keeps their names
+    if {[string match hold* [$inst getName]] || [string match *dlygate* [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
     }
   }

@@ -26,6 +26,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 14  2      RTL of DR-16 and DR-20, same outline  whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 15  2      revision B, rounds 1 to 5 [4]_        partial sign-off \-          \-  \-          \-       0   \-
 16  2      revision B, stronger drivers held     whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+17  2      revision B rebuilt from a fresh base  layout           +1.714      0   +0.058      \-       0   793,980
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -45,3 +46,4 @@ Records:
 - run 14: Third whole sign-off run, on the RTL after DR-16 and DR-20 (``signoff/signoff.rst``, SIGNOFF OPEN,
   mutants pending)
 - runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)
+- run 17: Revision B's budgets, equivalence to the base and repeatability (``eco/revision_b.rst``)

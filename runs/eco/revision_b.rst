@@ -57,7 +57,8 @@ The whole sign-off run of the last round, ``signoff run signoff/cyllene_des_revb
   SIGNOFF OPEN cyllene_des_revb (not signed off): 29 passed; open: mutants
 
 ``frozen`` found no change to the ports, logic, clock tree, pins, pin order or outline of the base.
-``runs/signoff.csv`` holds the run's figures under the name ``cyllene_des_revb``.
+``runs/signoff.csv`` holds the run's figures under the name ``cyllene_des_revb``. The sign-off counts 534 nets
+rerouted, against the 139 whose wires the script destroyed, since the router also moves wires beside them.
 
 =============================== ========================= ========================= ===============================
 figure                          base, at 40 ps and 1.2 ns revision B                limit of revision B
@@ -65,15 +66,80 @@ figure                          base, at 40 ps and 1.2 ns revision B            
 setup slack                     +1.677 ns                 +1.677 ns                 0, and not below the base
 hold slack, fast corner         +0.025 ns at 40 ps        +0.010 ns at 60 ps        0
 worst signal transition, slow   1.017 ns                  0.713 ns                  0.8 ns
-cells added, resized, moved     \-                        182, 50, 10               \-
-edited, share of instances      \-                        0.56% of 42,939           3%
-cells removed                   \-                        0                         0
-hold buffers, share of area     0.74%                     0.89%                     8%
 cell area                       792,588 um2               793,980 um2               \-
 IR drop, VDD and VSS            0.28%, 0.28%              0.28%, 0.28%              3%
 power, workload                 64.1 mW                   64.1 mW                   \-
 DRC, LVS                        0, clean                  0, clean                  0
 =============================== ========================= ========================= ===============================
 
-The hold buffer share is the flow's count of the repair's buffers (``reports/8_eco_edits.rpt``); the sign-off counts
-534 nets rerouted, against the 139 whose wires the script destroyed, since the router also moves wires beside them.
+Budgets, timing and equivalence
+===============================
+
+The figures below come from the final ECO run at commit ``a0aa2c3`` (``make finish eco``, then ``make eco-worst
+eco-equiv``). The ECO's own count, ``reports/8_eco_edits.rpt``, is written by ``eco/revision_b.tcl`` with
+``flow/cell_area.tcl``. It compares every instance of the base, fill left out, with revision B by name, master and
+location, and ``reports/8_eco_edit_list.rpt`` lists each edit. The hold buffers are the cells that the hold repair
+names ``hold``, those of the base's own repairs included, and the standard-cell area is that of the core cells,
+which leaves out the SRAMs, the fill and the 19 antenna diodes (103 um2). The kit has no tap cells. The
+delay cells that the base's hold repair after the tree made from slew buffers keep their ``load_slew`` names and
+are not counted (27 cells, 417 um2); with them the share is 0.94%.
+
+``make eco-worst`` times both databases on the flow's extraction with the sign-off's constraints of the functional
+mode, ``constraints/func.sdc`` with ``scan_en`` held at 0, and ``constraints/revision_b.sdc`` on top for revision
+B (``reports/7_finish_worst_slow.rpt`` and ``reports/8_eco_worst_slow.rpt``, with a fast-corner pair beside
+them). The flow's own timing tables leave ``scan_en`` free and agree within 2 ps.
+
+============================= =========================== =========================== =================
+figure                        base                        revision B                  limit
+============================= =========================== =========================== =================
+instances, fill left out      42,939                      43,121                      \-
+cells added, resized, moved   \-                          182, 50, 10 (none removed)  \-
+edited instances              \-                          238, 0.55% (report: 0.564%) 3%
+moved instances               \-                          10, 0.023%                  3%
+standard-cell area            792,485 um2                 793,876 um2                 \-
+hold buffers                  556 cells, 5,881 um2, 0.74% 713 cells, 7,054 um2, 0.89% 8%
+setup WNS ``link_clk``, slow  +1.714 ns                   +1.714 ns                   0, not below base
+setup WNS ``pix_clk``, slow   +2.637 ns                   +2.833 ns                   0, not below base
+setup WNS ``hclk``, slow      +5.812 ns                   +5.812 ns                   0, not below base
+hold WNS, fast                +0.060 ns at 40 ps          +0.058 ns at 60 ps          0
+worst signal transition, slow 0.918 ns                    0.640 ns                    0.8 ns
+worst clock transition, slow  0.153 ns                    0.153 ns                    0.5 ns
+============================= =========================== =========================== =================
+
+Four cells were both resized and moved, so 238 instances were edited; the report's percentage adds the four counts
+and takes them twice. Of the ten moved cells, six kept their master (two flip-flops, three gates and a buffer) and
+were shifted by the repair commands themselves, since legalization reports no displacement. The flow's transitions
+are below the sign-off's, whose slow corner takes the capacitance 12% higher. The worst signal pin of the base is
+``rebuffer5944/A`` and that of revision B ``g_stream[0].u_stream_out.u_timing._1077_/B1``, and the worst clock
+transition is at a register clock pin of the router unit in both.
+
+``make eco-equiv`` proves revision B's final netlist equal to the base's, the base as reference. Registers are paired
+by name and compared from the first cycle, ``scan_en`` is held at 0, the scan outputs are taken off both copies,
+every clock is listed, and the seven SRAMs and the antenna diodes are compared at their pins. It passed (exit code
+0) in 3 s, with 7,386 register pairs, 210 outputs and 2,101 macro pins compared. A copy of revision B's netlist with
+one gate changed from NAND to NOR failed as it should, with exit code 1, 48 register inputs that differ, and the
+changed gate ``_2734_`` and the inverter that it drives named as the suspects:
+
+::
+
+  sed '43567s/sg13g2_nand2_1/sg13g2_nor2_1/' revision_b/final.v > revision_b_nand_to_nor.v
+  make eco-equiv ECO_EQUIV_NETLIST=revision_b_nand_to_nor.v
+
+Repeatability
+=============
+
+``make finish eco`` at 4 threads in an empty build folder rebuilt the synthesized netlist and the base's
+``final.def`` and ``final.v`` byte for byte as in the main build, and revision B's edit list, ``final.def``,
+``final.v`` and ``final.spef`` byte for byte as well. The DEF has no date line. The GDS files differ only in the
+date fields of their library and cell headers. ``make eco`` on a copy of the main build's base, run again to get
+its edit list, gave the same list and a ``final.def`` equal to the main build's revision B, so the edit list
+changes nothing in the result.
+
+Not checked
+===========
+
+The sign-off was not run again on this build. The signed-off layout (``build/flow_s2``) is not kept, so it was not
+compared file by file with this one; its counts, hold share and cell area are the same. Thread counts other than 4
+were not tried. In revision B's DEF the seven SRAMs are PLACED rather than FIXED, because the script returns every
+unchanged instance to PLACED after legalization; their locations and orientations are unchanged. With ``scan_en``
+free and the scan outputs kept, the same equivalence job also passed once by hand.

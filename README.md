@@ -72,6 +72,8 @@ chip-top check of the hand-off views, whose Liberty models leave out exceptions 
 | `make synth` | synthesis into `build/syn` |
 | `make finish` | layout from the netlist to the final DEF, netlist and GDS in `build/flow` |
 | `make eco` | revision B, the ECO of the routed base, in `build/flow/revision_b` |
+| `make eco-equiv` | proves revision B's final netlist equal to the base's |
+| `make eco-worst` | setup and hold per clock and the worst transitions of both revisions, with the sign-off's functional constraints |
 | `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
 | `make signoff` | both layouts from a clean checkout and the whole sign-off of each, with the scan and reset checks |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
