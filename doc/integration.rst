@@ -2,76 +2,334 @@
 Integration notes
 =================
 
-This document gives the chip top what it needs to place, feed, clock and test the block. The ports and their timing
-are in :doc:`interface`; the figures here are those of the layout that the README names.
+Cyllene-DES is handed to the chip top as one hard block, ``cyllene_des``, in two revisions. The base revision is
+timed with 40 ps of hold uncertainty and a 1.2 ns transition limit on signal nets. Revision B is an ECO of the routed
+base that holds 60 ps and 0.8 ns. Both have the same logic, outline, pins, clock tree and scan order, so a chip top
+can take either without changing its floorplan. The ports and their behaviour are specified in :doc:`interface`.
+
+The figures in this document belong to the layouts that were signed off: the base of the third whole sign-off run
+and revision B of its own sign-off run (``runs/signoff/signoff.rst`` and ``runs/eco/revision_b.rst``). Each table
+names the script or run that gave it. Where the two revisions differ, both are given.
 
 Outline and pins
 ================
 
-The block is a rectangle of 1,975.20 x 1,243.62 um (die), width to height 1.59. Its signal pins are on Metal2 (south
-edge) and Metal3 (west and east edges), and the north edge has none.
+The block is a rectangle of 1,975.20 x 1,243.62 um with its origin at the south-west corner. Signal pins are
+rectangles 0.20 um wide and 0.72 um deep at the die edge, on Metal3 on the west and east edges and on Metal2 on the
+south edge. The north edge has no pins. Positions are the pin centres, measured along the edge from the south-west
+corner (y on the west and east edges, x on the south edge). Bit 0 of every bus has the lowest position, and
+``fwd_in[i]`` and ``fwd_out[i]`` lie at the same height.
 
-========== ================================================= ==========================================================
-edge       ports                                             position
-========== ================================================= ==========================================================
-west       ``fwd_in[95:0]``                                  beside the centre channel, facing forwarding stage A
-west       ``link_clk``                                      just north of ``fwd_in``
-west       ``phy_data[39:0]``, ``phy_valid``                 from ``link_clk`` up to the delay-buffer stack
-east       ``pnl0_*``                                        at the stream 0 channel, between the two upper macros
-east       ``fwd_out[95:0]``                                 at the centre channel
-east       ``pnl1_*``                                        at the stream 1 channel, between the two lower macros
-south      ``ahb_*``, ``irq``, ``hclk``                      the first 45% of the edge west of the line-buffer column
-south      ``rst_n``, ``test_mode``, ``scan_*``              the next 20%
-south      ``pll_ffw[23:0]``, ``pll_ffw_upd``, ``pix_clk``   the rest, up to the line-buffer column
-========== ================================================= ==========================================================
+===== ===================================== ====== =============================== ==============
+edge  ports                                 layer  position (um)                   pitch (um)
+===== ===================================== ====== =============================== ==============
+west  ``fwd_in[95:0]``                      Metal3 559.44 to 681.24                1.26 to 1.68
+west  ``link_clk``                          Metal3 691.74
+west  ``phy_data[39:0]``                    Metal3 704.76 to 932.40                5.46 to 5.88
+west  ``phy_valid``                         Metal3 938.28
+south ``ahb_haddr[11:0]``                   Metal2 11.04 to 80.64                  6.24 to 6.72
+south ``ahb_hrdata[31:0]``                  Metal2 86.88 to 283.68                 6.24 to 6.72
+south ``ahb_hready``, ``ahb_hreadyout``     Metal2 290.40, 296.64
+south ``ahb_hresp``, ``ahb_hsel``           Metal2 302.88, 309.12
+south ``ahb_hsize[2:0]``                    Metal2 315.84 to 328.32                6.24
+south ``ahb_htrans[1:0]``                   Metal2 334.56 to 341.28                6.72
+south ``ahb_hwdata[31:0]``                  Metal2 347.52 to 544.32                6.24 to 6.72
+south ``ahb_hwrite``, ``hclk``, ``irq``     Metal2 550.56, 556.80, 563.52
+south ``rst_n``, ``scan_en``                Metal2 573.12, 586.08
+south ``scan_in[7:0]``                      Metal2 599.04 to 690.72                12.96 to 13.44
+south ``scan_out[7:0]``                     Metal2 703.68 to 795.36                12.96 to 13.44
+south ``test_mode``                         Metal2 808.32
+south ``pll_ffw[23:0]``                     Metal2 823.20 to 1,207.68              16.32 to 16.80
+south ``pll_ffw_upd``, ``pix_clk``          Metal2 1,224.48, 1,241.28
+east  ``pnl1_de``, ``pnl1_hs``              Metal3 229.32, 233.10
+east  ``pnl1_rgb[23:0]``                    Metal3 236.88 to 323.40                3.36 to 3.78
+east  ``pnl1_vs``                           Metal3 327.18
+east  ``fwd_out[95:0]``                     Metal3 559.44 to 681.24                1.26 to 1.68
+east  ``pnl0_de``, ``pnl0_hs``              Metal3 913.50, 917.28
+east  ``pnl0_rgb[23:0]``                    Metal3 921.06 to 1,007.58              3.36 to 3.78
+east  ``pnl0_vs``                           Metal3 1,011.36
+===== ===================================== ====== =============================== ==============
 
-The floorplan script places the pins from the die size, so their positions follow the outline. The LEF abstract of
-the routed block gives them exactly.
+``python3 scripts/pin_map.py final.def`` gives this table from the routed DEF, and it gives the same output for both
+revisions. The LEF abstract holds the same pins.
 
-The block's layout carries filler cells but no metal or active fill, and the DRC run of its sign-off leaves the
-density rules out. The chip top's fill must cover the block, and the density rules are checked on the chip.
+Supply pins and the IR budget
+=============================
+
+The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 4.0 um wide, across the whole width of the
+block from x = 0 to x = 1,975.20 um, at a pitch of 75.6 um for each net. Both revisions have the same straps.
+
+====== =========================================== =========
+net    centre lines                                straps
+====== =========================================== =========
+VSS    y = 26.46 + 75.6 k um, k = 0 to 16          17
+VDD    y = 64.26 + 75.6 k um, k = 0 to 15          16
+====== =========================================== =========
+
+The chip top must meet every strap at both ends, at the west and the east edge of the block. Sign-off feeds the grid
+at these points, 2 um inside each edge (``[power]`` sources in ``signoff/cyllene_des.common.toml``, which
+``scripts/power_sources.py`` writes from the final DEF). From them the static IR drop of the block is 0.28% on
+``VDD`` and 0.28% on ``VSS`` (3.4 mV at 1.20 V), in the third whole sign-off run of the base and in revision B's
+sign-off run alike. Because the drops of the levels add, the chip top's own drop up to the strap ends must stay
+within 2.72% per rail for the chip to keep 3% in total. A chip top that feeds the straps at one end only, or at fewer
+straps, makes the block's drop larger than this figure, which was not measured.
+
+Layers over the block
+=====================
+
+Inside the block, signals use Metal1 to Metal5, the SRAMs block Metal1 to Metal4, and the power grid uses Metal5
+(over the SRAMs only), TopMetal1 (vertical straps) and TopMetal2 (the supply straps above). The LEF abstract
+obstructs the whole outline on every layer from Metal1 to TopMetal2, so the chip top routes no wire across the block.
+It connects to the signal pins at the edges and to the TopMetal2 straps at their ends.
+
+Metal fill
+==========
+
+The block has filler cells but no metal or active fill, and the DRC runs of its sign-off leave the density rules
+out. The chip top's fill must therefore cover the block's area as well, and must be drawn on the chip's GDS with the
+block's layout in place, since the abstract shows every metal layer as blocked. The block's SPEF does not include
+fill, so a chip top that times the block with fill in place extracts it again.
+
+The density rules of the kit's KLayout DRC deck are these. Their windows are 800 x 800 um, stepped by 400 um from
+the chip's south-west corner.
+
+==================================== ========== ============== ==========
+rule                                 layer      density        area
+==================================== ========== ============== ==========
+AFil.g, AFil.g1                      Activ      35% to 55%     whole chip
+AFil.g2, AFil.g3                     Activ      25% to 65%     any window
+GFil.g                               GatPoly    at least 15%   whole chip
+M1.j, M1.k, Mn.j, Mn.k (n = 2 to 5)  Metal1-5   35% to 60%     whole chip
+MFil.h, MFil.k                       Metal1-5   25% to 75%     any window
+TM1.c, TM1.d                         TopMetal1  25% to 70%     whole chip
+TM2.c, TM2.d                         TopMetal2  25% to 70%     whole chip
+==================================== ========== ============== ==========
+
+The block's own density, measured on its GDS with the kit's cell and SRAM layouts, is given below over the whole
+block and over the windows of the same grid laid from the block's south-west corner, clipped to the block. The two
+revisions differ by at most 0.1 point. The last two columns give the points of density that fill in the block's area
+must add, so that the block's area meets the whole-chip minimum by itself and so that the worst window inside it meets
+the window minimum. Fill elsewhere on the chip can make up the first but not the second, because the block holds
+whole windows. No layer is near a maximum.
+
+========= ===== ================== ===================== =====================
+layer     block windows            to add, whole chip    to add, worst window
+========= ===== ================== ===================== =====================
+Activ     34.6% 34.0% to 35.8%     0.4                   none
+GatPoly   21.5% 19.3% to 24.5%     none                  no window rule
+Metal1    28.8% 26.2% to 31.3%     6.2                   none
+Metal2    17.3% 7.8% to 27.1%      17.7                  17.2
+Metal3    21.0% 10.4% to 32.6%     14.0                  14.6
+Metal4    18.3% 6.0% to 30.1%      16.7                  19.0
+Metal5    12.7% 6.0% to 20.1%      22.3                  19.0
+TopMetal1 5.8%  5.7% to 6.0%       19.2                  no window rule
+TopMetal2 10.6% 10.5% to 11.0%     14.4                  no window rule
+========= ===== ================== ===================== =====================
+
+``scripts/layer_density.py final.gds`` gives the densities. It combines the drawing, fill and slot layers as the
+deck does, but the chip's windows will fall elsewhere, so the window figures are estimates of the chip's.
+
+Clocks
+======
+
+============ ===== ======= ================= ================= ==========================================
+clock        pin   period  setup uncertainty hold uncertainty  source
+============ ===== ======= ================= ================= ==========================================
+``link_clk`` west  8.51 ns 0.25 ns           40 ps, B 60 ps    CDR
+``pix_clk``  south 10.0 ns 0.30 ns           40 ps, B 60 ps    external PLL, steered by ``pll_ffw``
+``hclk``     south 20.0 ns 0.60 ns           40 ps, B 60 ps    fabric
+============ ===== ======= ================= ================= ==========================================
+
+The clocks are asynchronous to each other and need no phase relation. The chip top must deliver each clock with no
+more uncertainty than the table gives. ``pix_clk`` must stay at or below 100 MHz, which the clock-tracking range of
+the reset configuration keeps. In scan shift every clock runs at 40 ns.
+
+Each clock pin drives its own tree. The insertion delay below is the mean arrival of the rising edge at the clock pins
+of the clock's registers, midway between early and late, and the spread is the difference between the earliest and
+the latest of them. The timing models carry these delays in their arcs.
+
+======== ============ ================== ================== ==================
+revision clock        slow               typical            fast
+======== ============ ================== ================== ==================
+base     ``link_clk`` 1.040 ns, 174 ps   0.668 ns, 109 ps   0.447 ns, 70 ps
+base     ``pix_clk``  1.468 ns, 107 ps   0.945 ns, 72 ps    0.628 ns, 58 ps
+base     ``hclk``     0.699 ns, 51 ps    0.452 ns, 35 ps    0.304 ns, 25 ps
+B        ``link_clk`` 1.040 ns, 185 ps   0.667 ns, 110 ps   0.447 ns, 72 ps
+B        ``pix_clk``  1.472 ns, 110 ps   0.948 ns, 74 ps    0.630 ns, 58 ps
+B        ``hclk``     0.699 ns, 51 ps    0.452 ns, 35 ps    0.304 ns, 25 ps
+======== ============ ================== ================== ==================
+
+``link_clk`` has 3,696 registers, ``pix_clk`` 2,023 and ``hclk`` 1,657. The registers at the ports lie within 58 ps
+of their clock's mean at every corner in both revisions, and the slowest register clock pin has a 153 ps edge at the
+slow corner. The figures are those of ``flow/clock_report.tcl``, which ``make clock-report`` runs, on each revision's
+routed database with wires extracted by the flow's rules.
+
+Port budgets
+============
+
+Every external delay counts from the clock edge at the block's register nearest the mean arrival of its clock, so the
+insertion delay is inside the budget, not outside it. Every minimum external delay is 0 ns. The budgets assume that
+each input is driven by a ``sg13g2_buf_4`` and each output loaded with 20 fF, and they hold at the slow corner for
+setup and at the slow and fast corners for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 24 14
+
+   * - ports
+     - clock
+     - direction
+     - outside, functional
+     - outside, shift
+   * - ``phy_data``, ``phy_valid``
+     - ``link_clk``
+     - in
+     - 3.0 ns
+     - 10.0 ns
+   * - ``fwd_in``
+     - ``link_clk``
+     - in
+     - 4.3 ns
+     - 10.0 ns
+   * - ``fwd_out``
+     - ``link_clk``
+     - out
+     - 4.3 ns
+     - 10.0 ns
+   * - ``pnl0_*``, ``pnl1_*``
+     - ``pix_clk``
+     - out
+     - 4.5 ns
+     - 10.0 ns
+   * - ``pll_ffw``, ``pll_ffw_upd``
+     - ``pix_clk``
+     - out
+     - 4.5 ns
+     - 10.0 ns
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk``
+     - in
+     - 9.0 ns
+     - 10.0 ns
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - ``hclk``
+     - out
+     - 9.0 ns
+     - 10.0 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - in, out
+     - a quarter of the period (2.13, 2.5 or 5.0 ns)
+     - 10.0 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - in
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - none
+     - in
+     - asynchronous (see the exceptions)
+     - asynchronous
+
+The budgets are those of ``signoff/cyllene_des.limits.toml`` and ``signoff/cyllene_des.common.toml``, which
+``constraints/func.sdc`` and ``constraints/shift.sdc`` apply. Signal nets are limited to a 1.2 ns transition in the
+base and 0.8 ns in revision B, and clock nets to 0.5 ns in both, so the chip top's nets into the block must keep the
+same limits.
 
 Forwarding bus
-==============
+--------------
 
 The serializer's 96-bit bus enters on the west edge and leaves on the east edge after exactly two ``link_clk``
-cycles, through stage A within 100 um of the west pins and stage B within 100 um of the east pins. Both edges are
-budgeted at 4.3 ns outside the block. The bus has no valid bit, and ``fwd_out`` is zero while the link domain is in
-reset.
+cycles, through stage A within 100 um of the west pins and stage B within 100 um of the east pins. The bus has no
+valid bit, and ``fwd_out`` is zero while the link domain is in reset.
 
-Clocks and reset
-================
+Timing exceptions at the boundary
+=================================
 
-``link_clk``, ``pix_clk`` and ``hclk`` are asynchronous to each other and need no phase relation. The block is timed
-at 8.51, 10.0 and 20.0 ns with the uncertainty of the specification, and the chip top must deliver each clock with
-no more uncertainty than that. ``pix_clk`` must stay at or below 100 MHz, which the clock-tracking range guarantees
-with the reset nominal word. ``rst_n`` is asynchronous and active low; each domain leaves reset two or three edges
-of its own clock after ``rst_n`` rises, so the chip top needs no reset sequencing, but it must not start an AHB
-transfer before ``ahb_hreadyout`` has risen.
+The timing models are written by ``write_timing_model``, which leaves out every exception that names a ``-through``
+or ``-to`` point. The table lists each exception and case setting of ``constraints/*.sdc`` that touches a port, what
+the models keep of it, and the constraint that the chip top must write in its place, with ``INST`` for the block's
+instance.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
 
-The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 4.0 um wide, across the whole width of the block
-at a pitch of 75.6 um (20 rows).
+   * - block constraint
+     - mode
+     - in the models
+     - chip top
+   * - ``set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]``
+     - func
+     - Recovery of the six reset synchronizer flip-flops, as setup arcs from a rising ``rst_n`` to ``link_clk``,
+       ``pix_clk`` and ``hclk``. The bound itself is not kept.
+     - ``set_max_delay 8.51 -ignore_clock_latency -through [get_pins INST/rst_n]``
+   * - ``set_false_path -hold -from [get_ports rst_n]``
+     - func
+     - No removal arcs.
+     - ``set_false_path -hold -through [get_pins INST/rst_n]``
+   * - ``set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]``
+     - shift
+     - No model of the shift mode.
+     - ``set_max_delay 40.0 -ignore_clock_latency -through [get_pins INST/rst_n]``
+   * - ``set_false_path -hold -from [get_ports rst_n]``
+     - shift
+     - No model of the shift mode.
+     - ``set_false_path -hold -through [get_pins INST/rst_n]``
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - func
+     - The two pins have no arcs.
+     - ``set_case_analysis 0`` on ``INST/scan_en`` and ``INST/test_mode``, or both pins tied low
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - shift
+     - No model of the shift mode.
+     - ``set_case_analysis 1`` on both pins
 
-====== =================================== =========
-net    centre lines                        straps
-====== =================================== =========
-VSS    y = 26.46 + 75.6 k um, k = 0 to 16  17
-VDD    y = 64.26 + 75.6 k um, k = 0 to 15  16
-====== =================================== =========
+``constraints/crossings.sdc`` also holds fifteen maximum delays, each with a hold false path, on the crossings between
+the three clocks. Each ends at a register inside the block, and none starts at a port, so leaving them out changes
+no arc of the models. Flat timing with the netlist and SPEF needs them, with the chip top's names for the three
+clocks and the block's instance path. No constraint file holds a multicycle path.
 
-Sign-off feeds each strap at both ends, 2 um inside the west and east edges, which is where the chip top's grid is
-expected to meet them. The static IR drop that sign-off measures from those points is the block's share of the 3%
-budget per rail; the chip top adds the drop of its own grid up to those points. A chip top that feeds the straps
-more often sees less drop in the block.
+Resets
+======
 
-Scan
-====
+``rst_n`` asserts every flip-flop of all three domains at once and may assert at any time. Its release reaches the
+two-flip-flop reset synchronizer of each domain, and the chip top must bound it as the exceptions table gives. No
+order among the domains is needed, but a domain whose clock is stopped stays in reset until the clock runs.
+:doc:`interface` (Resets) gives what each domain does meanwhile and what the others see of it.
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain. In shift mode
-``scan_en`` and ``test_mode`` are 1, every clock runs at 40 ns, and each port has 10 ns outside the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 30 32
+
+   * - domain
+     - leaves reset
+     - at the ports while in reset
+     - the chip top
+   * - link
+     - two to three ``link_clk`` edges after ``rst_n`` rises
+     - ``fwd_out`` is zero and PHY words are ignored.
+     - Runs ``link_clk``. The next serializer stage sees zero words meanwhile.
+   * - pixel
+     - two to three ``pix_clk`` edges after ``rst_n`` rises
+     - The panel outputs are inactive, ``pll_ffw`` holds the reset nominal word 15,099,494 (93.6 MHz) and
+       ``pll_ffw_upd`` is low.
+     - Runs the PLL on the reset word, because the domain needs ``pix_clk`` to leave reset.
+   * - fabric
+     - ``ahb_hreadyout`` rises at the third or fourth ``hclk`` edge after ``rst_n`` rises
+     - ``ahb_hreadyout``, ``ahb_hrdata`` and ``irq`` are low.
+     - Starts no AHB transfer to the block before ``ahb_hreadyout`` has risen.
+
+After reset both streams are disabled and no router context is enabled, so the block routes nothing until software
+configures it. In test mode ``test_mode`` passes ``rst_n`` to every clear directly, and the tester holds ``rst_n``
+high while the chains shift.
+
+Scan chains
+===========
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain and shifting on
+that domain's clock. In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 40 ns.
 
 ====== ============ =========
 chain  clock        length
@@ -86,33 +344,108 @@ chain  clock        length
 7      ``link_clk`` 924
 ====== ============ =========
 
-The chain order is written by the flow in DEF scan-chain form, and ``make scan-test`` shifts patterns through every
-chain of the placed netlist.
+The 7,376 scan flip-flops are every flip-flop of the block. The flow writes the order in DEF scan-chain form
+(``scan_chains.def``), :doc:`scan_chains` describes it, and ``make scan-test`` shifts patterns through every chain
+of the placed netlist. Revision B keeps the order, and a trace of both routed netlists from each ``scan_in`` to its
+``scan_out``, through the buffers and delay cells of repair, finds every link and these lengths in both.
 
-Revisions and views
-===================
+Power
+=====
 
-The block comes in two revisions with the same logic, pins, outline, clock tree and scan order. The base revision is
-timed with 40 ps of hold uncertainty and a 1.2 ns transition limit on signal nets. Revision B is an ECO of the routed
-base (``eco/revision_b.tcl``) that holds 60 ps of hold uncertainty on every clock and 0.8 ns on signal nets
-(``constraints/revision_b.sdc``). It only adds and resizes cells, so a chip top can take either without a change
-of its own floorplan.
+At the bench's sustained workload (bench run ``workload``, with a link word in every 8.51 ns cycle for both panels),
+in the functional mode at the typical corner with extracted parasitics, the block draws 64.1 mW in the base (third
+whole sign-off run) and 64.1 mW in revision B (its sign-off run). This is the power that the IR figure above is
+computed for.
 
-``make views`` writes the views of each revision into ``views`` beside its layout (``build/flow/views`` and
-``build/flow/revision_b/views``).
+Figures that rest on the SRAM models or are estimates
+======================================================
 
-================================== ======================================================================================
-view                               content
-================================== ======================================================================================
-``cyllene_des.lef``                abstract: outline, pins, obstructions
-``cyllene_des_<corner>.lib``       timing model at the slow, typical and fast corner, each written in a session of its
-                                   own, with the clocks' insertion delay in its arcs
-``cyllene_des.sdc``                the constraints that the models were written with
-``cyllene_des.v``, ``.spef``       the routed netlist and its extracted parasitics, for flat timing at the chip top
-``cyllene_des.gds``                the layout with the kit's cell and SRAM layouts
-================================== ======================================================================================
+The port arcs of the timing models do not pass through a macro, since every port is registered next to its pins and
+every SRAM read goes straight into flip-flops. The figures below rest on the kit's SRAM models or are estimates.
 
-The timing models are written from constraints without the inputs' driving cell, which the model would otherwise
-count into every arc. They leave out the timing exceptions that name a ``-through`` or ``-to`` point inside the block
-(the crossings' maximum delays), which flat timing with the netlist and SPEF keeps. The views have not been checked
-at a chip top.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - rests on
+   * - SRAM clock to output at the slow corner, 5.15 to 5.29 ns (64x64) and 6.56 to 6.70 ns (512x32)
+     - The kit's Liberty of the two macros. It sets the slack of the internal read paths, which the models do not
+       show.
+   * - hold slack at the fast corner, +0.025 ns (base) and +0.010 ns (revision B)
+     - The kit's SRAM Liberty, since the worst hold path ends at an SRAM data input. The kit gives both macros at
+       the slow, typical and fast corners, but its fast models are at -55 C where the cells' are at -40 C, so the
+       fast corner mixes the two temperatures.
+   * - power, 64.1 mW
+     - Estimate in its SRAM part, which comes from the kit's Liberty power tables of the macros.
+   * - IR drop, 0.28% per rail
+     - Estimate. It is static, at the workload's average power, with the SRAMs' current from their Liberty power.
+   * - clock insertion delays at the typical and fast corners
+     - The flow's one set of extraction rules, which the report uses at every corner.
+   * - density per window
+     - Estimate of the chip's windows, which fall elsewhere.
+
+Revisions
+=========
+
+Revision B applies ``constraints/revision_b.sdc`` after each mode's own constraints, which sets 60 ps of hold
+uncertainty on every clock at both corners and in both modes, and 0.8 ns of transition on signal nets. The ECO
+(``eco/revision_b.tcl``, run by ``make eco``) adds and resizes cells only, and keeps the pins, the outline, the clock
+tree, the scan order and the logic of the base. Revision B's sign-off proves it equal to the same synthesized netlist
+and finds no change to the base in its ``[frozen]`` table.
+
+======================================= ========================= ========================================
+figure                                  base                      revision B
+======================================= ========================= ========================================
+hold uncertainty                        40 ps                     60 ps
+signal-net transition limit             1.2 ns                    0.8 ns
+worst signal transition, slow corner    1.017 ns                  0.713 ns
+setup slack, slow corner                +1.677 ns                 +1.677 ns
+hold slack, fast corner                 +0.025 ns at 40 ps        +0.010 ns at 60 ps
+cells added, resized, moved, removed    \-                        182, 50, 10, 0 (0.56% of 42,939)
+hold buffers, share of cell area        0.74%                     0.89%
+standard-cell area                      792,588 um2               793,980 um2
+IR drop, VDD and VSS                    0.28%, 0.28%              0.28%, 0.28%
+power at the workload                   64.1 mW                   64.1 mW
+======================================= ========================= ========================================
+
+The figures come from ``runs/eco/revision_b.rst``. As ``make views`` writes them, the LEF abstracts of the two
+revisions differ only in the antenna figures of a few pins. The timing models differ where the ECO's cells lie on
+port paths, by up to 0.13 ns in a setup arc and 0.2 ns in the minimum period of ``pix_clk`` at the slow corner, so a
+chip top that changes revision times the block again with that revision's models.
+
+Hand-off views
+==============
+
+``make views`` writes the views of each revision beside its layout, in ``build/flow/views`` for the base and
+``build/flow/revision_b/views`` for revision B. The LEF and Liberty of both revisions are also kept in the
+repository, under ``views/base`` and ``views/revision_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - content
+   * - ``cyllene_des.gds``
+     - the layout with the kit's cell and SRAM layouts, without fill
+   * - ``cyllene_des.lef``
+     - abstract: outline, pins, supply straps, every metal layer obstructed
+   * - ``cyllene_des_slow_1p08V_125C.lib``, ``cyllene_des_typ_1p20V_25C.lib``, ``cyllene_des_fast_1p32V_m40C.lib``
+     - timing models, one corner a session, with the clocks' insertion delay in their arcs
+   * - ``cyllene_des.v``
+     - the routed netlist
+   * - SPEF, one file a corner
+     - the extracted parasitics, for flat timing with the netlist
+   * - ``cyllene_des.sdc``
+     - the functional constraints that the models were written with
+
+The models are written from ``constraints/func.sdc`` without its driving cells, which the model would otherwise count
+into every arc. Both revisions' models are written from these base constraints, so revision B's carry the base's
+1.2 ns transition limit on their pins, and a chip top that takes revision B holds its nets into the block to 0.8 ns
+in its own constraints.
+
+Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
+the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)
+and the FEC latency of 63 link cycles, which the decoder unit bench (``tests/decoder``) measures on every codeword
+and the reference model holds. The views have not yet been checked at a chip top.
