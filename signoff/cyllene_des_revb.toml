@@ -21,18 +21,10 @@ sdc = ["constraints/func.sdc", "constraints/revision_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/revision_b.sdc"]
 
-# hold uncertainty of 60 ps on every clock; setup as in the base
-[[timing.clock]]
-name = "link_clk"
-uncertainty_ns = [0.06, 0.25]
-
-[[timing.clock]]
-name = "pix_clk"
-uncertainty_ns = [0.06, 0.30]
-
-[[timing.clock]]
-name = "hclk"
-uncertainty_ns = [0.06, 0.60]
+# the 60 ps hold uncertainty of this revision is set by constraints/revision_b.sdc in both modes. No
+# [[timing.clock]] entry states it here, because the included limits already name every clock and the first
+# entry that matches a clock binds, so a later entry for the same clock would never be read. The sdc check
+# therefore holds this revision to the base's 40 ps at least, and the SDC's 60 ps is what is timed.
 
 # the ECO adds and resizes cells only; fill is removed and placed again around them
 [frozen]
