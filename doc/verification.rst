@@ -172,11 +172,11 @@ Runs
      - DR-1, DR-10, DR-20
      - 2 and 3 or more errors
    * - ``framing``
-     - Hunting through noise and a lone marker, a single bit error in three markers in a row and in one more next to clean codewords (no codeword flagged, no pixel lost), four missed markers with loss of lock and relock, a ``phy_valid`` gap inside a codeword and one on a marker word.
+     - Hunting through noise and a lone marker, a single bit error in three markers in a row and in one more next to clean codewords (no codeword flagged, no pixel lost), four missed markers with loss of lock and relock, pointers 247, 255 and 252 in the three codewords after the relock while the parser hunts (two pointer errors, 255 none), a ``phy_valid`` gap inside a codeword and one on a marker word.
      - DR-7, DR-16
      - marker loss, relock, ``phy_valid`` gaps
    * - ``packets``
-     - Enabled contexts written at CTX2 to CTX7 for the unmapped VCs, packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
+     - Enabled contexts written at CTX2 to CTX7 for the unmapped VCs, packet boundaries in every byte lane, 1,024-byte payloads, header check and length errors, invalid pointers (0, 246, 249, 250 and 254) and a wrong one, then 248 and 255 while the parser hunts after 250, a one-pixel frame start just before stream 1's frame 4 whose skip overflows the buffer, CRC errors, unmapped VCs, data packets, short packets of mapped VCs whose header crosses into the word in which they end, position errors, a late packet and a lost packet. Snapshots that clear the counters are summed while packets end.
      - DR-2, DR-6, DR-7
      - header, pointer and CRC failures, byte lanes, unmapped VCs
    * - ``overflow``
@@ -330,16 +330,34 @@ The first five survivors below change no port behaviour that the specification d
 * ``A_REN`` of bank 0 of the decoder buffer held high. The macro then drives the written word on its output during
   writes. A bank is never read while it is written, and the read pipeline takes a bank's output only in the cycles
   of its own reads, so the extra output is never used.
-* The clear-request synchronizer of the packer of stream 1 without reset. The unpacker drives its clear request high
-  from reset until it has cleared its buffer after an apply, so the synchronizer only passes that level two link
-  cycles early, to registers that hold their reset values already.
+* The clear-request synchronizer of the packer of stream 1 without reset. Its two flip-flops then follow the
+  unpacker's clear request while the link domain is in reset, where the design holds them at zero. The request is high
+  whenever the link domain is in reset, because ``rst_n`` also resets the pixel domain, which raises the request, and
+  the request falls only after the packer's acknowledge, which the link reset clears. A stopped clock only makes a
+  domain's reset longer. Outside test mode the link domain leaves reset two edges after its clock runs, and those
+  edges fill both flip-flops with the request, so the mutant passes a request that is really there, two link cycles
+  earlier than the design. The packer then clears to its reset values, which it holds already, and acknowledges two
+  cycles early. The acknowledge only ends the unpacker's INIT state after its 512 clears, so the move to SEEK comes a
+  pixel cycle or two earlier, with both pointers at zero. SEEK then waits for a frame start, which cannot come before
+  the link has locked on three markers, more than 100 link cycles later. No register, counter or interrupt depends on
+  the handshake. A reset in the middle of a clear or of one domain alone, with an access right after it, therefore
+  shows nothing at the ports, and no such run was added.
 * The pixel clock gate of stream 0 held open. A disabled stream's unpacker stays off and its timing generator stays
   stopped, so the registers on that clock keep their values, and the synchronizers that it runs are read only after
   the 512 cycles in which a new enable clears the buffer. Only the power changes.
-* The upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors, which the
-  ``packets`` run checks with 246, 249 and 254. The mutant also arms a restart at pointers 246 to 255. For 246 to 249
-  the restart falls in lanes 1 to 4 of word 49, which carry parity, and the invalid pointer has already blocked every
-  restart in that codeword. For 250 to 255 it falls beyond word 49, which never comes.
+* The upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors, because that
+  check is separate, and the mutant changes only whether such a pointer, or 255, arms a restart at byte pointer / 5
+  of the codeword. For 246 to 249 the restart falls in lanes 1 to 4 of word 49, which carry parity. The lane scan
+  covers lane 0 of word 49 only, and the pointer error at word 0 has already closed the codeword's restart window,
+  in step and while hunting alike. For 250 to 255 the restart falls in word 50 or 51. The decoder delivers every
+  codeword as exactly 50 words that start with the first mark, so the parser's word count never gets there. The
+  ``packets`` run sends 246, 249, 250 and 254 in step and 248 and 255 while the parser hunts after the error at 250,
+  and the ``framing`` run sends 247, 255 and 252 after its relock. Both runs compare the pointer error counter with
+  the model and pass on the design and on the mutant. A copy of the parser that counted 247, 248 and 252 as good
+  pointers failed both runs on that counter. A simulation of the parser alone against the mutant, outside the
+  bench, fed three sets of 4,000 codewords of random packets with a quarter of the pointers at 246 to 255, resync
+  and uncorrectable marks and gaps between codewords. The mutant's restart was armed at word 49 about 1,100 times
+  in each set, and no output or counter differed.
 * In the control draw, the router's write position advanced by the pixels of a dropped packet. That position is used
   only while an accepted packet is routed, and the acceptance loads it on the same edge.
 
@@ -351,12 +369,23 @@ mutant sends the pointer at once and shows frame 4 too. The router cannot place 
 three link cycles, so a pointer that the mutant replaces is always captured again with the later toggle, and no
 traffic was found that tells the two apart at the ports.
 
+The mutant differs only when a frame start comes within the hold of the one before. It then publishes the later
+pointer up to five link cycles earlier and keeps the write pointer moving meanwhile. The frame between two such
+frame starts is a single packet, which ends in an overflow, as in the ``packets`` run, or in a skip to the frame's
+end. A stream that is not aligned begins a frame only when the occupancy past the frame start reaches 256 words,
+and the write pointer advances one word a cycle, so that comes at least 256 link cycles after either frame
+start, when both versions hold the same pointers. A stream that is aligned could tell them apart only if it ended
+its frame, or read the words at the write position, within those five cycles. That is a race with an underflow
+whose outcome depends on the latency of the crossing, which the specification leaves open, so the model cannot
+predict it and the bench cannot require the design's outcome.
+
 The hold keeps the frame-start pointer stable while the pixel side synchronizes its toggle, so that the capture
 never sees some bits of one pointer and some of the next. In the bench's zero-delay simulation a capture sees either
 the whole old or the whole new pointer, and at pixel clocks of 80 MHz and above each toggle lasts long enough to be
 seen, so the mutant differs from the design only in a hazard that the bench cannot model. After the tests for the
 second review's cases (``startup``, ``config``, ``ahb`` and ``fec_multi`` changed) the draw is the same and catches
 the same 25 of 30.
+The pointer codewords added to ``framing`` and ``packets`` leave the draw and both counts as they were.
 
 Own checks
 ==========

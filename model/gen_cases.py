@@ -607,10 +607,14 @@ def case_framing():
     source = Source([StreamSpec(3, frames[0], 0), StreamSpec(5, frames[1], 1)], timing=timing, pixel_hz=PIXEL_HZ,
                     link_hz=LINK_HZ, tail_lines=12)
     packets = source.packets()
-    link = LinkEncoder().encode(packets)
     offsets = packet_offsets(packets)
     starts = [offsets[i] // PACKET_BYTES_PER_CODEWORD for i in video_frames(packets, 0)]
     middle = [(starts[k] + starts[k + 1]) // 2 for k in range(len(starts) - 1)]
+    # after the relock in frame 2 the parser hunts through pointers that name no data byte: 247 and 252 are
+    # pointer errors and 255 is none
+    relock = middle[2] + 6
+    hunt = {relock + 1: 247, relock + 2: 255, relock + 3: 252}
+    link = LinkEncoder().encode(packets, pointer_override=hunt)
 
     # frame 1: a single bit error in three markers in a row and in one more, lock kept and no codeword lost
     for marker in (middle[1] - 3, middle[1] - 2, middle[1] - 1, middle[1] + 4):
@@ -633,6 +637,10 @@ def case_framing():
     # single bit errors in the markers of frame 1 cost no codeword and no pixel
     assert receiver.uncorrectable == 0
     assert all(receiver.frames(stream)[1].filled_count() == 0 for stream in range(2))
+    delivered = {r.index: link.codeword_at(r.first_cycle) for r in receiver.codewords}
+    assert [delivered[r.index] for r in receiver.codewords if r.resync][1] == relock
+    pointer_errors = [delivered[index] for index, kind in receiver.parser.events if kind == "pointer"]
+    assert pointer_errors == [relock + 1, relock + 3], pointer_errors
 
     case.set_link(link)
     case.flags |= FLAG_STOPS[0] | FLAG_STOPS[1]
@@ -710,6 +718,8 @@ def case_packets():
     frame_codeword = offsets[video_frames(packets, 0)[2]] // PACKET_BYTES_PER_CODEWORD
     overrides = {frame_codeword + 3: 0, frame_codeword + 9: 250, frame_codeword + 21: 246, frame_codeword + 27: 249,
                  frame_codeword + 33: 254}
+    # the parser hunts after the pointer error at 250, through a pointer error at 248 and no pointer (255)
+    overrides.update({frame_codeword + 10: 248, frame_codeword + 11: 255})
     # a valid pointer that disagrees with the parser's count
     overrides[frame_codeword + 15] = 7
     link = LinkEncoder().encode(packets, pointer_override=overrides)
@@ -726,7 +736,10 @@ def case_packets():
     contexts, config = two_streams(timing)
     receiver = receive(link, config)
     counters = receiver.parser.counters
-    assert counters.header_errors >= 2 and counters.crc_errors >= 3 and counters.pointer_errors >= 6, counters
+    assert counters.header_errors >= 2 and counters.crc_errors >= 3 and counters.pointer_errors >= 7, counters
+    delivered = {r.index: link.codeword_at(r.first_cycle) for r in receiver.codewords}
+    pointer_errors = [delivered[index] - frame_codeword for index, kind in receiver.parser.events if kind == "pointer"]
+    assert pointer_errors[:3] == [3, 9, 10] and 11 not in pointer_errors, pointer_errors
     assert sum(1 for p in receiver.parser.packets if p.type == 6 and p.crc_ok) == len(short)
     assert receiver.router.counters.unmapped > 0 and receiver.router.counters.position_errors >= 5
     cut = receiver.frames(1)[4]
