@@ -402,8 +402,8 @@ signal-net transition limit             1.2 ns                    0.8 ns
 worst signal transition, slow corner    1.017 ns                  0.713 ns
 setup slack, slow corner                +1.677 ns                 +1.677 ns
 hold slack, fast corner                 +0.025 ns at 40 ps        +0.010 ns at 60 ps
-cells added, resized, moved, removed    \-                        182, 50, 10, 0 (0.56% of 42,939)
-hold buffers, share of cell area        0.74%                     0.89%
+cells added, resized, moved, removed    \-                        182, 50, 10, 0 (238, 0.554% of 42,939)
+hold buffers, share of cell area        0.79%                     0.94%
 standard-cell area                      792,588 um2               793,980 um2
 IR drop, VDD and VSS                    0.28%, 0.28%              0.28%, 0.28%
 power at the workload                   64.1 mW                   64.1 mW

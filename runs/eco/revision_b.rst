@@ -78,11 +78,12 @@ Budgets, timing and equivalence
 The figures below come from the final ECO run at commit ``a0aa2c3`` (``make finish eco``, then ``make eco-worst
 eco-equiv``). The ECO's own count, ``reports/8_eco_edits.rpt``, is written by ``eco/revision_b.tcl`` with
 ``flow/cell_area.tcl``. It compares every instance of the base, fill left out, with revision B by name, master and
-location, and ``reports/8_eco_edit_list.rpt`` lists each edit. The hold buffers are the cells that the hold repair
-names ``hold``, those of the base's own repairs included, and the standard-cell area is that of the core cells,
-which leaves out the SRAMs, the fill and the 19 antenna diodes (103 um2). The kit has no tap cells. The
-delay cells that the base's hold repair after the tree made from slew buffers keep their ``load_slew`` names and
-are not counted (27 cells, 417 um2); with them the share is 0.94%.
+location, and ``reports/8_eco_edit_list.rpt`` lists each edit. The hold buffers are the cells that a hold repair
+names ``hold`` and every delay cell, those of the base's own repairs included, and the standard-cell area is that
+of the core cells, which leaves out the SRAMs, the fill and the 19 antenna diodes (103 um2). The kit has no tap
+cells. The delay cells count by their master because the base's hold repair after the tree turns 27 slew buffers
+into delay cells and keeps their ``load_slew`` names (417 um2). A first count by name alone left them out and gave
+0.89%, and it added the four cells that were both resized and moved twice, which gave 0.564% edited.
 
 ``make eco-worst`` times both databases on the flow's extraction with the sign-off's constraints of the functional
 mode, ``constraints/func.sdc`` with ``scan_en`` held at 0, and ``constraints/revision_b.sdc`` on top for revision
@@ -94,10 +95,10 @@ figure                        base                        revision B            
 ============================= =========================== =========================== =================
 instances, fill left out      42,939                      43,121                      \-
 cells added, resized, moved   \-                          182, 50, 10 (none removed)  \-
-edited instances              \-                          238, 0.55% (report: 0.564%) 3%
+edited instances              \-                          238, 0.554%                 3%
 moved instances               \-                          10, 0.023%                  3%
 standard-cell area            792,485 um2                 793,876 um2                 \-
-hold buffers                  556 cells, 5,881 um2, 0.74% 713 cells, 7,054 um2, 0.89% 8%
+hold buffers and delay cells  583 cells, 6,298 um2, 0.79% 740 cells, 7,471 um2, 0.94% 8%
 setup WNS ``link_clk``, slow  +1.714 ns                   +1.714 ns                   0, not below base
 setup WNS ``pix_clk``, slow   +2.637 ns                   +2.833 ns                   0, not below base
 setup WNS ``hclk``, slow      +5.812 ns                   +5.812 ns                   0, not below base
@@ -106,8 +107,7 @@ worst signal transition, slow 0.918 ns                    0.640 ns              
 worst clock transition, slow  0.153 ns                    0.153 ns                    0.5 ns
 ============================= =========================== =========================== =================
 
-Four cells were both resized and moved, so 238 instances were edited; the report's percentage adds the four counts
-and takes them twice. Of the ten moved cells, six kept their master (two flip-flops, three gates and a buffer) and
+Four cells were both resized and moved, so 238 instances were edited. Of the ten moved cells, six kept their master (two flip-flops, three gates and a buffer) and
 were shifted by the repair commands themselves, since legalization reports no displacement. The flow's transitions
 are below the sign-off's, whose slow corner takes the capacitance 12% higher. The worst signal pin of the base is
 ``rebuffer5944/A`` and that of revision B ``g_stream[0].u_stream_out.u_timing._1077_/B1``, and the worst clock

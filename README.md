@@ -34,7 +34,7 @@ revision B on the ECO of that layout, unless the row names another run.
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 99.5% and 98.8% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off `mutants` (open) |
-| ECO revision (19 to 21) | 60 ps hold, 0.8 ns transition, at most 3% edited, hold buffers under 8%, setup kept | 0.56% of instances edited (182 added, 50 resized, 10 moved, none removed), hold +0.010 ns at 60 ps, worst transition 0.713 ns, setup +1.677 ns as in the base, hold buffers 0.89% | `make eco`, revision B sign-off |
+| ECO revision (19 to 21) | 60 ps hold, 0.8 ns transition, at most 3% edited, hold buffers under 8%, setup kept | 0.554% of instances edited (238: 182 added, 50 resized, 10 moved, none removed), hold +0.010 ns at 60 ps, worst transition 0.713 ns, setup +1.677 ns as in the base, hold buffers and delay cells 0.94% | `make eco`, revision B sign-off |
 
 ## What is closed and what is open
 
