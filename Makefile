@@ -7,8 +7,9 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 include eco/eco.mk
+include tests/integration/integration.mk
 
-.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff clean
+.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff committed-views clean
 
 ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan early-place eqcheck-place \
   scan-test x-check
@@ -41,6 +42,15 @@ SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 signoff: finish eco scan-test x-check unit-benches
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 	signoff run $(SIGNOFF_CONFIG_B) --out $(BUILD)/signoff/revision_b
+
+# the abstracts and timing models that the repository keeps for the chip top,
+# refreshed from the views just built; sign-off compares them ([[rebuilt]])
+COMMITTED_VIEWS = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+
+committed-views: views
+	mkdir -p views/base views/revision_b
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/base/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
 
 clean:
 	rm -rf $(BUILD)/*

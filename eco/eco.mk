@@ -27,6 +27,6 @@ eco-picture: $(ECO_RESULTS)/final.png
 
 # the revision's hand-off views, beside the base's
 ECO_VIEWS_DIR = $(ECO_RESULTS)/views
-$(eval $(call all_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB)))
+$(eval $(call all_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_DB),$(SDC_REVISION)))
 
 views: $(call block_views,$(ECO_VIEWS_DIR))

@@ -166,46 +166,66 @@ $(RESULTS)/reports/7_finish_eco_estimate.rpt: $(FINISH_DB) flow/eco_estimate.tcl
 eco-estimate: $(RESULTS)/reports/5_cts_eco_estimate.rpt $(RESULTS)/reports/7_finish_eco_estimate.rpt
 
 # hand-off views of a finished layout: $(1) the views' folder, $(2) the
-# layout's folder with its final netlist, SPEF and GDS, $(3) its database
+# layout's folder with its final netlist and GDS, $(3) its database
 VIEWS_DIR = $(RESULTS)/views
 CORNER_SLOW = slow_1p08V_125C
 CORNER_TYP = typ_1p20V_25C
 CORNER_FAST = fast_1p32V_m40C
 VIEW_CORNERS = $(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST)
-block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib) \
-  $(foreach view,lef sdc gds v spef,$(1)/$(DESIGN).$(view))
+block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).spef) \
+  $(foreach view,lef sdc gds v,$(1)/$(DESIGN).$(view))
 
-# the models are written without the inputs' driving cell, which
-# write_timing_model would count into every arc; the extraction rules have one
-# corner, so each model reads the finished block's SPEF
-define model_sdc
-$(1)/$(DESIGN)_model.sdc: $(SDC_FUNC)
-	@mkdir -p $$(@D)
-	sed -e '/^set_driving_cell/d' -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' $$< > $$@
+# the kit's extraction rules are nominal; its maximum and minimum rule sets
+# hold 11.4% more and less capacitance on this layout, and the slow and fast
+# corners' parasitics scale every capacitance by 1.12 and 0.88, as the
+# sign-off's do, with resistance nominal
+RC_MAX_SCALE ?= 1.12
+RC_MIN_SCALE ?= 0.88
+
+define corner_parasitics
+$(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2) flow/extract.tcl
+	@mkdir -p $(1)
+	VIEWS_DB=$(2) SPEF_TYP=$(1)/$(DESIGN)_$(CORNER_TYP).spef SPEF_SLOW=$(1)/$(DESIGN)_$(CORNER_SLOW).spef \
+	  SPEF_FAST=$(1)/$(DESIGN)_$(CORNER_FAST).spef RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/extract.log flow/extract.tcl > /dev/null \
+	  || { tail -20 $(1)/extract.log; exit 1; }
 endef
 
+# the models are written without the inputs' driving cell, which
+# write_timing_model would count into every arc; $(2) are the constraints
+# that a revision reads after the mode's own
+define model_sdc
+$(1)/$(DESIGN)_model.sdc: $(SDC_FUNC) $(2)
+	@mkdir -p $$(@D)
+	cat $$^ | sed -e '/^set_driving_cell/d' \
+	  -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' > $$@
+endef
+
+# each model reads its own corner's parasitics
 define timing_view
-$(1)/$(DESIGN)_$(4).lib: $(3) flow/views.tcl $(1)/$(DESIGN)_model.sdc
-	CORNER=$(4) CORNER_LIBS="$(5)" VIEWS_DB=$$< VIEWS_SPEF=$(2)/final.spef \
-	  VIEWS_SDC=$(1)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ $(6) \
-	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/$(4).log flow/views.tcl > /dev/null \
-	  || { tail -20 $(1)/$(4).log; exit 1; }
+$(1)/$(DESIGN)_$(3).lib: $(2) $(1)/$(DESIGN)_$(3).spef flow/views.tcl $(1)/$(DESIGN)_model.sdc
+	CORNER=$(3) CORNER_LIBS="$(4)" VIEWS_DB=$(2) VIEWS_SPEF=$(1)/$(DESIGN)_$(3).spef \
+	  VIEWS_SDC=$(1)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ VIEWS_TARGET=views $(5) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/$(3).log flow/views.tcl > /dev/null \
+	  || { tail -20 $(1)/$(3).log; exit 1; }
 endef
 
 define layout_views
 $(1)/$(DESIGN).lef $(1)/$(DESIGN).sdc: $(1)/$(DESIGN)_$(CORNER_SLOW).lib
 $(1)/$(DESIGN).gds: $(2)/final.gds
 	cp $$< $$@
-$(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(3)
-	cp $(2)/final$$(suffix $$@) $$@
+$(1)/$(DESIGN).v: $(3)
+	cp $(2)/final.v $$@
 endef
 
-# every view of one layout, with the same arguments as block_views' rules
+# every view of one layout, with the same arguments as block_views' rules and
+# a revision's own constraints as the fourth
 define all_views
-$(call model_sdc,$(1))
-$(call timing_view,$(1),$(2),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(1)/$(DESIGN).lef VIEWS_SDC_OUT=$(1)/$(DESIGN).sdc)
-$(call timing_view,$(1),$(2),$(3),$(CORNER_TYP),$(TYP_LIBS))
-$(call timing_view,$(1),$(2),$(3),$(CORNER_FAST),$(FAST_LIBS))
+$(call model_sdc,$(1),$(4))
+$(call corner_parasitics,$(1),$(3))
+$(call timing_view,$(1),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(1)/$(DESIGN).lef VIEWS_SDC_OUT=$(1)/$(DESIGN).sdc)
+$(call timing_view,$(1),$(3),$(CORNER_TYP),$(TYP_LIBS))
+$(call timing_view,$(1),$(3),$(CORNER_FAST),$(FAST_LIBS))
 $(call layout_views,$(1),$(2),$(3))
 endef
 

@@ -45,3 +45,5 @@ Records:
 - run 14: Third whole sign-off run, on the RTL after DR-16 and DR-20 (``signoff/signoff.rst``, SIGNOFF OPEN,
   mutants pending)
 - runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)
+- Hand-off views at a chip top, models against flat timing and the abstract against the DEF
+  (``integration/integration_check.rst``)

@@ -9,6 +9,12 @@ synth = "build/syn/cyllene_des.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# the abstract and timing models that the repository keeps for the chip top, as make committed-views copies them
+[[rebuilt]]
+committed = "views/base/*"
+# the abstract (.lef) and the three corners' models (.lib) among the built views
+built = "$layout/views/cyllene_des*.l[ei][fb]"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,136 @@
+=====================================
+Hand-off views at a chip top
+=====================================
+
+This run checks the hand-off views of both revisions the way a chip top uses them. It was made from the layout of
+commit a0aa2c3, with ``make views``, ``make integration-check`` and ``make integration-faults``.
+
+Views
+=====
+
+``make views`` writes, per revision, the GDS, the LEF abstract, a Liberty model at each of the slow, typical and fast
+corners (one session a corner), the routed netlist, one SPEF a corner and the SDC that the models were made with. The
+parasitics are extracted once from the routed database with the kit's reference rules, which are nominal only:
+
+==================================== ==================================================================================
+SPEF                                 content
+==================================== ==================================================================================
+``cyllene_des_typ_1p20V_25C.spef``   nominal extraction
+``cyllene_des_slow_1p08V_125C.spef`` the same wires with every capacitance 1.12 times nominal (``*C_UNIT 1.12 PF``),
+                                     resistance nominal
+``cyllene_des_fast_1p32V_m40C.spef`` the same with 0.88 times nominal capacitance (``*C_UNIT 0.88 PF``)
+==================================== ==================================================================================
+
+The factors are the spread of the kit's maximum and minimum rule sets (their total capacitance on this layout is
+11.4% above and below their nominal set), and they are the corners that the sign-off extracts. Each model reads its
+own corner's SPEF. Every LEF and Liberty file begins with a comment that names ``make views``, ``flow/views.tcl``
+and the database and SPEF it came from. A second ``make views`` from scratch gave the same bytes in all 22 view files
+of both revisions, GDS and SPEF included.
+
+The LEF and the three models of each revision are kept in ``views/base/`` and ``views/revision_b/``
+(``make committed-views`` refreshes them), and both sign-off configurations compare them with the build
+(``[[rebuilt]]``). ``signoff run ... --only rebuilt`` passed for both, 4 of 4 items each. With one capacitance of the
+committed slow model changed (``sed -i '0,/capacitance : 0.0201;/s//capacitance : 0.0301;/'``) it failed:
+
+.. code-block:: text
+
+   FAIL  rebuilt      3 of 4 items passed, 2 s
+           fail views/base/cyllene_des_slow_1p08V_125C.lib: 1 entries differ from build/flow/views/cyllene_des_slow_1p08V_125C.lib: cyllene_des/bus/fwd_in[40]/capacitance (0.0301 against 0.0201)
+
+Models against flat timing
+==========================
+
+A script writes a chip top from the block's port list. Each data input of the block is driven by a register and
+each output is captured by one, on the clock that the block's SDC gives the port. The external delays are the port
+budgets of ``signoff/cyllene_des.limits.toml`` (scan ports: a quarter of their chain clock's period), put on the
+registers as their clock-to-output delay and their setup and hold values. They count from the midpoint of the
+model's shortest and longest clock latency, which stands for the block's mean clock arrival. The top takes the
+block's uncertainties and 5% derates, and ``scan_en`` and ``test_mode`` are held at 0. The same top is timed twice
+at each corner, once with the technology, cell and block LEF and the block's Liberty, and once with the routed
+netlist and the corner's SPEF read under the block's instance. Each port's worst setup and hold slack are compared.
+The bound is 20 ps or 2% of the port's clock period, whichever is larger (170 ps on ``link_clk``, 200 ps on
+``pix_clk``, 400 ps on ``hclk``).
+
+All 410 timed ports agree at every corner in both revisions. Eleven ports are not compared: the three clocks,
+``scan_en`` and ``test_mode`` (held constant), and ``ahb_hresp``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:28]``,
+which have no path in either view.
+
+Base revision, worst disagreement (model minus flat):
+
+=============== ============== ================ ========= ============== ===================================
+corner          setup ps       port             hold ps   port           setup ps without ``rst_n``, port
+=============== ============== ================ ========= ============== ===================================
+slow_1p08V_125C -107           ``rst_n``        -35       ``scan_in[4]`` -37, ``ahb_hrdata[21]``
+typ_1p20V_25C   -83            ``rst_n``        -31       ``ahb_hwdata`` -31, ``ahb_hrdata[19]``
+fast_1p32V_m40C -71            ``rst_n``        -26       ``ahb_hwdata`` -27, ``ahb_hrdata[19]``
+=============== ============== ================ ========= ============== ===================================
+
+Revision B, worst disagreement (model minus flat):
+
+=============== ============== ================ ========= ============== ===================================
+corner          setup ps       port             hold ps   port           setup ps without ``rst_n``, port
+=============== ============== ================ ========= ============== ===================================
+slow_1p08V_125C -116           ``rst_n``        -35       ``ahb_hwdata`` -38, ``ahb_hrdata[30]``
+typ_1p20V_25C   -83            ``rst_n``        -31       ``ahb_hwdata`` -31, ``ahb_hrdata[19]``
+fast_1p32V_m40C -71            ``rst_n``        -26       ``scan_in[1]`` -27, ``ahb_hrdata[19]``
+=============== ============== ================ ========= ============== ===================================
+
+Ports on ``pix_clk`` agree within 4 ps, those on ``link_clk`` within 21 ps, those on ``hclk`` within 38 ps.
+The hold columns name one of several ``ahb_hwdata`` bits with the same figure.
+
+Three things had to be found before the two views agreed:
+
+- The models hold the block's derates in their setup and hold checks but not in their clock-to-output arcs. Without
+  derates at the top, outputs read up to 131 ps better in the model than flat at the slow corner. The chip top's
+  own cell derates (``set_timing_derate -cell_delay``) scale the model's arcs and not its checks, so with the block's
+  5% on the model instance the two agree.
+- ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, which the model cannot carry: its checks on
+  ``rst_n`` already subtract the block's clock latency, so the same bound at the top read 892 ps better than flat.
+  The top takes each domain's longest latency (the model's ``max_clock_tree_path``) off the bound, which leaves
+  the model 71 to 116 ps on the safe side.
+- Input registers that share one data signal were first timed as switching together inside the flat block, which
+  made ``ahb`` paths up to 0.4 ns slower than in the model. Each input register of the top now toggles on its own.
+
+Abstract against the routed DEF
+===============================
+
+The same target reads the LEF and the routed DEF of each revision: all 423 pins (520 shapes, supply pins included)
+have the same layers and rectangles in both, and on every layer that the layout uses (Metal1 to Metal5, TopMetal1,
+TopMetal2) the obstructions cover the whole block outside the pins.
+
+Failures on damaged copies
+==========================
+
+``make integration-faults`` runs each check on a damaged copy of the base's views and passes only if the check
+fails. The model copy loses one arc (``tests/integration/drop_arc.py --pin 'phy_data[0]'``):
+
+.. code-block:: text
+
+   removed the hold_rising arc of pin phy_data[0] against link_clk
+   FAIL slow_1p08V_125C: port phy_data[0] has no hold path in the model
+
+The LEF copy has one pin moved by one row (``tests/integration/move_pin.py --pin 'phy_data[0]' --dy 0.42``):
+
+.. code-block:: text
+
+   moved pin phy_data[0] by (0, 0.42) um
+   FAIL pin phy_data[0] differs: DEF has [('Metal3', (0, 704660, 720, 704860))], LEF has [('Metal3', (0, 705080, 720, 705280))]
+
+A LEF without its Metal3 obstruction also failed, by hand:
+``FAIL Metal3 is used but the obstructions leave 2456356.752 um2 open outside the pins``.
+
+Not checked
+===========
+
+- Shift mode. The models are written in the functional mode only, so scan shift at the chip top is not modelled.
+- Paths inside the block, and the crossings' bounds, which the models leave out and only flat timing keeps.
+- The top's external delays count from the midpoint of the model's latency range. The block counts from the mean
+  arrival at its registers, so the top's port slacks differ from the block's own by up to half that range (0.46 ns
+  on ``pix_clk`` at the slow corner). The comparison between the two views is not affected.
+- The wires of the input ports inside the block. In the flat view the SPEF's port nets meet the top's drivers
+  only at the block pin, so the timer lumps those wires (855 loads of 416 nets), while the models hold them. This
+  may be part of the differences of 16 to 38 ps.
+- The SPEFs' extraction against the sign-off's own. The sign-off extracts with another engine and read 3% less
+  capacitance on revision B's layout.
+- Whether the chip top's router reaches the pins through the obstructions, which cover the pins too. The GDS was
+  only copied.
