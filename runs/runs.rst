@@ -47,3 +47,5 @@ Records:
   mutants pending)
 - runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)
 - run 17: Revision B's budgets, equivalence to the base and repeatability (``eco/revision_b.rst``)
+- Hand-off views at a chip top, models against flat timing and the abstract against the DEF
+  (``integration/integration_check.rst``)
