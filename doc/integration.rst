@@ -262,13 +262,16 @@ instance.
      - chip top
    * - ``set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]``
      - func
-     - Recovery of the six reset synchronizer flip-flops, as setup arcs from a rising ``rst_n`` to ``link_clk``,
-       ``pix_clk`` and ``hclk``. The bound itself is not kept.
-     - ``set_max_delay 8.51 -ignore_clock_latency -through [get_pins INST/rst_n]``
+     - Recovery of the six reset synchronizer flip-flops, as setup checks of ``rst_n`` against ``link_clk``,
+       ``pix_clk`` and ``hclk``, which already take off the block's clock latency. The bound itself is not kept.
+     - With the models, for each clock C, ``set_max_delay`` of 8.51 ns less the model's ``max_clock_tree_path`` of
+       C, ``-ignore_clock_latency -from`` the reset's source ``-to [get_clocks C]``: 7.511 (``link_clk``), 7.041
+       (``pix_clk``) and 7.990 ns (``hclk``) at the slow corner. Flat, ``set_max_delay 8.51 -ignore_clock_latency
+       -through [get_pins INST/rst_n]``.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - func
-     - No removal arcs.
-     - ``set_false_path -hold -through [get_pins INST/rst_n]``
+     - No removal checks.
+     - Nothing with the models. Flat, ``set_false_path -hold -through [get_pins INST/rst_n]``.
    * - ``set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]``
      - shift
      - No model of the shift mode.
@@ -435,17 +438,33 @@ repository, under ``views/base`` and ``views/revision_b``.
      - timing models, one corner a session, with the clocks' insertion delay in their arcs
    * - ``cyllene_des.v``
      - the routed netlist
-   * - SPEF, one file a corner
-     - the extracted parasitics, for flat timing with the netlist
+   * - ``cyllene_des_slow_1p08V_125C.spef``, ``cyllene_des_typ_1p20V_25C.spef``, ``cyllene_des_fast_1p32V_m40C.spef``
+     - the parasitics for flat timing with the netlist: one nominal extraction with the kit's rules, written as it is
+       for the typical corner and with every capacitance scaled by 1.12 (slow) and 0.88 (fast), resistance nominal
    * - ``cyllene_des.sdc``
      - the functional constraints that the models were written with
 
-The models are written from ``constraints/func.sdc`` without its driving cells, which the model would otherwise count
-into every arc. Both revisions' models are written from these base constraints, so revision B's carry the base's
-1.2 ns transition limit on their pins, and a chip top that takes revision B holds its nets into the block to 0.8 ns
-in its own constraints.
+The models are written from the functional constraints without their driving cells, which the model would otherwise
+count into every arc, and revision B's from ``constraints/func.sdc`` with ``constraints/revision_b.sdc``, so its
+models carry the 0.8 ns transition limit on their pins. Each model reads its own corner's SPEF. Every LEF and
+Liberty file begins with a comment naming ``make views``, ``flow/views.tcl`` and the database and SPEF it came from,
+and the views are the same byte for byte from build to build.
+
+The models hold the block's 5% derates in their setup and hold checks but not in their clock-to-output arcs, and
+they hold no clock uncertainty. A chip top that times the block by its models therefore sets the 5% cell derate on
+the block's instance as well (``set_timing_derate -cell_delay``, which scales the model's arcs and not its checks)
+and the hold uncertainty of the revision it takes, 40 ps for the base and 60 ps for revision B.
+
+``make integration-check`` times a small chip top that drives every input of the block from a register and captures
+every output in one, with the port budgets as the registers' external delays, once with the LEF and models and once
+flat with the routed netlist and each corner's SPEF, and compares each port's worst setup and hold slack. It also
+compares the LEF's pins with the routed DEF and checks that its obstructions cover every layer outside the pins. On
+the layouts of the README both revisions pass at all three corners. The largest disagreement, model minus flat, is
+on ``rst_n`` (-107 ps at the slow corner in the base, -116 ps in revision B, on the safe side, with the bound that
+the exceptions table gives), and on the other ports it is 38 ps at most (``ahb_hrdata`` at the slow corner). The run
+record is ``runs/integration/integration_check.rst``.
 
 Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
 the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)
 and the FEC latency of 63 link cycles, which the decoder unit bench (``tests/decoder``) measures on every codeword
-and the reference model holds. The views have not yet been checked at a chip top.
+and the reference model holds.
