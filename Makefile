@@ -10,7 +10,7 @@ include eco/eco.mk
 include tools/eco_equiv.mk
 include tests/integration/integration.mk
 
-.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff committed-views clean
+.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views clean
 
 ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan early-place eqcheck-place \
   scan-test x-check
@@ -40,9 +40,16 @@ eqcheck-place: place
 # other, with the project's own checks beside them
 SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 
-signoff: finish eco eco-equiv scan-test x-check unit-benches
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-	signoff run $(SIGNOFF_CONFIG_B) --out $(BUILD)/signoff/revision_b
+signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
+	  signoff run $(SIGNOFF_CONFIG_B) --record --out $(BUILD)/signoff/revision_b; revision_b=$$?; \
+	  test $$base -eq 0 -a $$revision_b -eq 0
+
+# the release bars of both revisions, after make signoff on the same build
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release; base=$$?; \
+	  signoff run $(SIGNOFF_CONFIG_B) --release --out $(BUILD)/signoff/release_b; revision_b=$$?; \
+	  test $$base -eq 0 -a $$revision_b -eq 0
 
 # the abstracts and timing models that the repository keeps for the chip top,
 # refreshed from the views just built; sign-off compares them ([[rebuilt]])
