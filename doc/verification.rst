@@ -302,15 +302,17 @@ Mutants
 ``signoff run signoff/cyllene_des.toml --only coverage,mutants`` draws 30 mutants over the whole design and 20 more in
 control logic. A mutant is caught when a run fails or hangs.
 
-======= =========== ===========
-draw    needed      caught
-======= =========== ===========
-all     26 of 30    25 of 30
-control 14 of 20    19 of 20
-======= =========== ===========
+======= =========== =========== =======================
+draw    needed      caught      by the design's bench
+======= =========== =========== =======================
+all     26 of 30    27 of 30    25 of 30
+control 14 of 20    19 of 20    19 of 20
+======= =========== =========== =======================
 
-The all draw misses its bar by one mutant. Its five survivors and the one of the control draw are listed at the end
-of this section.
+The all draw meets its bar with the checks on the kit cells described below, which run in a second build of the
+bench. The sign-off command counts that build for mutants and coverage but not at a release, where the design's
+bench alone catches 25 of 30. The three survivors of the all draw and the one of the control draw are listed at the
+end of this section.
 
 These checks were added for mutants that had survived, and each was seen to fail on its mutant.
 
@@ -325,17 +327,11 @@ late end lost for a packet whose header crosses a word   CNT_VC after short pack
 context stream loaded before the router takes the apply  contexts swapped between the streams                       ``config``
 ======================================================== ========================================================== ================
 
-The first five survivors below change no port behaviour that the specification defines.
+The first three survivors below change no port behaviour that the specification defines.
 
-* ``A_REN`` of bank 0 of the decoder buffer held high. The macro then drives the written word on its output during
-  writes. A bank is never read while it is written, and the read pipeline takes a bank's output only in the cycles
-  of its own reads, so the extra output is never used.
 * The clear-request synchronizer of the packer of stream 1 without reset. The unpacker drives its clear request high
   from reset until it has cleared its buffer after an apply, so the synchronizer only passes that level two link
   cycles early, to registers that hold their reset values already.
-* The pixel clock gate of stream 0 held open. A disabled stream's unpacker stays off and its timing generator stays
-  stopped, so the registers on that clock keep their values, and the synchronizers that it runs are read only after
-  the 512 cycles in which a new enable clears the buffer. Only the power changes.
 * The upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors, which the
   ``packets`` run checks with 246, 249 and 254. The mutant also arms a restart at pointers 246 to 255. For 246 to 249
   the restart falls in lanes 1 to 4 of word 49, which carry parity, and the invalid pointer has already blocked every
@@ -357,6 +353,74 @@ the whole old or the whole new pointer, and at pixel clocks of 80 MHz and above 
 seen, so the mutant differs from the design only in a hazard that the bench cannot model. After the tests for the
 second review's cases (``startup``, ``config``, ``ahb`` and ``fec_multi`` changed) the draw is the same and catches
 the same 25 of 30.
+
+Checks on the kit cells
+-----------------------
+
+Two survivors, ``A_REN`` of bank 0 of the decoder buffer held high and the pixel clock gate of stream 0 held open,
+break rules of the specification that show only at the pins of a delay-buffer bank or a clock gate, not at the
+ports. The design's bench may not reach inside the design, so these rules are checked by a second build of the same
+bench, an extra bench in ``signoff/cyllene_des.common.toml``, which binds checkers to the kit's cells
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` and ``sg13g2_slgcp_1``. Those instances keep their names in the RTL, in the
+flattened design of the mutant runs and in the synthesized and routed netlists. The extra bench runs ``config`` and
+``startup``, which disable and enable a stream, ``framing``, which discards codewords, and ``ahb``, which resets the
+block in mid-traffic, in about 2 s.
+
+=================================== ===============================================================================
+file                                content
+=================================== ===============================================================================
+``tb/design_checkers.sv``           The bind statements.
+``tb/buffer_schedule_checker.sv``   One per bank. The access schedule of the bank.
+``tb/clock_gate_checker.sv``        One per clock gate. A stream's gates stop while it is disabled and run while it
+                                    is enabled.
+``tb/stream_enable_monitor.sv``     The enables and panel timing that each side of a stream has taken, from the AHB
+                                    transfers.
+``tb/checker_census.sv``            Counts the bound checkers at the end of a run, with ``tb/checker_census_pkg.sv``.
+=================================== ===============================================================================
+
+The buffer checker takes an edge of ``A_CLK`` with ``A_MEN`` and ``A_WEN`` high as a write and one with ``A_MEN``
+and ``A_REN`` high and ``A_WEN`` low as a read. ``A_REN`` high in a write is a read in the cycle that writes the
+bank, which fails. Writes come at addresses 0 to 49 on consecutive edges, and a shorter run of writes is a discarded
+codeword. In the pipeline of the Decoder document the pin registers write word w at the end of cycle 2 + w and
+hold its read in cycle 60 + w, so every complete codeword must be read at addresses 0 to 49 on consecutive edges,
+starting 58 edges after its word 0 was written. A read at any other edge or address, a missing read and a write over
+a word that has not been read yet fail. The checker finds a bank's read slots from that bank's own writes, so it
+needs no bank name, and a reset clears the reads that were due.
+
+The clock gate checker places its gate by the instance path: ``g_stream[N]`` gives the stream, ``u_packer`` the
+link clock gate and ``u_stream_out`` the pixel clock gate. Decoder gates are counted and not checked, and any other
+gate fails the run. The monitor follows STREAM_EN and the timing registers as written and copies them to a side at a
+write of 1 to its APPLY bit, unless that side has not been read idle since its last apply. While a side is enabled,
+its gate must pass every clock edge from 16 cycles after the apply. While both sides of a stream are disabled, both
+of its gates must stay stopped once the frame in progress can have ended and the pointers been cleared. That bound
+is one frame at the longest timing applied while the stream was enabled, plus 32 cycles of each clock. After reset
+no frame is in progress, so the 32 cycles alone apply. An apply that the monitor takes as ignored while it would
+change an enable leaves that stream unchecked until the next apply.
+
+A run fails at its end when the census finds other than three banks and one link and one pixel gate per stream, when
+no bank read was checked, when a bank was written but none of its reads was checked, or when a stream gate was never
+checked stopped. Every run starts with both streams disabled after reset, so each stream gate is checked stopped in
+every run. The counts are printed with ``+checker_counts``.
+
+=============================================== ====================================================================
+case                                            result
+=============================================== ====================================================================
+design without a mutant, all eleven runs        pass, 50 reads checked per codeword, no edge of a disabled stream's
+                                                gate later than 567 pixel cycles after its disable (bound 2,592)
+mutant 16, ``A_REN`` of bank 0 held high        ``read in the cycle that writes address 0``, in all four runs
+mutant 23, pixel clock gate of stream 0 open    ``clock edge while stream 0 is disabled``, 33 pixel cycles after
+                                                reset, in all four runs
+no checker bound                                the census fails for the banks and the four stream gates
+bank checker that sees no reads                 ``was written but no read was checked``
+gate checker whose margin outlasts the run      ``was never checked with its stream disabled``
+gated clock tied low, read distance of 57       ``no clock edge while stream 0 is enabled`` and a missing read
+=============================================== ====================================================================
+
+The sign-off command runs an extra bench for mutants and coverage only, and neither its bench check nor its
+netlist simulation runs it. Its netlist simulation also models every standard cell as logic, so a clock gate
+leaves no cell there to bind to, and the census fails such a run because the gate check cannot run. The extra bench
+was run by hand on the synthesized and the routed netlist, with the clock gates kept as cells and from the same four
+starts as the netlist simulation, and passed every run.
 
 Own checks
 ==========

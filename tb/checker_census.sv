@@ -1,0 +1,40 @@
+module checker_census #(
+  parameter int BANKS = 3
+);
+
+  import checker_census_pkg::*;
+
+  final begin
+    int problems;
+    problems = 0;
+    if ($test$plusargs("checker_counts")) begin
+      $display("census: %0d delay-buffer banks with %0d reads checked, %0d decoder gates", buffer_banks, buffer_reads,
+               decoder_gates);
+      $display("census: stream gates %0d %0d (link) and %0d %0d (pixel)", link_gates[0], link_gates[1], pixel_gates[0],
+               pixel_gates[1]);
+    end
+    if (buffer_banks != BANKS) begin
+      $display("ERROR: the buffer schedule checker is bound to %0d banks, expected %0d", buffer_banks, BANKS);
+      problems++;
+    end
+    if (buffer_reads == 0) begin
+      $display("ERROR: no read of a delay-buffer bank was checked");
+      problems++;
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      if (link_gates[stream] != 1 || pixel_gates[stream] != 1) begin
+        $display("ERROR: stream %0d has %0d link and %0d pixel clock gates under the gate checker, expected one each",
+                 stream, link_gates[stream], pixel_gates[stream]);
+        problems++;
+      end
+    end
+    if (other_gates != 0) begin
+      $display("ERROR: %0d clock gates could not be placed by their names", other_gates);
+      problems++;
+    end
+    if (problems != 0) begin
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule

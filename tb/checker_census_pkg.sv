@@ -1,0 +1,11 @@
+package checker_census_pkg;
+
+  // bound checkers register here, so that the census can tell a checker that was never bound
+  int buffer_banks = 0;
+  int buffer_reads = 0;
+  int link_gates [2] = '{0, 0};
+  int pixel_gates [2] = '{0, 0};
+  int decoder_gates = 0;
+  int other_gates = 0;
+
+endpackage

@@ -1,0 +1,189 @@
+module clock_gate_checker #(
+  parameter int SETTLE = 16,
+  parameter int MARGIN = 32
+) (
+  input logic        clk,
+  input logic        gclk,
+  input logic        pix_clk,
+  input logic        rst_n,
+  input logic        hclk,
+  input logic        hsel,
+  input logic [11:0] haddr,
+  input logic [1:0]  htrans,
+  input logic        hwrite,
+  input logic [2:0]  hsize,
+  input logic [31:0] hwdata,
+  input logic        hready,
+  input logic [31:0] hrdata
+);
+
+  localparam int SHOWN = 12;
+
+  typedef enum {
+    LINK,
+    PIXEL,
+    DECODER,
+    OTHER
+  } place_t;
+
+  string  name;
+  place_t place;
+  int     stream;
+  logic   reset_seen;
+  int     errors;
+  int     edges;
+  int     edges_before;
+  int     seen_changes;
+  int     own_cycles;
+  int     pixel_cycles;
+  int     stopped_checked;
+  int     running_checked;
+  int     latest_edge;
+  int     at;
+
+  logic [1:0] link_on;
+  logic [1:0] pixel_on;
+  logic [1:0] known;
+  int         changes [2];
+  int         frame_bound [2];
+
+  stream_enable_monitor u_enables (
+    .hclk        (hclk),
+    .rst_n       (rst_n),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hrdata      (hrdata),
+    .link_on     (link_on),
+    .pixel_on    (pixel_on),
+    .known       (known),
+    .changes     (changes),
+    .frame_bound (frame_bound)
+  );
+
+  function automatic void report(input string message);
+    errors++;
+    if (errors <= SHOWN) begin
+      $display("ERROR %t: clock gate %s: %s", $realtime, name, message);
+    end
+  endfunction
+
+  function automatic int find(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the gate's place from its instance path, which a netlist keeps in the cell's escaped name
+  initial begin
+    name = $sformatf("%m");
+    place = OTHER;
+    stream = -1;
+    at = find(name, "g_stream[");
+    if (at >= 0 && name.len() > at + 9) begin
+      if (name[at + 9] == "0") begin
+        stream = 0;
+      end else if (name[at + 9] == "1") begin
+        stream = 1;
+      end
+    end
+    if (stream >= 0 && find(name, "u_packer.") >= 0) begin
+      place = LINK;
+      checker_census_pkg::link_gates[stream]++;
+    end else if (stream >= 0 && find(name, "u_stream_out.") >= 0) begin
+      place = PIXEL;
+      checker_census_pkg::pixel_gates[stream]++;
+    end else if (find(name, "u_rs_decoder.") >= 0) begin
+      place = DECODER;
+      checker_census_pkg::decoder_gates++;
+    end else begin
+      $display("ERROR: clock gate %s is neither a stream gate nor a decoder gate", name);
+      checker_census_pkg::other_gates++;
+    end
+    reset_seen = 1'b0;
+    errors = 0;
+    edges = 0;
+    edges_before = 0;
+    seen_changes = 0;
+    own_cycles = 0;
+    pixel_cycles = 0;
+    stopped_checked = 0;
+    running_checked = 0;
+    latest_edge = 0;
+  end
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  always @(posedge gclk) begin
+    edges++;
+  end
+
+  always @(posedge pix_clk) begin
+    pixel_cycles++;
+  end
+
+  // one check per cycle of the gate's clock, at its falling edge
+  always @(negedge clk) begin
+    logic side_on;
+    logic ran;
+    ran = edges != edges_before;
+    edges_before = edges;
+    if (place == LINK || place == PIXEL) begin
+      if (!rst_n || !reset_seen || changes[stream] != seen_changes) begin
+        seen_changes = changes[stream];
+        own_cycles = 0;
+        pixel_cycles = 0;
+      end else begin
+        own_cycles++;
+        side_on = place == LINK ? link_on[stream] : pixel_on[stream];
+
+        // enabled: the gate passes every clock edge once the enable has crossed to the stream's domain
+        if (known[stream] && side_on && own_cycles > SETTLE) begin
+          running_checked++;
+          if (!ran) begin
+            report($sformatf("no clock edge while stream %0d is enabled", stream));
+          end
+        end
+
+        // disabled: the raster ends its frame and the pointer handshake ends, then the clock stops
+        if (known[stream] && !link_on[stream] && !pixel_on[stream] && ran && pixel_cycles > latest_edge) begin
+          latest_edge = pixel_cycles;
+        end
+        if (known[stream] && !link_on[stream] && !pixel_on[stream] && own_cycles > MARGIN
+            && pixel_cycles > frame_bound[stream] + MARGIN) begin
+          stopped_checked++;
+          if (ran) begin
+            report($sformatf("clock edge while stream %0d is disabled, %0d pixel cycles after the disable or reset",
+                             stream, pixel_cycles));
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    if ((place == LINK || place == PIXEL) && stopped_checked == 0) begin
+      $display("ERROR: clock gate %s was never checked with its stream disabled", name);
+      errors++;
+    end
+    if ((place == LINK || place == PIXEL) && (errors != 0 || $test$plusargs("checker_counts"))) begin
+      $display("clock gate %s: stream %0d, %0d cycles checked stopped and %0d running, %0d errors", name, stream,
+               stopped_checked, running_checked, errors);
+      $display("clock gate %s: last edge %0d pixel cycles after a disable or reset, bound %0d", name, latest_edge,
+               frame_bound[stream] + MARGIN);
+    end
+    if (errors != 0 || place == OTHER) begin
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule
