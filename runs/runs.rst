@@ -27,6 +27,8 @@ run NUM_VC change                                stage reached    setup ns    TN
 15  2      revision B, rounds 1 to 5 [4]_        partial sign-off \-          \-  \-          \-       0   \-
 16  2      revision B, stronger drivers held     whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 17  2      revision B rebuilt from a fresh base  layout           +1.714      0   +0.058      \-       0   793,980
+18  2      late SRAM leaf fed one level up       partial sign-off +1.796 [3]_ 0   +0.048 [3]_ 0        0   \-
+19  2      as 18, leaf moved to its new driver   partial sign-off +1.762 [3]_ 0   +0.049 [3]_ 0        0   \-
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -47,5 +49,6 @@ Records:
   mutants pending)
 - runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)
 - run 17: Revision B's budgets, equivalence to the base and repeatability (``eco/revision_b.rst``)
+- runs 18 and 19: Line-buffer write clock branch, not adopted (``cts/line_buffer_branch.rst``)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)
