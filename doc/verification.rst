@@ -455,10 +455,10 @@ Own checks
 ==========
 
 Two short simulations cover what the sign-off command leaves to the project: a shift through every scan chain and
-the outputs after reset. Both run in the four-state simulator from unknown state, with the kit's models of the
+the outputs after reset. The two simulations run in the four-state simulator from unknown state, with the kit's models of the
 standard cells and SRAM macros by their ``$PDK_ROOT`` paths and without the models' timing. ``tools/sim.mk`` holds
 the simulator's command, and ``tests/checks.mk`` holds the rules. ``CHECK_SEED`` (1 by default) seeds the random
-patterns.
+patterns. Two more checks hold the hand-off views and revision B's netlist to the layouts.
 
 Scan shift
 ----------
@@ -510,6 +510,26 @@ design              outputs samples in reset  samples after reset  unknown resul
 RTL                 16      5 to 12 a port    1,103 to 2,594       0       pass   1 s
 synthesized netlist 16      5 to 12 a port    1,103 to 2,594       0       pass   1 s
 =================== ======= ================= ==================== ======= ====== ====
+
+Hand-off views
+--------------
+
+``make integration-check`` (``tests/integration``) reads each revision's views as a chip top would. A script writes a
+top that drives every input of the block from a register and captures every output in one, with the port budgets
+as the registers' external delays, and the top is timed at each corner once with the LEF and Liberty model and once
+flat with the routed netlist and that corner's SPEF. Every timed port's worst setup and hold slack must agree within
+20 ps or 2% of its clock's period, whichever is larger, and a port missing from either view, an unparsed line or a
+missing report fails. The same target compares the LEF's pins with the routed DEF, shape by shape, and requires its
+obstructions to cover every layer that the layout uses outside the pins. ``make integration-faults`` runs both
+checks on damaged copies, a model without one arc and a LEF with one pin moved, and passes only if both fail.
+``runs/integration/integration_check.rst`` gives the results.
+
+Revision B against the base
+---------------------------
+
+``make eco-equiv`` proves revision B's final netlist equal to the base's final netlist, register by register, with
+the base as reference, ``scan_en`` held at 0 and the SRAMs compared at their pins. It was seen to fail on a copy of
+revision B's netlist with one NAND gate changed to a NOR (``runs/eco/revision_b.rst``).
 
 Planted faults
 --------------
