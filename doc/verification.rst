@@ -476,19 +476,19 @@ chain on its own clock only, so a chain that shifts on another clock fails too.
 The simulator was seen to keep every bit where one flip-flop's clock passes through three more buffers than its
 neighbour's, so the bench can also be given a netlist with a clock tree.
 
-Results on the placed netlist, 6,456 shifts a chain, 3 s:
+Results on the placed netlist of the build that the README names, 6,456 shifts a chain, 3 s:
 
 ===== ========== ======= ======
 chain clock      length  result
 ===== ========== ======= ======
-0     link_clk   959     pass
-1     link_clk   959     pass
-2     hclk       850     pass
+0     link_clk   924     pass
+1     hclk       828     pass
+2     link_clk   924     pass
 3     pix_clk    1,011   pass
-4     link_clk   959     pass
-5     hclk       851     pass
+4     hclk       829     pass
+5     link_clk   924     pass
 6     pix_clk    1,012   pass
-7     link_clk   960     pass
+7     link_clk   924     pass
 ===== ========== ======= ======
 
 Outputs after reset
