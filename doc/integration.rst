@@ -7,9 +7,9 @@ timed with 40 ps of hold uncertainty and a 1.2 ns transition limit on signal net
 base that holds 60 ps and 0.8 ns. Both have the same logic, outline, pins, clock tree and scan order, so a chip top
 can take either without changing its floorplan. The ports and their behaviour are specified in :doc:`interface`.
 
-The figures in this document belong to the layouts that were signed off: the base of the third whole sign-off run
-and revision B of its own sign-off run (``runs/signoff/signoff.rst`` and ``runs/eco/revision_b.rst``). Each table
-names the script or run that gave it. Where the two revisions differ, both are given.
+The figures in this document belong to the layouts of release 1.0, which the fourth whole sign-off runs signed off
+(``runs/signoff/signoff.rst``, commit ``11027a5``), and to ``runs/eco/revision_b.rst`` for revision B's edits. Each
+table names the script or run that gave it. Where the two revisions differ, both are given.
 
 Outline and pins
 ================
@@ -69,8 +69,8 @@ VDD    y = 64.26 + 75.6 k um, k = 0 to 15          16
 The chip top must meet every strap at both ends, at the west and the east edge of the block. Sign-off feeds the grid
 at these points, 2 um inside each edge (``[power]`` sources in ``signoff/cyllene_des.common.toml``, which
 ``scripts/power_sources.py`` writes from the final DEF). From them the static IR drop of the block is 0.28% on
-``VDD`` and 0.28% on ``VSS`` (3.4 mV at 1.20 V), in the third whole sign-off run of the base and in revision B's
-sign-off run alike. Because the drops of the levels add, the chip top's own drop up to the strap ends must stay
+``VDD`` and 0.28% on ``VSS`` (3.3 mV at 1.20 V), in the fourth whole sign-off runs of both revisions alike.
+Because the drops of the levels add, the chip top's own drop up to the strap ends must stay
 within 2.72% per rail for the chip to keep 3% in total. A chip top that feeds the straps at one end only, or at fewer
 straps, makes the block's drop larger than this figure, which was not measured.
 
@@ -356,8 +356,8 @@ Power
 =====
 
 At the bench's sustained workload (bench run ``workload``, with a link word in every 8.51 ns cycle for both panels),
-in the functional mode at the typical corner with extracted parasitics, the block draws 64.1 mW in the base (third
-whole sign-off run) and 64.1 mW in revision B (its sign-off run). This is the power that the IR figure above is
+in the functional mode at the typical corner with extracted parasitics, the block draws 64.1 mW in the base and
+64.1 mW in revision B (fourth whole sign-off runs). This is the power that the IR figure above is
 computed for.
 
 Figures that rest on the SRAM models or are estimates

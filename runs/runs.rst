@@ -29,12 +29,17 @@ run NUM_VC change                                stage reached    setup ns    TN
 17  2      revision B rebuilt from a fresh base  layout           +1.714      0   +0.058      \-       0   793,980
 18  2      late SRAM leaf fed one level up       partial sign-off +1.796 [3]_ 0   +0.048 [3]_ 0        0   \-
 19  2      as 18, leaf moved to its new driver   partial sign-off +1.762 [3]_ 0   +0.049 [3]_ 0        0   \-
+20  2      clean checkout, extra bench, views    whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+21  2      revision B of run 20                  whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+22  2      release bars on runs 20 and 21        release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
+.. [5] SIGNOFF FAIL on both revisions for ``mutants`` alone, which counts only the design's own bench at a release
+   (25 of 30); revision B's hold there is +0.010 ns.
 
 Records:
 
@@ -50,5 +55,7 @@ Records:
 - runs 15 and 16: Revision B, the ECO rounds (``eco/revision_b.rst``, SIGNOFF OPEN, mutants pending)
 - run 17: Revision B's budgets, equivalence to the base and repeatability (``eco/revision_b.rst``)
 - runs 18 and 19: Line-buffer write clock branch, not adopted (``cts/line_buffer_branch.rst``)
+- runs 20 to 22: Fourth whole sign-off runs, both revisions from a clean checkout, and the release bars
+  (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

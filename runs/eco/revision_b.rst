@@ -76,8 +76,9 @@ Budgets, timing and equivalence
 ===============================
 
 The figures below come from the final ECO run at commit ``a0aa2c3`` (``make finish eco``, then ``make eco-worst
-eco-equiv``). The ECO's own count, ``reports/8_eco_edits.rpt``, is written by ``eco/revision_b.tcl`` with
-``flow/cell_area.tcl``. It compares every instance of the base, fill left out, with revision B by name, master and
+eco-equiv``). The clean build of commit ``11027a5`` for the fourth whole sign-off run wrote the same synthesized
+netlist, the same final DEF and netlist of both revisions and the same edit list, byte for byte.
+The ECO's own count, ``reports/8_eco_edits.rpt``, is written by ``eco/revision_b.tcl`` with ``flow/cell_area.tcl``. It compares every instance of the base, fill left out, with revision B by name, master and
 location, and ``reports/8_eco_edit_list.rpt`` lists each edit. The hold buffers are the cells that a hold repair
 names ``hold`` and every delay cell, those of the base's own repairs included, and the standard-cell area is that
 of the core cells, which leaves out the SRAMs, the fill and the 19 antenna diodes (103 um2). The kit has no tap

@@ -3,7 +3,9 @@ Hand-off views at a chip top
 =====================================
 
 This run checks the hand-off views of both revisions the way a chip top uses them. It was made from the layout of
-commit a0aa2c3, with ``make views``, ``make integration-check`` and ``make integration-faults``.
+commit a0aa2c3, with ``make views``, ``make integration-check`` and ``make integration-faults``. The clean build
+of commit ``11027a5``, whose layouts are the same byte for byte, passed ``make integration-check`` again with the
+same figures within its ``make signoff``.
 
 Views
 =====

@@ -129,3 +129,100 @@ the mean of the ``link_clk`` registers at the fast corner (``5_cts.log``), so th
 with delay cells, and the margin that it leaves differs from run to run. The flow's own timing on its extraction gave
 +0.060 ns for the worst ``link_clk`` hold at the fast corner. At revision B's 60 ps of hold uncertainty this path
 would keep 5 ps.
+
+Fourth whole runs: both revisions from a clean checkout
+=======================================================
+
+``make signoff`` ran in a fresh clone of commit ``11027a5`` with an empty build folder and ``HOME`` set to an empty
+folder. It synthesized the RTL, built the base to GDS (about 5 minutes on 4 threads) and revision B by its ECO, wrote
+the hand-off views of both, proved revision B's final netlist equal to the base's, ran the chip-top check of the
+views, the scan shift test, the four-state reset check and the unit benches, all of which passed, and then ran the
+whole sign-off of each revision with ``--record``. Since the third runs the configuration gained the extra bench with
+checkers bound to the delay-buffer banks and the stream clock gates, a ``[[retimed]]`` entry narrowed to the 46
+parser registers that the rtl check names, ``[[rebuilt]]`` entries for the committed views, the locked planned size
+of 31,000 cells and the die-area goal, and revision B lost its ``[[timing.clock]]`` entries, which never bound.
+
+::
+
+  PASS  lock, rebuilt, design, size, bench, placement, structure, grid, antenna, equiv, coverage, macros,
+        crossings, parasitics, electrical, corners, slack, gatesim, power, routing, mutants, ir, constrained,
+        clocks, exceptions, sdc, lvs, rtl, drc, goals
+  PASS  mutants      2 of 2 items passed
+        note: all: 83.3% by the design's own bench alone, which is what binds at a release
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+
+Revision B, ``signoff run signoff/cyllene_des_revb.toml --record`` on the ECO of the same base:
+
+::
+
+  PASS  lock, rebuilt, design, size, bench, placement, structure, grid, antenna, macros, coverage, equiv,
+        crossings, parasitics, electrical, corners, slack, gatesim, frozen, power, mutants, routing, ir, clocks,
+        constrained, exceptions, sdc, lvs, rtl, drc, goals
+  PASS  frozen       6 of 6 items passed
+  N/A   levels, faults, record
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+
+Both runs wrote the same figures to ``runs/signoff.csv`` as the runs before them, so the file did not change: the
+flow rebuilt both layouts exactly. The base took 49 minutes and revision B 46, most of each in the DRC deck's extra
+rules.
+
+The timing of revision B's run holds 60 ps of hold uncertainty on every clock at the slow and the fast corner, as
+``constraints/revision_b.sdc`` sets it (``timing/func/fast_1p32V_m40C/sta.tsv`` and the ``slow`` one alike):
+
+::
+
+  sdc	set_clock_uncertainty	-hold	0.060000	link_clk
+  sdc	set_clock_uncertainty	-hold	0.060000	pix_clk
+  sdc	set_clock_uncertainty	-hold	0.060000	hclk
+
+and every hold path in ``hold.rpt`` carries ``0.0600 ... clock uncertainty``.
+
+=========================== =============================== ===============================
+figure                      base                            revision B
+=========================== =============================== ===============================
+setup slack, func           +1.677 ns (slow, parser)        +1.677 ns (slow, parser)
+hold slack, func            +0.025 ns (fast, at 40 ps)      +0.010 ns (fast, at 60 ps)
+worst hold endpoint         stream 1 ``u_lb_lo`` A_DIN[23]  decoder ``u_bank0`` A_DIN[17]
+setup slack, shift          +24.60 ns (slow)                +24.60 ns (slow)
+hold slack, shift           +0.025 ns (fast)                +0.011 ns (fast)
+worst signal transition     1.017 ns (limit 1.2)            0.713 ns (limit 0.8)
+clock skew, port skew       167 ps, 80 ps                   170 ps, 74 ps
+clock slew at typical       99 ps                           99 ps
+IR drop, fed at strap ends  0.28% VDD, 0.28% VSS            0.28% VDD, 0.28% VSS
+power, workload             64.1 mW                         64.1 mW
+cell area                   792,588 um2                     793,980 um2
+placed cells                42,932                          43,114
+DRC, LVS                    0 violations, clean             0 violations, clean
+coverage, lines, branches   99.5%, 98.8%                    99.5%, 98.8%
+mutants, all, control       27 of 30, 19 of 20              27 of 30, 19 of 20
+frozen against the base     \-                              no change in 6 of 6 items
+=========================== =============================== ===============================
+
+Not checked by these runs: the DRC deck's density rules (``density was not checked``), the inside of the kit's
+SRAMs, shift-mode timing at a chip top, and the extra bench on the netlists, which the sign-off's netlist
+simulation does not run (``doc/verification.rst``, Mutants).
+
+
+Release bars
+============
+
+``make release`` ran ``signoff run ... --release`` on both revisions of the same build. At a release the sign-off
+counts only the design's own bench for mutants and coverage and leaves out the DRC deck's extra rules, which
+a design of over 10,000 cells may do. Every check passed but ``mutants``:
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF FAIL cyllene_des (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_revb (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The design's own bench may only use the ports, and of the five mutants that it leaves, two change only the pins of a
+delay-buffer bank and of a clock gate, which the extra bench catches, and three change nothing at the ports (the
+pointer bound, the clear-request synchronizer's reset and the frame-start hold, ``doc/verification.rst``). The
+release bar for mutants therefore stays open, as ``release-mutants`` in ``signoff/pending``, with 25 of 30 as its
+best figure.

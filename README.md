@@ -10,59 +10,72 @@ revisions: the base and revision B, an ECO of the routed base for tighter hold a
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Targets and results
+## Release 1.0
 
-Figures come from the third whole sign-off run of the base, on the routed layout of commit `404fec4` (RTL frozen
-at `d47c3fb`, changed for review findings DR-16 and DR-20 in `a3e3c61`, `NUM_VC` = 2), and from the sign-off run of
-revision B on the ECO of that layout, unless the row names another run.
-[runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the report's lines.
+Release 1.0 is made from commit `11027a5`; the commits after it change only documents, run records and the pending
+list. Its figures come from `make signoff` in a clean checkout of that commit, which built both revisions to GDS
+from the RTL (frozen at `d47c3fb`, changed for review findings DR-16 and DR-20 in
+`a3e3c61`, `NUM_VC` = 2), ran the project's own checks and the whole sign-off of each revision, and from `make
+release` on the same build. [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines.
 
-| requirement | target | measured | run |
-|---|---|---|---|
-| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | bench run `workload` |
-| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | decoder unit bench (`tests/decoder`) |
-| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
-| size (9) | about 31,000 instances, `NUM_VC` 2 to 8 | 32,684 logic cells at `NUM_VC` = 2; planned size corrected | synthesis |
-| setup, slow corner (12, 13) | >= 0 on every clock, every mode | +1.677 ns (link_clk), pix_clk and hclk more | sign-off `slack` |
-| hold, slow and fast (12, 13) | >= 0 | +0.025 ns (fast corner) | sign-off `slack` |
-| port budgets (14) | as specified | met, port registers within 80 ps of the mean | sign-off `sdc`, `clocks` |
-| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating | both modes timed; 8 chains of 828 to 1,012 flops shift clean | sign-off, `make scan-test` |
-| outline (16) | 1.6:1, 52% at the start | core 1,959.84 x 1,228.50 um (1.595:1), 52.01% at the freeze, 52.08% now | `flow/frozen_outline.tcl` |
-| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | sign-off `ir` |
-| transition (18) | 1.2 ns signal, 0.5 ns clock | met | sign-off `electrical` |
-| DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| coverage | 90% lines and branches | 99.5% and 98.8% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off `mutants` (open) |
-| ECO revision (19 to 21) | 60 ps hold, 0.8 ns transition, at most 3% edited, hold buffers under 8%, setup kept | 0.554% of instances edited (238: 182 added, 50 resized, 10 moved, none removed), hold +0.010 ns at 60 ps, worst transition 0.713 ns, setup +1.677 ns as in the base, hold buffers and delay cells 0.94% | `make eco`, revision B sign-off |
+| requirement | target | base | revision B | run |
+|---|---|---|---|---|
+| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | bench run `workload` |
+| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | decoder unit bench (`tests/decoder`) |
+| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
+| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | synthesis, sign-off `size` |
+| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | `constraints/revision_b.sdc` |
+| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | sign-off `slack` |
+| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | sign-off `slack` |
+| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | sign-off `sdc`, `clocks` |
+| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating | both modes timed; 8 chains of 828 to 1,012 flops shift clean | chains unchanged | sign-off, `make scan-test` |
+| outline (16) | 1.6:1, 52% at the start | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | `flow/frozen_outline.tcl`, sign-off `goals` |
+| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | sign-off `routing`, `grid` |
+| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | sign-off `ir` |
+| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | sign-off `electrical` |
+| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
+| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (25 of 30 by the design's own bench) | same | sign-off `mutants` |
+| hand-off views | models agree with flat timing within 20 ps or 2% of the period | worst -107 ps on rst_n, 37 ps elsewhere (bounds 170 to 400 ps) | worst -116 ps on rst_n, 38 ps elsewhere | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| power | at the workload | 64.1 mW | 64.1 mW | sign-off `power` |
 
 ## What is closed and what is open
 
-Neither revision is **signed off**. The third whole sign-off run of the base gave SIGNOFF OPEN: every check passed
-but `mutants`, which stands in `signoff/pending`. The sign-off run of revision B gave SIGNOFF OPEN
-in the same way, with its `[frozen]` check showing no change to the base's ports, logic, clock tree, pins and
-outline ([runs/eco/revision_b.rst](runs/eco/revision_b.rst)).
+Both revisions are **signed off**. One `make signoff` in a clean checkout of `11027a5` gave
+`SIGNOFF PASS cyllene_des: 30 passed` and `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included),
+and the project's own checks passed with it: revision B's netlist proved equal to the base's, the chip-top check of
+the views of both revisions, the scan shift test, the four-state reset check and the unit benches.
 
-- `mutants` catches 25 of 30 in the full draw, one short of the bar, after three rounds of better tests and the
-  tests of the second review's cases, which left the draw and its survivors as they were. Four of the five survivors
-  change no port behaviour. The fifth removes the hold of stream 1's frame-start pointer, which only guards the
-  pixel side's capture against a pointer that changes while it is synchronized, a hazard that the bench's zero-delay
-  simulation cannot show ([doc/verification.rst](doc/verification.rst), Mutants).
-- A second review of the plan gave five cases, DR-16 to DR-20 in
-  [doc/design_review.rst](doc/design_review.rst). Two were faults of the RTL and are fixed after the freeze: a
-  single bit error in a marker no longer flags the clean codeword before it, and the codeword after an
-  uncorrectable one only refills the descrambler, so that the parser never resynchronizes on a wrongly descrambled
-  pointer. Three were already handled and now have directed tests: an apply to a stream that waits for a frame start
-  that never comes, a gap that shows only at the next packet, and a read right after a write to the same register.
+The release bars are **not met**. `make release` on the same build gave SIGNOFF FAIL on both revisions for `mutants`
+alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of 30 mutants
+of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to the
+delay-buffer banks and the stream clock gates, and it catches two more: a bank read enable held high and a stream's
+pixel clock gate held open, which change only the pins of those kit cells. The design's bench may not reach inside
+the design, and the other three survivors change nothing at the ports, which the port-level tests for the pointer
+bound, the clear-request synchronizer's reset and the frame-start hold confirm
+([doc/verification.rst](doc/verification.rst), Mutants). This stays in `signoff/pending` as `release-mutants`, with
+the best figure 25 of 30, after four rounds of better tests.
 
-The RTL was frozen at commit `d47c3fb`; the two changes above each name their finding, and a later RTL change
-needs a reason from a report, a review finding or a failing test. The outline of the freeze is kept in
-`flow/frozen_outline.tcl`. Closed: the specification, interface and review table (all twenty findings closed by
-their runs), the reference model and its tests, the RTL, the bench (eleven runs), constraints of both modes and of
-revision B, synthesis and equivalence, the layout from floorplan to GDS, the ECO script of revision B, the hand-off
-views of both revisions (`make views`), the scan shift test and the four-state reset check. Open: the mutant bar; a
-chip-top check of the hand-off views, whose Liberty models leave out exceptions with `-through` or `-to`; and the
-`cells` limit, which sign-off reads as the planned size and so allows 93,000 cells (`signoff/pending`).
+Also open, and written down where they apply:
+
+- The sign-off's DRC leaves out the density rules, and the block has no metal fill. The integration notes give the
+  density that the chip top's fill must add over the block ([doc/integration.rst](doc/integration.rst)).
+- The timing models cover the functional mode only. Scan shift at the chip top, the crossings' bounds and the paths
+  inside the block need flat timing with the netlist and SPEF. The SPEF of each corner is one nominal extraction with
+  the capacitance scaled as the sign-off's corners are.
+- Revision B's worst hold (+0.010 ns at 60 ps) is on a decoder bank input that its ECO buffers for the 0.8 ns
+  transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
+  revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
+- The extra bench is not run on the netlists by the sign-off; it was run by hand on both netlists and passed.
+
+Closed: the specification, interface and review table (all twenty findings closed by their runs), the reference
+model, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20), the bench and its extra bench,
+constraints of both modes and of revision B, synthesis and equivalence, the layout from floorplan to GDS, revision
+B's ECO with its record, repeatability and equivalence to the base, the hand-off views of both revisions with their
+committed abstracts and models, the chip-top check, the integration notes, the scan shift test and the four-state
+reset check.
+
 
 ## Using the repository
 
@@ -74,8 +87,11 @@ chip-top check of the hand-off views, whose Liberty models leave out exceptions 
 | `make eco` | revision B, the ECO of the routed base, in `build/flow/revision_b` |
 | `make eco-equiv` | proves revision B's final netlist equal to the base's |
 | `make eco-worst` | setup and hold per clock and the worst transitions of both revisions, with the sign-off's functional constraints |
-| `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
-| `make signoff` | both layouts from a clean checkout and the whole sign-off of each, with the scan and reset checks |
+| `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
+| `make committed-views` | copies the LEF and Liberty of both revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
+| `make integration-check` | times a small chip top with the models and flat, per port and corner, and compares the LEF with the routed DEF (`make integration-faults` shows both checks failing on damaged copies) |
+| `make signoff` | both layouts from a clean checkout, the views, the project's own checks and the whole sign-off of each revision, recorded in `runs/signoff.csv` |
+| `make release` | the release bars of both revisions on the same build |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
 | `python3 model/track_results.py` | regenerates the clock-tracking results in `runs/clock_tracking` |
 
@@ -91,3 +107,4 @@ synthesis, layout, simulation and equivalence tools named in [tools/README.rst](
 - [doc/verification.rst](doc/verification.rst): the testbench, its runs and the project's own checks
 - [doc/integration.rst](doc/integration.rst): what the chip top needs to know
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records
+- [tools/README.rst](tools/README.rst): the tools, their versions and which step each runs
