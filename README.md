@@ -37,7 +37,7 @@ release` on the same build. [runs/signoff/signoff.rst](runs/signoff/signoff.rst)
 | DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 99.5% and 98.8% | same bench | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (25 of 30 by the design's own bench) | same | sign-off `mutants` |
-| hand-off views | models agree with flat timing within 20 ps or 2% of the period | worst -107 ps on rst_n, 37 ps elsewhere (bounds 170 to 400 ps) | worst -116 ps on rst_n, 38 ps elsewhere | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| hand-off views | models agree with flat timing within 20 ps or 2% of the period | all 410 timed ports agree at three corners; largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps) | all agree; -116 ps on `rst_n`, 38 ps elsewhere | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
 | power | at the workload | 64.1 mW | 64.1 mW | sign-off `power` |
 
 ## What is closed and what is open
@@ -52,9 +52,9 @@ alone, with every other check passed. At a release only the design's own bench c
 of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to the
 delay-buffer banks and the stream clock gates, and it catches two more: a bank read enable held high and a stream's
 pixel clock gate held open, which change only the pins of those kit cells. The design's bench may not reach inside
-the design, and the other three survivors change nothing at the ports, which the port-level tests for the pointer
-bound, the clear-request synchronizer's reset and the frame-start hold confirm
-([doc/verification.rst](doc/verification.rst), Mutants). This stays in `signoff/pending` as `release-mutants`, with
+the design, and the other three survivors (the pointer bound, the clear-request synchronizer's reset and the
+frame-start hold) change nothing at the ports: the pointer tests added to two runs pass on that mutant, and for the
+other two the reasoning is written out ([doc/verification.rst](doc/verification.rst), Mutants). This stays in `signoff/pending` as `release-mutants`, with
 the best figure 25 of 30, after four rounds of better tests.
 
 Also open, and written down where they apply:
@@ -75,7 +75,6 @@ constraints of both modes and of revision B, synthesis and equivalence, the layo
 B's ECO with its record, repeatability and equivalence to the base, the hand-off views of both revisions with their
 committed abstracts and models, the chip-top check, the integration notes, the scan shift test and the four-state
 reset check.
-
 
 ## Using the repository
 
