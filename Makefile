@@ -3,6 +3,10 @@ BUILD := build
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_CONFIG := signoff/cyllene_des.toml
 
+# a kept build folder is judged by the content of the sources, so that a new
+# checkout of unchanged files redoes no stage
+SOURCE_DATES := $(shell $(PYTHON) scripts/source_dates.py --record $(BUILD)/source_dates.json)
+
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk

@@ -69,60 +69,65 @@ Clock report
 midway between early and late as the port budgets take it, by register group. Spread is the largest difference
 within a group, offset the largest distance of a group's pins from its clock's register mean. ``make clock-report``
 writes it for the tree's database (estimated wires) and for the routed one (extracted wires) at the slow, typical
-and fast corners. Excerpt for the routed database, final run:
+and fast corners.
+
+The figures below come from ``make clock-report`` on the layout of run 20 (``runs.rst``), built from a clean checkout
+of commit ``11027a5``, which is the present base layout. Excerpt for the routed database at the slow corner:
 
 ::
 
   corner slow, parasitics extract on 7_finish.odb
   clock    group                     pins    mean     min     max  spread  offset    slew
-  link_clk all registers             3700   1.072   0.994   1.149   0.156   0.078   0.184
-  link_clk PHY input registers         41   1.067   1.055   1.078   0.024   0.017   0.121
-  link_clk forwarding stage A          96   1.057   1.022   1.074   0.051   0.049   0.133
-  link_clk forwarding stage B          96   1.044   1.023   1.066   0.043   0.049   0.151
-  link_clk SRAM clock pins              7   0.915   0.418   1.028   0.609   0.653   0.104
-  link_clk clock gates                  8   0.602   0.484   0.680   0.196   0.587   0.084
-  pix_clk  all registers             2023   1.248   1.154   1.304   0.150   0.094   0.143
-  pix_clk  panel output registers      54   1.264   1.154   1.278   0.123   0.094   0.126
-  pix_clk  PLL word registers          25   1.215   1.209   1.221   0.012   0.039   0.125
-  pix_clk  SRAM clock pins              4   0.920   0.658   1.181   0.523   0.590   0.076
-  hclk     all registers             1657   0.647   0.624   0.661   0.037   0.023   0.134
-  hclk     AHB input registers        808   0.647   0.633   0.661   0.027   0.014   0.134
-  hclk     AHB output registers        34   0.648   0.624   0.656   0.032   0.023   0.131
+  link_clk all registers             3696   1.040   0.938   1.112   0.174   0.101   0.153
+  link_clk PHY input registers         41   1.023   1.006   1.073   0.067   0.034   0.126
+  link_clk forwarding stage A          96   1.015   1.001   1.024   0.023   0.039   0.138
+  link_clk forwarding stage B          96   1.076   1.054   1.098   0.044   0.058   0.144
+  link_clk SRAM clock pins              7   0.909   0.549   1.031   0.481   0.491   0.068
+  link_clk clock gates                  8   0.554   0.463   0.586   0.123   0.577   0.084
+  pix_clk  all registers             2023   1.468   1.402   1.509   0.107   0.066   0.137
+  pix_clk  panel output registers      54   1.478   1.423   1.495   0.072   0.045   0.122
+  pix_clk  PLL word registers          25   1.458   1.449   1.472   0.023   0.020   0.118
+  pix_clk  SRAM clock pins              4   0.746   0.612   0.880   0.269   0.856   0.051
+  pix_clk  clock gates                  2   0.623   0.524   0.723   0.199   0.944   0.116
+  hclk     all registers             1657   0.699   0.668   0.719   0.051   0.031   0.136
+  hclk     AHB input registers        808   0.698   0.674   0.719   0.045   0.025   0.136
+  hclk     AHB output registers        34   0.702   0.684   0.710   0.026   0.015   0.129
 
   corner fast, parasitics extract on 7_finish.odb
   SRAM clock pin                                clock     arrival     lead
-  g_stream[0].u_lb_hi.u_macro/A_CLK             link_clk    0.442    0.021
-  g_stream[0].u_lb_hi.u_macro/B_CLK             pix_clk     0.487    0.049
-  g_stream[0].u_lb_lo.u_macro/A_CLK             link_clk    0.430    0.033
-  g_stream[0].u_lb_lo.u_macro/B_CLK             pix_clk     0.488    0.048
-  g_stream[1].u_lb_hi.u_macro/A_CLK             link_clk    0.446    0.017
-  g_stream[1].u_lb_hi.u_macro/B_CLK             pix_clk     0.282    0.254
-  g_stream[1].u_lb_lo.u_macro/A_CLK             link_clk    0.455    0.008
-  g_stream[1].u_lb_lo.u_macro/B_CLK             pix_clk     0.282    0.254
-  u_rs_decoder.u_buffer.u_bank0.u_macro/A_CLK   link_clk    0.430    0.033
-  u_rs_decoder.u_buffer.u_bank1.u_macro/A_CLK   link_clk    0.430    0.033
-  u_rs_decoder.u_buffer.u_bank2.u_macro/A_CLK   link_clk    0.179    0.284
+  g_stream[0].u_lb_hi.u_macro/A_CLK             link_clk    0.414    0.033
+  g_stream[0].u_lb_hi.u_macro/B_CLK             pix_clk     0.369    0.260
+  g_stream[0].u_lb_lo.u_macro/A_CLK             link_clk    0.415    0.032
+  g_stream[0].u_lb_lo.u_macro/B_CLK             pix_clk     0.373    0.255
+  g_stream[1].u_lb_hi.u_macro/A_CLK             link_clk    0.460   -0.013
+  g_stream[1].u_lb_hi.u_macro/B_CLK             pix_clk     0.257    0.371
+  g_stream[1].u_lb_lo.u_macro/A_CLK             link_clk    0.459   -0.012
+  g_stream[1].u_lb_lo.u_macro/B_CLK             pix_clk     0.259    0.369
+  u_rs_decoder.u_buffer.u_bank0.u_macro/A_CLK   link_clk    0.426    0.021
+  u_rs_decoder.u_buffer.u_bank1.u_macro/A_CLK   link_clk    0.394    0.053
+  u_rs_decoder.u_buffer.u_bank2.u_macro/A_CLK   link_clk    0.229    0.218
 
 Insertion delay (mean arrival) and skew (spread) per clock over all its registers, after the tree on estimated wires
-and after routing on extracted wires:
+and after routing on extracted wires, in the same run:
 
 ========== ========= ========================= ========================= =========================
 clock      database  slow                      typical                   fast
 ========== ========= ========================= ========================= =========================
-link_clk   tree      1.151 ns, 89 ps           0.755 ns, 98 ps           0.520 ns, 117 ps
-link_clk   routed    1.072 ns, 156 ps          0.690 ns, 99 ps           0.463 ns, 66 ps
-pix_clk    tree      1.381 ns, 92 ps           0.904 ns, 91 ps           0.621 ns, 100 ps
-pix_clk    routed    1.248 ns, 150 ps          0.804 ns, 110 ps          0.536 ns, 85 ps
-hclk       tree      0.721 ns, 39 ps           0.475 ns, 27 ps           0.324 ns, 26 ps
-hclk       routed    0.647 ns, 37 ps           0.416 ns, 25 ps           0.279 ns, 17 ps
+link_clk   tree      1.117 ns, 177 ps          0.732 ns, 101 ps          0.504 ns, 96 ps
+link_clk   routed    1.040 ns, 174 ps          0.668 ns, 109 ps          0.447 ns, 70 ps
+pix_clk    tree      1.584 ns, 48 ps           1.036 ns, 65 ps           0.704 ns, 79 ps
+pix_clk    routed    1.468 ns, 107 ps          0.945 ns, 72 ps           0.628 ns, 58 ps
+hclk       tree      0.780 ns, 51 ps           0.515 ns, 40 ps           0.357 ns, 34 ps
+hclk       routed    0.699 ns, 51 ps           0.452 ns, 35 ps           0.304 ns, 25 ps
 ========== ========= ========================= ========================= =========================
 
-Every port-path group stays within 94 ps of its clock's mean at every corner, against the 500 ps of the timing
-budgets, and the slowest register clock pin at the typical corner has a 124 ps edge. The clock gates' clock pins sit
-0.2 to 0.9 ns ahead of the registers, which the tree builder's reports count as skew. The spread grows from the
-tree's estimated wires to the routed ones (``link_clk`` 89 to 156 ps at the slow corner), so the tree's bound of
-150 ps holds only before routing. The sign-off run of the final database reads clock skew 165 ps, port skew 92 ps
-and a clock slew of 121 ps at the typical corner, and passes its clock checks.
+Every port-path group stays within 58 ps of its clock's mean at every corner of the routed database, against the
+500 ps of the timing budgets, and the slowest register clock pin has a 153 ps edge at the slow corner. The clock
+gates' clock pins sit 0.2 to 0.9 ns ahead of the registers, which the tree builder's reports count as skew. The
+A ports of the line buffers of stream 1 take ``link_clk`` up to 13 ps after the register mean at the typical and
+fast corners, which is the late leaf that ``line_buffer_branch.rst`` discusses. The routed figures are those of the integration notes for the base
+revision. The sign-off runs 20 and 21 read clock skew 167 and 170 ps and port skew 80 and 74 ps, and pass their clock
+checks.
 
 Margins
 =======
