@@ -55,9 +55,11 @@ release:
 	  signoff run $(SIGNOFF_CONFIG_B) --release --out $(BUILD)/signoff/release_b; revision_b=$$?; \
 	  test $$base -eq 0 -a $$revision_b -eq 0
 
-# the abstracts and timing models that the repository keeps for the chip top,
-# refreshed from the views just built; sign-off compares them ([[rebuilt]])
-COMMITTED_VIEWS = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+# the abstracts and timing models of both modes that the repository keeps for
+# the chip top, refreshed from the views just built; sign-off compares them
+# ([[rebuilt]])
+COMMITTED_VIEWS = $(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_shift_$(corner).lib)
 
 committed-views: views
 	mkdir -p views/base views/revision_b

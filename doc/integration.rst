@@ -274,20 +274,25 @@ instance.
      - Nothing with the models. Flat, ``set_false_path -hold -through [get_pins INST/rst_n]``.
    * - ``set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]``
      - shift
-     - No model of the shift mode.
-     - ``set_max_delay 40.0 -ignore_clock_latency -through [get_pins INST/rst_n]``
+     - Recovery of every flip-flop, because ``test_mode`` passes ``rst_n`` to every clear, as setup checks of
+       ``rst_n`` against the three clocks, which already take off the block's clock latency. The bound itself is
+       not kept.
+     - With the shift models, for each clock C, ``set_max_delay`` of 40.0 ns less the shift model's
+       ``max_clock_tree_path`` of C, as in the functional mode: 39.001 (``link_clk``), 38.531 (``pix_clk``) and
+       39.480 ns (``hclk``) at the slow corner in the base, 38.993, 38.523 and 39.480 ns in revision B. Flat,
+       ``set_max_delay 40.0 -ignore_clock_latency -through [get_pins INST/rst_n]``.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - shift
-     - No model of the shift mode.
-     - ``set_false_path -hold -through [get_pins INST/rst_n]``
+     - No removal checks.
+     - Nothing with the shift models. Flat, ``set_false_path -hold -through [get_pins INST/rst_n]``.
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - func
      - The two pins have no arcs.
      - ``set_case_analysis 0`` on ``INST/scan_en`` and ``INST/test_mode``, or both pins tied low
    * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
      - shift
-     - No model of the shift mode.
-     - ``set_case_analysis 1`` on both pins
+     - The two pins have no arcs in the shift models.
+     - ``set_case_analysis 1`` on ``INST/scan_en`` and ``INST/test_mode``
 
 ``constraints/crossings.sdc`` also holds fifteen maximum delays, each with a hold false path, on the crossings between
 the three clocks. Each ends at a register inside the block, and none starts at a port, so leaving them out changes
@@ -421,8 +426,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of each revision beside its layout, in ``build/flow/views`` for the base and
-``build/flow/revision_b/views`` for revision B. The LEF and Liberty of both revisions are also kept in the
-repository, under ``views/base`` and ``views/revision_b``.
+``build/flow/revision_b/views`` for revision B. The LEF and the Liberty models of both modes and both revisions
+are also kept in the repository, under ``views/base`` and ``views/revision_b``.
 
 .. list-table::
    :header-rows: 1
@@ -435,20 +440,35 @@ repository, under ``views/base`` and ``views/revision_b``.
    * - ``cyllene_des.lef``
      - abstract: outline, pins, supply straps, every metal layer obstructed
    * - ``cyllene_des_slow_1p08V_125C.lib``, ``cyllene_des_typ_1p20V_25C.lib``, ``cyllene_des_fast_1p32V_m40C.lib``
-     - timing models, one corner a session, with the clocks' insertion delay in their arcs
+     - timing models of the functional mode, one corner a session, with the clocks' insertion delay in their arcs
+   * - ``cyllene_des_shift_slow_1p08V_125C.lib``, ``cyllene_des_shift_typ_1p20V_25C.lib``,
+       ``cyllene_des_shift_fast_1p32V_m40C.lib``
+     - timing models of scan shift, made in the same way, with the libraries named as their files
    * - ``cyllene_des.v``
      - the routed netlist
    * - ``cyllene_des_slow_1p08V_125C.spef``, ``cyllene_des_typ_1p20V_25C.spef``, ``cyllene_des_fast_1p32V_m40C.spef``
      - the parasitics for flat timing with the netlist: one nominal extraction with the kit's rules, written as it is
        for the typical corner and with every capacitance scaled by 1.12 (slow) and 0.88 (fast), resistance nominal
    * - ``cyllene_des.sdc``
-     - the functional constraints that the models were written with
+     - the functional constraints that the functional models were written with
+   * - ``cyllene_des_shift.sdc``
+     - the shift constraints that the shift models were written with
 
-The models are written from the functional constraints without their driving cells, which the model would otherwise
-count into every arc, and revision B's from ``constraints/func.sdc`` with ``constraints/revision_b.sdc``, so its
-models carry the 0.8 ns transition limit on their pins. Each model reads its own corner's SPEF. Every LEF and
-Liberty file begins with a comment naming ``make views``, ``flow/views.tcl`` and the database and SPEF it came from,
-and the views are the same byte for byte from build to build.
+The functional models are written from ``constraints/func.sdc`` without its driving cells, which the model would
+otherwise count into every arc. The shift models are written in the same way from ``constraints/shift.sdc``, which
+holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at 40 ns. Revision B's models of each mode are written
+with ``constraints/revision_b.sdc`` after the mode's own file, as its sign-off times both modes, so they carry the
+0.8 ns transition limit on their pins. Each model reads its own corner's SPEF. Every LEF and Liberty file begins with
+a comment naming ``make views``, ``flow/views.tcl`` and the database and SPEF it came from, and the views are the
+same byte for byte from build to build.
+
+The models of both modes describe one cell, ``cyllene_des``, in libraries of different names
+(``cyllene_des_slow_1p08V_125C`` and ``cyllene_des_shift_slow_1p08V_125C`` at the slow corner), so a chip top reads
+the model of the mode that it times. Every port has the same kinds of arcs against the same clocks in both modes,
+and ``scan_en`` and ``test_mode`` have none in either. The scan ports' arcs of the two modes agree within 0.1 ps,
+because the scan paths are the same. The arcs of ``rst_n`` differ, because in shift ``test_mode`` passes it to every
+clear. At the slow corner its recovery checks require 3.7 to 5.8 ns in shift, against 1.24 ns at most in the
+functional mode, where it reaches only the reset synchronizers.
 
 The models hold the block's 5% derates in their setup and hold checks but not in their clock-to-output arcs, and
 they hold no clock uncertainty. A chip top that times the block by its models therefore sets the 5% cell derate on
@@ -461,8 +481,29 @@ flat with the routed netlist and each corner's SPEF, and compares each port's wo
 compares the LEF's pins with the routed DEF and checks that its obstructions cover every layer outside the pins. On
 the layouts of the README both revisions pass at all three corners. The largest disagreement, model minus flat, is
 on ``rst_n`` (-107 ps at the slow corner in the base, -116 ps in revision B, on the safe side, with the bound that
-the exceptions table gives), and on the other ports it is 38 ps at most (``ahb_hrdata`` at the slow corner). The run
-record is ``runs/integration/integration_check.rst``.
+the exceptions table gives), and on the other ports it is 38 ps at most (``ahb_hrdata`` at the slow corner).
+
+The same target times a second top in scan shift, from the shift models and ``cyllene_des_shift.sdc``, with every
+clock at 40 ns, ``scan_en`` and ``test_mode`` held at 1 by case analysis and the shift budget of 10.0 ns on every
+port. It compares the sixteen scan ports and ``rst_n``, each within 2% of the 40 ns period (0.8 ns), and fails if one
+of them has no path in either view. All seventeen agree at the three corners in both revisions. The largest
+disagreements, model minus flat, are these:
+
+======== =============== ============================ ============================ ==============
+revision corner          scan ports, setup            scan ports, hold             ``rst_n``
+======== =============== ============================ ============================ ==============
+base     slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      -118 ps
+base     typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      -90 ps
+base     fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      -71 ps
+B        slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      -127 ps
+B        typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      -90 ps
+B        fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      -71 ps
+======== =============== ============================ ============================ ==============
+
+Chain 4 gives the same largest figures as chain 1, since both shift on ``hclk``, and the chains on ``pix_clk`` agree
+within 2 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models and reads on the
+safe side. The figures come from ``make integration-check`` on the layouts of release 1.0, and the run record is
+``runs/integration/integration_check.rst``.
 
 Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
 the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)

@@ -519,9 +519,11 @@ top that drives every input of the block from a register and captures every outp
 as the registers' external delays, and the top is timed at each corner once with the LEF and Liberty model and once
 flat with the routed netlist and that corner's SPEF. Every timed port's worst setup and hold slack must agree within
 20 ps or 2% of its clock's period, whichever is larger, and a port missing from either view, an unparsed line or a
-missing report fails. The same target compares the LEF's pins with the routed DEF, shape by shape, and requires its
-obstructions to cover every layer that the layout uses outside the pins. ``make integration-faults`` runs both
-checks on damaged copies, a model without one arc and a LEF with one pin moved, and passes only if both fail.
+missing report fails. A second top is timed in the same way in scan shift with the shift models, and its scan ports
+and ``rst_n`` must agree within 2% of the 40 ns period, each with a path in both views. The same target compares the
+LEF's pins with the routed DEF, shape by shape, and requires its obstructions to cover every layer that the layout
+uses outside the pins. ``make integration-faults`` runs the checks on damaged copies, a model without one arc, a
+shift model with one scan output 1 ns late and a LEF with one pin moved, and passes only if all three fail.
 ``runs/integration/integration_check.rst`` gives the results.
 
 Revision B against the base

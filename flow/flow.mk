@@ -3,6 +3,7 @@ PYTHON ?= python3
 DESIGN ?= cyllene_des
 NETLIST ?= $(BUILD)/syn/$(DESIGN).v
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 RESULTS ?= $(BUILD)/flow
 NUM_THREADS ?= 4
 # cores to pin the layout tool to, for example 8-11; empty runs it unpinned
@@ -172,8 +173,8 @@ CORNER_SLOW = slow_1p08V_125C
 CORNER_TYP = typ_1p20V_25C
 CORNER_FAST = fast_1p32V_m40C
 VIEW_CORNERS = $(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST)
-block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).spef) \
-  $(foreach view,lef sdc gds v,$(1)/$(DESIGN).$(view))
+block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_shift_$(corner).lib \
+  $(1)/$(DESIGN)_$(corner).spef) $(foreach view,lef sdc gds v,$(1)/$(DESIGN).$(view)) $(1)/$(DESIGN)_shift.sdc
 
 # the kit's extraction rules are nominal; its maximum and minimum rule sets
 # hold 11.4% more and less capacitance on this layout, and the slow and fast
@@ -192,26 +193,29 @@ $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2) flow/ext
 endef
 
 # the models are written without the inputs' driving cell, which
-# write_timing_model would count into every arc; $(2) are the constraints
-# that a revision reads after the mode's own
+# write_timing_model would count into every arc; $(2) is the mode's part of
+# the names (empty for the functional mode, shift_ for scan shift), $(3) the
+# mode's constraints and $(4) those that a revision reads after them
 define model_sdc
-$(1)/$(DESIGN)_model.sdc: $(SDC_FUNC) $(2)
+$(1)/$(DESIGN)_$(2)model.sdc: $(3) $(4)
 	@mkdir -p $$(@D)
 	cat $$^ | sed -e '/^set_driving_cell/d' \
-	  -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(SDC_FUNC)))|' > $$@
+	  -e 's|\[file dirname \[info script\]\]|$(abspath $(dir $(3)))|' > $$@
 endef
 
-# each model reads its own corner's parasitics
+# each model reads its own corner's parasitics; $(6) is the mode's part of the
+# names, and the file's name is also the library's
 define timing_view
-$(1)/$(DESIGN)_$(3).lib: $(2) $(1)/$(DESIGN)_$(3).spef flow/views.tcl $(1)/$(DESIGN)_model.sdc
+$(1)/$(DESIGN)_$(6)$(3).lib: $(2) $(1)/$(DESIGN)_$(3).spef flow/views.tcl $(1)/$(DESIGN)_$(6)model.sdc
 	CORNER=$(3) CORNER_LIBS="$(4)" VIEWS_DB=$(2) VIEWS_SPEF=$(1)/$(DESIGN)_$(3).spef \
-	  VIEWS_SDC=$(1)/$(DESIGN)_model.sdc VIEWS_LIB=$$@ VIEWS_TARGET=views $(5) \
-	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/$(3).log flow/views.tcl > /dev/null \
-	  || { tail -20 $(1)/$(3).log; exit 1; }
+	  VIEWS_SDC=$(1)/$(DESIGN)_$(6)model.sdc VIEWS_LIB=$$@ VIEWS_TARGET=views $(5) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(1)/$(6)$(3).log flow/views.tcl > /dev/null \
+	  || { tail -20 $(1)/$(6)$(3).log; exit 1; }
 endef
 
 define layout_views
 $(1)/$(DESIGN).lef $(1)/$(DESIGN).sdc: $(1)/$(DESIGN)_$(CORNER_SLOW).lib
+$(1)/$(DESIGN)_shift.sdc: $(1)/$(DESIGN)_shift_$(CORNER_SLOW).lib
 $(1)/$(DESIGN).gds: $(2)/final.gds
 	cp $$< $$@
 $(1)/$(DESIGN).v: $(3)
@@ -219,13 +223,17 @@ $(1)/$(DESIGN).v: $(3)
 endef
 
 # every view of one layout, with the same arguments as block_views' rules and
-# a revision's own constraints as the fourth
+# a revision's own constraints as the fourth, which it reads in both modes
 define all_views
-$(call model_sdc,$(1),$(4))
+$(call model_sdc,$(1),,$(SDC_FUNC),$(4))
+$(call model_sdc,$(1),shift_,$(SDC_SHIFT),$(4))
 $(call corner_parasitics,$(1),$(3))
-$(call timing_view,$(1),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(1)/$(DESIGN).lef VIEWS_SDC_OUT=$(1)/$(DESIGN).sdc)
-$(call timing_view,$(1),$(3),$(CORNER_TYP),$(TYP_LIBS))
-$(call timing_view,$(1),$(3),$(CORNER_FAST),$(FAST_LIBS))
+$(call timing_view,$(1),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_LEF=$(1)/$(DESIGN).lef VIEWS_SDC_OUT=$(1)/$(DESIGN).sdc,)
+$(call timing_view,$(1),$(3),$(CORNER_TYP),$(TYP_LIBS),,)
+$(call timing_view,$(1),$(3),$(CORNER_FAST),$(FAST_LIBS),,)
+$(call timing_view,$(1),$(3),$(CORNER_SLOW),$(SLOW_LIBS),VIEWS_SDC_OUT=$(1)/$(DESIGN)_shift.sdc,shift_)
+$(call timing_view,$(1),$(3),$(CORNER_TYP),$(TYP_LIBS),,shift_)
+$(call timing_view,$(1),$(3),$(CORNER_FAST),$(FAST_LIBS),,shift_)
 $(call layout_views,$(1),$(2),$(3))
 endef
 

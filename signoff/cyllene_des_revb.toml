@@ -16,7 +16,7 @@ gds = "$layout/final.gds"
 # the abstract and timing models that the repository keeps for the chip top, as make committed-views copies them
 [[rebuilt]]
 committed = "views/revision_b/*"
-# the abstract (.lef) and the three corners' models (.lib) among the built views
+# the abstract (.lef) and the models of both modes at the three corners (.lib) among the built views
 built = "$layout/views/cyllene_des*.l[ei][fb]"
 
 [[mode]]

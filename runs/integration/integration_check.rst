@@ -5,14 +5,17 @@ Hand-off views at a chip top
 This run checks the hand-off views of both revisions the way a chip top uses them. It was made from the layout of
 commit a0aa2c3, with ``make views``, ``make integration-check`` and ``make integration-faults``. The clean build
 of commit ``11027a5``, whose layouts are the same byte for byte, passed ``make integration-check`` again with the
-same figures within its ``make signoff``.
+same figures within its ``make signoff``. The models of scan shift and their check were added afterwards and run on
+the layouts of that clean build, with the same three targets. The functional views, tops and results came out the
+same byte for byte as before.
 
 Views
 =====
 
-``make views`` writes, per revision, the GDS, the LEF abstract, a Liberty model at each of the slow, typical and fast
-corners (one session a corner), the routed netlist, one SPEF a corner and the SDC that the models were made with. The
-parasitics are extracted once from the routed database with the kit's reference rules, which are nominal only:
+``make views`` writes, per revision, the GDS, the LEF abstract, a Liberty model of each mode (functional and scan
+shift) at each of the slow, typical and fast corners (one session a corner), the routed netlist, one SPEF a corner and
+the SDC of each mode that its models were made with. The parasitics are extracted once from the routed database with
+the kit's reference rules, which are nominal only:
 
 ==================================== ==================================================================================
 SPEF                                 content
@@ -29,9 +32,10 @@ own corner's SPEF. Every LEF and Liberty file begins with a comment that names `
 and the database and SPEF it came from. A second ``make views`` from scratch gave the same bytes in all 22 view files
 of both revisions, GDS and SPEF included.
 
-The LEF and the three models of each revision are kept in ``views/base/`` and ``views/revision_b/``
+The LEF and the six models of each revision are kept in ``views/base/`` and ``views/revision_b/``
 (``make committed-views`` refreshes them), and both sign-off configurations compare them with the build
-(``[[rebuilt]]``). ``signoff run ... --only rebuilt`` passed for both, 4 of 4 items each. With one capacitance of the
+(``[[rebuilt]]``). ``signoff run ... --only rebuilt`` passed for both, 4 of 4 items each with the functional models
+alone and 7 of 7 with the shift models added. With one capacitance of the
 committed slow model changed (``sed -i '0,/capacitance : 0.0201;/s//capacitance : 0.0301;/'``) it failed:
 
 .. code-block:: text
@@ -93,6 +97,70 @@ Three things had to be found before the two views agreed:
 - Input registers that share one data signal were first timed as switching together inside the flat block, which
   made ``ahb`` paths up to 0.4 ns slower than in the model. Each input register of the top now toggles on its own.
 
+Scan shift
+==========
+
+The shift models are written as the functional ones, from ``constraints/shift.sdc`` (every clock at 40 ns,
+``scan_en`` and ``test_mode`` held at 1, 10.0 ns outside on every port) without its driving cells, and for revision
+B with ``constraints/revision_b.sdc`` after it, as its sign-off configuration times the shift mode. Their libraries
+are named ``cyllene_des_shift_<corner>``. Each is about 1.2 MB, as the functional ones are:
+
+========== ========================================= ============ ============
+revision   model                                     bytes        arcs
+========== ========================================= ============ ============
+base       ``cyllene_des_shift_slow_1p08V_125C.lib`` 1,197,056    833
+base       ``cyllene_des_shift_typ_1p20V_25C.lib``   1,207,082    833
+base       ``cyllene_des_shift_fast_1p32V_m40C.lib`` 1,221,607    833
+B          ``cyllene_des_shift_slow_1p08V_125C.lib`` 1,202,082    833
+B          ``cyllene_des_shift_typ_1p20V_25C.lib``   1,223,107    833
+B          ``cyllene_des_shift_fast_1p32V_m40C.lib`` 1,222,854    833
+========== ========================================= ============ ============
+
+In every one of them each ``scan_in`` has a setup and a hold check against its chain's clock, each ``scan_out`` two
+clock-to-output arcs (early and late) from it, ``rst_n`` a recovery check against each of the three clocks, and
+``scan_en`` and ``test_mode`` no arc, since the mode holds them constant. The chains' clocks are those of the scan
+chain table of the integration notes. Every port has the same arcs as in the functional model of its corner. Apart
+from ``rst_n`` the values agree with the functional model within 0.5 ps, and on the scan ports within 0.1 ps: the
+scan paths are timed alike in both modes. ``rst_n`` differs, because in shift it reaches every clear through the
+test bypass, and its recovery checks at the slow corner are 3.7 to 5.8 ns, against at most 1.24 ns in the
+functional mode. A second run of the six sessions gave the same bytes.
+
+The shift top is written by the same script with ``--mode shift``, from the shift models and
+``cyllene_des_shift.sdc``: every clock at 40 ns, ``scan_en`` and ``test_mode`` held at 1 by case analysis, the
+shift budgets (10.0 ns) as external delays, and the same derates and uncertainties. It keeps a register on every
+port, but only the sixteen scan ports and ``rst_n`` are timed and compared. The bound is 2% of the 40 ns period,
+800 ps, and a compared port with no path in either view fails. ``rst_n`` is bounded as in the functional top, with
+each domain's longest latency in the model taken off 40 ns. All seventeen ports agree at every corner in both
+revisions.
+
+================ =============== ========================= ========================= =========
+revision         corner          setup ps, port            hold ps, port             ``rst_n``
+================ =============== ========================= ========================= =========
+base             slow_1p08V_125C -35, ``scan_out[1]``      -35, ``scan_in[1]``       -118
+base             typ_1p20V_25C   -31, ``scan_out[1]``      -31, ``scan_in[1]``       -90
+base             fast_1p32V_m40C -27, ``scan_out[1]``      -26, ``scan_in[1]``       -71
+B                slow_1p08V_125C -35, ``scan_out[1]``      -35, ``scan_in[1]``       -127
+B                typ_1p20V_25C   -31, ``scan_out[1]``      -31, ``scan_in[1]``       -90
+B                fast_1p32V_m40C -27, ``scan_out[1]``      -26, ``scan_in[1]``       -71
+================ =============== ========================= ========================= =========
+
+The scan columns are model minus flat, over the sixteen scan ports, and chain 4 gives the same figure as chain 1.
+Ports on ``link_clk`` agree within 20 ps and those on ``pix_clk`` within 2 ps, the same pattern as in the functional
+top. A few lines of the base's report at the slow corner:
+
+.. code-block:: text
+
+   port         clock     setup model  setup flat  ps    hold model  hold flat  ps   bound ps  result
+   rst_n        link_clk  33.418       33.536      -118  none        none       -    800       agrees
+   scan_in[1]   hclk      28.680       28.648      +31   0.452       0.487      -35  800       agrees
+   scan_in[3]   pix_clk   29.425       29.426      -0    -0.042      -0.042     +0   800       agrees
+   scan_out[1]  hclk      28.691       28.727      -35   0.539       0.508      +31  800       agrees
+
+The top's hold slack on ``scan_in[3]`` and ``scan_in[6]`` (chains on ``pix_clk``) is slightly negative, -42 ps at
+most, in both views alike. It comes from the top's reference, the midpoint of the model's ``pix_clk`` latency
+range, which lies about 0.46 ns before the block's mean register arrival, as the last section says. The block's own
+shift timing counts from the mean and passes sign-off.
+
 Abstract against the routed DEF
 ===============================
 
@@ -118,13 +186,23 @@ The LEF copy has one pin moved by one row (``tests/integration/move_pin.py --pin
    moved pin phy_data[0] by (0, 0.42) um
    FAIL pin phy_data[0] differs: DEF has [('Metal3', (0, 704660, 720, 704860))], LEF has [('Metal3', (0, 705080, 720, 705280))]
 
+The shift model copy has 1.0 ns added to every delay value of one scan output's arcs
+(``tests/integration/delay_arc.py --pin 'scan_out[0]' --delay 1.0``), beyond the 800 ps bound:
+
+.. code-block:: text
+
+   added 1.000 ns to the 4 delay tables of pin scan_out[0] against link_clk
+   FAIL slow_1p08V_125C: port scan_out[0] setup slack 27.593 in the model, 28.663 flat, -1069 ps outside 800 ps
+   FAIL slow_1p08V_125C: port scan_out[0] hold slack 1.812 in the model, 0.845 flat, +966 ps outside 800 ps
+
 A LEF without its Metal3 obstruction also failed, by hand:
 ``FAIL Metal3 is used but the obstructions leave 2456356.752 um2 open outside the pins``.
 
 Not checked
 ===========
 
-- Shift mode. The models are written in the functional mode only, so scan shift at the chip top is not modelled.
+- In scan shift, the ports other than the scan ports and ``rst_n``. Their arcs in the shift models agree with the
+  functional models within 0.5 ps, and the functional top compares them.
 - Paths inside the block, and the crossings' bounds, which the models leave out and only flat timing keeps.
 - The top's external delays count from the midpoint of the model's latency range. The block counts from the mean
   arrival at its registers, so the top's port slacks differ from the block's own by up to half that range (0.46 ns

@@ -38,7 +38,7 @@ def number(value):
     return "none" if value is None else f"{value:.3f}"
 
 
-def compare_corner(folder, corner):
+def compare_corner(folder, corner, require_paths):
     """Rows of the corner's table, its failures and its worst disagreements."""
     table = json.loads((folder / "ports.json").read_text())
     model = read_result(folder / "model.txt")
@@ -47,8 +47,11 @@ def compare_corner(folder, corner):
     worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
     for port in sorted(table["ports"]):
         role = table["ports"][port]
-        if role["kind"] in ("clock", "constant"):
-            untimed.append(f"{port} ({'clock' if role['kind'] == 'clock' else 'held constant by case analysis'})")
+        if role["kind"] == "clock":
+            untimed.append(f"{port} (clock)")
+            continue
+        if role["kind"] == "constant":
+            untimed.append(f"{port} (held at {role['value']} by case analysis)")
             continue
         for side, result in (("model", model), ("flat", flat)):
             if port not in result:
@@ -78,9 +81,15 @@ def compare_corner(folder, corner):
                                 f"{difference * 1000:+.0f} ps outside {bound * 1000:.0f} ps")
             cells += [number(ours), number(theirs), f"{difference * 1000:+.0f}"]
         if all(cell == "none" for cell in (cells[2], cells[3], cells[5], cells[6])):
+            if require_paths:
+                failures.append(f"{corner}: port {port} has no path in either view")
             untimed.append(f"{port} (no path in either view)")
             continue
         rows.append(cells + [f"{bound * 1000:.0f}", status])
+    if not rows:
+        failures.append(f"{corner}: no port was compared")
+    if table.get("left_out"):
+        untimed.append(f"{len(table['left_out'])} other timed ports, which this check leaves out")
     return rows, failures, untimed, worst
 
 
@@ -98,19 +107,21 @@ def main():
     parser.add_argument("--folder", required=True, help="the revision's folder, with one folder a corner")
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--require-paths", action="store_true",
+                        help="fail on a compared port that has no path in either view")
     args = parser.parse_args()
 
     folder = Path(args.folder)
     report, failures, summary = [], [], []
     for corner in args.corner:
         try:
-            rows, missed, untimed, worst = compare_corner(folder / corner, corner)
+            rows, missed, untimed, worst = compare_corner(folder / corner, corner, args.require_paths)
         except (Unreadable, FileNotFoundError, KeyError, json.JSONDecodeError) as error:
             failures.append(f"{corner}: {error}")
-            summary.append([corner, "not compared", "-", "not compared", "-"])
+            summary.append([corner, "0", "not compared", "-", "not compared", "-"])
             continue
         failures += missed
-        summary.append([corner, f"{worst['setup'][0] * 1000:+.0f}", worst["setup"][1],
+        summary.append([corner, str(len(rows)), f"{worst['setup'][0] * 1000:+.0f}", worst["setup"][1],
                         f"{worst['hold'][0] * 1000:+.0f}", worst["hold"][1]])
         report += [corner, "-" * len(corner), ""]
         report += table_text(["port", "clock", "setup model", "setup flat", "ps", "hold model", "hold flat", "ps",
@@ -118,7 +129,7 @@ def main():
         report += ["", f"Not compared: {', '.join(untimed) if untimed else 'none'}.", ""]
 
     head = ["Worst disagreement (model minus flat) per corner", ""]
-    head += table_text(["corner", "setup ps", "setup port", "hold ps", "hold port"], summary)
+    head += table_text(["corner", "ports", "setup ps", "setup port", "hold ps", "hold port"], summary)
     head += [""]
     head += [f"FAIL {line}" for line in failures] or ["every compared port agrees within its bound"]
     head += [""]

@@ -46,8 +46,8 @@ def sdc_commands(sdc):
 
 
 def sdc_facts(sdc):
-    """Clocks with periods, each port's clock, and the ports held constant."""
-    clocks, port_clock, constant = {}, {}, set()
+    """Clocks with periods, each port's clock, and the ports held constant with their values."""
+    clocks, port_clock, constant = {}, {}, {}
     for line in sdc_commands(sdc):
         if line.startswith("create_clock"):
             name = re.search(r"-name (\S+)", line)[1]
@@ -60,8 +60,9 @@ def sdc_facts(sdc):
             for name in names:
                 port_clock.setdefault(name, set()).add(clock)
         elif line.startswith("set_case_analysis"):
+            value = line.split()[1]
             names = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line)[1].split()
-            constant.update(names)
+            constant.update((name, value) for name in names)
     return clocks, port_clock, constant
 
 
@@ -185,6 +186,9 @@ def main():
     parser.add_argument("--sdc", required=True, help="the constraints that the models were made with")
     parser.add_argument("--liberty", required=True, help="the block's model at this corner")
     parser.add_argument("--config", action="append", required=True, help="limits and configuration with port budgets")
+    parser.add_argument("--mode", default="func", help="the mode whose port budgets apply")
+    parser.add_argument("--compare", action="append", default=[],
+                        help="a pattern of the ports to time and compare; every port when none is given")
     parser.add_argument("--block", default="cyllene_des")
     parser.add_argument("--top", default="cyllene_des_top")
     parser.add_argument("--verilog", required=True)
@@ -196,7 +200,7 @@ def main():
     ports, buses = block_ports(args.netlist, args.block)
     clocks, port_clock, constant = sdc_facts(args.sdc)
     excepted = sdc_exception_ports(args.sdc)
-    entries = budgets(args.config, "func")
+    entries = budgets(args.config, args.mode)
     tree = liberty_latency(args.liberty, clocks)
     latency = {clock: (ends["min_clock_tree_path"] + ends["max_clock_tree_path"]) / 2 for clock, ends in tree.items()}
     clock_ports = {facts["port"]: name for name, facts in clocks.items()}
@@ -206,7 +210,7 @@ def main():
         if port in clock_ports:
             roles[port] = {"kind": "clock", "direction": direction}
         elif port in constant:
-            roles[port] = {"kind": "constant", "direction": direction}
+            roles[port] = {"kind": "constant", "direction": direction, "value": constant[port]}
         elif port in excepted:
             roles[port] = {"kind": "exception", "direction": direction}
         else:
@@ -240,7 +244,7 @@ def main():
             sdc.append(f"set_clock_uncertainty -{side} {uncertainty[side, name]} [get_clocks {name}]")
     sdc.append("set_propagated_clock [all_clocks]")
     for port in sorted(port for port, role in roles.items() if role["kind"] == "constant"):
-        sdc.append(f"set_case_analysis 0 [get_ports {port}]")
+        sdc.append(f"set_case_analysis {roles[port]['value']} [get_ports {port}]")
     sdc.append("")
     # the block's constraints count port delays from its mean clock arrival; the midpoint of the model's shortest
     # and longest clock latency stands for it
@@ -282,13 +286,23 @@ def main():
             reset.append(f"set_false_path -hold -from [get_pins {register}]")
         Path(args.constraints).with_name(f"reset_{view}.sdc").write_text("\n".join(reset) + "\n")
 
+    # the timed ports that this check compares; the others keep their registers, so the top stays whole
+    for pattern in args.compare:
+        if not any(fnmatch.fnmatchcase(port, pattern) for port in ports):
+            fail(f"no port of the block matches {pattern}")
+    compared = {port for port, role in roles.items() if role["kind"] in ("data", "exception")
+                and (not args.compare or any(fnmatch.fnmatchcase(port, pattern) for pattern in args.compare))}
+    left_out = sorted(port for port, role in roles.items() if role["kind"] in ("data", "exception")
+                      and port not in compared)
+
     with open(args.registers, "w") as out:
         for port, role in roles.items():
-            if role["kind"] in ("data", "exception"):
+            if port in compared:
                 register = f"{'launch' if role['direction'] == 'input' else 'capture'}_{escape(port)}"
                 out.write(f"{port} {role['direction']} {register}\n")
 
-    table = {"latency": latency, "tree": tree, "clocks": clocks, "ports": roles}
+    listed = {port: role for port, role in roles.items() if port in compared or role["kind"] in ("clock", "constant")}
+    table = {"latency": latency, "tree": tree, "clocks": clocks, "ports": listed, "left_out": left_out}
     Path(args.ports).write_text(json.dumps(table, indent=1, sort_keys=True) + "\n")
 
 
