@@ -227,6 +227,10 @@ file                content
 ``pixels1.hex``     ``{4'h8, flags, h_active[11:0], v_active[11:0]}`` (flag 0 required, flag 1 unchecked) precedes
                     each frame's pixels, one word each, with bit 24 set where the pixel is not compared.
                     ``32'hF0000000`` ends the file.
+``codewords.hex``   For the checks on the decoder's clock gates: the number of codewords, the link word at which the
+                    record ends, and one word per codeword that the model's decoder takes, ``{errors_present,
+                    corrected, link word of word 0[29:0]}``. The record ends at the last link word, or where the
+                    run resets the block in mid-traffic (``ahb``), since the model is not reset with it.
 =================== ================================================================================================
 
 The script runs in order. Its operations:
@@ -392,8 +396,10 @@ ports. The design's bench may not reach inside the design, so these rules are ch
 bench, an extra bench in ``signoff/cyllene_des.common.toml``, which binds checkers to the kit's cells
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and ``sg13g2_slgcp_1``. Those instances keep their names in the RTL, in the
 flattened design of the mutant runs and in the synthesized and routed netlists. The extra bench runs ``config`` and
-``startup``, which disable and enable a stream, ``framing``, which discards codewords, and ``ahb``, which resets the
-block in mid-traffic, in about 2 s.
+``startup``, which disable and enable a stream, ``framing``, which discards codewords, ``ahb``, which resets the
+block in mid-traffic, and ``fec_single``, in about 3 s. ``fec_single`` is the only one of these runs with corrected
+codewords, so the only one that must clock the Chien and Forney gates, and ``startup`` holds one flagged codeword,
+which clocks the solver's gates and not those of the Chien search.
 
 =================================== ===============================================================================
 file                                content
@@ -402,6 +408,8 @@ file                                content
 ``tb/buffer_schedule_checker.sv``   One per bank. The access schedule of the bank.
 ``tb/clock_gate_checker.sv``        One per clock gate. A stream's gates stop while it is disabled and run while it
                                     is enabled.
+``tb/decoder_gate_checker.sv``      One in each clock gate checker, active at a decoder gate. The gate's edges
+                                    against the run's codeword record.
 ``tb/stream_enable_monitor.sv``     The enables and panel timing that each side of a stream has taken, from the AHB
                                     transfers.
 ``tb/checker_census.sv``            Counts the bound checkers at the end of a run, with ``tb/checker_census_pkg.sv``.
@@ -416,26 +424,41 @@ starting 58 edges after its word 0 was written. A read at any other edge or addr
 a word that has not been read yet fail. The checker finds a bank's read slots from that bank's own writes, so it
 needs no bank name, and a reset clears the reads that were due.
 
-The clock gate checker places its gate by the instance path: ``g_stream[N]`` gives the stream, ``u_packer`` the
-link clock gate and ``u_stream_out`` the pixel clock gate. Decoder gates are counted and not checked, and any other
-gate fails the run. The monitor follows STREAM_EN and the timing registers as written and copies them to a side at a
-write of 1 to its APPLY bit, unless that side has not been read idle since its last apply. While a side is enabled,
-its gate must pass every clock edge from 16 cycles after the apply. While both sides of a stream are disabled, both
-of its gates must stay stopped once the frame in progress can have ended and the pointers been cleared. That bound
-is one frame at the longest timing applied while the stream was enabled, plus 32 cycles of each clock. After reset
-no frame is in progress, so the 32 cycles alone apply. An apply that the monitor takes as ignored while it would
-change an enable leaves that stream unchecked until the next apply.
+The clock gate checker places its gate by the instance path: ``g_stream[N]`` gives the stream, ``u_packer`` the link
+clock gate and ``u_stream_out`` the pixel clock gate. A gate under ``u_rs_decoder`` is placed at its stage by the
+end of its path (``u_syndrome.u_gate``, ``u_solver.u_gate1`` to ``u_gate3``, ``u_chien.u_lane_gate`` and
+``u_chien.u_correction_gate``), and any other gate fails the run. The monitor follows STREAM_EN and the timing
+registers as written and copies them to a side at a write of 1 to its APPLY bit, unless that side has not been read
+idle since its last apply. While a side is enabled, its gate must pass every clock edge from 16 cycles after the
+apply. While both sides of a stream are disabled, both of its gates must stay stopped once the frame in progress can
+have ended and the pointers been cleared. That bound is one frame at the longest timing applied while the stream was
+enabled, plus 32 cycles of each clock. After reset no frame is in progress, so the 32 cycles alone apply. An apply
+that the monitor takes as ignored while it would change an enable leaves that stream unchecked until the next apply.
 
-A run fails at its end when the census finds other than three banks and one link and one pixel gate per stream, when
-no bank read was checked, when a bank was written but none of its reads was checked, or when a stream gate was never
-checked stopped. Every run starts with both streams disabled after reset, so each stream gate is checked stopped in
-every run. The counts are printed with ``+checker_counts``.
+A decoder gate is checked against the run's ``codewords.hex``. The checker follows the bench's link word index and
+counts link cycles from the one in which a codeword's word 0 sits in the west port register. The decoder's latency
+is fixed, so each stage must load at the cycles of the pipeline table in the Decoder document and at no other: the
+syndrome register in cycle 52 of every codeword, solver stages 1 to 3 in cycles 53 to 55 of a codeword with
+errors, the Chien lanes in cycles 60 and 62 to 110 and the correction register in cycles 62 to 111 of a corrected
+codeword. A stage holds a codeword for the 51 cycles from its first load, because codewords come at least one frame
+apart. An edge in that window of a codeword that the stage does not take (a clean one, or for the Chien stages a
+flagged one), a missing load, and an edge while the stage holds no codeword each fail the run, and so does a reset
+before the record's end.
+
+A run fails at its end when the census finds other than three banks, one link and one pixel gate per stream and one
+gate at each of the six decoder stages, when no bank read was checked, when a bank was written but none of its reads
+was checked, when a stream gate was never checked stopped, or when no codeword window was checked at a decoder gate.
+Every run starts with both streams disabled after reset, so each stream gate is checked stopped in every run. A
+decoder gate fails on its own when the record holds codewords that the stage must take, or must skip, and it
+checked none of them. The counts are printed with ``+checker_counts``.
 
 =============================================== ====================================================================
 case                                            result
 =============================================== ====================================================================
 design without a mutant, all eleven runs        pass, 50 reads checked per codeword, no edge of a disabled stream's
-                                                gate later than 567 pixel cycles after its disable (bound 2,592)
+                                                gate later than 567 pixel cycles after its disable (bound 2,592),
+                                                every decoder gate on its schedule (``fec_single``: 280 codewords
+                                                that load the solver and the Chien stages, 43 that do not)
 mutant 16, ``A_REN`` of bank 0 held high        ``read in the cycle that writes address 0``, in all four runs
 mutant 23, pixel clock gate of stream 0 open    ``clock edge while stream 0 is disabled``, 33 pixel cycles after
                                                 reset, in all four runs
@@ -443,13 +466,28 @@ no checker bound                                the census fails for the banks a
 bank checker that sees no reads                 ``was written but no read was checked``
 gate checker whose margin outlasts the run      ``was never checked with its stream disabled``
 gated clock tied low, read distance of 57       ``no clock edge while stream 0 is enabled`` and a missing read
+enable of solver stage 1's gate tied to 1       ``clock edge while the stage holds no codeword`` from the first
+                                                cycle after reset, in all five runs, while the design's bench passes
+                                                all eleven
+enable of solver stage 1's gate without         ``clock edge in cycle 53 of codeword 0 (link word 103, clean)``, one
+``errors_present``                              error for each clean codeword, in all five runs
+enable of the Chien lanes' gate tied to 0       ``no clock edge in cycle 60 of codeword 3 (link word 256,
+                                                corrected)``, 50 errors per corrected codeword, in ``fec_single``
+                                                only, where the design's bench fails too
+no gate checker bound                           the census fails for the four stream gates and the six decoder
+                                                stages, and finds no codeword window checked
+``codewords.hex`` missing                       ``no codeword record`` at each decoder gate, and the census finds no
+                                                codeword window checked
+record of ``fec_single`` ending at link word    ``280 codewords of the record load the stage, and none was checked``
+250, before the first codeword with errors      at the solver and Chien gates
+record of ``ahb`` without its end               ``reset in mid-traffic at link word 4339, inside the codeword record``
 =============================================== ====================================================================
 
 The sign-off command runs an extra bench for mutants and coverage only, and neither its bench check nor its
 netlist simulation runs it. Its netlist simulation also models every standard cell as logic, so a clock gate
 leaves no cell there to bind to, and the census fails such a run because the gate check cannot run. The extra bench
 was run by hand on the synthesized and the routed netlist, with the clock gates kept as cells and from the same four
-starts as the netlist simulation, and passed every run.
+starts as the netlist simulation, and passed all five runs from every start, the decoder gate check included.
 
 Own checks
 ==========

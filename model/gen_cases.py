@@ -9,6 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from cyllene_model import (Context, LinkConfig, LinkEncoder, PanelTiming, Receiver, Source, StreamSpec,  # noqa: E402
                            data_packet, idle_packet, rs, video_packet)
+from cyllene_model.framer import CODEWORD_WORDS, symbols_to_words  # noqa: E402
 from cyllene_model.linebuffer import UNWRITTEN  # noqa: E402
 from cyllene_model.source import PACKET_BYTES_PER_CODEWORD, idle_fill, line_packets  # noqa: E402
 
@@ -152,6 +153,8 @@ class Case:
         self.flags = 0
         self.watchdog_us = 0
         self.min_frames = [0, 0]
+        self.codewords = None
+        self.codeword_limit = 0
 
     # register script
     def op(self, code, address=0, data=0):
@@ -262,6 +265,18 @@ class Case:
         self.words = list(link.words) + [0] * trailing_invalid
         self.valid = list(link.valid) + [False] * trailing_invalid
 
+    def record_codewords(self, receiver, limit=None):
+        """The codewords that the decoder takes: the link word of word 0, whether it has errors, and whether the
+        decoder corrects it. The record ends at link word limit, where a run resets the block in mid-traffic."""
+        limit = len(self.words) if limit is None else limit
+        assert receiver.framer.cycle == limit, "the model was not fed the run's link words"
+        self.codewords = []
+        for record in receiver.codewords:
+            first = record.first_cycle
+            assert symbols_to_words(record.received) == self.words[first:first + CODEWORD_WORDS]
+            self.codewords.append((first, record.decoder != rs.CLEAN, record.decoder == rs.CORRECTED))
+        self.codeword_limit = limit
+
     # expected frames
     def add_frame(self, stream, frame, fill, flags, dont_care_before=0):
         """frame is a model Frame; pixels never written show the fill colour except in the buffer's first lap."""
@@ -304,6 +319,12 @@ class Case:
                 lines.extend(f"{entry:08x}" for entry in entries)
             lines.append(f"{0xF << 28:08x}")
             (folder / f"pixels{stream}.hex").write_text("\n".join(lines) + "\n")
+
+        assert self.codewords is not None, f"{self.name} has no codeword record"
+        lines = [STAMP, f"{len(self.codewords):08x}", f"{self.codeword_limit:08x}"]
+        lines += [f"{(int(errors) << 31) | (int(corrected) << 30) | first:08x}"
+                  for first, errors, corrected in self.codewords]
+        (folder / "codewords.hex").write_text("\n".join(lines) + "\n")
 
         watchdog = self.watchdog_us or int(2 * len(self.words) * LINK_PERIOD_NS / 1000) + 300
         params = [len(self.words), self.flags, watchdog, self.min_frames[0], self.min_frames[1]]
@@ -366,6 +387,7 @@ def case_workload():
     standard_end(case, receiver)
     for stream in range(2):
         case.add_frames(receiver, stream)
+    case.record_codewords(receiver)
     return case
 
 
@@ -396,6 +418,7 @@ def case_fec_single():
     standard_end(case, receiver)
     for stream in range(2):
         case.add_frames(receiver, stream)
+    case.record_codewords(receiver)
     return case
 
 
@@ -461,6 +484,7 @@ def case_fec_multi():
           f"{receiver.parser.counters.header_errors} header and {receiver.parser.counters.crc_errors} CRC errors; "
           f"codeword {tail} uncorrectable at its end, pointer of {tail + 1} read as {refill.data[0]} for "
           f"{link.data[tail + 1][0]}")
+    case.record_codewords(receiver)
     return case
 
 
@@ -650,6 +674,7 @@ def case_framing():
         count = len(receiver.frames(stream))
         case.add_frames(receiver, stream, required=(1, 3, count - 1), unchecked=(2, 4, 5))
     print(f"framing: frames {len(receiver.frames(0))}, events {kinds}")
+    case.record_codewords(receiver)
     return case
 
 
@@ -768,6 +793,7 @@ def case_packets():
     # stream 1 stops somewhere in frame 3, never shows the cut frame and realigns at frame 4
     case.add_frames(receiver, 1, required=(1, 2, 5), unchecked=(4,))
     print(f"packets: {counters}, router {receiver.router.counters}")
+    case.record_codewords(receiver)
     return case
 
 
@@ -798,6 +824,7 @@ def case_overflow():
     case.add_frames(receiver, 0, required=(2, 3), unchecked=(1,))
     case.add_frames(receiver, 1, required=())
     case.min_frames[1] = 2
+    case.record_codewords(receiver)
     return case
 
 
@@ -901,6 +928,7 @@ def case_config():
     case.add_frames(receiver, 1, required=(1, 4, 5), unchecked=(2,))
     print(f"config: changes at words {disable}, {remap}, {enable}, {swap}; frames {len(receiver.frames(0))} and "
           f"{len(receiver.frames(1))}")
+    case.record_codewords(receiver)
     return case
 
 
@@ -1065,6 +1093,7 @@ def case_ahb():
         case.add_frames(after, stream)
     print(f"ahb: reset at word {reset_word}, W1C from word {storm_first - 300} for {storm_cycles} hclk cycles, "
           f"frames after the reset {len(after.frames(0))}")
+    case.record_codewords(before, limit=reset_word)
     return case
 
 
@@ -1096,6 +1125,7 @@ def case_track_open():
     standard_end(case, receiver)
     for stream in range(2):
         case.add_frames(receiver, stream)
+    case.record_codewords(receiver)
     return case
 
 
@@ -1119,6 +1149,7 @@ def case_track_closed():
     standard_end(case, receiver)
     for stream in range(2):
         case.add_frames(receiver, stream)
+    case.record_codewords(receiver)
     return case
 
 
@@ -1210,6 +1241,7 @@ def case_startup():
     print(f"startup: cut at word {cut}, mapping corrected at word {correct}, stream 1 enabled at word {enable}, "
           f"codeword {codeword} flagged with errors at symbols {sorted(errors)}, "
           f"frames {len(receiver.frames(0))} and {len(receiver.frames(1))}")
+    case.record_codewords(receiver)
     return case
 
 

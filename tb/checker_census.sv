@@ -1,5 +1,6 @@
 module checker_census #(
-  parameter int BANKS = 3
+  parameter int BANKS          = 3,
+  parameter int DECODER_STAGES = 6
 );
 
   import checker_census_pkg::*;
@@ -8,8 +9,8 @@ module checker_census #(
     int problems;
     problems = 0;
     if ($test$plusargs("checker_counts")) begin
-      $display("census: %0d delay-buffer banks with %0d reads checked, %0d decoder gates", buffer_banks, buffer_reads,
-               decoder_gates);
+      $display("census: %0d delay-buffer banks with %0d reads checked, %0d decoder gates with %0d windows checked",
+               buffer_banks, buffer_reads, decoder_gates, decoder_windows);
       $display("census: stream gates %0d %0d (link) and %0d %0d (pixel)", link_gates[0], link_gates[1], pixel_gates[0],
                pixel_gates[1]);
     end
@@ -27,6 +28,21 @@ module checker_census #(
                  stream, link_gates[stream], pixel_gates[stream]);
         problems++;
       end
+    end
+    for (int stage = 0; stage < DECODER_STAGES; stage++) begin
+      if (decoder_stages[stage] != 1) begin
+        $display("ERROR: decoder stage %0d has %0d clock gates under the gate checker, expected one", stage,
+                 decoder_stages[stage]);
+        problems++;
+      end
+    end
+    if (decoder_gates != DECODER_STAGES) begin
+      $display("ERROR: %0d decoder clock gates under the gate checker, expected %0d", decoder_gates, DECODER_STAGES);
+      problems++;
+    end
+    if (decoder_windows == 0) begin
+      $display("ERROR: no codeword window was checked at a decoder clock gate");
+      problems++;
     end
     if (other_gates != 0) begin
       $display("ERROR: %0d clock gates could not be placed by their names", other_gates);

@@ -6,6 +6,8 @@ package checker_census_pkg;
   int link_gates [2] = '{0, 0};
   int pixel_gates [2] = '{0, 0};
   int decoder_gates = 0;
+  int decoder_stages [6] = '{0, 0, 0, 0, 0, 0};
+  int decoder_windows = 0;
   int other_gates = 0;
 
 endpackage

@@ -4,8 +4,10 @@ module clock_gate_checker #(
 ) (
   input logic        clk,
   input logic        gclk,
+  input logic        link_clk,
   input logic        pix_clk,
   input logic        rst_n,
+  input int          link_word,
   input logic        hclk,
   input logic        hsel,
   input logic [11:0] haddr,
@@ -19,6 +21,17 @@ module clock_gate_checker #(
 
   localparam int SHOWN = 12;
 
+  // decoder gates in pipeline order, by the end of their instance paths
+  localparam int DECODER_STAGES = 6;
+  localparam string DECODER_PATHS [DECODER_STAGES] = '{
+    "u_syndrome.u_gate.",
+    "u_solver.u_gate1.",
+    "u_solver.u_gate2.",
+    "u_solver.u_gate3.",
+    "u_chien.u_lane_gate.",
+    "u_chien.u_correction_gate."
+  };
+
   typedef enum {
     LINK,
     PIXEL,
@@ -29,6 +42,7 @@ module clock_gate_checker #(
   string  name;
   place_t place;
   int     stream;
+  int     stage;
   logic   reset_seen;
   int     errors;
   int     edges;
@@ -65,6 +79,15 @@ module clock_gate_checker #(
     .frame_bound (frame_bound)
   );
 
+  decoder_gate_checker u_decoder (
+    .link_clk  (link_clk),
+    .gclk      (gclk),
+    .rst_n     (rst_n),
+    .link_word (link_word),
+    .active    (place == DECODER && stage >= 0),
+    .stage     (stage)
+  );
+
   function automatic void report(input string message);
     errors++;
     if (errors <= SHOWN) begin
@@ -86,6 +109,7 @@ module clock_gate_checker #(
     name = $sformatf("%m");
     place = OTHER;
     stream = -1;
+    stage = -1;
     at = find(name, "g_stream[");
     if (at >= 0 && name.len() > at + 9) begin
       if (name[at + 9] == "0") begin
@@ -103,6 +127,16 @@ module clock_gate_checker #(
     end else if (find(name, "u_rs_decoder.") >= 0) begin
       place = DECODER;
       checker_census_pkg::decoder_gates++;
+      for (int i = 0; i < DECODER_STAGES; i++) begin
+        if (find(name, DECODER_PATHS[i]) >= 0) begin
+          stage = i;
+          checker_census_pkg::decoder_stages[i]++;
+        end
+      end
+      if (stage < 0) begin
+        $display("ERROR: decoder clock gate %s is at no stage of the decoder", name);
+        checker_census_pkg::other_gates++;
+      end
     end else begin
       $display("ERROR: clock gate %s is neither a stream gate nor a decoder gate", name);
       checker_census_pkg::other_gates++;
