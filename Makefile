@@ -13,6 +13,7 @@ include tests/checks.mk
 include eco/eco.mk
 include tools/eco_equiv.mk
 include tests/integration/integration.mk
+include tests/mutants/mutants.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views clean
 
