@@ -315,8 +315,8 @@ control 14 of 20    19 of 20    19 of 20
 
 The all draw meets its bar with the checks on the kit cells described below, which run in a second build of the
 bench. The sign-off command counts that build for mutants and coverage but not at a release, where the design's
-bench alone catches 25 of 30. The three survivors of the all draw and the one of the control draw are listed at the
-end of this section.
+bench alone catches 25 of 30. The survivors at a release are 3, 16, 18, 23 and 24 of the all draw and 91 of the
+control draw, and the whole runs leave 3, 18, 24 and 91.
 
 These checks were added for mutants that had survived, and each was seen to fail on its mutant.
 
@@ -331,43 +331,103 @@ late end lost for a packet whose header crosses a word   CNT_VC after short pack
 context stream loaded before the router takes the apply  contexts swapped between the streams                       ``config``
 ======================================================== ========================================================== ================
 
-The first three survivors below change no port behaviour that the specification defines.
+Survivors and their proofs
+--------------------------
 
-* The clear-request synchronizer of the packer of stream 1 without reset. Its two flip-flops then follow the
-  unpacker's clear request while the link domain is in reset, where the design holds them at zero. The request is high
-  whenever the link domain is in reset, because ``rst_n`` also resets the pixel domain, which raises the request, and
-  the request falls only after the packer's acknowledge, which the link reset clears. A stopped clock only makes a
-  domain's reset longer. Outside test mode the link domain leaves reset two edges after its clock runs, and those
-  edges fill both flip-flops with the request, so the mutant passes a request that is really there, two link cycles
-  earlier than the design. The packer then clears to its reset values, which it holds already, and acknowledges two
-  cycles early. The acknowledge only ends the unpacker's INIT state after its 512 clears, so the move to SEEK comes a
-  pixel cycle or two earlier, with both pointers at zero. SEEK then waits for a frame start, which cannot come before
-  the link has locked on three markers, more than 100 link cycles later. No register, counter or interrupt depends on
-  the handshake. A reset in the middle of a clear or of one domain alone, with an access right after it, therefore
-  shows nothing at the ports, and no such run was added.
-* The upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors, because that
-  check is separate, and the mutant changes only whether such a pointer, or 255, arms a restart at byte pointer / 5
-  of the codeword. For 246 to 249 the restart falls in lanes 1 to 4 of word 49, which carry parity. The lane scan
-  covers lane 0 of word 49 only, and the pointer error at word 0 has already closed the codeword's restart window,
-  in step and while hunting alike. For 250 to 255 the restart falls in word 50 or 51. The decoder delivers every
-  codeword as exactly 50 words that start with the first mark, so the parser's word count never gets there. The
-  ``packets`` run sends 246, 249, 250 and 254 in step and 248 and 255 while the parser hunts after the error at 250,
-  and the ``framing`` run sends 247, 255 and 252 after its relock. Both runs compare the pointer error counter with
-  the model and pass on the design and on the mutant. A copy of the parser that counted 247, 248 and 252 as good
-  pointers failed both runs on that counter. A simulation of the parser alone against the mutant, outside the
-  bench, fed three sets of 4,000 codewords of random packets with a quarter of the pointers at 246 to 255, resync
-  and uncorrectable marks and gaps between codewords. The mutant's restart was armed at word 49 about 1,100 times
-  in each set, and no output or counter differed.
-* In the control draw, the router's write position advanced by the pixels of a dropped packet. That position is used
-  only while an accepted packet is routed, and the acceptance loads it on the same edge.
+The sign-off command replaces a survivor that a proof shows to change no output, and counts one whose proof ends
+without an answer as a survivor. On this design every survivor's proof ends without an answer inside the command,
+because each proof runs under a CPU limit of 20 s (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``) and
+its log stays empty. The survivors' proof inputs were kept while the command ran and each proof was run by hand with
+the same prover command and no limit, one at a time on an otherwise shared machine:
 
-The fourth, the frame-start pointer of stream 1 published without its hold, survives although the ``packets`` run
-now sends a one-pixel frame start just before stream 1's frame 4, so that two frame starts come within the hold and
-the second one's skip overflows the buffer. The design holds its write pointer while the second frame start waits,
-so the pixel side stops its clearing at that frame's first word and shows frame 4, and the bench requires it. The
-mutant sends the pointer at once and shows frame 4 too. The router cannot place two frame starts closer than about
-three link cycles, so a pointer that the mutant replaces is always captured again with the later toggle, and no
-traffic was found that tells the two apart at the ports.
+======= ======================================================== ========== ==========================================
+mutant  change                                                   CPU time   outcome
+======= ======================================================== ========== ==========================================
+3       frame-start hold of stream 1 skipped                     1,116 s    undecided (prover's own limit, frame 12)
+16      ``A_REN`` of bank 0 of the decoder buffer held high      79 s       different, output asserted in frame 107
+18      clear-request synchronizer of stream 1 without reset     66 s       different, output asserted in frame 5
+23      pixel clock gate of stream 0 held open                   73 s       different, output asserted in frame 1
+24      upper bound of a valid pointer (245) removed             2,255 s    undecided (prover's own limit, frame 44)
+91      router write position advanced for a dropped packet      1,631 s    undecided (prover's own limit, frame 15)
+======= ======================================================== ========== ==========================================
+
+Most of each decided proof's time goes into the prover's reduction of the miter before it searches. The
+configurations set ``patience = 6``, which would give a proof 120 s, but the command keeps its 20 s limit on the
+proofs and its time-outs on the bench runs, so the six survivors stay undecided in its runs
+(``signoff/pending``, ``mutant-proofs``). No survivor is proved equal to the design, so the draw replaces none and
+both counts stay as they were.
+
+A proof's outputs are the ports and the pins of the SRAM macros and clock gates, which it cuts out, and every clock
+and gated clock ticks freely from a start of zeros. Its counterexample names the inputs by index only, so the three
+that were decided were not replayed at the ports. ``make mutant-traces`` instead rebuilds the bench on the sign-off's
+mutated design with monitors on every output and on every pin of the seven macros and eleven clock gates, runs each of
+the eleven runs without a mutant and with each survivor, and compares the traces edge by edge
+(``tests/mutants/``). No output of any run differs for any of the six survivors. The pins differ as follows:
+
+======= ==========================================================================================================
+mutant  pins that differ from the design's
+======= ==========================================================================================================
+3       the B ports of stream 1's line buffers for six cycles in ``packets``, where two frame starts meet
+16      the pins of bank 0 in every run
+18      none
+23      the enable of stream 0's pixel clock gate until the stream is enabled, and the B ports of its line buffers
+        from reset until the first clear after the enable ends, in every run
+24      none
+91      none
+======= ==========================================================================================================
+
+``make mutant-traces-fault`` runs the same comparison on mutant 14, which the bench catches, and it fails on the
+outputs of every run. The three survivors that the proofs decided are different show nothing at the ports for these
+reasons.
+
+* Mutant 16 reads bank 0 in the cycles that write it. That changes the bank's output in those cycles, which the
+  bank's capture register takes, but the output register takes the capture register of the bank being read, and a
+  bank is never written in a cycle that reads it: each codeword's words are read 58 cycles after they were written,
+  and the next codeword into the same bank starts three frames after the first. The extra bench's schedule checker
+  holds that order in every run and catches the mutant.
+* Mutant 23 clocks stream 0's pixel side while the stream is disabled. The unpacker's reads and clears on the line
+  buffer's B side then differ from the design's until the first clear after the stream is enabled has ended, and
+  agree from then on. Nothing reaches the panel outputs, which a disabled stream parks and an enabled one drives
+  only after that clear, or the registers that AHB reads. The extra bench's gate checker catches it.
+* Mutant 18 leaves the packer's clear-request synchronizer of stream 1 out of reset. Its two flip-flops then follow
+  the unpacker's clear request while the link domain is in reset, where the design holds them at zero. The request
+  is high whenever the link domain is in reset, because ``rst_n`` also resets the pixel domain, which raises the
+  request, and the request falls only after the packer's acknowledge, which the link reset clears. A stopped clock
+  only makes a domain's reset longer. Outside test mode the link domain leaves reset two edges after its clock runs,
+  and those edges fill both flip-flops with the request, so the mutant passes a request that is really there, two
+  link cycles earlier than the design. The packer then clears to its reset values, which it holds already, and
+  acknowledges two cycles early. The acknowledge only ends the unpacker's INIT state after its 512 clears, so the
+  move to SEEK comes a pixel cycle or two earlier, with both pointers at zero. SEEK then waits for a frame start,
+  which cannot come before the link has locked on three markers, more than 100 link cycles later. No register,
+  counter or interrupt depends on the handshake, and in the ``ahb`` run, which resets the block in mid-traffic,
+  not even a macro or gate pin differs.
+
+Two survivors stay undecided, and the reasoning for them follows.
+
+* Mutant 24, the upper bound of a valid pointer (245) removed. Pointers 246 to 254 still count as pointer errors,
+  because that check is separate, and the mutant changes only whether such a pointer, or 255, arms a restart at
+  byte pointer / 5 of the codeword. For 246 to 249 the restart falls in lanes 1 to 4 of word 49, which carry
+  parity. The lane scan covers lane 0 of word 49 only, and the pointer error at word 0 has already closed the
+  codeword's restart window, in step and while hunting alike. For 250 to 255 the restart falls in word 50 or 51. The
+  decoder delivers every codeword as exactly 50 words that start with the first mark, so the parser's word count
+  never gets there. The ``packets`` run sends 246, 249, 250 and 254 in step and 248 and 255 while the parser hunts
+  after the error at 250, and the ``framing`` run sends 247, 255 and 252 after its relock. Both runs compare the
+  pointer error counter with the model and pass on the design and on the mutant. A copy of the parser that counted
+  247, 248 and 252 as good pointers failed both runs on that counter. A simulation of the parser alone against the
+  mutant, outside the bench, fed three sets of 4,000 codewords of random packets with a quarter of the pointers at
+  246 to 255, resync and uncorrectable marks and gaps between codewords. The mutant's restart was armed at word 49
+  about 1,100 times in each set, and no output or counter differed.
+* Mutant 91, in the control draw, the router's write position advanced by the pixels of a dropped packet. That
+  position is used only while an accepted packet is routed, and the acceptance loads it on the same edge.
+
+Mutant 3, the frame-start pointer of stream 1 published without its hold, is undecided too. It survives although
+the ``packets`` run sends a one-pixel frame start just before stream 1's frame 4, so that two frame starts come
+within the hold and the second one's skip overflows the buffer. The design holds its write pointer while the second
+frame start waits, so the pixel side stops its clearing at that frame's first word and shows frame 4, and the bench
+requires it. The mutant sends the pointer at once and shows frame 4 too, and the trace comparison finds its reads
+from the line buffer six cycles apart from the design's there, with the same data. The router cannot place two frame
+starts closer than about three link cycles, so a pointer that the mutant replaces is always captured again with the
+later toggle, and no traffic was found that tells the two apart at the ports.
 
 The mutant differs only when a frame start comes within the hold of the one before. It then publishes the later
 pointer up to five link cycles earlier and keeps the write pointer moving meanwhile. The frame between two such
@@ -382,10 +442,7 @@ predict it and the bench cannot require the design's outcome.
 The hold keeps the frame-start pointer stable while the pixel side synchronizes its toggle, so that the capture
 never sees some bits of one pointer and some of the next. In the bench's zero-delay simulation a capture sees either
 the whole old or the whole new pointer, and at pixel clocks of 80 MHz and above each toggle lasts long enough to be
-seen, so the mutant differs from the design only in a hazard that the bench cannot model. After the tests for the
-second review's cases (``startup``, ``config``, ``ahb`` and ``fec_multi`` changed) the draw is the same and catches
-the same 25 of 30.
-The pointer codewords added to ``framing`` and ``packets`` leave the draw and both counts as they were.
+seen, so the mutant differs from the design only in a hazard that the bench cannot model.
 
 Checks on the kit cells
 -----------------------
@@ -459,9 +516,10 @@ design without a mutant, all eleven runs        pass, 50 reads checked per codew
                                                 gate later than 567 pixel cycles after its disable (bound 2,592),
                                                 every decoder gate on its schedule (``fec_single``: 280 codewords
                                                 that load the solver and the Chien stages, 43 that do not)
-mutant 16, ``A_REN`` of bank 0 held high        ``read in the cycle that writes address 0``, in all four runs
+mutant 16, ``A_REN`` of bank 0 held high        ``read in the cycle that writes address 0``, in all four runs of
+                                                the extra bench before ``fec_single`` was added
 mutant 23, pixel clock gate of stream 0 open    ``clock edge while stream 0 is disabled``, 33 pixel cycles after
-                                                reset, in all four runs
+                                                reset, in the same four runs
 no checker bound                                the census fails for the banks and the four stream gates
 bank checker that sees no reads                 ``was written but no read was checked``
 gate checker whose margin outlasts the run      ``was never checked with its stream disabled``

@@ -2,6 +2,10 @@ include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml"]
 name = "cyllene_des_revb"
 design = "design.json"
 
+# every tool's time-out is multiplied by this; a mutant's proof took 66 to 79 s of CPU on this design where it
+# decided (survivors 16, 18 and 23, run by hand without the 20 s limit), and 6 gives it 120 s
+patience = 6
+
 # revision B is the ECO of the routed base, written beside it
 [vars]
 base = "build/flow"
