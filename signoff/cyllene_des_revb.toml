@@ -3,7 +3,8 @@ name = "cyllene_des_revb"
 design = "design.json"
 
 # every tool's time-out is multiplied by this; a mutant's proof took 66 to 79 s of CPU on this design where it
-# decided (survivors 16, 18 and 23, run by hand without the 20 s limit), and 6 gives it 120 s
+# decided (survivors 16, 18 and 23, run by hand without the 20 s limit), and 6 would give it 120 s; the command
+# keeps its 20 s limit on the proofs all the same (signoff/pending, mutant-proofs)
 patience = 6
 
 # revision B is the ECO of the routed base, written beside it
