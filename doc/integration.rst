@@ -8,7 +8,8 @@ base that holds 60 ps and 0.8 ns. Both have the same logic, outline, pins, clock
 can take either without changing its floorplan. The ports and their behaviour are specified in :doc:`interface`.
 
 The figures in this document belong to the layouts of release 1.0, which the fourth whole sign-off runs signed off
-(``runs/signoff/signoff.rst``, commit ``11027a5``), and to ``runs/eco/revision_b.rst`` for revision B's edits. Each
+(``runs/signoff/signoff.rst``, commit ``11027a5``), and to ``runs/eco/revision_b.rst`` for revision B's edits.
+Release 1.0.1 rebuilt the same layouts byte for byte and was signed off by the fifth runs. Each
 table names the script or run that gave it. Where the two revisions differ, both are given.
 
 Outline and pins
@@ -502,8 +503,8 @@ B        fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)   
 
 Chain 4 gives the same largest figures as chain 1, since both shift on ``hclk``, and the chains on ``pix_clk`` agree
 within 2 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models and reads on the
-safe side. The figures come from ``make integration-check`` on the layouts of release 1.0, and the run record is
-``runs/integration/integration_check.rst``.
+safe side. The figures come from ``make integration-check`` on the layouts of release 1.0, and the clean-checkout
+build of release 1.0.1 gave the same. The run record is ``runs/integration/integration_check.rst``.
 
 Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
 the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)

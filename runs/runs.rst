@@ -32,6 +32,9 @@ run NUM_VC change                                stage reached    setup ns    TN
 20  2      clean checkout, extra bench, views    whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 21  2      revision B of run 20                  whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 22  2      release bars on runs 20 and 21        release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+23  2      release 1.0.1, clean checkout         whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+24  2      revision B of run 23                  whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+25  2      release bars on runs 23 and 24        release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -57,5 +60,7 @@ Records:
 - runs 18 and 19: Line-buffer write clock branch, not adopted (``cts/line_buffer_branch.rst``)
 - runs 20 to 22: Fourth whole sign-off runs, both revisions from a clean checkout, and the release bars
   (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
+- runs 23 to 25: Fifth whole sign-off runs, release 1.0.1 from a clean checkout on the layout of runs 20 and 21, and
+  the release bars (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -226,3 +226,73 @@ delay-buffer bank and of a clock gate, which the extra bench catches, and three 
 pointer bound, the clear-request synchronizer's reset and the frame-start hold, ``doc/verification.rst``). The
 release bar for mutants therefore stays open, as ``release-mutants`` in ``signoff/pending``, with 25 of 30 as its
 best figure.
+
+
+Fifth whole runs: release 1.0.1
+===============================
+
+``make signoff`` ran in a fresh clone of commit ``64947d6`` with an empty build folder and ``HOME`` set to an empty
+folder. The RTL, constraints and layout scripts are those of release 1.0, and the synthesized netlist, both routed
+DEFs and netlists and every view came out the same byte for byte as in the build of ``11027a5``; the two GDS files
+differ only in their date stamps, and KLayout finds their cells and shapes identical. Since the fourth runs the
+configurations set ``patience = 6``, the extra bench checks the decoder's six clock gates and runs ``fec_single``
+as well, and ``[[rebuilt]]`` also holds the shift-mode models in ``views/``. The project's checks passed: revision
+B's netlist equal to the base's, the chip-top check of both revisions in the functional mode and, new, in scan shift,
+the scan shift test (8 chains, 6,456 shifts each), the four-state reset check and the unit benches.
+
+::
+
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+
+Both runs wrote the same figures to ``runs/signoff.csv`` as the fourth runs, so the file did not change, and the
+table of the fourth runs holds for these too. The whole ``make signoff`` took 1 hour 53 minutes on 4 threads. The
+longest checks were the DRC deck with its extra rules (2,893 s for the base, 3,320 s for revision B), and the mutant
+check took 625 and 664 s.
+
+In both runs the mutant check caught 27 of 30 and 19 of 20, and left 3, 18, 24 and 91. Every proof ran under
+``prlimit --cpu=20`` (75 command files in ``mutants/proofs`` of the base's run), although the configuration sets
+``patience = 6``, so the survivors' proofs ended without an answer as before. The proofs run by hand without that
+limit, and the comparison of every output and kit-cell pin of the survivors, are in ``doc/verification.rst``
+(Mutants).
+
+The chip-top check of the shift-mode models, model minus flat on the scan ports and ``rst_n`` (bound 800 ps):
+
+::
+
+  base
+  corner           ports  setup ps  setup port  hold ps  hold port
+  slow_1p08V_125C  17     -118      rst_n       -35      scan_in[4]
+  typ_1p20V_25C    17     -90       rst_n       -31      scan_in[4]
+  fast_1p32V_m40C  17     -71       rst_n       -26      scan_in[1]
+  every compared port agrees within its bound
+
+  revision B
+  slow_1p08V_125C  17     -127      rst_n       -35      scan_in[1]
+  typ_1p20V_25C    17     -90       rst_n       -31      scan_in[4]
+  fast_1p32V_m40C  17     -71       rst_n       -26      scan_in[1]
+  every compared port agrees within its bound
+
+Not checked by these runs: the DRC deck's density rules (``density was not checked``), the inside of the kit's
+SRAMs, and the extra bench on the netlists, which the sign-off's netlist simulation does not run.
+
+Release bars of release 1.0.1
+-----------------------------
+
+``make release`` on the same build failed on ``mutants`` alone, as at release 1.0:
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF FAIL cyllene_des (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_revb (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+The survivors at the release are 3, 16, 18, 23 and 24 of the all draw and 91 of the control draw. Each one's
+``proofN.log.cmd`` in ``build/signoff/release/mutants/proofs`` starts the prover under ``prlimit --cpu=20`` and its
+log is empty. ``make mutant-traces MUTANTS_DIR=build/signoff/release/mutants`` on the same build then compared the
+eleven runs of the design's bench without a mutant and with each of the six: no output differs in any of the 66
+pairs of runs, mutant 16 changes the pins of decoder bank 0 in every run, mutant 23 the enable of stream 0's pixel
+clock gate and the B ports of its line buffers in every run, mutant 3 the B ports of stream 1's line buffers in
+``packets``, and 18, 24 and 91 change no pin. The bar stays open as ``release-mutants`` with 25 of 30.

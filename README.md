@@ -10,13 +10,15 @@ revisions: the base and revision B, an ECO of the routed base for tighter hold a
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is made from commit `11027a5`; the commits after it change only documents, run records and the pending
-list. Its figures come from `make signoff` in a clean checkout of that commit, which built both revisions to GDS
-from the RTL (frozen at `d47c3fb`, changed for review findings DR-16 and DR-20 in
-`a3e3c61`, `NUM_VC` = 2), ran the project's own checks and the whole sign-off of each revision, and from `make
-release` on the same build. [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines.
+Release 1.0.1 is made from commit `64947d6`, and the commits after it change only documents and run records. It
+keeps the layout of release 1.0, which commit `11027a5` still builds, and adds the scan-shift timing models with
+their chip-top check, the checks of the decoder's clock gates and the proofs of the surviving mutants. Its figures
+come from `make signoff` in a clean checkout of `64947d6`, which built both revisions to GDS from the RTL (frozen at
+`d47c3fb`, changed for review findings DR-16 and DR-20 in `a3e3c61`, `NUM_VC` = 2), ran the project's own checks and
+the whole sign-off of each revision, and from `make release` on the same build.
+[runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines.
 
 | requirement | target | base | revision B | run |
 |---|---|---|---|---|
@@ -28,7 +30,7 @@ release` on the same build. [runs/signoff/signoff.rst](runs/signoff/signoff.rst)
 | setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | sign-off `slack` |
 | hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | sign-off `slack` |
 | port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | sign-off `sdc`, `clocks` |
-| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating | both modes timed; 8 chains of 828 to 1,012 flops shift clean | chains unchanged | sign-off, `make scan-test` |
+| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | sign-off, `make scan-test`, extra bench |
 | outline (16) | 1.6:1, 52% at the start | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | `flow/frozen_outline.tcl`, sign-off `goals` |
 | layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | sign-off `routing`, `grid` |
 | IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | sign-off `ir` |
@@ -36,45 +38,51 @@ release` on the same build. [runs/signoff/signoff.rst](runs/signoff/signoff.rst)
 | ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
 | DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 99.5% and 98.8% | same bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (25 of 30 by the design's own bench) | same | sign-off `mutants` |
-| hand-off views | models agree with flat timing within 20 ps or 2% of the period | all 410 timed ports agree at three corners; largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps) | all agree; -116 ps on `rst_n`, 38 ps elsewhere | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | sign-off `mutants`, `make mutant-traces` |
+| hand-off views | models agree with flat timing within 20 ps or 2% of the period | functional: all 410 timed ports agree at three corners, largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, largest -35 ps on the scan ports and -118 ps on `rst_n` (bound 800 ps) | functional -116 ps on `rst_n`, 38 ps elsewhere; shift -35 ps, -127 ps on `rst_n` | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
 | power | at the workload | 64.1 mW | 64.1 mW | sign-off `power` |
 
 ## What is closed and what is open
 
-Both revisions are **signed off**. One `make signoff` in a clean checkout of `11027a5` gave
+Both revisions are **signed off**. One `make signoff` in a clean checkout of `64947d6` gave
 `SIGNOFF PASS cyllene_des: 30 passed` and `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included),
 and the project's own checks passed with it: revision B's netlist proved equal to the base's, the chip-top check of
-the views of both revisions, the scan shift test, the four-state reset check and the unit benches.
+the views of both revisions in the functional mode and in scan shift, the scan shift test, the four-state reset
+check and the unit benches.
 
 The release bars are **not met**. `make release` on the same build gave SIGNOFF FAIL on both revisions for `mutants`
-alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of 30 mutants
-of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to the
-delay-buffer banks and the stream clock gates, and it catches two more: a bank read enable held high and a stream's
-pixel clock gate held open, which change only the pins of those kit cells. The design's bench may not reach inside
-the design, and the other three survivors (the pointer bound, the clear-request synchronizer's reset and the
-frame-start hold) change nothing at the ports: the pointer tests added to two runs pass on that mutant, and for the
-other two the reasoning is written out ([doc/verification.rst](doc/verification.rst), Mutants). This stays in `signoff/pending` as `release-mutants`, with
-the best figure 25 of 30, after four rounds of better tests.
+alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of 30
+mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to
+the delay-buffer banks and the clock gates, and it catches two more (27 of 30). The sign-off's proofs of the
+survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise, so they end without
+an answer; run by hand without the limit they find mutants 16, 18 and 23 different from the design, and leave 3, 24
+and 91 undecided after 19 to 38 minutes of CPU time. `make mutant-traces` compares every output and every SRAM and clock-gate
+pin of the eleven bench runs: no output differs for any survivor, and 16 and 23 change only the pins of a
+delay-buffer bank and a clock gate, which the design's bench may not reach. This stays in `signoff/pending` as
+`release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
+command ([doc/verification.rst](doc/verification.rst), Mutants).
 
 Also open, and written down where they apply:
 
 - The sign-off's DRC leaves out the density rules, and the block has no metal fill. The integration notes give the
   density that the chip top's fill must add over the block ([doc/integration.rst](doc/integration.rst)).
-- The timing models cover the functional mode only. Scan shift at the chip top, the crossings' bounds and the paths
-  inside the block need flat timing with the netlist and SPEF. The SPEF of each corner is one nominal extraction with
-  the capacitance scaled as the sign-off's corners are.
+- The SPEF of each corner is one nominal extraction with the capacitance scaled as the sign-off's corners are. The
+  crossings' bounds and the paths inside the block need flat timing with the netlist and SPEF.
 - Revision B's worst hold (+0.010 ns at 60 ps) is on a decoder bank input that its ECO buffers for the 0.8 ns
   transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
   revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
 - The extra bench is not run on the netlists by the sign-off; it was run by hand on both netlists and passed.
 
 Closed: the specification, interface and review table (all twenty findings closed by their runs), the reference
-model, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20), the bench and its extra bench,
-constraints of both modes and of revision B, synthesis and equivalence, the layout from floorplan to GDS, revision
-B's ECO with its record, repeatability and equivalence to the base, the hand-off views of both revisions with their
-committed abstracts and models, the chip-top check, the integration notes, the scan shift test and the four-state
-reset check.
+model, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20), the bench and its extra bench with the
+checks of every stream and decoder clock gate, constraints of both modes and of revision B, synthesis and
+equivalence, the layout from floorplan to GDS, revision B's ECO with its record, repeatability and equivalence to
+the base, the hand-off views of both revisions with timing models of both modes and their committed copies, the
+chip-top check in both modes, the integration notes, the scan shift test and the four-state reset check.
+
+Release 1.0 is commit `11027a5`, with the same layout and figures but without the shift-mode models and the decoder
+gate checks. A checkout of that commit builds it with `make signoff`, as runs 20 to 22 of
+[runs/runs.rst](runs/runs.rst) did.
 
 ## Using the repository
 
@@ -86,9 +94,10 @@ reset check.
 | `make eco` | revision B, the ECO of the routed base, in `build/flow/revision_b` |
 | `make eco-equiv` | proves revision B's final netlist equal to the base's |
 | `make eco-worst` | setup and hold per clock and the worst transitions of both revisions, with the sign-off's functional constraints |
-| `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty and SPEF per corner, netlist, SDC and GDS |
-| `make committed-views` | copies the LEF and Liberty of both revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
-| `make integration-check` | times a small chip top with the models and flat, per port and corner, and compares the LEF with the routed DEF (`make integration-faults` shows both checks failing on damaged copies) |
+| `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty of both modes and SPEF per corner, netlist, SDC of both modes and GDS |
+| `make committed-views` | copies the LEF and the Liberty models of both modes and revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
+| `make integration-check` | times a small chip top with the models and flat, per port, corner and mode, and compares the LEF with the routed DEF (`make integration-faults` shows the checks failing on damaged copies) |
+| `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one) |
 | `make signoff` | both layouts from a clean checkout, the views, the project's own checks and the whole sign-off of each revision, recorded in `runs/signoff.csv` |
 | `make release` | the release bars of both revisions on the same build |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
