@@ -338,7 +338,7 @@ The sign-off command replaces a survivor that a proof shows to change no output,
 without an answer as a survivor. On this design every survivor's proof ends without an answer inside the command,
 because each proof runs under a CPU limit of 20 s (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``) and
 its log stays empty. The survivors' proof inputs were kept while the command ran and each proof was run by hand with
-the same prover command and no limit, one at a time on an otherwise shared machine:
+the same prover command and no limit, six at once beside other work on the machine:
 
 ======= ======================================================== ========== ==========================================
 mutant  change                                                   CPU time   outcome
