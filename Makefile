@@ -1,6 +1,8 @@
 PYTHON ?= python3
 BUILD := build
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines', [])))")
 SIGNOFF_CONFIG := signoff/cyllene_des.toml
 
 # a kept build folder is judged by the content of the sources, so that a new
@@ -66,6 +68,16 @@ committed-views: views
 	mkdir -p views/base views/revision_b
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
+
+# the 6.25 Gb/s grade: the same rules on the grade's design JSON, constraints and
+# sign-off configuration, in a build folder of its own (make grade-place,
+# grade-finish, ...)
+GRADE_BUILD := $(BUILD)/6g25
+GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
+  SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml
+
+grade-%:
+	$(MAKE) $* $(GRADE_VARS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,5 +1,9 @@
 # clocks
-create_clock -name link_clk -period 8.51 [get_ports link_clk]
+# the link period is the block's unless a speed grade's constraints set it before sourcing these
+if {![info exists link_period_ns]} {
+  set link_period_ns 8.51
+}
+create_clock -name link_clk -period $link_period_ns [get_ports link_clk]
 create_clock -name pix_clk -period 10.0 [get_ports pix_clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
@@ -64,7 +68,7 @@ source [file join [file dirname [info script]] scan_ports.sdc]
 # asynchronous reset
 # rst_n asserts at any time and reaches only the reset synchronizers, which release it per domain,
 # so it is bounded by the shortest period of those domains and has no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $link_period_ns -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
