@@ -30,6 +30,9 @@ set_dont_use {
 }
 
 set files [split [string trim [read [open [dict get $options files]]]] "\n"]
+foreach define [dict get $options defines] {
+  read_rtl -define $define
+}
 read_rtl -top cyllene_des -parameter NUM_VC=[dict get $options num_vc] {*}$files
 
 # registers pair by name with the rtl for the equivalence and netlist checks

@@ -7,7 +7,10 @@ VIEWER_EXE ?= openroad
 
 BUILD ?= build
 PYTHON ?= python3
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines', [])))")
+SDC_FUNC ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/cyllene_des.toml
 
 NUM_VC ?= 2
@@ -27,12 +30,12 @@ $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
 	@echo "NUM_VC=$(NUM_VC)" | cmp -s - $@ || echo "NUM_VC=$(NUM_VC)" > $@
 
-$(SYNTH_DIR)/cyllene_des.v: $(SYNTH_DIR)/parameters design.json tools/synth.tcl constraints/func.sdc \
-  constraints/crossings.sdc constraints/scan_ports.sdc $(RTL_FILES)
+$(SYNTH_DIR)/cyllene_des.v: $(SYNTH_DIR)/parameters $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) constraints/func.sdc \
+  constraints/crossings.sdc constraints/scan_ports.sdc $(SDC_EXTRA) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
-	$(GATESYN) tools/synth.tcl files $(SYNTH_DIR)/files.f sdc constraints/func.sdc num_vc $(NUM_VC) \
-	  threads $(SYNTH_THREADS) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl files $(SYNTH_DIR)/files.f sdc $(SDC_FUNC) num_vc $(NUM_VC) \
+	  defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep 'no register matches' $(SYNTH_DIR)/synth.log
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
