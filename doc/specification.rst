@@ -509,3 +509,52 @@ the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computed fr
 utilization, which ``flow/frozen_outline.tcl`` keeps. Two changes followed for review findings DR-16 and DR-20, each
 named in its commit. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
 commit message.
+
+Speed grade 6.25 Gb/s
+=====================
+
+Paced traffic and clock tracking
+--------------------------------
+
+At 156.25 MHz a frame still carries 245 packet bytes in 51 link cycles, 751 MB/s, so a line slot of the reset timing
+(22.2 us) holds 16,680 bytes, of which both streams' line takes 11,640. A source that sends each line back to back
+from the start of its slot, as the block's source does, leaves the master stream's buffer without new pixels for
+about 6.7 us of every line, and the occupancy then leaves the quarter-buffer bound. The grade's source therefore
+spreads each line's packets over its slot.
+
+Line slot n begins at byte S(n) = ceil(n x L) of the packet stream, counted from the end of the lead-in, where L is
+the slot length in bytes: the source's line time times 245 bytes per 51 link cycles, as for the block. A video packet
+whose first pixel is pixel p of its line has the spread start S(n) + ceil(p x L / h_active). The source sends a
+line's packets in the order of their spread starts, the stream with the lower number first where two are equal.
+Each packet starts at its spread start or, while the packet before it is still on the link, right after that
+packet. Idle packets fill the bytes in between, and since the shortest idle packet has 6 bytes, a packet can start
+up to five bytes after its spread start. The last packet of a line ends inside its slot.
+
+The even spread of a stream at byte x of slot n is 3 x h_active x (x - S(n)) / L pixel bytes. At every byte of the
+slot, the pixel bytes that the source has sent of each stream's current line may exceed the even spread by at most
+1,020 bytes, the pixels of one 340-pixel packet (127.5 words). A source that keeps to the rule above stays inside
+this bound, because no packet starts before the even spread has reached its first pixel, and its largest run-ahead
+at the reset timing is 626 bytes. A source may send packets earlier than their spread starts as long as it keeps to
+the bound. A packet that waits for the other stream's packet lags the even spread by up to 338 bytes at the reset
+timing.
+
+The reference model runs the closed loop at the grade's link rate and with the block's 72 link cycles from a link
+word to the packer. With sampling at the first active pixel of each active line, the results of
+``python3 model/track_results.py`` are:
+
+============================ ====== ======================== ================= ======== ===============
+run                          offset worst deviation (pixels) min / max (words) settling under/overflows
+============================ ====== ======================== ================= ======== ===============
+back to back                 +500   421                      128 / 414         4.3 ms   0
+back to back                 -500   411                      123 / 410         4.0 ms   0
+paced                        +500   187                      196 / 326         4.4 ms   0
+paced                        -500   173                      192 / 321         4.0 ms   0
+paced, 1,140 bytes early     +500   275                      153 / 326         4.2 ms   0
+paced, 1,140 bytes early     -500   288                      148 / 321         4.0 ms   0
+============================ ====== ======================== ================= ======== ===============
+
+Back-to-back traffic misses the requirement's 341 pixels, by up to 421 pixels above the midpoint and 355 pixels
+below it. Paced traffic keeps the occupancy within 187 pixels of the midpoint, and the run whose packets start 1,140
+bytes before their spread starts, which brings stream 0 to 1,019 bytes of run-ahead, stays within 288 pixels. No run
+under- or overflows. Sampling at HS on every line also leaves the bound at this rate (355 pixels with paced traffic
+at +500 ppm). The record of these runs is in ``runs/clock_tracking``.

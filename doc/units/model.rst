@@ -266,12 +266,15 @@ Closed-loop model
 ``occupancy.run_loop`` runs the source, both streams, the PI loop on stream 0 and the PLL over whole frames. The
 source starts each line at the beginning of its line slot, at its own pixel rate with the given offset, and sends
 both streams' packets interleaved at the link's rate of 245 packet bytes per 51 cycles, with the marker and pointer
-positions exact. Bytes reach the packer 72 link cycles after their link word. A pixel counts as written when its
-third byte has arrived, and the write pointer crosses with a delay of three pixel cycles. Each panel aligns when its
-stream reaches 256 words after the first frame start, then reads one pixel per cycle of its own timing. The PLL
-follows each new FFW at once, since it settles within microseconds. Occupancy is evaluated every four pixel cycles,
-so an extreme can be missed by up to two words. The model does not follow the unpacker's prefetch, which shifts the
-occupancy by a word or two.
+positions exact. A line's packets follow each other from the start of the slot, or, with ``spread``, they are spread
+over the slot by the rule of the specification's section on the speed grade (``source.line_schedule``), which
+``Source`` follows byte for byte. The level (``source.BLOCK`` or ``source.GRADE_6G25``) gives the link rate and the
+pipeline cycles, and bytes reach the packer that many link cycles after their link word (72 at both levels). A pixel
+counts as written when its third byte has arrived, and the write pointer crosses with a delay of three pixel cycles.
+Each panel aligns when its stream reaches 256 words after the first frame start, then reads one pixel per cycle of
+its own timing. The PLL follows each new FFW at once, since it settles within microseconds. Occupancy is evaluated
+every four pixel cycles, so an extreme can be missed by up to two words. The model does not follow the unpacker's
+prefetch, which shifts the occupancy by a word or two.
 
 Results
 -------
@@ -282,17 +285,20 @@ root, which takes about two minutes.
 Tests
 =====
 
-``python3 -m pytest -q tests/model`` runs the tests in about 25 s. They cover the field and the code against
+``python3 -m pytest -q tests/model`` runs the tests in about 40 s. They cover the field and the code against
 independent references, every single-symbol error (all 250 positions with all 255 values), every pair of positions
 with random values, the share of miscorrected three-error patterns against an independent Berlekamp-Massey decoder,
 every single wire bit error in a codeword, the scrambler and descrambler against bit-serial references, the CRC check
 values, the framer's lock and unlock sequences, a single bit error in a marker, the parser's pointer and header
 rules, the codewords that the parser skips after a resync and after an uncorrectable codeword, every router rule,
-the line buffer, the panel signals, the PI loop equations and the closed loop at +500 and -500 ppm. A test marked as
-an expected failure shows that the sampling rule of the specification does not meet the occupancy requirement.
+the line buffer, the panel signals, the PI loop equations and the closed loop at +500 and -500 ppm. For the speed
+grade they cover the link rate and pipeline cycles of each level, the spread starts and the run-ahead bound, the
+agreement of ``Source`` and the closed-loop model on packet positions, and the grade's closed loop with paced traffic.
+Two tests marked as expected failures show that the first sampling rule of the specification, and back-to-back
+traffic at the grade's link rate, do not meet the occupancy requirement.
 
 Each test file was also run against copies of the model with one deliberate fault each (a wrong field polynomial,
 tap, CRC polynomial or initial value, symbol numbering, shortening range, lock or unlock count, pointer range,
 length limit, router rule, fill phase, loop shift or saturation, counter order, the plan's loop gains, a flag for
-the codeword before a missed marker, and a parsed codeword after an uncorrectable one), and every such copy
-failed.
+the codeword before a missed marker, a parsed codeword after an uncorrectable one, spread starts at the slot start
+and a fixed pipeline of 72 cycles), and every such copy failed.

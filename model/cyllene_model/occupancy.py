@@ -7,11 +7,9 @@ from . import pll
 from .clock_tracking import MIDPOINT, ClockTracker, TrackConfig
 from .linebuffer import RING_WORDS
 from .packets import CRC_BYTES, HEADER_BYTES, POSITION_BYTES
-from .source import LINK_HZ, PACKET_BYTES_PER_CODEWORD, WORDS_PER_FRAME, split_line
+from .source import BLOCK, PACKET_BYTES_PER_CODEWORD, WORDS_PER_FRAME, line_schedule, split_line
 from .timing import PanelTiming
 
-# link cycles from a byte's link word to its pixel in the packer: decoder 63, descrambler, parser, router, packer
-PIPELINE_CYCLES = 72
 # write pointer synchronizer, in pixel cycles
 SYNC_CYCLES = 3
 # occupancy is evaluated every GRID pixel cycles between the line samples
@@ -27,6 +25,8 @@ class LoopRun:
     ppm: float
     frames: int
     sampling: str
+    level: str
+    spread: bool
     sample_time: np.ndarray
     sample_occupancy: np.ndarray
     sample_ffw: np.ndarray
@@ -39,6 +39,7 @@ class LoopRun:
     final_ffw_ppm: float = 0.0
     settle_time: float = math.nan
     settle_frames: float = math.nan
+    run_ahead: list = field(default_factory=list)
 
     @property
     def worst_words(self):
@@ -54,31 +55,52 @@ class Traffic:
     timing: PanelTiming
     ppm: float
     pixel_hz: float
-    link_hz: float = LINK_HZ
+    link_hz: float = BLOCK.link_hz
+    pipeline_cycles: int = BLOCK.pipeline_cycles
     lead_in_bytes: int = 4 * PACKET_BYTES_PER_CODEWORD
     link_start: float = 0.0
     streams: int = 2
+    spread: bool = False
+    lead_bytes: int = 0
     packet_offsets: list = field(default_factory=list)
 
     def __post_init__(self):
         line_seconds = self.timing.h_total / (self.pixel_hz * (1 + self.ppm * 1e-6))
         self.line_bytes = line_seconds * self.link_hz * PACKET_BYTES_PER_CODEWORD / WORDS_PER_FRAME
-        pieces = split_line(self.timing.h_active)
-        offsets = [[] for _ in range(self.streams)]
-        position = 0
-        for _, size in pieces:
+        overhead = HEADER_BYTES + POSITION_BYTES + CRC_BYTES
+        items = []
+        for first, size in split_line(self.timing.h_active):
             for stream in range(self.streams):
-                offsets[stream].append((position + HEADER_BYTES + POSITION_BYTES, 3 * size))
-                position += HEADER_BYTES + POSITION_BYTES + 3 * size + CRC_BYTES
+                items.append((stream, first, size))
+        order, starts = line_schedule([(first, overhead + 3 * size) for _, first, size in items], self.timing.h_active,
+                                      self.line_bytes, self.spread, self.lead_bytes)
+        offsets = [[] for _ in range(self.streams)]
+        for index, start in zip(order, starts):
+            stream, first, size = items[index]
+            offsets[stream].append((start + HEADER_BYTES + POSITION_BYTES, 3 * size))
         self.packet_offsets = offsets
-        self.line_length = position
+        self.line_length = starts[-1] + overhead + 3 * items[order[-1]][2]
+
+    def run_ahead(self):
+        """Per stream, the largest run-ahead and lag in bytes against an even spread of the line over its slot."""
+        rate = 3 * self.timing.h_active / self.line_bytes
+        result = []
+        for offsets in self.packet_offsets:
+            sent = 0
+            ahead = behind = 0.0
+            for offset, size in offsets:
+                behind = max(behind, rate * offset - sent)
+                sent += size
+                ahead = max(ahead, sent - rate * (offset + size))
+            result.append((ahead, behind))
+        return result
 
     def slot_start(self, slot):
         return self.lead_in_bytes + np.ceil(np.asarray(slot) * self.line_bytes).astype(np.int64)
 
     def delivered_bytes(self, time):
         """Packet bytes that have reached the packer by each time."""
-        cycle = np.floor((time - self.link_start) * self.link_hz).astype(np.int64) - PIPELINE_CYCLES
+        cycle = np.floor((time - self.link_start) * self.link_hz).astype(np.int64) - self.pipeline_cycles
         cycle = np.maximum(cycle, 0)
         codeword, word = np.divmod(cycle, WORDS_PER_FRAME)
         # word 0 of a frame is the marker and data byte 0 the pointer
@@ -128,15 +150,18 @@ SAMPLING = {
 }
 
 
-def run_loop(ppm, frames, config=None, timing=None, seed=0, streams=2, sampling="active_line_start", grid_step=GRID):
-    """Closed loop over whole frames: source with a ppm offset, both streams, PI loop on stream 0, PLL."""
+def run_loop(ppm, frames, config=None, timing=None, seed=0, streams=2, sampling="active_line_start", grid_step=GRID,
+             level=BLOCK, spread=False, lead_bytes=0):
+    """Closed loop over whole frames: source with a ppm offset, both streams, PI loop on stream 0, PLL. The link
+    runs at the level's rate and pipeline, and the source sends each line back to back or spread over its slot."""
     sample_point, active_only = SAMPLING[sampling]
     timing = timing or PanelTiming()
     config = config or TrackConfig(enable=True)
     rng = np.random.default_rng(seed)
     nominal_hz = pll.frequency(config.nominal)
-    traffic = Traffic(timing, ppm, nominal_hz, link_start=rng.uniform(0, timing.v_total * timing.h_total / nominal_hz),
-                      streams=streams)
+    traffic = Traffic(timing, ppm, nominal_hz, link_hz=level.link_hz, pipeline_cycles=level.pipeline_cycles,
+                      link_start=rng.uniform(0, timing.v_total * timing.h_total / nominal_hz), streams=streams,
+                      spread=spread, lead_bytes=lead_bytes)
     tracker = ClockTracker(config)
     frame_bytes = 3 * timing.h_active * timing.v_active
 
@@ -204,8 +229,9 @@ def run_loop(ppm, frames, config=None, timing=None, seed=0, streams=2, sampling=
         previous = sample_cycle
 
     align_time = clock_start + master.align_cycle / nominal_hz
-    run = LoopRun(ppm, frames, sampling, sample_time - align_time, sample_occupancy, sample_ffw, line_min, line_max,
-                  stream_min, stream_max, underflows, overflows)
+    run = LoopRun(ppm, frames, sampling, level.name, spread, sample_time - align_time, sample_occupancy, sample_ffw,
+                  line_min, line_max, stream_min, stream_max, underflows, overflows)
+    run.run_ahead = traffic.run_ahead()
     run.final_ffw_ppm = (pll.frequency(int(sample_ffw[-timing.v_total:].mean())) / nominal_hz - 1) * 1e6
     active = (np.arange(line_total) % timing.v_total) < timing.v_active
     outside = np.nonzero(active & (np.abs(sample_occupancy - MIDPOINT) > SETTLE_WORDS))[0]

@@ -11,11 +11,28 @@ from .parser import POINTER_NONE
 from .scrambler import Scrambler
 from .timing import PanelTiming
 
-LINK_HZ = 117.5e6
 PACKET_BYTES_PER_CODEWORD = 245
 WORDS_PER_FRAME = 51
 NOMINAL_PIXEL_HZ = 93.6e6
 SCRAMBLER_SEED = 0x2D5A3C96E1F0B47
+
+
+@dataclass(frozen=True)
+class LinkLevel:
+    """A level's link clock, and the link cycles from a byte's link word to its pixel in the packer (decoder 63,
+    descrambler, parser, router, packer)."""
+
+    name: str
+    link_hz: float
+    pipeline_cycles: int
+
+
+BLOCK = LinkLevel("cyllene_des", 117.5e6, 72)
+GRADE_6G25 = LinkLevel("cyllene_des_6g25", 156.25e6, 72)
+LINK_HZ = BLOCK.link_hz
+
+# the largest pixel bytes of one video packet, the bound on a paced source's run-ahead
+RUN_AHEAD_BYTES = 3 * MAX_PIXELS
 
 
 class CapacityError(Exception):
@@ -62,6 +79,40 @@ def idle_fill(gap):
     return packets
 
 
+def spread_start(first_pixel, h_active, line_bytes, lead_bytes=0):
+    """Byte of the line slot at which an even spread of the line's pixels over the slot reaches first_pixel."""
+    return max(0, math.ceil(first_pixel * line_bytes / h_active) - lead_bytes)
+
+
+def idle_bytes(gap):
+    return sum(p.length for p in idle_fill(gap))
+
+
+def line_schedule(items, h_active, line_bytes, spread, lead_bytes=0, free=0):
+    """Start bytes, from the slot start, of a line's video packets given as (first pixel, length) in sending order.
+
+    Back to back, each packet follows the one before it. Spread, the packets go in order of their spread start, the
+    earlier stream first where two are equal, and each starts at its spread start or, while the link still carries
+    the packet before it, right after that one; idle packets fill the bytes between. free is the first byte after
+    the slot start that the link has not used. Returns (order, starts) with starts in sending order.
+    """
+    if not spread:
+        order = list(range(len(items)))
+        targets = [0] * len(items)
+    else:
+        targets = [spread_start(first, h_active, line_bytes, lead_bytes) for first, _ in items]
+        order = sorted(range(len(items)), key=lambda index: targets[index])
+    starts = []
+    position = free
+    for index in order:
+        gap = targets[index] - position
+        if gap > 0:
+            position += idle_bytes(gap)
+        starts.append(position)
+        position += items[index][1]
+    return order, starts
+
+
 @dataclass
 class StreamSpec:
     vc: int
@@ -80,6 +131,8 @@ class Source:
     paced: bool = True
     tail_lines: int = None
     max_pixels: int = MAX_PIXELS
+    spread: bool = False
+    lead_bytes: int = 0
 
     @property
     def line_bytes(self):
@@ -94,8 +147,11 @@ class Source:
 
         packets = idle_fill(self.lead_in_bytes)
         position = sum(p.length for p in packets)
+        self.ahead = [0] * (1 + max((spec.stream for spec in self.streams), default=0))
+        self.behind = list(self.ahead)
         for slot in range(slots):
             frame, line = divmod(slot, self.timing.v_total)
+            start = position
             if self.paced:
                 start = self.lead_in_bytes + math.ceil(slot * self.line_bytes)
                 if position >= start + OVERHEAD:
@@ -109,12 +165,35 @@ class Source:
             for spec, frames in zip(self.streams, images):
                 if frame < len(frames):
                     per_stream.append(line_packets(spec.vc, spec.stream, frames[frame], line, self.max_pixels))
+            line_list = []
             for index in range(max((len(p) for p in per_stream), default=0)):
                 for stream_packets in per_stream:
                     if index < len(stream_packets):
-                        packets.append(stream_packets[index])
-                        position += stream_packets[index].length
+                        line_list.append(stream_packets[index])
+            items = [(p.pixel, p.length) for p in line_list]
+            order, starts = line_schedule(items, self.timing.h_active, self.line_bytes, self.spread and self.paced,
+                                          self.lead_bytes, position - start)
+            for index, offset in zip(order, starts):
+                filler = idle_fill(start + offset - position)
+                packets.extend(filler)
+                position += sum(p.length for p in filler)
+                packet = line_list[index]
+                self._measure(packet, position - start)
+                packets.append(packet)
+                position += packet.length
         return packets
+
+    def _measure(self, packet, offset):
+        """Largest run-ahead and lag of the packet's stream against an even spread of its line over the slot."""
+        rate = 3 * self.timing.h_active / self.line_bytes
+        first = 3 * packet.pixel
+        size = len(packet.payload) - 4
+        # lag just before the first pixel byte, run-ahead just after the last one
+        behind = rate * (offset + 8) - first
+        ahead = first + size - rate * (offset + 8 + size)
+        stream = packet.stream
+        self.ahead[stream] = max(self.ahead[stream], ahead)
+        self.behind[stream] = max(self.behind[stream], behind)
 
 
 @dataclass

@@ -101,6 +101,7 @@ gate checks. A checkout of that commit builds it with `make signoff`, as runs 20
 | `make signoff` | both layouts from a clean checkout, the views, the project's own checks and the whole sign-off of each revision, recorded in `runs/signoff.csv` |
 | `make release` | the release bars of both revisions on the same build |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
+| `python3 model/gen_cases.py --grade 6g25` | regenerates the 6.25 Gb/s grade's vectors in `tests/cases/*_6g25` |
 | `python3 model/track_results.py` | regenerates the clock-tracking results in `runs/clock_tracking` |
 
 `build/` may be a link to a larger disk. The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the layout platform in
