@@ -16,11 +16,13 @@ include eco/eco.mk
 include tools/eco_equiv.mk
 include tests/integration/integration.mk
 include tests/mutants/mutants.mk
+include tests/grade/grade.mk
 
-.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views clean
+.PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
+  grade-layout clean
 
-ci: model-test lint unit-benches bench synth early eqcheck place check-floorplan early-place eqcheck-place \
-  scan-test x-check
+ci: model-test lint unit-benches bench synth base-netlist-check early eqcheck place check-floorplan \
+  early-place eqcheck-place scan-test x-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -47,16 +49,21 @@ eqcheck-place: place
 # other, with the project's own checks beside them
 SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 
-signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches
+SIGNOFF_CONFIG_GRADE := signoff/cyllene_des_6g25.toml
+
+signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
+  grade-layout grade-pin-check grade-block-cases
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --record --out $(BUILD)/signoff/revision_b; revision_b=$$?; \
-	  test $$base -eq 0 -a $$revision_b -eq 0
+	  signoff run $(SIGNOFF_CONFIG_GRADE) --record --out $(BUILD)/signoff/grade_6g25; grade=$$?; \
+	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0
 
 # the release bars of both revisions, after make signoff on the same build
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --release --out $(BUILD)/signoff/release_b; revision_b=$$?; \
-	  test $$base -eq 0 -a $$revision_b -eq 0
+	  signoff run $(SIGNOFF_CONFIG_GRADE) --release --out $(BUILD)/signoff/release_6g25; grade=$$?; \
+	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0
 
 # the abstracts and timing models of both modes that the repository keeps for
 # the chip top, refreshed from the views just built; sign-off compares them
@@ -69,15 +76,28 @@ committed-views: views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
 
+committed-grade-views:
+	$(MAKE) layout-views $(GRADE_VARS)
+	mkdir -p views/grade_6g25
+	cp $(addprefix $(GRADE_BUILD)/flow/views/,$(COMMITTED_VIEWS)) views/grade_6g25/
+
 # the 6.25 Gb/s grade: the same rules on the grade's design JSON, constraints and
 # sign-off configuration, in a build folder of its own (make grade-place,
-# grade-finish, ...)
+# grade-finish, ...); the folders are given whole, since the layout rules
+# export theirs
 GRADE_BUILD := $(BUILD)/6g25
-GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
-  SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml
+GRADE_VARS := BUILD=$(GRADE_BUILD) RESULTS=$(GRADE_BUILD)/flow NETLIST=$(GRADE_BUILD)/syn/cyllene_des.v \
+  DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
+  SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml \
+  SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 SHARED_BRANCH_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist GRT_PIN_RESERVE=0.2 \
+  INTEGRATION_CONFIG="signoff/cyllene_des_6g25.limits.toml signoff/cyllene_des.common.toml"
 
 grade-%:
 	$(MAKE) $* $(GRADE_VARS)
+
+# the grade's layout, views and own checks, which make signoff runs
+grade-layout:
+	$(MAKE) finish layout-views integration-check-base scan-test x-check $(GRADE_VARS)
 
 clean:
 	rm -rf $(BUILD)/*

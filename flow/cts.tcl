@@ -143,6 +143,35 @@ foreach clock [all_clocks] {
   set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
   set candidates($name) [upright_tree_nets $root $leaf_size]
 }
+proc drop_leaf {net} {
+  if {[loads_of $net] == 0} {
+    set leaf [[driver_of $net] getInst]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+
+# the clock pins of the macros that make lists (by master) take a branch that
+# another of them already has, where its last buffer is near, so that pins
+# facing each other across a channel are fed by one wire
+set share_masters $::env(SHARED_BRANCH_MACROS)
+set share_reach 100.0
+set shared_branches {}
+proc shared_branch {clock master x y} {
+  global share_masters share_reach shared_branches dbu
+  if {[lsearch -exact $share_masters $master] < 0} {
+    return NULL
+  }
+  foreach branch $shared_branches {
+    lassign $branch branch_clock net
+    lassign [[driver_of $net] getAvgXY] placed driver_x driver_y
+    if {$branch_clock eq $clock && (abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) <= $share_reach} {
+      return $net
+    }
+  }
+  return NULL
+}
+
 set index 0
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"]] {
   set clocks [get_property $pin clocks]
@@ -154,6 +183,17 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"]] {
   set tree_net [$iterm getNet]
   set tree_lead [expr {$mean($clock) - [early_arrival [get_full_name $pin]]}]
   lassign [$iterm getAvgXY] placed pin_x pin_y
+  set master [[[$iterm getInst] getMaster] getName]
+  set branch [shared_branch $clock $master $pin_x $pin_y]
+  if {$branch ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $branch
+    drop_leaf $tree_net
+    estimate_parasitics -placement
+    puts [format "%s shares %s, %.3f ns before the register mean at the fast corner" [get_full_name $pin] \
+      [$branch getName] [expr {$mean($clock) - [early_arrival [get_full_name $pin]]}]]
+    continue
+  }
   # a net that no clock reaches reads an arrival of -inf
   set early {}
   foreach candidate $candidates($clock) {
@@ -186,10 +226,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"]] {
   }
   add_branch $iterm $net $gap macro_clock_$index
   incr index
-  if {[loads_of $tree_net] == 0} {
-    set leaf [[driver_of $tree_net] getInst]
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $tree_net
+  drop_leaf $tree_net
+  if {[lsearch -exact $share_masters $master] >= 0} {
+    lappend shared_branches [list $clock [$iterm getNet]]
   }
   puts [format "%s from %s, %.0f um away, %.3f ns before the register mean at the fast corner" \
     [get_full_name $pin] [$net getName] $gap $lead]
@@ -208,11 +247,12 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair to the margins of the second revision: signal transitions near
-# 0.8 ns, and hold with room for the 20 ps more uncertainty
-set slew_margin 35
+# repair to the margins that make gives (for the block those of the second
+# revision: signal transitions near 0.8 ns, and hold with room for the 20 ps
+# more uncertainty)
+set slew_margin $::env(SLEW_MARGIN)
 set setup_margin 0.1
-set hold_margin 0.025
+set hold_margin $::env(HOLD_MARGIN)
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin

@@ -44,8 +44,22 @@ MACRO_COUNT ?= 7
 # placement
 PLACE_DENSITY ?= 0.60
 
+# macros whose clock pins may share an early branch of the tree (cts.tcl)
+SHARED_BRANCH_MACROS ?=
+
+# share of Metal2 and Metal3 that global routing keeps back for pin access
+GRT_PIN_RESERVE ?= 0.3
+
+# repair margins: the block's leave room for the second revision's 0.8 ns
+# transition and 60 ps hold uncertainty; a level whose constraints already
+# hold those limits needs only the margin for the sign-off's lighter wires
+SLEW_MARGIN ?= 35
+HOLD_MARGIN ?= 0.025
+ROUTE_HOLD_MARGIN ?= 0.045
+
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
+export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SHARED_BRANCH_MACROS GRT_PIN_RESERVE
 
 # one database a stage, each read by the next; a DEF beside each for pictures
 # and sign-off
@@ -64,7 +78,7 @@ GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
 
-.PHONY: outline-now floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate views clean-flow
+.PHONY: outline-now floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate layout-views views clean-flow
 
 # the outline was computed at the RTL freeze and is kept since; outline-now
 # gives the one that the present netlist would have, for comparison
@@ -237,9 +251,11 @@ $(call timing_view,$(1),$(3),$(CORNER_FAST),$(FAST_LIBS),,shift_)
 $(call layout_views,$(1),$(2),$(3))
 endef
 
-$(eval $(call all_views,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB)))
+$(eval $(call all_views,$(VIEWS_DIR),$(RESULTS),$(FINISH_DB),$(SDC_EXTRA)))
 
-views: $(call block_views,$(VIEWS_DIR))
+# the views of this layout alone; make views adds revision B's
+layout-views: $(call block_views,$(VIEWS_DIR))
+views: layout-views
 
 # the sign-off's early checks on the placed layout, whose chains are stitched
 early-place: $(PLACE_DB)
@@ -247,3 +263,36 @@ early-place: $(PLACE_DB)
 
 clean-flow:
 	rm -rf $(RESULTS)
+
+# the worst path of each unit on one clock at the slow corner, at placement
+# (ideal clocks) and on the extracted layout
+UNIT_CLOCK ?= link_clk
+UNIT_MARGIN ?= 0.45
+define unit_paths
+$(RESULTS)/reports/$(1)_units.rpt: $(RESULTS)/$(1).odb flow/unit_paths.tcl $(SDC_FUNC)
+	REPORT_DB=$$< PARASITICS=$(2) REPORT=$$@ REPORT_CLOCK=$(UNIT_CLOCK) REPORT_MARGIN=$(UNIT_MARGIN) \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/$(1)_units.log flow/unit_paths.tcl > /dev/null \
+	  || { tail -20 $(RESULTS)/$(1)_units.log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call unit_paths,4_3_place,placement))
+$(eval $(call unit_paths,5_cts,tree))
+$(eval $(call unit_paths,7_finish,$(RESULTS)/final.spef))
+unit-paths: $(RESULTS)/reports/4_3_place_units.rpt
+tree-unit-paths: $(RESULTS)/reports/5_cts_units.rpt
+final-unit-paths: $(RESULTS)/reports/7_finish_units.rpt
+
+# setup and hold slack of the port groups and their registers' clock
+# arrivals, one session a corner on the extracted layout
+REPORT_PORTS ?= fwd_out* fwd_in* phy_*
+define port_report
+$(RESULTS)/reports/7_finish_ports_$(1).rpt: $(FINISH_DB) flow/port_report.tcl $(SDC_FUNC)
+	CORNER=$(1) CORNER_LIBS="$(2)" REPORT_DB=$(FINISH_DB) REPORT_SPEF=$(RESULTS)/final.spef \
+	  REPORT_PORTS="$(REPORT_PORTS)" REPORT=$$@ \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/7_finish_ports_$(1).log flow/port_report.tcl \
+	  > /dev/null || { tail -20 $(RESULTS)/7_finish_ports_$(1).log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call port_report,slow,$(SLOW_LIBS)))
+$(eval $(call port_report,fast,$(FAST_LIBS)))
+port-report: $(RESULTS)/reports/7_finish_ports_slow.rpt $(RESULTS)/reports/7_finish_ports_fast.rpt

@@ -33,11 +33,12 @@ proc overflows {file} {
 # with tracks on the cells' grid, pin access takes under a third of Metal2
 # and Metal3, and little above; a heavier cut on Metal2 overflowed in the
 # strip beside the delay-buffer stack, and a third of Metal4 and Metal5 at
-# the channels' mouths
+# the channels' mouths. make gives the share of Metal2 and Metal3, which a
+# level whose strip needs more Metal2 takes lower
 set reports $::env(RESULTS)/reports
 set congestion $reports/6_1_global_route_congestion.rpt
 file delete $congestion
-set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal2-Metal3 $::env(GRT_PIN_RESERVE)
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -verbose -congestion_report_file $congestion
 if {[overflows $congestion] > 0} {
@@ -45,9 +46,9 @@ if {[overflows $congestion] > 0} {
 }
 
 # repair on the routes' parasitics, with the margins of the tree stage
-set slew_margin 35
+set slew_margin $::env(SLEW_MARGIN)
 set setup_margin 0.05
-set hold_margin 0.025
+set hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin

@@ -34,7 +34,7 @@ foreach clock {link_clk pix_clk hclk} {
 
 # global route on the placed cells for the congestion figures, with the
 # capacity kept back for pin access as in the routing stage
-set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal2-Metal3 $::env(GRT_PIN_RESERVE)
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -verbose \
   -congestion_report_file $reports/4_3_place_congestion.rpt

@@ -17,11 +17,12 @@ set reports $::env(RESULTS)/reports
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $reports/6_2_route_drc.rpt -verbose 1
 
-# hold again on extracted wires, with room for the second revision's 20 ps
-# more uncertainty and for the sign-off's fast corner, whose wires are lighter
-# than this extraction's; repaired on global-route estimates alone, one SRAM
-# address input missed hold there by 5 ps
-set hold_margin 0.045
+# hold again on extracted wires, with the margin that make gives (for the
+# block, room for the second revision's 20 ps more uncertainty and for the
+# sign-off's fast corner, whose wires are lighter than this extraction's;
+# repaired on global-route estimates alone, one SRAM address input missed hold
+# there by 5 ps)
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_2_route.spef

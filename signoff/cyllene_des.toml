@@ -20,6 +20,26 @@ committed = "views/base/*"
 # the abstract (.lef) and the models of both modes at the three corners (.lib) among the built views
 built = "$layout/views/cyllene_des*.l[ei][fb]"
 
+# The design's own bench may not reach inside the design, so the checkers on the delay-buffer banks and on the
+# stream clock gates are bound to the kit's macro and gate cells in a second build of the same bench.
+[[extra_bench]]
+top = "cyllene_des_tb"
+files = [
+  "tb/checker_census_pkg.sv",
+  "tb/buffer_schedule_checker.sv",
+  "tb/stream_enable_monitor.sv",
+  "tb/decoder_gate_checker.sv",
+  "tb/clock_gate_checker.sv",
+  "tb/checker_census.sv",
+  "tb/ahb_checker.sv",
+  "tb/panel_checker.sv",
+  "tb/tracking_checker.sv",
+  "tb/pll_model.sv",
+  "tb/cyllene_des_tb.sv",
+  "tb/design_checkers.sv",
+]
+plusargs = ["+test=config", "+test=startup", "+test=framing", "+test=ahb", "+test=fec_single"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
