@@ -55,7 +55,8 @@ EQCHECK_NETLIST ?= $(SYNTH_DIR)/cyllene_des.v
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/cyllene_des.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	$(GATESYN) ref --top cyllene_des -G NUM_VC=$(NUM_VC) $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top cyllene_des -G NUM_VC=$(NUM_VC) $(addprefix -D ,$(RTL_DEFINES)) \
+	  $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	$(PYTHON) scripts/drop_ports.py $(EQCHECK_NETLIST) --top cyllene_des --port scan_out \
