@@ -190,6 +190,38 @@ module cyl_pkt_parser (
     end
   end
 
+`ifdef CYL_GRADE_6G25
+  // length of a header continued at index 1, from the first two data bytes of the word, and the first byte's
+  // share for index 2, whose high byte is held
+  logic       opening_good;
+  logic [2:0] opening_low;
+  logic       opening_zero;
+  logic [2:0] opening_byte_low;
+  logic       word_opening_good;
+  logic [2:0] word_opening_low;
+  logic       word_opening_zero;
+  logic [2:0] word_opening_byte_low;
+
+  assign opening_good     = header_length_good({in_low_byte[0], in_low_byte[1]});
+  assign opening_low      = low_left({in_low_byte[0], in_low_byte[1]});
+  assign opening_zero     = in_low_byte[0] == 8'h00;
+  assign opening_byte_low = low_left({8'h00, in_low_byte[0]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_opening_good     <= 1'b0;
+      word_opening_low      <= '0;
+      word_opening_zero     <= 1'b0;
+      word_opening_byte_low <= '0;
+    end else begin
+      word_opening_good     <= opening_good;
+      word_opening_low      <= opening_low;
+      word_opening_zero     <= opening_zero;
+      word_opening_byte_low <= opening_byte_low;
+    end
+  end
+`endif
+
   // stage 1, marked word
   logic        word_valid;
   logic [39:0] word_data;
@@ -284,6 +316,57 @@ module cyl_pkt_parser (
     assign position_check[2][lane] = header_check({16'h0000, lane_byte[lane]});
   end
 
+`ifdef CYL_GRADE_6G25
+  // header completion candidates, one per index, which the loop state only selects
+  logic [11:0] continued_length;
+  logic        continued_good;
+  logic [2:0]  continued_low;
+  logic [10:0] continued_left;
+  logic [15:0] index_length [3];
+  logic        index_length_good [3];
+  logic [2:0]  index_low [3];
+  logic [10:0] index_left [3];
+  logic [7:0]  low_byte [3];
+
+  assign low_byte[0] = word_first ? lane_byte[1] : lane_byte[0];
+  assign low_byte[1] = word_first ? lane_byte[2] : lane_byte[1];
+  assign low_byte[2] = word_first ? lane_byte[3] : lane_byte[2];
+
+  always_comb begin
+    index_length[0] = {low_byte[0], low_byte[1]};
+    index_length[1] = {header_held[15:8], low_byte[0]};
+    index_length[2] = header_held[15:0];
+    index_length_good[0] = word_opening_good;
+    index_low[0]         = word_opening_low;
+    index_length_good[1] = (header_held[15:8] < 8'd4) || ((header_held[15:8] == 8'd4) && word_opening_zero);
+    index_low[1]         = (header_held[15:8] != 8'd0) ? 3'd7 : word_opening_byte_low;
+    index_length_good[2] = header_length_good(index_length[2]);
+    index_low[2]         = low_left(index_length[2]);
+    for (int index = 0; index < 3; index++) begin
+      index_left[index] = 11'(index_length[index]) + 11'd4 + 11'(lane_low) - 11'(lane_high) - 11'(index);
+    end
+    case (header_index)
+      2'd1: begin
+        continued_length = index_length[0][11:0];
+        continued_good   = (held_check == word_continued_part[0]) && index_length_good[0];
+        continued_low    = index_low[0];
+        continued_left   = index_left[0];
+      end
+      2'd2: begin
+        continued_length = index_length[1][11:0];
+        continued_good   = (held_check == word_continued_part[1]) && index_length_good[1];
+        continued_low    = index_low[1];
+        continued_left   = index_left[1];
+      end
+      default: begin
+        continued_length = index_length[2][11:0];
+        continued_good   = (held_check == word_continued_part[2]) && index_length_good[2];
+        continued_low    = index_low[2];
+        continued_left   = index_left[2];
+      end
+    endcase
+  end
+`else
   // header completion candidates
   logic [15:0] continued_length;
   logic [7:0]  continued_part_now;
@@ -307,6 +390,8 @@ module cyl_pkt_parser (
     continued_left = 11'(continued_length) + 11'd5 + 11'(lane_low) - 11'(lane_high) - 11'(header_index);
   end
 
+`endif
+
   // state after the pointer of word 0
   logic begin_sync;
   logic begin_open;
@@ -324,6 +409,175 @@ module cyl_pkt_parser (
     restart = begin_open && (word_pointer_hit != 5'd0);
   end
 
+`ifdef CYL_GRADE_6G25
+  // a packet is at least six bytes long, so at most one header starts in a word: the loop state only finds its
+  // lane, and the header's bytes and check are picked from candidates of the word
+  logic        next_sync;
+  logic        next_body;
+  logic [1:0]  next_index;
+  logic [23:0] next_held;
+  logic [7:0]  next_check;
+  logic        next_tree;
+  logic [10:0] next_body_left;
+
+  // header candidates per lane
+  logic [7:0] start_check [5];
+  logic [7:0] low_check [3];
+  logic       first_lane_on;
+  logic       second_lane_on;
+
+  assign start_check[0] = word_last ? position_check[0][0]
+                                    : position_check[0][0] ^ position_check[1][1] ^ position_check[2][2];
+  assign start_check[1] = position_check[0][1] ^ position_check[1][2] ^ position_check[2][3];
+  assign start_check[2] = position_check[0][2] ^ position_check[1][3] ^ position_check[2][4];
+  assign start_check[3] = position_check[0][3] ^ position_check[1][4];
+  assign start_check[4] = position_check[0][4];
+
+  // a continued header's share of the check is the registered part without its check byte
+  assign low_check[0]   = word_continued_part[0] ^ low_byte[2];
+  assign low_check[1]   = word_continued_part[1] ^ low_byte[1];
+  assign low_check[2]   = position_check[1][0];
+  assign first_lane_on  = !(word_first && word_last);
+  assign second_lane_on = !word_last;
+
+  // lane of the next header
+  logic        loop_active;
+  logic [2:0]  entry_left;
+  logic [3:0]  continued_check_lane;
+  logic [3:0]  continued_head_lane;
+  logic [4:0]  head_at;
+  logic        head_any;
+  logic        head_start;
+  logic        head_second;
+  logic        head_third;
+  logic        head_complete;
+  logic        head_lane;
+  logic [7:0]  head_byte [3];
+  logic [7:0]  head_check;
+  logic        continued_here;
+  logic        continued_checked;
+  logic        continued_ends;
+  logic        body_ends;
+
+  always_comb begin
+    loop_active          = begin_sync && !word_skip;
+    entry_left           = (body_left > 11'd7) ? 3'd7 : body_left[2:0];
+    continued_check_lane = 4'(lane_low) + 4'd3 - 4'(header_index);
+    continued_head_lane  = continued_check_lane + 4'(continued_low) + 4'd1;
+    continued_here       = loop_active && !in_body && (header_index != 2'd0);
+    continued_checked    = continued_here && (continued_check_lane <= 4'(lane_high));
+    continued_ends       = continued_checked && continued_good && (continued_head_lane <= 4'(lane_high) + 4'd1);
+    body_ends            = loop_active && in_body && (entry_left != 3'd0)
+                           && (4'(lane_low) + 4'(entry_left) <= 4'(lane_high) + 4'd1);
+
+    for (int lane = 0; lane < 5; lane++) begin
+      head_at[lane] = loop_active && (3'(lane) >= lane_low) && (3'(lane) <= lane_high)
+                      && ((in_body && (entry_left != 3'd0) && (4'(lane_low) + 4'(entry_left) == 4'(lane)))
+                          || (!in_body && (header_index == 2'd0) && (3'(lane) == lane_low))
+                          || (continued_here && continued_good && (continued_head_lane == 4'(lane))));
+    end
+    head_any      = head_at != 5'd0;
+    head_start    = head_any && !begin_open;
+    head_second   = head_start && (head_at[1] || head_at[2] || head_at[3] || (head_at[0] && !word_last));
+    head_third    = head_start && (head_at[1] || head_at[2] || (head_at[0] && !word_last));
+    head_complete = head_start && !word_last && (head_at[0] || head_at[1]);
+    head_lane     = !head_at[0];
+
+    head_byte[0] = '0;
+    head_byte[1] = '0;
+    head_byte[2] = '0;
+    head_check   = '0;
+    for (int lane = 0; lane < 5; lane++) begin
+      if (head_at[lane]) begin
+        head_byte[0] = head_byte[0] | lane_byte[lane];
+        head_check   = head_check | start_check[lane];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_at[lane]) begin
+        head_byte[1] = head_byte[1] | lane_byte[lane + 1];
+      end
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      if (head_at[lane]) begin
+        head_byte[2] = head_byte[2] | lane_byte[lane + 2];
+      end
+    end
+  end
+
+  // state after the word
+  always_comb begin
+    next_sync = begin_sync;
+    if ((continued_checked && !continued_good) || (head_any && begin_open)
+        || (head_complete && !word_fresh_good[head_lane])) begin
+      next_sync = 1'b0;
+    end
+
+    if (head_any) begin
+      next_body = head_complete && word_fresh_good[head_lane];
+    end else if (continued_checked) begin
+      next_body = continued_good && !continued_ends;
+    end else if (body_ends) begin
+      next_body = 1'b0;
+    end else begin
+      next_body = in_body;
+    end
+
+    if (head_any && begin_open) begin
+      next_index = 2'd1;
+    end else if (head_complete) begin
+      next_index = 2'd0;
+    end else if (head_any) begin
+      next_index = head_at[2] ? 2'd3 : (head_at[3] ? 2'd2 : 2'd1);
+    end else if (continued_checked || body_ends) begin
+      next_index = 2'd0;
+    end else if (continued_here) begin
+      // only the single lane of the last word leaves a continued header incomplete
+      next_index = header_index + 2'(!word_first);
+    end else begin
+      next_index = header_index;
+    end
+
+    next_held = header_held;
+    if (head_start) begin
+      next_held[23:16] = head_byte[0];
+    end
+    if (head_second) begin
+      next_held[15:8] = head_byte[1];
+    end else if (continued_here && (header_index == 2'd1) && first_lane_on) begin
+      next_held[15:8] = low_byte[0];
+    end
+    if (head_third) begin
+      next_held[7:0] = head_byte[2];
+    end else if (continued_here && (header_index == 2'd1) && second_lane_on) begin
+      next_held[7:0] = low_byte[1];
+    end else if (continued_here && (header_index == 2'd2) && first_lane_on) begin
+      next_held[7:0] = low_byte[0];
+    end
+
+    next_check = held_check;
+    if (head_start) begin
+      next_check = head_check;
+    end else if (continued_here && (header_index == 2'd1) && second_lane_on) begin
+      next_check = held_check ^ low_check[0];
+    end else if (continued_here && (header_index == 2'd1) && first_lane_on) begin
+      // only lane 0 of the last word
+      next_check = held_check ^ low_check[2];
+    end else if (continued_here && (header_index == 2'd2) && first_lane_on) begin
+      next_check = held_check ^ low_check[1];
+    end
+
+    next_tree = tree ^ head_start;
+
+    if (head_complete && word_fresh_good[head_lane]) begin
+      next_body_left = word_fresh_left[head_lane];
+    end else if (continued_checked && continued_good && !continued_ends) begin
+      next_body_left = continued_left;
+    end else begin
+      next_body_left = body_left - 11'(lane_high) + 11'(lane_low) - 11'd1;
+    end
+  end
+`else
   // own count through the lanes
   logic        next_sync;
   logic        next_body;
@@ -406,6 +660,8 @@ module cyl_pkt_parser (
       next_body_left = body_left - 11'(lane_high) + 11'(lane_low) - 11'd1;
     end
   end
+
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

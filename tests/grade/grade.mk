@@ -54,3 +54,26 @@ grade-block-cases-fault: tests/grade/block_cases.py tests/grade/change_pixel.py
 	  --report $(GRADE_FAULT_DIR)/cases.rpt
 	grep -F 'FAIL test=$(GRADE_FAULT_CASE): ' $(GRADE_FAULT_DIR)/cases.rpt
 	grep -m 1 'ERROR.*stream 0: frame' $(GRADE_FAULT_DIR)/runs/test=$(GRADE_FAULT_CASE).log
+
+# the grade's parser proved equal to the block's, and the proof seen to fail
+# on a copy with one lane left out of the loop's third header byte
+GRADE_EQUIV_DIR ?= $(BUILD)/grade_parser_equiv
+grade_parser_equiv = { sed 's|@GRADE_SOURCE@|$(1)|' tests/parser/grade_equiv.ys > $(2)/equiv.ys && \
+  yosys -q -l $(2)/equiv.log -s $(2)/equiv.ys > /dev/null 2>&1; }
+
+.PHONY: grade-parser-equiv grade-parser-equiv-fault
+
+grade-parser-equiv: rtl/cyl_pkt_parser.sv tests/parser/grade_equiv.ys tests/parser/grade_equiv_blacklist.txt
+	rm -rf $(GRADE_EQUIV_DIR)
+	mkdir -p $(GRADE_EQUIV_DIR)
+	$(call grade_parser_equiv,rtl/cyl_pkt_parser.sv,$(GRADE_EQUIV_DIR))
+	grep -E 'Found [0-9]+ \$$equiv cells|Of those cells [0-9]+ are proven' $(GRADE_EQUIV_DIR)/equiv.log | tail -2
+
+grade-parser-equiv-fault: rtl/cyl_pkt_parser.sv tests/parser/grade_equiv.ys tests/parser/grade_equiv_blacklist.txt
+	rm -rf $(GRADE_EQUIV_DIR)_fault
+	mkdir -p $(GRADE_EQUIV_DIR)_fault
+	sed 's/(head_at\[1\] || head_at\[2\] || (head_at\[0\] \&\& !word_last))/(head_at[1] || (head_at[0] \&\& !word_last))/' \
+	  rtl/cyl_pkt_parser.sv > $(GRADE_EQUIV_DIR)_fault/cyl_pkt_parser.sv
+	! cmp -s rtl/cyl_pkt_parser.sv $(GRADE_EQUIV_DIR)_fault/cyl_pkt_parser.sv
+	! $(call grade_parser_equiv,$(GRADE_EQUIV_DIR)_fault/cyl_pkt_parser.sv,$(GRADE_EQUIV_DIR)_fault)
+	grep -E 'unproven' $(GRADE_EQUIV_DIR)_fault/equiv.log | tail -2

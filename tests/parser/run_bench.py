@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pkt"), help="build folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--num-vc", type=int, default=2, help="router contexts, 2 to 8")
+    parser.add_argument("--define", action="append", default=[], help="macro for the RTL, such as a speed grade's")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -35,7 +36,8 @@ def main():
                    check=True)
     # the runs take under a second, so the model is compiled without optimisation to save build time
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-CFLAGS", "-O0", "--top-module", "tb_parser_router",
-                    f"-GNUM_VC={arguments.num_vc}", "--Mdir", objects, "-o", "tb_parser_router"] + SOURCES, check=True,
+                    f"-GNUM_VC={arguments.num_vc}", "--Mdir", objects, "-o", "tb_parser_router"]
+                   + [f"-D{name}" for name in arguments.define] + SOURCES, check=True,
                    stdout=subprocess.DEVNULL)
 
     names = sorted(os.listdir(cases))
