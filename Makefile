@@ -19,7 +19,7 @@ include tests/mutants/mutants.mk
 include tests/grade/grade.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
-  grade-layout clean
+  grade-layout grade-integration-check clean
 
 ci: model-test lint unit-benches bench synth base-netlist-check early eqcheck place check-floorplan \
   early-place eqcheck-place scan-test x-check
@@ -38,6 +38,7 @@ bench:
 unit-benches:
 	$(MAKE) -C tests/decoder run
 	$(MAKE) -C tests/parser run
+	$(MAKE) -C tests/parser run DEFINES=CYL_GRADE_6G25 BUILD=$(abspath $(BUILD))/pkt_6g25
 	$(MAKE) -C tests/stream
 	$(MAKE) -C tests/ahb
 
@@ -53,10 +54,12 @@ SIGNOFF_CONFIG_GRADE := signoff/cyllene_des_6g25.toml
 
 signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
   grade-layout grade-pin-check grade-block-cases
-	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
+	$(MAKE) grade-integration-check; integration=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --record --out $(BUILD)/signoff/revision_b; revision_b=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_GRADE) --record --out $(BUILD)/signoff/grade_6g25; grade=$$?; \
-	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0
+	  echo "grade-integration-check exit $$integration"; \
+	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$integration -eq 0
 
 # the release bars of both revisions, after make signoff on the same build
 release:
@@ -90,14 +93,20 @@ GRADE_VARS := BUILD=$(GRADE_BUILD) RESULTS=$(GRADE_BUILD)/flow NETLIST=$(GRADE_B
   DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
   SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml \
   SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 SHARED_BRANCH_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist GRT_PIN_RESERVE=0.2 \
+  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
   INTEGRATION_CONFIG="signoff/cyllene_des_6g25.limits.toml signoff/cyllene_des.common.toml"
 
 grade-%:
 	$(MAKE) $* $(GRADE_VARS)
 
-# the grade's layout, views and own checks, which make signoff runs
+# the grade's layout, views and own checks, which make signoff runs; the
+# chip-top check of its views runs there too, whose failure is recorded and
+# fails make signoff after the sign-off runs
 grade-layout:
-	$(MAKE) finish layout-views integration-check-base scan-test x-check $(GRADE_VARS)
+	$(MAKE) finish layout-views scan-test x-check $(GRADE_VARS)
+
+grade-integration-check:
+	$(MAKE) integration-check-base $(GRADE_VARS)
 
 clean:
 	rm -rf $(BUILD)/*

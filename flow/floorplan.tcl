@@ -129,6 +129,17 @@ set stage_height [expr {[scan_area $stage_b] / ($stage_density * ($core_ux - $st
 set centre_least [expr {max($least_channel, $stage_height + 2 * $blank_halo)}]
 set free_height [expr {$core_uy - $core_ly - 4 * $line_height}]
 set stream_channel [snap_down [expr {($free_height - $centre_least) / 2.0}] $row_height 0]
+
+# a speed grade keeps the block's channels, and with them its macros and pins,
+# as the floorplan of the block's own netlist logged them
+if {$::env(BLOCK_FLOORPLAN_LOG) ne ""} {
+  set log [open $::env(BLOCK_FLOORPLAN_LOG)]
+  set found [regexp -line {^floorplan: .*stream channels ([0-9.]+) um} [read $log] -> stream_channel]
+  close $log
+  if {!$found} {
+    error "no stream channel in $::env(BLOCK_FLOORPLAN_LOG)"
+  }
+}
 if {$stream_channel < $least_channel} {
   error "stream channels of $stream_channel um are under $least_channel um"
 }

@@ -50,6 +50,10 @@ SHARED_BRANCH_MACROS ?=
 # share of Metal2 and Metal3 that global routing keeps back for pin access
 GRT_PIN_RESERVE ?= 0.3
 
+# the floorplan log of the block whose channels, macros and pins a speed grade
+# keeps; empty for the block itself
+BLOCK_FLOORPLAN_LOG ?=
+
 # repair margins: the block's leave room for the second revision's 0.8 ns
 # transition and 60 ps hold uncertainty; a level whose constraints already
 # hold those limits needs only the margin for the sign-off's lighter wires
@@ -59,7 +63,7 @@ ROUTE_HOLD_MARGIN ?= 0.045
 
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
-export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SHARED_BRANCH_MACROS GRT_PIN_RESERVE
+export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SHARED_BRANCH_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
 
 # one database a stage, each read by the next; a DEF beside each for pictures
 # and sign-off
@@ -94,7 +98,7 @@ $(RESULTS)/outline_now.tcl: $(NETLIST) flow/outline.py
 	  --output $@ > $(RESULTS)/outline_now.log
 	@cat $(RESULTS)/outline_now.log
 
-$(FLOORPLAN_DB): $(NETLIST) $(RESULTS)/outline.tcl flow/floorplan.tcl
+$(FLOORPLAN_DB): $(NETLIST) $(RESULTS)/outline.tcl flow/floorplan.tcl $(BLOCK_FLOORPLAN_LOG)
 	$(call run_stage,1_floorplan,floorplan)
 
 $(SCAN_SWAP_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
