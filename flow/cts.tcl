@@ -85,12 +85,23 @@ proc add_buffer {master name input x y} {
   return $net
 }
 
+# place of a net's driver, or of its port
+proc source_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] placed x y
+    return [list $x $y]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # a branch from a tree net to a macro pin: a buffer beside the net's driver,
 # which loads the tree with one pin, and a second one at the macro's pin edge
 # where the wire is long, for a sharp edge at the pin
 proc add_branch {iterm source gap name} {
   global tap_cell pin_cell pin_offset reach dbu
-  lassign [[driver_of $source] getAvgXY] placed x y
+  lassign [source_place $source] x y
   set branch [add_buffer $tap_cell $name $source $x $y]
   if {$gap > $reach} {
     lassign [$iterm getAvgXY] placed pin_x pin_y
@@ -141,6 +152,7 @@ foreach clock [all_clocks] {
   }
   set mean($name) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  set root_net($name) $root
   set candidates($name) [upright_tree_nets $root $leaf_size]
 }
 proc drop_leaf {net} {
@@ -151,15 +163,16 @@ proc drop_leaf {net} {
   }
 }
 
-# the clock pins of the macros that make lists (by master) take a branch that
-# another of them already has, where its last buffer is near, so that pins
-# facing each other across a channel are fed by one wire
-set share_masters $::env(SHARED_BRANCH_MACROS)
+# the clock pins of the macros that make lists (by master) are planned early:
+# each takes a branch from its clock's port, ahead of the tree's root buffer,
+# or the branch that another of them already has where its last buffer
+# is near, so that pins facing each other across a channel are fed by one wire
+set early_masters $::env(EARLY_CLOCK_MACROS)
 set share_reach 100.0
 set shared_branches {}
 proc shared_branch {clock master x y} {
-  global share_masters share_reach shared_branches dbu
-  if {[lsearch -exact $share_masters $master] < 0} {
+  global early_masters share_reach shared_branches dbu
+  if {[lsearch -exact $early_masters $master] < 0} {
     return NULL
   }
   foreach branch $shared_branches {
@@ -192,6 +205,19 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"]] {
     estimate_parasitics -placement
     puts [format "%s shares %s, %.3f ns before the register mean at the fast corner" [get_full_name $pin] \
       [$branch getName] [expr {$mean($clock) - [early_arrival [get_full_name $pin]]}]]
+    continue
+  }
+  if {[lsearch -exact $early_masters $master] >= 0} {
+    set net $root_net($clock)
+    lassign [source_place $net] x y
+    set gap [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    add_branch $iterm $net $gap macro_clock_$index
+    incr index
+    drop_leaf $tree_net
+    lappend shared_branches [list $clock [$iterm getNet]]
+    estimate_parasitics -placement
+    puts [format "%s planned from %s, %.0f um away, %.3f ns before the register mean at the fast corner" \
+      [get_full_name $pin] [$net getName] $gap [expr {$mean($clock) - [early_arrival [get_full_name $pin]]}]]
     continue
   }
   # a net that no clock reaches reads an arrival of -inf
@@ -227,9 +253,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"]] {
   add_branch $iterm $net $gap macro_clock_$index
   incr index
   drop_leaf $tree_net
-  if {[lsearch -exact $share_masters $master] >= 0} {
-    lappend shared_branches [list $clock [$iterm getNet]]
-  }
   puts [format "%s from %s, %.0f um away, %.3f ns before the register mean at the fast corner" \
     [get_full_name $pin] [$net getName] $gap $lead]
 }

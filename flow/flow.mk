@@ -44,8 +44,8 @@ MACRO_COUNT ?= 7
 # placement
 PLACE_DENSITY ?= 0.60
 
-# macros whose clock pins may share an early branch of the tree (cts.tcl)
-SHARED_BRANCH_MACROS ?=
+# macros whose clock pins take planned early branches of the tree (cts.tcl)
+EARLY_CLOCK_MACROS ?=
 
 # share of Metal2 and Metal3 that global routing keeps back for pin access
 GRT_PIN_RESERVE ?= 0.3
@@ -63,7 +63,7 @@ ROUTE_HOLD_MARGIN ?= 0.045
 
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
-export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SHARED_BRANCH_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
+export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN EARLY_CLOCK_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
 
 # one database a stage, each read by the next; a DEF beside each for pictures
 # and sign-off
