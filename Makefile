@@ -92,7 +92,7 @@ GRADE_BUILD := $(BUILD)/6g25
 GRADE_VARS := BUILD=$(GRADE_BUILD) RESULTS=$(GRADE_BUILD)/flow NETLIST=$(GRADE_BUILD)/syn/cyllene_des.v \
   DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
   SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml \
-  SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 EARLY_CLOCK_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist GRT_PIN_RESERVE=0.2 \
+  SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 EARLY_CLOCK_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist GRT_PIN_RESERVE=0.15 \
   BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
   INTEGRATION_CONFIG="signoff/cyllene_des_6g25.limits.toml signoff/cyllene_des.common.toml"
 
