@@ -46,22 +46,22 @@ unit-benches:
 eqcheck-place: place
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/4_3_place.v
 
-# the whole sign-off of both revisions on their routed layouts, one after the
-# other, with the project's own checks beside them
+# the whole sign-off of both revisions and of the 6.25 Gb/s grade on their routed
+# layouts, one after the other, with the project's own checks beside them
 SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 
 SIGNOFF_CONFIG_GRADE := signoff/cyllene_des_6g25.toml
 
 signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
   grade-layout grade-pin-check grade-block-cases
-	$(MAKE) grade-integration-check; integration=$$?; \
-	  signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
+	$(MAKE) grade-integration-check; echo $$? > $(BUILD)/grade_integration_status
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --record --out $(BUILD)/signoff/revision_b; revision_b=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_GRADE) --record --out $(BUILD)/signoff/grade_6g25; grade=$$?; \
-	  echo "grade-integration-check exit $$integration"; \
+	  integration=$$(cat $(BUILD)/grade_integration_status); echo "grade-integration-check exit $$integration"; \
 	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$integration -eq 0
 
-# the release bars of both revisions, after make signoff on the same build
+# the release bars of the three levels, after make signoff on the same build
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --release --out $(BUILD)/signoff/release_b; revision_b=$$?; \
