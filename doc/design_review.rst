@@ -179,3 +179,63 @@ was seen to fail on a copy of the RTL with the fault planted.
      - model tests; parser unit bench (cases ``resync`` and ``refill``); bench run ``fec_multi`` with errors in the
        last 58 bits of a flagged codeword
      - fixed; ``refill`` and ``fec_multi`` failed on the frozen RTL and pass now
+
+The plan's section for the 6.25 Gb/s grade had a review of its own, by one reader and by reading only. Its findings
+are SG-1 to SG-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - SG-1
+     - At 156.25 MHz a source that sends each line's packets back to back from the start of its slot leaves the
+       master stream's buffer without data for about 6.7 us of a line, and occupancy leaves the 341-pixel bound.
+     - high
+     - The grade's source spreads each line's packets over its slot, at most 1,020 bytes ahead of an even spread;
+       the model's link rate and pipeline cycles follow the level.
+     - ``model/track_results.py`` at 156.25 MHz and +/-500 ppm (``runs/clock_tracking``); model tests
+       (``tests/model/test_pacing.py``); bench runs ``track_closed_6g25`` and ``track_open_6g25``
+     - closed: paced traffic stays within 187 pixels (288 at the run-ahead bound); back to back misses by up to
+       421 pixels, as the finding said
+   * - SG-2
+     - The parser's packet-position loop was the released layout's worst path (about 6.56 ns), and a register inside
+       it breaks one word a cycle with back-to-back 6-byte packets.
+     - high
+     - The grade's loop finds only the lane of the one header that can start in a word and selects the rest from
+       candidates of the word; two length tests move a cycle earlier. Outputs are unchanged cycle for cycle.
+     - ``make grade-parser-equiv``; bench run ``lanes_6g25`` (6-byte packets in every byte lane); parser unit bench
+       with the define; ``runs/grade_6g25/layout.rst``, runs 26 and 31
+     - closed: the loop takes 5.08 ns at placement (5.57 ns from the released RTL synthesized for 6.4 ns, which
+       already met); proved equal
+   * - SG-3
+     - An extra decoder cycle or an earlier bank read would break the extra bench's checkers, which hold the decoder's
+       cycle table, and a bank is read in 50 consecutive cycles.
+     - medium
+     - The cycle table stays; the solver meets 6.4 ns in its four cycles and is not rebalanced; the bank clock pins
+       take branches at least 0.2 ns early at the fast corner, DB0 and DB1 sharing one.
+     - extra bench on the grade's cases (sign-off ``bench``); clock report of the grade (bank pins 0.61 to 0.68 ns
+       before the registers' mean at the slow corner); sign-off ``slack`` at both corners
+     - closed: bank reads +0.95 ns at routing with the banks' clock 0.65 to 0.72 ns early (slow corner), solver
+       +1.69 ns; at the fast corner the banks' inputs keep +0.085 to +0.134 ns of hold and their read data +1.42 ns
+   * - SG-4
+     - The forwarding bus's output budget counts from the mean clock arrival, so an early branch for stage B would
+       break the 500 ps port-register spread and need hold repair on all 96 outputs at the fast corner.
+     - medium
+     - Stage B stays on the tree near the mean and spends its 1.85 ns on clock-to-output and the pin wire.
+     - clock report and ``make grade-port-report`` on the routed grade; sign-off ``clocks`` and ``slack``
+     - closed: stage B's registers within 72 ps of the mean; the 96 outputs +0.94 to +1.19 ns setup (slow) and
+       +0.13 to +0.21 ns hold (fast)
+   * - SG-5
+     - Rebuilding the base on the grade's parser and router changes would ship a base that is not the one on
+       engineering samples, and a revision B that is no ECO of it.
+     - high
+     - Every change of the grade sits behind ``CYL_GRADE_6G25``, which only the grade's design JSON sets.
+     - ``make base-netlist-check`` (in CI) against release 1.0.1's digest, ``make base-netlist-fault``; the base's
+       layout rebuilt byte-identical to release 1.0.1's; the base's whole sign-off with the split configuration (run 35)
+     - closed

@@ -510,3 +510,47 @@ Beside the views the block hands over the ECO script of revision B (``eco/revisi
 the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)
 and the FEC latency of 63 link cycles, which the decoder unit bench (``tests/decoder``) measures on every codeword
 and the reference model holds.
+
+Speed grade 6.25 Gb/s
+=====================
+
+The grade ``cyllene_des_6g25`` has the block's outline, pins, layers, supply pins and scan chains, so a chip top
+takes either grade without changing its floorplan; ``make grade-pin-check`` compares its abstract with the base's,
+pin by pin. Its views are built by ``make grade-layout`` in ``build/6g25/flow/views`` and kept in
+``views/grade_6g25``. What differs for the chip top is this:
+
+- ``link_clk`` runs at 156.25 MHz (6.4 ns) with 0.25 ns of setup uncertainty; ``pix_clk`` and ``hclk`` are unchanged.
+  The port budgets in nanoseconds are the block's, counted from the mean clock arrival as before.
+- Hold is timed with 60 ps of uncertainty on every clock at both corners and transition with 0.8 ns on signal nets,
+  as in revision B, so the grade serves either outcome of the aging review without an ECO of its own.
+- The link source must pace each line's packets over its line slot, at most 1,020 bytes of a stream ahead of an even
+  spread (:doc:`specification`, Paced traffic and clock tracking). A source that sends a line back to back from the
+  start of its slot leaves the clock-tracking bound at this rate.
+- ``rst_n`` must reach the block within one link period, 6.4 ns.
+- Power and the IR budget follow the higher link clock: 77.2 mW at the grade's workload against the block's
+  64.1 mW, of which the clock tree takes 11.1 mW (block 8.7), registers 37.3 (31.4), other logic 6.7 (4.9) and the
+  macros 22.1 (19.0), and a static drop of 0.35% per rail against 0.28%, fed at the same strap ends.
+
+======================================= ============================ =====================================
+figure                                  block, base                  grade
+======================================= ============================ =====================================
+``link_clk`` period                     8.51 ns                      6.4 ns
+hold uncertainty, transition limit      40 ps, 1.2 ns                60 ps, 0.8 ns
+``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.085 / 0.702 / 0.482 ns
+``link_clk`` register spread            174 / 109 / 70 ps            146 / 97 / 60 ps
+``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.160 / 0.749 / 0.500 ns
+``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     0.601 / 0.385 / 0.260 ns
+port registers from their clock's mean  58 ps at most                110 ps at most (panel outputs, slow)
+forwarding stage B from the mean        within 58 ps                 72 ps (slow), 41 (typ), 22 (fast)
+power at the workload                   64.1 mW                      77.2 mW
+IR drop, VDD and VSS                    0.28%, 0.28%                 0.35%, 0.35%
+======================================= ============================ =====================================
+
+The grade's insertion delays come from ``make grade-clock-report`` on its routed layout; the delay-buffer banks'
+clock pins take planned early branches and lead the registers' mean by 0.65 to 0.72 ns at the slow corner, which
+the timing models carry in their arcs like every other internal path. The chip-top check of the grade's views
+(``make grade-integration-check``) agrees on every port at the three corners but one: ``rst_n`` in the functional
+model reads 152 ps below flat timing at the slow corner (105 ps typical, 69 ps fast), against the 128 ps that 2% of
+6.4 ns allows, because the chip top takes the model's longest ``link_clk`` tree path off the reset bound. This is on
+the safe side and stands in ``signoff/pending`` (``grade-reset-model``). Elsewhere the largest disagreement is 21 ps
+(``pnl1_de``). In scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 89 ps, against 800 ps.

@@ -508,10 +508,89 @@ The RTL was frozen at commit ``d47c3fb``, after the first routed layout and sign
 the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computed from its netlist at 52% starting
 utilization, which ``flow/frozen_outline.tcl`` keeps. Two changes followed for review findings DR-16 and DR-20, each
 named in its commit. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
-commit message.
+commit message. The 6.25 Gb/s grade's parser loop (review finding SG-2, commit ``e26db90``) sits behind the grade's
+define, and the block's synthesized netlist stays byte-identical to release 1.0.1's.
 
 Speed grade 6.25 Gb/s
 =====================
+
+The grade ``cyllene_des_6g25`` is the same block for a 6.25 Gb/s link: one 40-bit word per ``link_clk`` cycle at
+156.25 MHz. Its function, register map, ports, pin positions, outline (1,975.20 x 1,243.62 um), seven macros, layers,
+grid, modes, scan chains and clock gates are the block's, and so are the FEC latency bound of 64 link cycles with
+the decoder's cycle table, the forwarding bus's two stages and two cycles, and the port budgets, which the
+neighbours' timing sets and which do not scale with the link clock. The grade's RTL differs from the block's only
+behind the define ``CYL_GRADE_6G25``, which ``design_6g25.json`` sets, so the block's and revision B's netlists are
+those of release 1.0.1. The grade has no ECO revision: one layout meets revision B's electrical limits, so that it
+serves either outcome of the aging review.
+
+================================ =========================================================================
+item                             grade
+================================ =========================================================================
+``link_clk``                     6.4 ns (156.25 MHz), setup uncertainty 0.25 ns
+``pix_clk``, ``hclk``            10.0 ns and 20.0 ns, setup uncertainty 0.30 ns and 0.60 ns
+hold uncertainty                 60 ps on every clock, at the slow and fast corners, in both modes
+transition                       0.8 ns on core signal nets, 0.5 ns on clock nets
+port budgets (ns outside)        PHY 3.0; forwarding bus 4.3 in and out; panels 4.5; PLL word 4.5; AHB 9.0
+reset bound                      ``rst_n`` to the reset synchronizers within one link period, 6.4 ns
+scan shift                       25 MHz on every clock, eight chains, as the block
+throughput                       one link word a cycle, 6.25 Gb/s raw; both panels' active video at 60 Hz
+                                 take about 75% of the payload capacity, and idle packets fill the rest
+IR drop                          within 3% per rail at the grade's workload
+================================ =========================================================================
+
+``constraints/func_6g25.sdc`` sets the link period and then reads the block's constraints, in which the reset bound
+and every other figure that follows the link period are taken from it, and revision B's hold uncertainty and
+transition on top. The scan-shift mode reads ``constraints/shift.sdc`` and ``constraints/revision_b.sdc``, as
+revision B does.
+
+Budgets at 6.4 ns
+-----------------
+
+A link path has 6.15 ns after the setup uncertainty, with the 5% derates on top. The PHY inputs have 3.15 ns from
+the pin to their register, and the forwarding bus has about 1.85 ns from the mean clock arrival on each side, since
+the port budgets count from that mean. Forwarding stage B therefore stays on the tree within 500 ps of the mean and
+spends its share on clock-to-output and the wire to its pins; an early branch for it would turn into hold repair on
+all 96 outputs at the fast corner.
+
+The delay-buffer banks' clock-to-output is 5.3 to 5.5 ns at the slow corner, which leaves about 0.4 ns to the
+capture registers at their pins, and a bank is read in 50 consecutive cycles, so the read cannot start earlier. The
+bank clock pins therefore take a planned earlier arrival. Each takes a branch of its own from the ``link_clk`` port,
+ahead of the tree's root buffer, with a buffer beside the port and one at the bank's pin edge; DB0 and DB1, whose
+clock pins face each other across the bank channel, share one branch, so that one wire runs up the strip west of
+the stack. The banks' clock then arrives 0.19 to 0.27 ns before the registers' mean at the fast corner and 0.65 to
+0.72 ns before it at the slow corner, which is the read's margin. The block's rule for the other SRAM clock pins,
+a branch only where it gains, had left DB0 in the tree in one layout of the grade. The earlier edge at
+the bank pins moves the write side's setup the other way, where the address, data and enables have several
+nanoseconds to spare, and eases its hold. The read side's hold is covered by the macro's clock-to-output, about
+1.9 ns at the fast corner.
+
+The line buffers' write enables (``A_MEN``, ``A_WEN``) need 0.85 ns of setup at the slow corner and leave the
+packer's ``mem_en_q`` register directly, as in the block. The decoder keeps its cycle table and its six gated stages;
+its solver already meets 6.4 ns in its four cycles (53 to 56), so it is not rebalanced.
+
+Parser of the grade
+-------------------
+
+In the grade the parser keeps its five-cycle pipeline and gives the same outputs in the same cycles as the block.
+Only the packet-position loop of cycle 2 is built differently. A packet has at least six bytes, so a word holds at
+most one header start, and the loop does not count through the lanes. It finds the lane of that header start from
+its state: the body bytes left, the header byte index, or the end of a header continued from the last word. The held
+header bytes, their share of the check and the next state are then chosen from values that depend on the word
+alone. The length test of a header continued at byte index 1, and the first data byte's part of that test for index
+2, are formed in cycle 1 and registered with the word. The check of a continued header is compared with the share
+formed in cycle 1, as in the block. ``make grade-parser-equiv`` proves the grade's parser equal to the block's in
+every output and register from reset.
+
+Layout settings of the grade
+----------------------------
+
+The grade's floorplan takes its stream channels from the block's floorplan log, so that its macros and pins stand
+where the block's do; its own netlist, with stronger forwarding-stage flip-flops, would have widened the centre
+channel. Repair aims at transitions 5% under the 0.8 ns limit and at hold with 25 ps of margin, since the grade's
+constraints already hold revision B's limits. Global routing keeps 15% of Metal2 and Metal3 for pin access instead
+of the block's 30%. The strip west of the delay-buffer stack, which has no cells and so no pins, carries the banks'
+planned clock branches on top of the wires round the stack, and was one Metal2 track short along 9 to 18 gcell
+edges with 20% to 30% kept back.
 
 Paced traffic and clock tracking
 --------------------------------

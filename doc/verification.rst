@@ -662,3 +662,32 @@ Each check was seen to fail on a copy with one fault planted in ``build/checks/`
   single clock mismatched, and the run failed on chain 2.
 * In a copy of ``rtl/cyl_panel_timing.sv``, the reset of ``hs_active_high`` was removed. ``pnl0_hs`` and
   ``pnl1_hs`` were unknown for one ``pix_clk`` cycle at 141.3 ns, after reset, and the run failed on both.
+
+Speed grade and release checks
+-------------------------------
+
+Five more checks hold the 6.25 Gb/s grade beside the block, each with a fault target that must see it fail.
+
+=============================== ======================================================== ===============================
+check                           what it holds                                            seen to fail (fault target)
+=============================== ======================================================== ===============================
+``make base-netlist-check``     the base's synthesized netlist byte for byte against     one inverter one size larger
+                                the digest of release 1.0.1's                            (``base-netlist-fault``)
+                                (``tests/cases/base_netlist``); in CI
+``make grade-parser-equiv``     the grade's parser equal to the block's in every output  one lane left out of the loop's
+                                and register, every cycle from reset (Yosys              third header byte, 8 cells
+                                ``equiv_induct``, ``tests/parser/grade_equiv.ys``)       unproven
+                                                                                         (``grade-parser-equiv-fault``)
+``make grade-block-cases``      the locked bench on the block's eleven cases at 8.51 ns  one expected pixel changed in
+                                with the grade's RTL and define                          ``fec_single``
+                                                                                         (``grade-block-cases-fault``)
+``make grade-pin-check``        the grade's abstract against the base's: outline,        ``phy_data[0]`` moved 0.42 um
+                                every pin's direction, use, layer and shapes             (``grade-pin-fault``)
+``make grade-layout``           the scan shift and reset checks above on the grade's     as for the block
+                                netlists
+=============================== ======================================================== ===============================
+
+On the grade's layout of run 34 (``runs/runs.rst``) all pass: the parser proof closes 1,419 of 1,419 compare points,
+the eleven block cases end with ``BENCH PASS`` (0.3 to 0.5 s each), the abstract has the base's 423 pins and 520
+shapes, and the eight chains shift 6,456 times each without an error. The parser unit bench also runs with the
+grade's define in ``make unit-benches``.

@@ -49,6 +49,13 @@ pointer that is still open in a word restarts the header there whatever came bef
 takes the precomputed restart state. Otherwise the loop runs its own count through the lanes, and an own header
 start while the pointer is open loses sync. The loop therefore contains no CRC tree and no pointer comparison.
 
+The 6.25 Gb/s grade (define ``CYL_GRADE_6G25``) builds the own count differently, with the same registers and the
+same values in every cycle. Since a packet has at least six bytes, at most one header starts in a word, so the loop
+only finds that lane from the body bytes left, the header index or the end of a continued header, and picks the
+header's bytes, its check and the next state from candidates of the word. The length test of a header continued
+at index 1, and the first byte's share of it for index 2, are registered in cycle 1 (``word_opening_*``). At
+placement this loop takes 5.08 ns at the slow corner against 5.57 ns for the block's form synthesized for 6.4 ns.
+
 The pointer check is formed in cycle 2 beside the loop, from the loop's registers at word 0. The first header that
 the count places in the codeword is byte 1 with no packet open, the byte after the open packet, or the byte after
 the packet of a header that began in the last codeword, whose length and check are then complete in word 0. The
