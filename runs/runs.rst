@@ -35,6 +35,18 @@ run NUM_VC change                                stage reached    setup ns    TN
 23  2      release 1.0.1, clean checkout         whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 24  2      revision B of run 23                  whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 25  2      release bars on runs 23 and 24        release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+26  2      grade: released RTL at 6.4 ns [6]_    placement        +0.260      0   \-          \-       \-  \-
+27  2      grade: the grade's repair margins     global route     \-          \-  \-          18       \-  \-
+28  2      grade: DB0 and DB1 share a branch     global route     \-          \-  \-          18       \-  \-
+29  2      grade: 20% kept for pin access        layout           +0.786      0   +0.061      0        0   \-
+30  2      grade: sign-off slack of run 29       partial sign-off +0.730 [3]_ 0   +0.028 [3]_ 0        0   \-
+31  2      grade: parser loop rebuilt (SG-2)     layout           +0.813      0   +0.063      0        0   810,549
+32  2      grade: the block's floorplan and pins layout           +0.349      0   +0.059      0        0   803,320
+33  2      grade: banks' clock from the port     global route     \-          \-  \-          9        \-  \-
+34  2      grade: 15% kept for pin access        layout           +0.925      0   +0.072      0        0   806,218
+35  2      base: configurations split, run 23    whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+36  2      grade: whole sign-off of run 34       whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
+37  2      grade: run 36 with its record         whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -43,6 +55,8 @@ run NUM_VC change                                stage reached    setup ns    TN
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
 .. [5] SIGNOFF FAIL on both revisions for ``mutants`` alone, which counts only the design's own bench at a release
    (25 of 30); revision B's hold there is +0.010 ns.
+.. [6] Runs 26 to 37 marked grade are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
+   and the 0.8 ns transition limit; their setup is that of ``link_clk`` at the slow corner.
 
 Records:
 
@@ -62,5 +76,11 @@ Records:
   (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
 - runs 23 to 25: Fifth whole sign-off runs, release 1.0.1 from a clean checkout on the layout of runs 20 and 21, and
   the release bars (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
+- runs 26 to 34: Layouts of the 6.25 Gb/s grade, from the released RTL at 6.4 ns to the grade's RTL with the block's
+  floorplan and a planned bank clock (``grade_6g25/layout.rst``)
+- run 35: The base's whole sign-off with the configuration split for three levels, on the layout of run 23
+  (``signoff/signoff.rst``, SIGNOFF PASS)
+- runs 36 and 37: Whole sign-off of the grade (``grade_6g25/layout.rst``; run 36 failed only ``record``, which needs
+  the first recorded run)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

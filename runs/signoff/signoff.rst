@@ -296,3 +296,43 @@ eleven runs of the design's bench without a mutant and with each of the six: no 
 pairs of runs, mutant 16 changes the pins of decoder bank 0 in every run, mutant 23 the enable of stream 0's pixel
 clock gate and the B ports of its line buffers in every run, mutant 3 the B ports of stream 1's line buffers in
 ``packets``, and 18, 24 and 91 change no pin. The bar stays open as ``release-mutants`` with 25 of 30.
+
+Base with the configuration for three levels (run 35)
+-----------------------------------------------------
+
+For the 6.25 Gb/s grade the extra bench moved from ``signoff/cyllene_des.common.toml`` into each level's own
+configuration, since its runs name each level's cases, and ``constraints/func.sdc`` takes the link period from a
+variable that the grade's constraints set first. A whole run of the base with these files, on the layout of run 23
+(whose DEF, netlist and parasitics the present flow rebuilds byte for byte), passed as before:
+
+::
+
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+  figures: setup_slack_ns=1.676885 hold_slack_ns=0.024722 power_mw=64.061 ir_drop_pct=0.276 drc_violations=0
+
+Revision B's whole run with these files was started after it and stopped before its end, so revision B was not run
+again with the split configuration; its configuration file changed only by the moved extra bench.
+
+The grade's whole runs (runs 36 and 37)
+---------------------------------------
+
+The grade's first whole run on its layout of run 34 passed every check but ``record``, which needs a row of the
+grade in ``runs/signoff.csv`` that only a run with ``--record`` writes:
+
+::
+
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for cyllene_des_6g25: run once with --record, and commit it
+  figures: bench_link_gbps=6.25 synth_cells=34910 ... power_mw=77.201 period_ns=6.4 setup_slack_ns=0.87077
+  hold_slack_ns=0.050893
+  SIGNOFF FAIL cyllene_des_6g25 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Run 37 repeated it with ``--record``:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2534 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_link_gbps=6.25 synth_cells=34910 ... power_mw=77.201 period_ns=6.4 setup_slack_ns=0.87077
+  hold_slack_ns=0.050893
+  SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record

@@ -6,7 +6,8 @@ RS(250,246) codeword, descrambles, parses packets, routes two virtual channels t
 stream in its own line buffer across to the pixel clock, and drives two 1920 x 720 panels with RGB, DE, HS and VS.
 A PI loop on the master stream's buffer occupancy steers the external fractional-N PLL that makes the pixel clock.
 It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about 32,700 logic cells, in two
-revisions: the base and revision B, an ECO of the routed base for tighter hold and transition limits.
+revisions: the base and revision B, an ECO of the routed base for tighter hold and transition limits. A speed grade
+of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with the same outline and pins.
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
@@ -20,27 +21,31 @@ come from `make signoff` in a clean checkout of `64947d6`, which built both revi
 the whole sign-off of each revision, and from `make release` on the same build.
 [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines.
 
-| requirement | target | base | revision B | run |
-|---|---|---|---|---|
-| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | bench run `workload` |
-| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | decoder unit bench (`tests/decoder`) |
-| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
-| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | synthesis, sign-off `size` |
-| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | `constraints/revision_b.sdc` |
-| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | sign-off `slack` |
-| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | sign-off `slack` |
-| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | sign-off `sdc`, `clocks` |
-| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | sign-off, `make scan-test`, extra bench |
-| outline (16) | 1.6:1, 52% at the start | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | `flow/frozen_outline.tcl`, sign-off `goals` |
-| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | sign-off `ir` |
-| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | sign-off `electrical` |
-| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
-| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | sign-off `mutants`, `make mutant-traces` |
-| hand-off views | models agree with flat timing within 20 ps or 2% of the period | functional: all 410 timed ports agree at three corners, largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, largest -35 ps on the scan ports and -118 ps on `rst_n` (bound 800 ps) | functional -116 ps on `rst_n`, 38 ps elsewhere; shift -35 ps, -127 ps on `rst_n` | `make integration-check`, [runs/integration](runs/integration/integration_check.rst) |
-| power | at the workload | 64.1 mW | 64.1 mW | sign-off `power` |
+The grade's column comes from its whole sign-off (run 37 of [runs/runs.rst](runs/runs.rst)) on commit `6a7c481`,
+whose RTL, constraints and flow the later commits do not change; its targets are the block's except where the cell
+says so.
+
+| requirement | target | base | revision B | grade 6.25 Gb/s | run |
+|---|---|---|---|---|---|
+| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | 6.25 Gb/s at 6.4 ns (target 6.25), every pixel delivered | bench run `workload` (`workload_6g25`) |
+| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | 63 cycles, decoder RTL unchanged | decoder unit bench (`tests/decoder`) |
+| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
+| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | 33,000 logic cells, 34,910 synthesized | synthesis, sign-off `size` |
+| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
+| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | +0.871 ns at 6.4 ns (link_clk, parser CRC stage); shift +24.62 ns | sign-off `slack` |
+| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | +0.051 ns at 60 ps (fast corner, `scan_in[5]` to an AHB shadow register) | sign-off `slack` |
+| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | met, port registers within 116 ps of the mean | sign-off `sdc`, `clocks` |
+| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean; gate checks pass | sign-off, `make scan-test`, extra bench |
+| outline (16) | 1.6:1, 52% at the start | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | same outline and pins, 52.18% at the start | `flow/frozen_outline.tcl`, sign-off `goals`, `make grade-pin-check` |
+| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | sign-off `routing`, `grid` |
+| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | 0.35% VDD, 0.35% VSS | sign-off `ir` |
+| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | 0.772 ns signal (limit 0.8), clock 99 ps at typical | sign-off `electrical` |
+| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | no ECO revision: revision B's limits are built in | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
+| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.8% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | sign-off `mutants`, `make mutant-traces` |
+| hand-off views | models agree with flat timing within 20 ps or 2% of the period | functional: all 410 timed ports agree at three corners, largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, largest -35 ps on the scan ports and -118 ps on `rst_n` (bound 800 ps) | functional -116 ps on `rst_n`, 38 ps elsewhere; shift -35 ps, -127 ps on `rst_n` | functional: `rst_n` -152 ps against 128 ps (missed, pessimistic), 21 ps elsewhere; shift: 20 ps on the scan ports, -89 ps on `rst_n` | `make integration-check`, `make grade-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | sign-off `power` |
 
 ## What is closed and what is open
 
@@ -61,6 +66,19 @@ pin of the eleven bench runs: no output differs for any survivor, and 16 and 23 
 delay-buffer bank and a clock gate, which the design's bench may not reach. This stays in `signoff/pending` as
 `release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
 command ([doc/verification.rst](doc/verification.rst), Mutants).
+
+The 6.25 Gb/s grade `cyllene_des_6g25` is **signed off on its own**: its whole sign-off on the layout of commit
+`6a7c481` gave `SIGNOFF PASS cyllene_des_6g25: 30 passed` (run 37), with the grade's design JSON, its twelve bench runs at 6.4 ns,
+revision B's hold and transition limits and the block's outline and pins. Its own checks passed: the grade's
+abstract has the base's outline and every pin (`make grade-pin-check`), its parser is proved equal to the block's
+(`make grade-parser-equiv`), the locked bench passes the block's eleven cases on the grade's RTL
+(`make grade-block-cases`), and the scan shift and reset checks pass on its netlists. The base's synthesized netlist
+is byte-identical to release 1.0.1's (`make base-netlist-check`, in CI), and the base's layout rebuilds
+byte-identical too. Open for the grade: the chip-top check of its functional model reads `rst_n` 152 ps pessimistic
+against a bound of 128 ps (`grade-reset-model` in `signoff/pending`), and its release bars, like the block's, stop
+at 25 of 30 mutants by the design's own bench. Release 1.1, which is to make all three levels from one clean
+checkout with `make signoff` and `make release`, has **not been made yet**; the grade's layouts and sign-off are
+recorded in [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst).
 
 Also open, and written down where they apply:
 
@@ -98,8 +116,11 @@ gate checks. A checkout of that commit builds it with `make signoff`, as runs 20
 | `make committed-views` | copies the LEF and the Liberty models of both modes and revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
 | `make integration-check` | times a small chip top with the models and flat, per port, corner and mode, and compares the LEF with the routed DEF (`make integration-faults` shows the checks failing on damaged copies) |
 | `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one) |
-| `make signoff` | both layouts from a clean checkout, the views, the project's own checks and the whole sign-off of each revision, recorded in `runs/signoff.csv` |
-| `make release` | the release bars of both revisions on the same build |
+| `make signoff` | all three layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
+| `make release` | the release bars of the three levels on the same build |
+| `make grade-<target>` | any layout target for the 6.25 Gb/s grade in `build/6g25` (`grade-synth`, `grade-place`, `grade-finish`, `grade-unit-paths`, `grade-clock-report`, `grade-port-report`, ...) |
+| `make grade-layout` | the grade's layout, views, scan shift and reset checks; `make grade-integration-check` times its views in a chip top; `make committed-grade-views` refreshes `views/grade_6g25` |
+| `make grade-pin-check`, `grade-block-cases`, `grade-parser-equiv`, `base-netlist-check` | the grade's abstract against the base's, the block's cases on the grade's RTL, the grade's parser proved equal to the block's, and the base's netlist against release 1.0.1's (each with a `-fault` target that must see it fail) |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
 | `python3 model/gen_cases.py --grade 6g25` | regenerates the 6.25 Gb/s grade's vectors in `tests/cases/*_6g25` |
 | `python3 model/track_results.py` | regenerates the clock-tracking results in `runs/clock_tracking` |
