@@ -47,15 +47,16 @@ run NUM_VC change                                stage reached    setup ns    TN
 35  2      base: configurations split, run 23    whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 36  2      grade: whole sign-off of run 34       whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 37  2      grade: run 36 with its record         whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
+38  2      grade: release bars on run 37         release [5]_     +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
-.. [5] SIGNOFF FAIL on both revisions for ``mutants`` alone, which counts only the design's own bench at a release
+.. [5] SIGNOFF FAIL on both revisions (run 38: the grade) for ``mutants`` alone, which counts only the design's own bench at a release
    (25 of 30); revision B's hold there is +0.010 ns.
-.. [6] Runs 26 to 37 marked grade are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
+.. [6] Runs 26 to 38 marked grade are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
    and the 0.8 ns transition limit; their setup is that of ``link_clk`` at the slow corner.
 
 Records:
@@ -80,7 +81,7 @@ Records:
   floorplan and a planned bank clock (``grade_6g25/layout.rst``)
 - run 35: The base's whole sign-off with the configuration split for three levels, on the layout of run 23
   (``signoff/signoff.rst``, SIGNOFF PASS)
-- runs 36 and 37: Whole sign-off of the grade (``grade_6g25/layout.rst``; run 36 failed only ``record``, which needs
-  the first recorded run)
+- runs 36 to 38: Whole sign-off of the grade and its release bars (``grade_6g25/layout.rst``; run 36 failed only
+  ``record``, which needs the first recorded run; SIGNOFF PASS in run 37; release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -75,8 +75,8 @@ abstract has the base's outline and every pin (`make grade-pin-check`), its pars
 (`make grade-block-cases`), and the scan shift and reset checks pass on its netlists. The base's synthesized netlist
 is byte-identical to release 1.0.1's (`make base-netlist-check`, in CI), and the base's layout rebuilds
 byte-identical too. Open for the grade: the chip-top check of its functional model reads `rst_n` 152 ps pessimistic
-against a bound of 128 ps (`grade-reset-model` in `signoff/pending`), and its release bars, like the block's, stop
-at 25 of 30 mutants by the design's own bench. Release 1.1, which is to make all three levels from one clean
+against a bound of 128 ps (`grade-reset-model` in `signoff/pending`), and its release bars (run 38) failed, like the
+block's, on `mutants` alone, at 25 of 30 by the design's own bench. Release 1.1, which is to make all three levels from one clean
 checkout with `make signoff` and `make release`, has **not been made yet**; the grade's layouts and sign-off are
 recorded in [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst).
 
