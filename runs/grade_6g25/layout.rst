@@ -4,12 +4,11 @@ Speed grade 6.25 Gb/s: layouts
 
 These runs made the layouts of ``cyllene_des_6g25`` and signed them off (runs 26 to 38 of ``runs/runs.rst``), from
 the released RTL at a 6.4 ns link clock to the routed layout of the grade's RTL with the block's floorplan. Every
-figure is at
-the slow corner with scan flip-flops, clock gates, 5% derates and the 0.25 ns setup uncertainty, unless it says
-otherwise. ``make grade-unit-paths``, ``grade-tree-unit-paths`` and ``grade-final-unit-paths`` write the tables by
-unit (``flow/unit_paths.tcl``): the worst path of each unit, with the cells between its start and end, their delay
-including the launching clock-to-output, the wire delay, and the count of the unit's ends within 0.45 ns of the
-clock's worst slack.
+figure is at the slow corner with scan flip-flops, clock gates, 5% derates and the 0.25 ns setup uncertainty, unless
+it says otherwise. ``make grade-unit-paths``, ``grade-tree-unit-paths`` and ``grade-final-unit-paths`` write the
+tables by unit (``flow/unit_paths.tcl``): the worst path of each unit, with the cells between its start and end,
+their delay including the launching clock-to-output, the wire delay, and the count of the unit's ends within 0.45 ns
+of the clock's worst slack.
 
 .. image:: layout.png
    :width: 640
