@@ -48,6 +48,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 36  2      grade: whole sign-off of run 34       whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 37  2      grade: run 36 with its record         whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 38  2      grade: release bars on run 37         release [5]_     +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
+39  2      revision B: configurations split      whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -79,8 +80,8 @@ Records:
   the release bars (``signoff/signoff.rst``, SIGNOFF PASS on both; release bars failed on mutants)
 - runs 26 to 34: Layouts of the 6.25 Gb/s grade, from the released RTL at 6.4 ns to the grade's RTL with the block's
   floorplan and a planned bank clock (``grade_6g25/layout.rst``)
-- run 35: The base's whole sign-off with the configuration split for three levels, on the layout of run 23
-  (``signoff/signoff.rst``, SIGNOFF PASS)
+- runs 35 and 39: The base's and revision B's whole sign-off with the configuration split for three levels, on the
+  layouts of runs 23 and 24 (``signoff/signoff.rst``, SIGNOFF PASS on both)
 - runs 36 to 38: Whole sign-off of the grade and its release bars (``grade_6g25/layout.rst``; run 36 failed only
   ``record``, which needs the first recorded run; SIGNOFF PASS in run 37; release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF

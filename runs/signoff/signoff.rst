@@ -310,8 +310,14 @@ variable that the grade's constraints set first. A whole run of the base with th
   SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
   figures: setup_slack_ns=1.676885 hold_slack_ns=0.024722 power_mw=64.061 ir_drop_pct=0.276 drc_violations=0
 
-Revision B's whole run with these files was started after it and stopped before its end, so revision B was not run
-again with the split configuration; its configuration file changed only by the moved extra bench.
+Revision B's whole run with these files, on its layout of run 24, passed as well (run 39), its record compared
+with ``runs/signoff.csv``:
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... power_mw=64.122 period_ns=8.51 setup_slack_ns=1.6769 hold_slack_ns=0.010489
+  SIGNOFF PASS cyllene_des_revb: 32 passed; not applicable: levels, faults
 
 The grade's whole runs (runs 36 and 37)
 ---------------------------------------

@@ -67,6 +67,9 @@ delay-buffer bank and a clock gate, which the design's bench may not reach. This
 `release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
 command ([doc/verification.rst](doc/verification.rst), Mutants).
 
+With the sign-off configuration split for three levels, both revisions passed their whole runs again on the same
+layouts (runs 35 and 39: `SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 32 passed`).
+
 The 6.25 Gb/s grade `cyllene_des_6g25` is **signed off on its own**: its whole sign-off on the layout of commit
 `6a7c481` gave `SIGNOFF PASS cyllene_des_6g25: 30 passed` (run 37), with the grade's design JSON, its twelve bench runs at 6.4 ns,
 revision B's hold and transition limits and the block's outline and pins. Its own checks passed: the grade's
