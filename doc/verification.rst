@@ -398,7 +398,14 @@ mutant  pins that differ from the design's
 ======= ==========================================================================================================
 
 ``make mutant-traces-fault`` runs the same comparison on mutant 14, which the bench catches, and it fails on the
-outputs of every run. The three survivors that the proofs decided are different show nothing at the ports for these
+outputs of every run.
+
+The 6.25 Gb/s grade's release run draws the same survivors (its control draw numbers the router's mutant 90).
+``make grade-mutant-traces MUTANTS_DIR=build/signoff/release_6g25/mutants TRACE_MUTANTS="3 16 18 23 24 90"``
+compares them over the grade's twelve runs, and the result is the block's: no output differs, 3 changes the B ports
+of stream 1's line buffers in ``packets_6g25``, 16 the pins of bank 0 and 23 the pins of stream 0's clock gate and
+line buffers in every run, and 18, 24 and 90 change no pin. ``make grade-mutant-traces-fault`` with
+``TRACE_CAUGHT=0`` fails on the outputs of ``lanes_6g25``. The three survivors that the proofs decided are different show nothing at the ports for these
 reasons.
 
 * Mutant 16 reads bank 0 in the cycles that write it. That changes the bank's output in those cycles, which the

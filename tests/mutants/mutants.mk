@@ -11,11 +11,12 @@ TRACE_CAUGHT ?= 14
 mutant-traces: tests/mutants/mutant_traces.py tests/mutants/port_trace.sv tests/mutants/pin_trace.sv
 	rm -rf $(TRACES_DIR)
 	$(PYTHON) tests/mutants/mutant_traces.py --mutants $(MUTANTS_DIR) --out $(TRACES_DIR) --same-ports \
-	  $(foreach mutant,$(TRACE_MUTANTS),--mutant $(mutant)) --jobs $(NUM_THREADS) --report $(TRACES_DIR)/traces.rpt
+	  --design $(DESIGN_JSON) $(foreach mutant,$(TRACE_MUTANTS),--mutant $(mutant)) \
+	  --jobs $(NUM_THREADS) --report $(TRACES_DIR)/traces.rpt
 	grep -q 'every trace was written and compared' $(TRACES_DIR)/traces.rpt
 
 mutant-traces-fault: tests/mutants/mutant_traces.py tests/mutants/port_trace.sv tests/mutants/pin_trace.sv
 	rm -rf $(TRACES_DIR)_fault
 	! $(PYTHON) tests/mutants/mutant_traces.py --mutants $(MUTANTS_DIR) --out $(TRACES_DIR)_fault --same-ports \
-	  --mutant $(TRACE_CAUGHT) --jobs $(NUM_THREADS) --report $(TRACES_DIR)_fault/traces.rpt
+	  --design $(DESIGN_JSON) --mutant $(TRACE_CAUGHT) --jobs $(NUM_THREADS) --report $(TRACES_DIR)_fault/traces.rpt
 	grep 'FAIL mutant $(TRACE_CAUGHT), run .*: outputs differ' $(TRACES_DIR)_fault/traces.rpt
