@@ -181,7 +181,8 @@ was seen to fail on a copy of the RTL with the fault planted.
      - fixed; ``refill`` and ``fec_multi`` failed on the frozen RTL and pass now
 
 The plan's section for the 6.25 Gb/s grade had a review of its own, by one reader and by reading only. Its findings
-are SG-1 to SG-5.
+are SG-1 to SG-5. Release 1.1 (runs 40 to 43) rebuilt the grade's layout of run 34 byte for byte from a clean
+checkout and signed it off again, so the figures below hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -237,5 +238,7 @@ are SG-1 to SG-5.
      - high
      - Every change of the grade sits behind ``CYL_GRADE_6G25``, which only the grade's design JSON sets.
      - ``make base-netlist-check`` (in CI) against release 1.0.1's digest, ``make base-netlist-fault``; the base's
-       layout rebuilt byte-identical to release 1.0.1's; the base's whole sign-off with the split configuration (run 35)
-     - closed
+       layout rebuilt byte-identical to release 1.0.1's; the base's whole sign-off with the split configuration (run 35);
+       release 1.1 from a clean checkout (runs 40 to 43)
+     - closed: at release 1.1 the base's netlist and both revisions' layouts are release 1.0.1's byte for byte, and
+       both revisions pass their whole sign-off

@@ -9,8 +9,9 @@ can take either without changing its floorplan. The ports and their behaviour ar
 
 The figures in this document belong to the layouts of release 1.0, which the fourth whole sign-off runs signed off
 (``runs/signoff/signoff.rst``, commit ``11027a5``), and to ``runs/eco/revision_b.rst`` for revision B's edits.
-Release 1.0.1 rebuilt the same layouts byte for byte and was signed off by the fifth runs. Each
-table names the script or run that gave it. Where the two revisions differ, both are given.
+Release 1.0.1 rebuilt the same layouts byte for byte and was signed off by the fifth runs, and release 1.1 rebuilt
+them again with the 6.25 Gb/s grade's layout (runs 40 to 43). Each table names the script or run that gave it.
+Where the two revisions differ, both are given.
 
 Outline and pins
 ================

@@ -49,15 +49,20 @@ run NUM_VC change                                stage reached    setup ns    TN
 37  2      grade: run 36 with its record         whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 38  2      grade: release bars on run 37         release [5]_     +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 39  2      revision B: configurations split      whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+40  2      release 1.1, clean checkout, base     whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+41  2      release 1.1, revision B               whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+42  2      release 1.1, grade                    whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
+43  2      release bars on runs 40 to 42         release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
-.. [5] SIGNOFF FAIL on both revisions (run 38: the grade) for ``mutants`` alone, which counts only the design's own bench at a release
-   (25 of 30); revision B's hold there is +0.010 ns.
-.. [6] Runs 26 to 38 marked grade are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
+.. [5] SIGNOFF FAIL on both revisions (run 38: the grade; run 43: all three levels) for ``mutants`` alone, which
+   counts only the design's own bench at a release (25 of 30); revision B's hold there is +0.010 ns, the grade's
+   setup +0.871 ns and hold +0.051 ns.
+.. [6] Runs 26 to 38 marked grade, and run 42, are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
    and the 0.8 ns transition limit; their setup is that of ``link_clk`` at the slow corner.
 
 Records:
@@ -84,5 +89,8 @@ Records:
   layouts of runs 23 and 24 (``signoff/signoff.rst``, SIGNOFF PASS on both)
 - runs 36 to 38: Whole sign-off of the grade and its release bars (``grade_6g25/layout.rst``; run 36 failed only
   ``record``, which needs the first recorded run; SIGNOFF PASS in run 37; release bars failed on mutants)
+- runs 40 to 43: Release 1.1, all three levels from a clean checkout of ``6b21b09`` and their release bars
+  (``signoff/signoff.rst``, SIGNOFF PASS on all three; the grade's chip-top model check failed on ``rst_n``;
+  release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -207,4 +207,8 @@ with survivors 3, 16, 18, 23 and 24, the block's five, and 19 of 20 of the contr
         fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
   SIGNOFF FAIL cyllene_des_6g25 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
-Not run for the grade: a build from a clean checkout.
+Release 1.1 (runs 42 and 43) built the grade again from a clean checkout of ``6b21b09`` with ``make signoff``. Its
+synthesized netlist, routed DEF and netlist came out the same byte for byte as run 34's, its whole sign-off gave
+``SIGNOFF PASS cyllene_des_6g25: 30 passed`` with the same figures, and its release bars failed on ``mutants`` alone
+as in run 38. ``make grade-mutant-traces`` on the release run's survivors found no output that differs in any of the
+twelve runs (``doc/verification.rst``, Mutants).

@@ -342,3 +342,67 @@ Run 37 repeated it with ``--record``:
   figures: bench_link_gbps=6.25 synth_cells=34910 ... power_mw=77.201 period_ns=6.4 setup_slack_ns=0.87077
   hold_slack_ns=0.050893
   SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+
+Sixth whole runs: release 1.1 (runs 40 to 43)
+=============================================
+
+``make signoff`` ran in a fresh clone of commit ``6b21b09`` with an empty build folder, and built all three levels
+from the RTL: the base, revision B by its ECO on the routed base, and the 6.25 Gb/s grade with its own design JSON,
+constraints and layout settings. It took 2 hours 24 minutes on 4 threads. The base's synthesized netlist, both
+revisions' routed DEFs and netlists and the grade's synthesized netlist, routed DEF and netlist came out the same byte
+for byte as in the builds of runs 23, 24 and 34, so the layouts are release 1.0.1's and the grade's run 34.
+
+The project's checks passed in the same run: revision B's netlist proved equal to the base's, the chip-top check of
+both revisions in the functional mode and in scan shift (model minus flat at most -107 ps and -116 ps on ``rst_n``,
+37 and 38 ps elsewhere), the scan shift test of both levels (8 chains, 6,456 shifts each), the four-state reset check of
+both levels, the unit benches (FEC latency 63 cycles, the parser bench with and without the grade's define), the
+base's netlist against release 1.0.1's digest (``75b1436b...``), the grade's abstract against the base's (outline,
+423 pins and 520 shapes) and the block's eleven cases of the locked bench on the grade's RTL. The chip-top check of
+the grade failed, as listed under ``grade-reset-model``:
+
+::
+
+  corner           ports  setup ps  setup port  hold ps  hold port
+  slow_1p08V_125C  410    -152      rst_n       -17      scan_in[6]
+  typ_1p20V_25C    410    -105      rst_n       -16      scan_in[6]
+  fast_1p32V_m40C  410    -69       rst_n       -13      scan_in[6]
+  FAIL slow_1p08V_125C: port rst_n setup slack 5.068 in the model, 5.220 flat, -152 ps outside 128 ps
+
+Its shift models agree (-89 ps on ``rst_n`` against 800 ps, 17 ps on the scan ports), every other functional port
+agrees within 21 ps, and its LEF agrees with its DEF. ``make signoff`` therefore ended with exit 2 after the three sign-off runs, which gave:
+
+::
+
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+  grade-integration-check exit 2
+
+Each run wrote the same figures to ``runs/signoff.csv`` as before (the file did not change), so the tables of the
+fourth runs and of run 37 hold for them. The longest checks were the DRC deck with its extra rules (2,399 s for the
+base, 2,717 s for revision B, 2,685 s for the grade) and the mutant check (607, 570 and 658 s). In each run the
+mutant check caught 27 of 30 and 19 of 20. The proofs of the survivors still run under ``prlimit --cpu=20`` in
+signoff 1.6d (75 of the 78 command files in each run's ``mutants/proofs``), so ``mutant-proofs`` stays listed.
+
+Not checked by these runs: the DRC deck's density rules (``density was not checked``), the inside of the kit's
+SRAMs, and the extra bench on the netlists, which the sign-off's netlist simulation does not run.
+
+Release bars of release 1.1
+---------------------------
+
+``make release`` on the same build took 1 hour 6 minutes and failed on ``mutants`` alone at all three levels, as at
+release 1.0.1; every other check passed, ``record`` included, which compared each level's figures with
+``runs/signoff.csv``:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 641 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF FAIL cyllene_des (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_revb (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+  SIGNOFF FAIL cyllene_des_6g25 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The survivors are 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the block's control draw (90 in the
+grade's, the same line of the router). 77 of the 80 proof command files in each run's ``mutants/proofs`` start the
+prover under ``prlimit --cpu=20``. The bar stays open as ``release-mutants`` with 25 of 30.

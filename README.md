@@ -11,19 +11,18 @@ of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with 
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is made from commit `64947d6`, and the commits after it change only documents and run records. It
-keeps the layout of release 1.0, which commit `11027a5` still builds, and adds the scan-shift timing models with
-their chip-top check, the checks of the decoder's clock gates and the proofs of the surviving mutants. Its figures
-come from `make signoff` in a clean checkout of `64947d6`, which built both revisions to GDS from the RTL (frozen at
-`d47c3fb`, changed for review findings DR-16 and DR-20 in `a3e3c61`, `NUM_VC` = 2), ran the project's own checks and
-the whole sign-off of each revision, and from `make release` on the same build.
-[runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines.
-
-The grade's column comes from its whole sign-off (run 37 of [runs/runs.rst](runs/runs.rst)) on commit `6a7c481`,
-whose RTL, constraints and flow the later commits do not change; its targets are the block's except where the cell
-says so.
+Release 1.1 is made from commit `6b21b09`, and the commits after it change only documents, run records and the rule
+of `make mutant-traces`, which now takes the level's design JSON. It adds
+the 6.25 Gb/s grade `cyllene_des_6g25` to the base and revision B, whose layouts are those of release 1.0.1 byte for
+byte (release 1.0.1 stays buildable from `64947d6`). Its figures come from `make signoff` in a clean checkout of
+`6b21b09`, which built all three levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for
+review findings DR-16 and DR-20 in `a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2),
+ran the project's own checks and the whole sign-off of each level, and from `make release` on the same build (runs 40
+to 43 of [runs/runs.rst](runs/runs.rst)). [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports'
+lines, and [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst) the grade's layouts. The grade's targets are
+the block's except where its cell says so.
 
 | requirement | target | base | revision B | grade 6.25 Gb/s | run |
 |---|---|---|---|---|---|
@@ -49,39 +48,31 @@ says so.
 
 ## What is closed and what is open
 
-Both revisions are **signed off**. One `make signoff` in a clean checkout of `64947d6` gave
-`SIGNOFF PASS cyllene_des: 30 passed` and `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included),
-and the project's own checks passed with it: revision B's netlist proved equal to the base's, the chip-top check of
-the views of both revisions in the functional mode and in scan shift, the scan shift test, the four-state reset
-check and the unit benches.
+All three levels passed their whole sign-off in one `make signoff` from a clean checkout of `6b21b09`:
+`SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included) and
+`SIGNOFF PASS cyllene_des_6g25: 30 passed`. The project's own checks passed with them but one: revision B's netlist
+proved equal to the base's, the chip-top check of both revisions' views in the functional mode and in scan shift,
+the scan shift test and the four-state reset check of the block and of the grade, the unit benches, the base's
+netlist against release 1.0.1's, the grade's abstract against the base's and the block's cases on the grade's RTL.
+The base and revision B are **signed off**. The grade is signed off by the sign-off command, and **one of the
+project's checks of it is open**: the chip-top check of its functional timing model reads `rst_n` 152 ps pessimistic
+against a bound of 128 ps (2% of 6.4 ns), because the model cannot say which registers the reset reaches and the
+chip top takes its longest `link_clk` tree path off the reset bound. Its shift model's `rst_n` and every other port
+agree (at most 21 ps). This stands in `signoff/pending` as `grade-reset-model`, and `make signoff` ends with exit 2
+for it.
 
-The release bars are **not met**. `make release` on the same build gave SIGNOFF FAIL on both revisions for `mutants`
-alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of 30
-mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to
+The release bars are **not met**. `make release` on the same build gave SIGNOFF FAIL on all three levels for
+`mutants` alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of
+30 mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to
 the delay-buffer banks and the clock gates, and it catches two more (27 of 30). The sign-off's proofs of the
-survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise, so they end without
-an answer; run by hand without the limit they find mutants 16, 18 and 23 different from the design, and leave 3, 24
-and 91 undecided after 19 to 38 minutes of CPU time. `make mutant-traces` compares every output and every SRAM and clock-gate
-pin of the eleven bench runs: no output differs for any survivor, and 16 and 23 change only the pins of a
-delay-buffer bank and a clock gate, which the design's bench may not reach. This stays in `signoff/pending` as
-`release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
-command ([doc/verification.rst](doc/verification.rst), Mutants).
-
-With the sign-off configuration split for three levels, both revisions passed their whole runs again on the same
-layouts (runs 35 and 39: `SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 32 passed`).
-
-The 6.25 Gb/s grade `cyllene_des_6g25` is **signed off on its own**: its whole sign-off on the layout of commit
-`6a7c481` gave `SIGNOFF PASS cyllene_des_6g25: 30 passed` (run 37), with the grade's design JSON, its twelve bench runs at 6.4 ns,
-revision B's hold and transition limits and the block's outline and pins. Its own checks passed: the grade's
-abstract has the base's outline and every pin (`make grade-pin-check`), its parser is proved equal to the block's
-(`make grade-parser-equiv`), the locked bench passes the block's eleven cases on the grade's RTL
-(`make grade-block-cases`), and the scan shift and reset checks pass on its netlists. The base's synthesized netlist
-is byte-identical to release 1.0.1's (`make base-netlist-check`, in CI), and the base's layout rebuilds
-byte-identical too. Open for the grade: the chip-top check of its functional model reads `rst_n` 152 ps pessimistic
-against a bound of 128 ps (`grade-reset-model` in `signoff/pending`), and its release bars (run 38) failed, like the
-block's, on `mutants` alone, at 25 of 30 by the design's own bench. Release 1.1, which is to make all three levels from one clean
-checkout with `make signoff` and `make release`, has **not been made yet**; the grade's layouts and sign-off are
-recorded in [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst).
+survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise (still so in signoff
+1.6d at this release), so they end without an answer; run by hand without the limit they find mutants 16, 18 and 23
+different from the design, and leave 3, 24 and 91 undecided after 19 to 38 minutes of CPU time. `make
+mutant-traces` compares every output and every SRAM and clock-gate pin of the eleven bench runs: no output differs
+for any survivor, and 16 and 23 change only the pins of a delay-buffer bank and a clock gate, which the design's
+bench may not reach. This stays in `signoff/pending` as `release-mutants`, with 25 of 30 as the best figure, and the
+proof limit as `mutant-proofs`, a fault of the sign-off command ([doc/verification.rst](doc/verification.rst),
+Mutants).
 
 Also open, and written down where they apply:
 
@@ -92,18 +83,25 @@ Also open, and written down where they apply:
 - Revision B's worst hold (+0.010 ns at 60 ps) is on a decoder bank input that its ECO buffers for the 0.8 ns
   transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
   revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
-- The extra bench is not run on the netlists by the sign-off; it was run by hand on both netlists and passed.
+- The extra bench is not run on the netlists by the sign-off; it was run by hand on the block's synthesized and
+  routed netlists and passed, and was not run on the grade's netlists.
+- The grade's clock tracking holds its bound only with paced traffic, at most 1,020 bytes of a stream ahead of an
+  even spread over the line (worst 187 pixels); a source that sends each line's packets back to back misses it by up
+  to 421 pixels of the 341 allowed ([runs/clock_tracking](runs/clock_tracking/clock_tracking.rst)).
 
-Closed: the specification, interface and review table (all twenty findings closed by their runs), the reference
-model, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20), the bench and its extra bench with the
-checks of every stream and decoder clock gate, constraints of both modes and of revision B, synthesis and
-equivalence, the layout from floorplan to GDS, revision B's ECO with its record, repeatability and equivalence to
-the base, the hand-off views of both revisions with timing models of both modes and their committed copies, the
-chip-top check in both modes, the integration notes, the scan shift test and the four-state reset check.
+Closed: the specification with the grade's section, the interface and review table (the block's twenty findings
+and the grade's five closed by their runs), the reference model with the grade's paced traffic, the RTL (frozen at
+`d47c3fb`, changed since only for DR-16 and DR-20, and for the grade behind its define), the bench and its extra
+bench with the checks of every stream and decoder clock gate, the grade's twelve cases, constraints of both modes, of
+revision B and of the grade, synthesis and equivalence, the layouts from floorplan to GDS, revision B's ECO with its
+record, repeatability and equivalence to the base, the hand-off views of all three levels with timing models of both
+modes and their committed copies, the chip-top check in both modes (but the grade's functional model, above), the
+integration notes, the scan shift test and
+the four-state reset check.
 
-Release 1.0 is commit `11027a5`, with the same layout and figures but without the shift-mode models and the decoder
-gate checks. A checkout of that commit builds it with `make signoff`, as runs 20 to 22 of
-[runs/runs.rst](runs/runs.rst) did.
+Earlier releases: release 1.0.1 is commit `64947d6` (both revisions, with the shift-mode models and the decoder gate
+checks), signed off by runs 23 to 25; release 1.0 is commit `11027a5`, with the same layouts and figures but without
+those, signed off by runs 20 to 22. A checkout of either builds it with `make signoff`.
 
 ## Using the repository
 
@@ -118,7 +116,7 @@ gate checks. A checkout of that commit builds it with `make signoff`, as runs 20
 | `make views` | the hand-off views of both revisions in `views` beside each layout: LEF, Liberty of both modes and SPEF per corner, netlist, SDC of both modes and GDS |
 | `make committed-views` | copies the LEF and the Liberty models of both modes and revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
 | `make integration-check` | times a small chip top with the models and flat, per port, corner and mode, and compares the LEF with the routed DEF (`make integration-faults` shows the checks failing on damaged copies) |
-| `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one) |
+| `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one; `make grade-mutant-traces` for the grade's runs) |
 | `make signoff` | all three layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
 | `make release` | the release bars of the three levels on the same build |
 | `make grade-<target>` | any layout target for the 6.25 Gb/s grade in `build/6g25` (`grade-synth`, `grade-place`, `grade-finish`, `grade-unit-paths`, `grade-clock-report`, `grade-port-report`, ...) |
