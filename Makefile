@@ -17,6 +17,7 @@ include tools/eco_equiv.mk
 include tests/integration/integration.mk
 include tests/mutants/mutants.mk
 include tests/grade/grade.mk
+include tests/spares/spares.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
   grade-layout grade-integration-check clean
@@ -107,6 +108,26 @@ grade-layout:
 
 grade-integration-check:
 	$(MAKE) integration-check-base $(GRADE_VARS)
+
+# the compact derivative: the base's synthesized netlist in a smaller outline
+# with spare cells, on its own constraints and sign-off configuration, in a
+# build folder of its own (make compact-place, compact-finish, ...)
+COMPACT_BUILD ?= $(BUILD)/compact
+COMPACT_DIE_AREA := 2100000
+COMPACT_SHAPE ?= --die-height 1243.62
+COMPACT_OUTLINE ?= flow/compact_outline.tcl
+COMPACT_COLUMN ?= channel
+COMPACT_PLACE_DENSITY ?= 0.72
+COMPACT_VARS := BUILD=$(COMPACT_BUILD) RESULTS=$(COMPACT_BUILD)/flow NETLIST=$(BUILD)/syn/cyllene_des.v \
+  BASE_NETLIST=$(BUILD)/syn/cyllene_des.v DESIGN_JSON=design_compact.json SDC_FUNC=constraints/func_compact.sdc \
+  SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_compact.toml \
+  OUTLINE=$(COMPACT_OUTLINE) UTILIZATION= SPARE_PLAN=flow/spare_cells.plan LINE_COLUMN=$(COMPACT_COLUMN) \
+  OUTLINE_ARGS="--die-area $(COMPACT_DIE_AREA) $(COMPACT_SHAPE) --spares flow/spare_cells.plan" \
+  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.15 \
+  INTEGRATION_CONFIG="signoff/cyllene_des_compact.limits.toml signoff/cyllene_des.common.toml"
+
+compact-%: $(BUILD)/syn/cyllene_des.v
+	$(MAKE) $* $(COMPACT_VARS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -391,7 +391,8 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets on the placed design")
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--utilization", type=float, help="percent; else the figure that the outline gives")
+    parser.add_argument("--outline", type=Path, help="outline computed under a die area cap")
     parser.add_argument("--ring", type=float, required=True)
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--macros", type=int, required=True)
@@ -401,6 +402,9 @@ def main():
     sizes, classes, pins = read_lef(args.lef)
     checks = Checks()
     try:
+        if args.utilization is None:
+            found = re.search(r"^# utilization +([0-9.]+)%", args.outline.read_text(), re.M)
+            args.utilization = float(found.group(1))
         start = Layout(args.results / "3_pdn.def", sizes)
         placed = Layout(args.results / "4_3_place.def", sizes)
         chains = read_chains(args.results / "scan_chains.def")
@@ -411,7 +415,7 @@ def main():
         check_stages(checks, placed, sizes, args.reach)
         check_scan(checks, placed, pins, chains)
         check_flow(checks, args.results)
-    except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
+    except (OSError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
         print(f"FAIL  the check could not run: {error!r}")
         sys.exit(1)
     print(f"{checks.failures} failed")

@@ -111,8 +111,15 @@ set stage_a [find_insts $block name u_fwd_pipe.stage_a*]
 set stage_b [find_insts $block name u_fwd_pipe.stage_b*]
 set stage_b_x1 [snap_up [expr {$die_ux - $stage_reach}] $site_width $core_lx]
 
-# line-buffer column on the east side: each stream's pair faces across its channel
+# line-buffer column on the east side: each stream's pair faces across its
+# channel. With a bus crossing in place of the centre channel, stage B lies
+# east of the column, in rows a least channel wide beyond the macros' halo
+set column_kind $::env(LINE_COLUMN)
 set east_clearance 30.0
+if {$column_kind eq "crossing"} {
+  set east_clearance [snap_up [expr {$blank_halo + $least_channel + $die_ux - $core_ux}] $site_width 0]
+}
+set crossing 40.0
 set lines [find_insts $block master RM_IHPSG13_2P_512x32*]
 if {[llength $lines] != 4} {
   error "expected 4 line-buffer macros, found [llength $lines]"
@@ -127,6 +134,11 @@ lassign [size_of [lindex $lines 0]] line_width line_height
 set column_x [snap_down [expr {$die_ux - $east_clearance - $line_width}] $site_width $core_lx]
 set stage_height [expr {[scan_area $stage_b] / ($stage_density * ($core_ux - $stage_b_x1))}]
 set centre_least [expr {max($least_channel, $stage_height + 2 * $blank_halo)}]
+if {$column_kind eq "crossing"} {
+  set stage_b_x1 [snap_up [expr {$column_x + $line_width + $blank_halo}] $site_width $core_lx]
+  set stage_height [expr {[scan_area $stage_b] / ($stage_density * ($core_ux - $stage_b_x1))}]
+  set centre_least $crossing
+}
 set free_height [expr {$core_uy - $core_ly - 4 * $line_height}]
 set stream_channel [snap_down [expr {($free_height - $centre_least) / 2.0}] $row_height 0]
 
@@ -261,6 +273,11 @@ proc spread_pins {names edge from to layer} {
 
 set centre_lo [expr {$lb1a_y + $line_height + $blank_halo}]
 set centre_hi [expr {$lb0b_y - $blank_halo}]
+if {$column_kind eq "crossing"} {
+  set centre_mid [expr {($lb1a_y + $line_height + $lb0b_y) / 2.0}]
+  set centre_lo [expr {$centre_mid - $stage_height / 2.0}]
+  set centre_hi [expr {$centre_mid + $stage_height / 2.0}]
+}
 set stream0_lo [expr {$lb0b_y + $line_height}]
 set stream0_hi $lb0a_y
 set stream1_lo [expr {$lb1b_y + $line_height}]

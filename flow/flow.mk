@@ -36,6 +36,9 @@ DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 # floorplan: outline at the starting utilization, macros, channels
 UTILIZATION ?= 52
 ASPECT ?= 1.6
+# a level whose die area is capped gives the cap and its shape here, and no
+# utilization, which then follows from the cap
+OUTLINE_ARGS ?= --utilization $(UTILIZATION) --aspect $(ASPECT)
 MACRO_RING ?= 20
 CORE_MARGIN ?= 7.56
 LEAST_CHANNEL ?= 60
@@ -43,6 +46,18 @@ MACRO_COUNT ?= 7
 
 # placement
 PLACE_DENSITY ?= 0.60
+
+# the line-buffer column: a centre channel between the streams' pairs, or
+# (crossing) the inner macros back to back across a bus crossing, with stage B
+# east of the column
+LINE_COLUMN ?= channel
+
+# the frozen outline that the floorplan reads
+OUTLINE ?= flow/frozen_outline.tcl
+
+# spare cells for a later metal-only fix, placed after the scan swap; a level
+# without a plan has none
+SPARE_PLAN ?=
 
 # macros whose clock pins take planned early branches of the tree (cts.tcl)
 EARLY_CLOCK_MACROS ?=
@@ -64,6 +79,7 @@ ROUTE_HOLD_MARGIN ?= 0.045
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
 export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN EARLY_CLOCK_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
+export SPARE_PLAN LINE_COLUMN
 
 # one database a stage, each read by the next; a DEF beside each for pictures
 # and sign-off
@@ -73,6 +89,9 @@ $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/$(1).log flow/$(
 endef
 FLOORPLAN_DB = $(RESULTS)/1_floorplan.odb
 SCAN_SWAP_DB = $(RESULTS)/2_scan_swap.odb
+SPARE_DB = $(RESULTS)/2_1_spare_cells.odb
+PDN_INPUT = $(if $(SPARE_PLAN),$(SPARE_DB),$(SCAN_SWAP_DB))
+export PDN_INPUT
 PDN_DB = $(RESULTS)/3_pdn.odb
 GLOBAL_DB = $(RESULTS)/4_1_global.odb
 SCAN_STITCH_DB = $(RESULTS)/4_2_scan_stitch.odb
@@ -86,14 +105,14 @@ FINISH_DB = $(RESULTS)/7_finish.odb
 
 # the outline was computed at the RTL freeze and is kept since; outline-now
 # gives the one that the present netlist would have, for comparison
-$(RESULTS)/outline.tcl: flow/frozen_outline.tcl
+$(RESULTS)/outline.tcl: $(OUTLINE)
 	@mkdir -p $(RESULTS)
 	cp $< $@
 
 $(RESULTS)/outline_now.tcl: $(NETLIST) flow/outline.py
 	@mkdir -p $(RESULTS)
 	$(PYTHON) flow/outline.py --netlist $(NETLIST) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  --site CoreSite --utilization $(UTILIZATION) --aspect $(ASPECT) --ring $(MACRO_RING) \
+	  --site CoreSite $(OUTLINE_ARGS) --ring $(MACRO_RING) \
 	  --margin $(CORE_MARGIN) --channel $(LEAST_CHANNEL) --macros $(MACRO_COUNT) \
 	  --output $@ > $(RESULTS)/outline_now.log
 	@cat $(RESULTS)/outline_now.log
@@ -104,7 +123,10 @@ $(FLOORPLAN_DB): $(NETLIST) $(RESULTS)/outline.tcl flow/floorplan.tcl $(BLOCK_FL
 $(SCAN_SWAP_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
 	$(call run_stage,2_scan_swap,scan_swap)
 
-$(PDN_DB): $(SCAN_SWAP_DB) flow/pdn.tcl
+$(SPARE_DB): $(SCAN_SWAP_DB) flow/spare_cells.tcl $(SPARE_PLAN)
+	$(call run_stage,2_1_spare_cells,spare_cells)
+
+$(PDN_DB): $(PDN_INPUT) flow/pdn.tcl
 	$(call run_stage,3_pdn,pdn)
 
 $(GLOBAL_DB): $(PDN_DB) flow/global_place.tcl
@@ -156,7 +178,8 @@ route-picture: $(RESULTS)/final.png
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) flow/check_floorplan.py --results $(RESULTS) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  --utilization $(UTILIZATION) --ring $(MACRO_RING) --channel $(LEAST_CHANNEL) \
+	  $(if $(UTILIZATION),--utilization $(UTILIZATION),--outline $(RESULTS)/outline.tcl) --ring $(MACRO_RING) \
+	  --channel $(LEAST_CHANNEL) \
 	  --macros $(MACRO_COUNT)
 
 # clock arrivals by register group, one session a corner, on the tree's
@@ -174,6 +197,19 @@ $(eval $(call clock_report,7_finish,slow,$(SLOW_LIBS),extract))
 $(eval $(call clock_report,7_finish,typ,$(TYP_LIBS),extract))
 $(eval $(call clock_report,7_finish,fast,$(FAST_LIBS),extract))
 clock-report: $(foreach stage,5_cts 7_finish,$(foreach corner,slow typ fast,$(RESULTS)/reports/$(stage)_clocks_$(corner).rpt))
+
+# setup and hold of each clock on the placed layout with ideal clocks, one
+# session a corner, for judging a floorplan
+define placed_timing
+$(RESULTS)/reports/4_3_place_timing_$(1).rpt: $(PLACE_DB) flow/placed_timing.tcl flow/timing_report.tcl $(SDC_FUNC)
+	CORNER=$(1) CORNER_LIBS="$(2)" REPORT_DB=$(PLACE_DB) REPORT=$$@ \
+	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(RESULTS)/4_3_place_timing_$(1).log \
+	  flow/placed_timing.tcl > /dev/null || { tail -20 $(RESULTS)/4_3_place_timing_$(1).log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call placed_timing,slow,$(SLOW_LIBS)))
+$(eval $(call placed_timing,fast,$(FAST_LIBS)))
+placed-timing: $(RESULTS)/reports/4_3_place_timing_slow.rpt $(RESULTS)/reports/4_3_place_timing_fast.rpt
 
 # the second revision's edits, estimated on the tree's database and on the routed one
 $(RESULTS)/reports/5_cts_eco_estimate.rpt: $(CTS_DB) flow/eco_estimate.tcl flow/cell_area.tcl

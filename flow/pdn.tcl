@@ -1,7 +1,7 @@
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS)/2_scan_swap.odb
+read_db $::env(PDN_INPUT)
 
 # supplies: the SRAM periphery and array both take VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

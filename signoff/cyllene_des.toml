@@ -1,4 +1,4 @@
-include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml"]
+include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml", "signoff/cyllene_des.power.toml"]
 design = "design.json"
 
 # every tool's time-out is multiplied by this; a mutant's proof took 66 to 79 s of CPU on this design where it

@@ -1,4 +1,4 @@
-include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml"]
+include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml", "signoff/cyllene_des.power.toml"]
 name = "cyllene_des_revb"
 design = "design.json"
 
