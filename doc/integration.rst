@@ -265,11 +265,12 @@ instance.
    * - ``set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]``
      - func
      - Recovery of the six reset synchronizer flip-flops, as setup checks of ``rst_n`` against ``link_clk``,
-       ``pix_clk`` and ``hclk``, which already take off the block's clock latency. The bound itself is not kept.
-     - With the models, for each clock C, ``set_max_delay`` of 8.51 ns less the model's ``max_clock_tree_path`` of
-       C, ``-ignore_clock_latency -from`` the reset's source ``-to [get_clocks C]``: 7.511 (``link_clk``), 7.041
-       (``pix_clk``) and 7.990 ns (``hclk``) at the slow corner. Flat, ``set_max_delay 8.51 -ignore_clock_latency
-       -through [get_pins INST/rst_n]``.
+       ``pix_clk`` and ``hclk``, which already take off the clock latency of those flip-flops. The bound itself is
+       not kept, and the models do not name the flip-flops or their latency.
+     - For each clock C, ``set_max_delay 8.51 -from`` the reset's source ``-to [get_clocks C]`` with propagated
+       clocks and the clock latency counted, with the models and flat alike (flat, also ``-through [get_pins
+       INST/rst_n]``). The counted latency is the one that the models' checks take off, while a bound with
+       ``-ignore_clock_latency`` would need the flip-flops' latency, which the models do not give.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - func
      - No removal checks.
@@ -277,12 +278,10 @@ instance.
    * - ``set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]``
      - shift
      - Recovery of every flip-flop, because ``test_mode`` passes ``rst_n`` to every clear, as setup checks of
-       ``rst_n`` against the three clocks, which already take off the block's clock latency. The bound itself is
-       not kept.
-     - With the shift models, for each clock C, ``set_max_delay`` of 40.0 ns less the shift model's
-       ``max_clock_tree_path`` of C, as in the functional mode: 39.001 (``link_clk``), 38.531 (``pix_clk``) and
-       39.480 ns (``hclk``) at the slow corner in the base, 38.993, 38.523 and 39.480 ns in revision B. Flat,
-       ``set_max_delay 40.0 -ignore_clock_latency -through [get_pins INST/rst_n]``.
+       ``rst_n`` against the three clocks, which already take off each flip-flop's clock latency. The bound itself
+       is not kept.
+     - For each clock C, ``set_max_delay 40.0 -from`` the reset's source ``-to [get_clocks C]`` with the clock
+       latency counted, as in the functional mode, with the shift models and flat alike.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - shift
      - No removal checks.
@@ -482,8 +481,8 @@ every output in one, with the port budgets as the registers' external delays, on
 flat with the routed netlist and each corner's SPEF, and compares each port's worst setup and hold slack. It also
 compares the LEF's pins with the routed DEF and checks that its obstructions cover every layer outside the pins. On
 the layouts of the README both revisions pass at all three corners. The largest disagreement, model minus flat, is
-on ``rst_n`` (-107 ps at the slow corner in the base, -116 ps in revision B, on the safe side, with the bound that
-the exceptions table gives), and on the other ports it is 38 ps at most (``ahb_hrdata`` at the slow corner).
+38 ps (``ahb_hrdata`` at the slow corner). ``rst_n``, bounded as the exceptions table gives, reads 26 ps above flat
+timing at the slow corner in both revisions (23 ps typical, 20 ps fast).
 
 The same target times a second top in scan shift, from the shift models and ``cyllene_des_shift.sdc``, with every
 clock at 40 ns, ``scan_en`` and ``test_mode`` held at 1 by case analysis and the shift budget of 10.0 ns on every
@@ -494,17 +493,16 @@ disagreements, model minus flat, are these:
 ======== =============== ============================ ============================ ==============
 revision corner          scan ports, setup            scan ports, hold             ``rst_n``
 ======== =============== ============================ ============================ ==============
-base     slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      -118 ps
-base     typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      -90 ps
-base     fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      -71 ps
-B        slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      -127 ps
-B        typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      -90 ps
-B        fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      -71 ps
+base     slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      +16 ps
+base     typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      +15 ps
+base     fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      +13 ps
+B        slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      +16 ps
+B        typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      +15 ps
+B        fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      +13 ps
 ======== =============== ============================ ============================ ==============
 
 Chain 4 gives the same largest figures as chain 1, since both shift on ``hclk``, and the chains on ``pix_clk`` agree
-within 2 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models and reads on the
-safe side. The figures come from ``make integration-check`` on the layouts of release 1.0, and the clean-checkout
+within 2 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models. The figures come from ``make integration-check`` on the layouts of release 1.0, and the clean-checkout
 build of release 1.0.1 gave the same. The run record is ``runs/integration/integration_check.rst``.
 
 Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
@@ -550,8 +548,6 @@ IR drop, VDD and VSS                    0.28%, 0.28%                 0.35%, 0.35
 The grade's insertion delays come from ``make grade-clock-report`` on its routed layout; the delay-buffer banks'
 clock pins take planned early branches and lead the registers' mean by 0.65 to 0.72 ns at the slow corner, which
 the timing models carry in their arcs like every other internal path. The chip-top check of the grade's views
-(``make grade-integration-check``) agrees on every port at the three corners but one: ``rst_n`` in the functional
-model reads 152 ps below flat timing at the slow corner (105 ps typical, 69 ps fast), against the 128 ps that 2% of
-6.4 ns allows, because the chip top takes the model's longest ``link_clk`` tree path off the reset bound. This is on
-the safe side and stands in ``signoff/pending`` (``grade-reset-model``). Elsewhere the largest disagreement is 21 ps
-(``pnl1_de``). In scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 89 ps, against 800 ps.
+(``make grade-integration-check``) agrees on every port at the three corners, within 21 ps (``pnl1_de``) against the
+128 ps that 2% of 6.4 ns allows. ``rst_n``, bounded by 6.4 ns with the clock latency counted, agrees within 6 ps.
+In scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 16 ps, against 800 ps.

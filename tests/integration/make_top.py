@@ -268,23 +268,20 @@ def main():
                        f"{high - shift:.4f}")
             sdc.append(f"set_assigned_check -hold -from [get_pins {register}/CLK] -to [get_pins {register}/D] "
                        f"{shift - low:.4f}")
-    Path(args.constraints).write_text("\n".join(sdc) + "\n")
 
-    # asynchronous reset: the block bounds it without clock latency and with no hold check; the model's checks on
-    # the reset pin already take off the block's clock latency, so the chip top takes the longest latency of each
-    # domain off the bound
-    for view in ("flat", "model"):
-        reset = []
-        for port, role in roles.items():
-            if role["kind"] != "exception":
-                continue
-            register = f"launch_{escape(port)}/CLK"
-            for name in clocks:
-                bound = excepted[port] - (tree[name]["max_clock_tree_path"] if view == "model" else 0.0)
-                reset.append(f"set_max_delay {bound:.4f} -ignore_clock_latency -from [get_pins {register}] "
-                             f"-to [get_clocks {name}]")
-            reset.append(f"set_false_path -hold -from [get_pins {register}]")
-        Path(args.constraints).with_name(f"reset_{view}.sdc").write_text("\n".join(reset) + "\n")
+    # asynchronous reset: the block bounds it without clock latency and with no hold check. The models give it
+    # setup checks that already take off the clock latency of the registers it reaches, a latency that they do not
+    # state, so both views keep the block's bound with clock latency counted.
+    sdc.append("")
+    sdc.append("# asynchronous reset")
+    for port, role in roles.items():
+        if role["kind"] != "exception":
+            continue
+        register = f"launch_{escape(port)}/CLK"
+        for name in clocks:
+            sdc.append(f"set_max_delay {excepted[port]:.4f} -from [get_pins {register}] -to [get_clocks {name}]")
+        sdc.append(f"set_false_path -hold -from [get_pins {register}]")
+    Path(args.constraints).write_text("\n".join(sdc) + "\n")
 
     # the timed ports that this check compares; the others keep their registers, so the top stays whole
     for pattern in args.compare:

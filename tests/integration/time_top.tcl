@@ -11,7 +11,6 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design -hier $::env(TOP)
 read_sdc $::env(TOP_SDC)
-read_sdc [file join [file dirname $::env(TOP_SDC)] reset_$::env(VIEW).sdc]
 
 # the block's derates, as its own constraints give them, on the flat block
 # and on the model, whose clock-to-output arcs leave them out while its
