@@ -20,7 +20,7 @@ include tests/grade/grade.mk
 include tests/spares/spares.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
-  grade-layout grade-integration-check clean
+  grade-layout grade-integration-check compact-layout compact-integration-check committed-compact-views clean
 
 ci: model-test lint unit-benches bench synth base-netlist-check early eqcheck place check-floorplan \
   early-place eqcheck-place scan-test x-check
@@ -128,6 +128,20 @@ COMPACT_VARS := BUILD=$(COMPACT_BUILD) RESULTS=$(COMPACT_BUILD)/flow NETLIST=$(B
 
 compact-%: $(BUILD)/syn/cyllene_des.v
 	$(MAKE) $* $(COMPACT_VARS)
+
+# the derivative's layout, views and own checks, which make signoff runs; the
+# four-state check reads its placed netlist, which holds the spare cells
+compact-layout: $(BUILD)/syn/cyllene_des.v
+	$(MAKE) finish layout-views scan-test x-check spare-check base-netlist-check $(COMPACT_VARS) \
+	  XCHECK_NETLIST=$(COMPACT_BUILD)/flow/4_3_place.v
+
+compact-integration-check: $(BUILD)/syn/cyllene_des.v
+	$(MAKE) integration-check-base $(COMPACT_VARS)
+
+committed-compact-views: $(BUILD)/syn/cyllene_des.v
+	$(MAKE) layout-views $(COMPACT_VARS)
+	mkdir -p views/compact
+	cp $(addprefix $(COMPACT_BUILD)/flow/views/,$(COMMITTED_VIEWS)) views/compact/
 
 clean:
 	rm -rf $(BUILD)/*

@@ -101,7 +101,7 @@ GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
 
-.PHONY: outline-now floorplan pdn place place-picture check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate layout-views views clean-flow
+.PHONY: outline-now floorplan pdn place place-picture place-maps placed-timing check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate layout-views views clean-flow
 
 # the outline was computed at the RTL freeze and is kept since; outline-now
 # gives the one that the present netlist would have, for comparison
@@ -142,6 +142,17 @@ $(RESULTS)/4_3_place.png: $(PLACE_DB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/4_3_place.def PICTURE=$(abspath $@) \
 	  $(VIEWER_EXE) -no_init -exit -log $(RESULTS)/4_3_place_picture.log flow/picture.tcl > /dev/null
 
+# a floorplan trial's maps: routing demand over the placement, and cell
+# density with the forwarding bus and the decoder
+$(RESULTS)/4_3_place_congestion.png: $(PLACE_DB) flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/4_3_place.def PICTURE=$(abspath $@) \
+	  $(VIEWER_EXE) -no_init -exit -log $(RESULTS)/4_3_place_congestion.log flow/congestion_picture.tcl > /dev/null
+
+$(RESULTS)/4_3_place_density.png: $(PLACE_DB) flow/density_map.py
+	$(PYTHON) flow/density_map.py --def $(RESULTS)/4_3_place.def $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --title "$(notdir $(patsubst %/,%,$(dir $(RESULTS))))" --picture $@ --report $(RESULTS)/reports/4_3_place_density.rpt
+	@cat $(RESULTS)/reports/4_3_place_density.rpt
+
 $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/timing_report.tcl $(SDC_FUNC)
 	$(call run_stage,5_cts,cts)
 
@@ -170,6 +181,7 @@ floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 place-picture: $(RESULTS)/4_3_place.png
+place-maps: $(RESULTS)/4_3_place_congestion.png $(RESULTS)/4_3_place_density.png
 cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
