@@ -11,6 +11,9 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FLIPPED = {"N": "R0", "FS": "MX"}
 
 
+SPARE = re.compile(r"spare_g\d+_")
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -344,8 +347,13 @@ def check_scan(checks, layout, pins, chains):
     chained = [f for chain in chains for f in chain[3]]
     checks.expect(len(chained) == len(set(chained)) and set(chained) == scan_flops, "every scan flop in one chain",
                   f"{len(set(chained))} chained, {len(scan_flops)} scan flops")
+    # spare flip-flops stay off the chains: their clock and reset are tied, and
+    # a later metal-only fix wires them in as plain registers
     plain_flops = [n for n, c in layout.cells.items() if re.match(r"sg13g2_df", c[0])]
-    checks.expect(not plain_flops, "no flop without scan", " ".join(plain_flops[:3]))
+    spares = [n for n in plain_flops if SPARE.match(n)]
+    checks.expect(len(plain_flops) == len(spares), "no flop without scan but the spares",
+                  " ".join([n for n in plain_flops if not SPARE.match(n)][:3]) or f"{len(spares)} spare flops")
+    checks.expect(not set(spares) & set(chained), "no spare flop on a chain")
 
     by_domain = {}
     broken, mixed, ends_first = [], [], []
