@@ -637,3 +637,103 @@ below it. Paced traffic keeps the occupancy within 187 pixels of the midpoint, a
 bytes before their spread starts, which brings stream 0 to 1,019 bytes of run-ahead, stays within 288 pixels. No run
 under- or overflows. Sampling at HS on every line also leaves the bound at this rate (355 pixels with paced traffic
 at +500 ppm). The record of these runs is in ``runs/clock_tracking``.
+
+Compact derivative
+==================
+
+The derivative ``cyllene_des_compact`` is the block for a chip whose plan leaves it a smaller slot. It is a new
+layout of the base's synthesized netlist, byte for byte, so its function, register map, ports, seven macros, modes,
+scan chains, clock gates, clocks (``link_clk`` 8.51 ns, ``pix_clk`` 10.0 ns, ``hclk`` 20.0 ns, shift 40 ns), setup
+uncertainty and port budgets are the block's, and ``NUM_VC`` is 2. ``design_compact.json`` names the same sources
+without a define. Every fix of the derivative is physical. It holds revision B's 60 ps hold uncertainty on every
+clock at both corners and 0.8 ns of transition on the core signal nets (0.5 ns on clock nets), so that one layout
+serves either outcome of the aging review, and it has no ECO revision. ``constraints/func_compact.sdc`` reads the
+block's constraints and ``constraints/revision_b.sdc`` after them; scan shift reads ``constraints/shift.sdc`` and
+the same file. The flow reads the netlist that ``make synth`` writes for the base, and ``make compact-base-netlist-check``
+holds it to release 1.0.1's digest.
+
+======================== ================================================================================
+item                     derivative
+======================== ================================================================================
+die area                 at most 2,100,000 um2, 85.5% of the block's 2,456,398 um2
+outline                  a rectangle, width to height between 1.3 and 1.6, the block's layers and rows
+starting utilization     what the cap gives: the standard cells at the start of placement, scan
+                         flip-flops and spare cells counted, over the core less each macro with a 20 um
+                         ring
+throughput               at least 4.7 Gb/s on the block's cases
+spare cells              about 30 groups, 1% of the instances, for a later metal-only fix
+======================== ================================================================================
+
+Outline and floorplan
+---------------------
+
+``flow/outline.py`` takes the cap and a shape and gives the largest die of whole sites and rows under it, with the
+utilization that follows; the spare-cell plan is among its inputs, so that it and the floorplan check count the
+same cells. Two shapes were taken to placement and global route (``runs/compact/trials.rst``). The one chosen keeps
+the block's height of 1,243.62 um and a west region 287 um narrower: the die is 1,688.16 x 1,243.62 um, 2,099,430
+um2, 1.357:1, and the starting utilization is 70.21% (72.33% as cells and macros over the core). It is frozen in
+``flow/compact_outline.tcl``. The line-buffer column, its channels (stream channels 98.28 um, centre channel 143.11
+um) and the east pins keep their places measured from the die's south-east corner, and the delay-buffer stack, the
+west pins and stage A theirs from the south-west corner, so the serializer's bus and the panel nets keep their
+tracks at the chip top. The gap between the stack's east end and the column is 147.7 um. The stack keeps its place
+and orientations, since the trial found that gap at 99% of the routing capacity at most. A 1.6:1 shape needs the
+column rearranged, because a centre channel for stage B at 50% would leave 49 um stream channels; with a bus
+crossing in place of the centre channel it timed alike but moved the forwarding pins and stage B and ran denser.
+
+The south pins keep their order and their metal, spread over the shorter south edge west of the column:
+
+======================== ===== ==== ========================== ========================= ======
+interface                edge  pins derivative, from to um     block, from to um         layer
+======================== ===== ==== ========================== ========================= ======
+``fwd_in``               west  96   559.44 to 681.24           559.44 to 681.24          Metal3
+``link_clk``             west  1    691.74                     691.74                    Metal3
+``phy_*``                west  41   704.76 to 938.28           704.76 to 938.28          Metal3
+``pnl1_*``               east  27   229.32 to 327.18           229.32 to 327.18          Metal3
+``fwd_out``              east  96   559.44 to 681.24           559.44 to 681.24          Metal3
+``pnl0_*``               east  27   913.50 to 1,011.36         913.50 to 1,011.36        Metal3
+``ahb_*``, irq, hclk     south 88   10.08 to 434.88            11.04 to 563.52           Metal2
+rst_n, test_mode, scan   south 19   442.56 to 623.04           573.12 to 808.32          Metal2
+``pll_*``, ``pix_clk``   south 26   634.56 to 956.16           823.20 to 1,241.28        Metal2
+======================== ===== ==== ========================== ========================= ======
+
+Positions are along the edge from the die's south-west corner; ``scripts/pin_table.py`` lists them from a routed
+DEF. The east edge is at x = 1,688.16 um.
+
+Placement runs at a target density of 0.72, since the rows hold 61.5% of their area in cells at the start of global
+placement and the block's 0.60 lies below that. Global routing keeps 15% of Metal2 and Metal3 for pin access, as the
+grade does: with the block's 30%, the strip west of the delay-buffer stack, which has no rows and carries the wires
+round the stack, was one track short on 18 gcell edges after the clock tree and repair. Repair aims at transitions 5%
+under the 0.8 ns limit and at hold with 25 ps of margin after routing, as for the grade.
+
+Power grid of the derivative
+----------------------------
+
+The grid keeps the block's layers, widths and rules. Its strap pitch follows the rows, 20 rows or 75.6 um for the
+TopMetal1 and TopMetal2 straps, and with the block's height the derivative has the block's 16 TopMetal2 pairs at the
+same heights, each 287 um shorter. The chip top feeds them at both ends, at x = 2.00 and 1,686.16 um
+(``signoff/cyllene_des_compact.power.toml``).
+
+Spare cells
+-----------
+
+A group is two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2`` and ``sg13g2_mux2_1``, one each of
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_buf_2`` and ``sg13g2_dfrbp_1``, and three ``sg13g2_tielo``: 15
+cells, 48 um of one row, 181.4 um2. There are 30 groups (``flow/spare_cells.plan``), 450 cells and 5,443 um2, 1.3%
+of the instances and 0.7% of the standard-cell area at the start of placement. ``flow/spare_cells.tcl`` inserts them
+after the scan swap and before the first global placement, one group at each point of a 200 um grid over the core
+that has room in one row, moved by up to a quarter pitch where a macro, blockage or region is in the way, and,
+where more points have room than the plan has groups, leaving out the point nearest to another. No group stands
+within 60 um of the bank channel's east mouth or in the strip west of the stack. The cells are fixed, and all but
+the flip-flop are also kept from repair; the flip-flop is left free, because the clock tree builder stops on a
+flip-flop that may not be touched.
+
+Every input of a spare cell, the flip-flop's ``D``, ``CLK`` and ``RESET_B`` among them, is on one of its group's tie
+cells, at most eight inputs on each (the library's fanout limit), and the outputs are open. The flip-flop is held in
+reset with its clock low, so no spare switches and none draws more than leakage in the workload. Spare cells are
+named ``spare_gNN_CELL_K``; the scan swap has run before them and the stitch takes only scan flip-flops, so they are
+on no chain. No clock reaches the spare flip-flop, and no timing path starts or ends at a spare, so the constraints
+hold nothing for them; they have no counterpart in the RTL, and the equivalence checks prove the layout's netlist
+equal to the synthesized one, in which the spares, being unobservable, take no part. ``make compact-spare-check``
+(``tests/spares/check_spares.py``) lists the spares from the routed DEF and netlist and checks their count, cells,
+positions, tie-offs and chains. The integration notes list the groups with their positions and say how a metal-only
+fix uses them.
