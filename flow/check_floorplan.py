@@ -12,6 +12,7 @@ FLIPPED = {"N": "R0", "FS": "MX"}
 
 
 SPARE = re.compile(r"spare_g\d+_")
+FILL = re.compile(r"sg13g2_(fill|decap)_")
 
 
 def plain(name):
@@ -144,10 +145,10 @@ class Checks:
             self.failures += 1
 
 
-def standard_area(layout, sizes, classes):
+def standard_area(layout, sizes, classes, skip=None):
     area = 0.0
     for master, *_ in layout.cells.values():
-        if classes.get(master) == "CORE":
+        if classes.get(master) == "CORE" and not (skip and skip.match(master)):
             width, height = sizes[master]
             area += width * height
     return area
@@ -157,7 +158,7 @@ def macros_of(layout, classes):
     return {name: cell for name, cell in layout.cells.items() if classes.get(cell[0]) == "BLOCK"}
 
 
-def check_utilization(checks, start, placed, sizes, classes, args):
+def check_utilization(checks, start, placed, final, sizes, classes, args):
     core = start.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = macros_of(start, classes)
@@ -169,6 +170,10 @@ def check_utilization(checks, start, placed, sizes, classes, args):
     placed_cells = standard_area(placed, sizes, classes)
     print(f"note  placed: {100.0 * placed_cells / (core_area - ringed):.2f}% as specified, "
           f"{100.0 * (placed_cells + macro_area) / core_area:.2f}% as cells and macros over the core")
+    if final is not None:
+        final_cells = standard_area(final, sizes, classes, skip=FILL)
+        print(f"note  routed, fill left out: {100.0 * final_cells / (core_area - ringed):.2f}% as specified, "
+              f"{100.0 * (final_cells + macro_area) / core_area:.2f}% as cells and macros over the core")
 
 
 def check_macros(checks, layout, sizes, classes, args):
@@ -416,7 +421,8 @@ def main():
         start = Layout(args.results / "3_pdn.def", sizes)
         placed = Layout(args.results / "4_3_place.def", sizes)
         chains = read_chains(args.results / "scan_chains.def")
-        check_utilization(checks, start, placed, sizes, classes, args)
+        final = Layout(args.results / "final.def", sizes) if (args.results / "final.def").exists() else None
+        check_utilization(checks, start, placed, final, sizes, classes, args)
         boxes, banks, lines = check_macros(checks, placed, sizes, classes, args)
         check_keepouts(checks, placed, sizes, classes, boxes)
         check_pins(checks, placed, boxes, banks, lines)
