@@ -14,13 +14,15 @@ include flow/flow.mk
 include tests/checks.mk
 include eco/eco.mk
 include tools/eco_equiv.mk
+include tools/compact_equiv.mk
 include tests/integration/integration.mk
 include tests/mutants/mutants.mk
 include tests/grade/grade.mk
 include tests/spares/spares.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
-  grade-layout grade-integration-check compact-layout compact-integration-check committed-compact-views clean
+  grade-layout grade-integration-check compact-layout compact-integration-check \
+  committed-compact-views clean
 
 ci: model-test lint unit-benches bench synth base-netlist-check early eqcheck place check-floorplan \
   early-place eqcheck-place scan-test x-check grade-synth grade-early compact-place compact-check-floorplan \
@@ -58,7 +60,7 @@ SIGNOFF_CONFIG_GRADE := signoff/cyllene_des_6g25.toml
 SIGNOFF_CONFIG_COMPACT := signoff/cyllene_des_compact.toml
 
 signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
-  grade-layout grade-pin-check grade-block-cases compact-layout
+  grade-layout grade-pin-check grade-block-cases compact-layout compact-rtl-equiv
 	$(MAKE) grade-integration-check; echo $$? > $(BUILD)/grade_integration_status
 	$(MAKE) compact-integration-check; echo $$? > $(BUILD)/compact_integration_status
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
