@@ -242,3 +242,77 @@ checkout and signed it off again, so the figures below hold for it.
        release 1.1 from a clean checkout (runs 40 to 43)
      - closed: at release 1.1 the base's netlist and both revisions' layouts are release 1.0.1's byte for byte, and
        both revisions pass their whole sign-off
+
+The plan's section for the compact derivative had a review of its own, by one reader and by reading only. Its
+findings are CD-1 and CD-2, and its lesser points follow them in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - CD-1
+     - Spare flip-flops placed at the floorplan go through the scan swap, which makes each a new scan instance
+       without its place or fixed status; the stitch stops on their tied clocks, and the floorplan check fails
+       "every scan flop in one chain".
+     - high
+     - The spare cells are inserted by a stage of their own after the scan swap and before the first global
+       placement (``flow/spare_cells.tcl``), fixed and named ``spare_gNN_*``; the stitch takes scan flip-flops only.
+       The specification, the derivative's constraints and its sign-off configuration state how the spare
+       flip-flops are treated.
+     - ``make compact-spare-check`` with ``spare-fault-floating`` and ``spare-fault-chain``; ``make
+       compact-check-floorplan`` (every scan flop in one chain, no spare flop on a chain); ``make compact-layout``
+       (scan shift test, 8 chains of 828 to 1,012 flops); sign-off ``equiv``, ``structure``, ``constrained``, ``lvs``
+     - closed: 30 spare flip-flops off every chain, clock and reset tied; scan shift and sign-off pass
+   * - CD-2
+     - The spare cells' area was counted two ways: the outline script measured the netlist alone while the floorplan
+       check measured the placed layout with the spares, so the check would read 70.8% against 70%; at a fixed 70%
+       the die would be 2,105,200 um2, over the cap.
+     - high
+     - One figure: 30 groups on a 200 um grid in ``flow/spare_cells.plan``, which ``flow/outline.py`` counts into the
+       start of placement; the utilization follows from the 2,100,000 um2 cap and is frozen with the outline.
+     - ``make compact-outline-now``; ``make compact-check-floorplan``
+     - closed: outline and check both read 70.21% (die 2,099,430 um2)
+   * - CD-3
+     - A 1.6:1 shape with one line-buffer column leaves stream channels of about 49 to 53 um, under the least
+       channel of 60 um.
+     - medium
+     - The 1.6:1 trial rearranges the column (inner macros back to back across a bus crossing, stage B east of the
+       column); the block's height with a narrower west region is the other trial.
+     - ``runs/compact/trials.rst`` (runs 44 and 45)
+     - closed: both trials placed and routed globally; the block's height chosen
+   * - CD-4
+     - The block's placement density of 0.60 lies below the derivative's row utilization (61.5% at the start of
+       global placement).
+     - medium
+     - Density 0.72, from the first trial; global routing keeps 15% of Metal2 and Metal3 after the strip west of
+       the stack was one track short on 18 gcell edges with 30%.
+     - ``runs/compact/trials.rst``; ``runs/compact/layout.rst`` (runs 46 and 47)
+     - closed: no overflow after repair, detailed routing without violations
+   * - CD-5
+     - If the delay-buffer stack moves, the west pins that face it must move with it; ``link_clk`` is on the west
+       edge.
+     - low
+     - The stack stays at the block's place from the south-west corner, so every west pin, ``link_clk`` among them,
+       keeps its place.
+     - the pin table of :doc:`specification` (Compact derivative); ``make compact-check-floorplan`` (pins face their
+       channel or logic)
+     - closed: west and east pins at the block's positions
+   * - CD-6
+     - Spare groups at the bank channel's east mouth or in the strip west of the stack would take the block's
+       tightest routing.
+     - low
+     - The spare stage keeps groups 60 um from the bank channel's east mouth and out of the strip.
+     - ``make compact-spare-check`` (positions); ``flow/spare_cells.tcl``
+     - closed: no group there
+   * - CD-7
+     - A later metal-only fix needs the sign-off's ``frozen`` check to allow edits to the spare cells alone.
+     - low
+     - The integration notes give the ``[frozen]`` table for such a fix.
+     - :doc:`integration` (Compact derivative)
+     - written down; no fix has been made

@@ -551,3 +551,89 @@ the timing models carry in their arcs like every other internal path. The chip-t
 (``make grade-integration-check``) agrees on every port at the three corners, within 21 ps (``pnl1_de``) against the
 128 ps that 2% of 6.4 ns allows. ``rst_n``, bounded by 6.4 ns with the clock latency counted, agrees within 6 ps.
 In scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 16 ps, against 800 ps.
+
+Compact derivative
+==================
+
+The derivative ``cyllene_des_compact`` is a new layout of the base's synthesized netlist in a smaller outline, with
+spare cells for a later metal-only fix. Its ports, their behaviour, budgets and modes, its scan chains (restitched,
+eight as before) and its clocks are the block's, and it holds revision B's 60 ps of hold uncertainty and 0.8 ns of
+signal transition from its first layout, so it serves either outcome of the aging review without an ECO. Its views
+are built by ``make compact-layout`` in ``build/compact/flow/views`` and kept in ``views/compact``. What differs for
+the chip top is this:
+
+- The die is 1,688.16 x 1,243.62 um (2,099,430 um2), 286.04 um narrower than the block's, at the same height. The
+  west and east pins are at the block's positions; the east edge is at x = 1,688.16 um. The south pins keep their
+  order and layer but are spread over the shorter south edge, from x = 10.08 to 956.16 um (the block's run to
+  1,241.28 um); :doc:`specification` (Compact derivative) has the pin table.
+- The supply straps are the block's 17 ``VSS`` and 16 ``VDD`` TopMetal2 straps at the same heights and 75.6 um pitch,
+  across the narrower die from x = 0 to 1,688.16 um. The chip top meets each at both ends; sign-off feeds them 2 um
+  inside each edge, at x = 2.00 and 1,686.16 um (``signoff/cyllene_des_compact.power.toml``).
+- The cells are denser, 77.0% of the core less the macros' rings at sign-off against the block's 56.8%, so the
+  block's power and drop per area rise a little; the figures are in the table below.
+
+The spare cells
+---------------
+
+There are 30 groups, each of 15 cells in one row, 48 um long, with its cells in this order from the west:
+three ``sg13g2_tielo``, then ``sg13g2_nand2_1`` x 2, ``sg13g2_nor2_1`` x 2, ``sg13g2_inv_2`` x 2,
+``sg13g2_mux2_1`` x 2, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_buf_2`` and ``sg13g2_dfrbp_1`` (a flip-flop
+with an active-low asynchronous reset). The instances are named ``spare_gNN_CELL_K`` (``spare_g07_mux2_1_1``), and
+the tie nets ``spare_gNN_tie_K``. Every input is on a tie net of its group, the flip-flop held in reset with its clock
+low, and every output is open, so no spare switches. Positions are those of the group's first cell, the west end of
+its row, from the die's south-west corner; N rows are upright and FS rows flipped. ``make compact-spare-check``
+writes this list from the routed DEF and netlist.
+
+===== ========= ========= ====== ============================================================================
+group x (um)    y (um)    row    where
+===== ========= ========= ====== ============================================================================
+g00   319.68    120.96    N      west region, near the south edge
+g01   519.84    120.96    N      west region, near the south edge
+g02   869.76    120.96    N      west region, near the south edge and the column
+g03   120.00    321.30    FS     west region
+g04   319.68    321.30    FS     west region
+g05   519.84    321.30    FS     west region
+g06   720.00    321.30    FS     west region
+g07   919.68    321.30    FS     mouth of stream 1's channel
+g08   1,119.84  268.38    FS     stream 1's channel
+g09   1,320.00  268.38    FS     stream 1's channel
+g10   1,519.68  268.38    FS     stream 1's channel, east end
+g11   720.00    521.64    N      west region
+g12   120.00    718.20    N      west region, above the forwarding corridor
+g13   319.68    718.20    N      west region, above the forwarding corridor
+g14   519.84    718.20    N      west region, above the forwarding corridor
+g15   869.76    718.20    N      west region, beside the column
+g16   1,119.84  669.06    FS     centre channel
+g17   1,320.00  669.06    FS     centre channel
+g18   1,519.68  669.06    FS     centre channel, west of stage B
+g19   120.00    918.54    FS     below the delay-buffer stack
+g20   319.68    918.54    FS     below the delay-buffer stack
+g21   519.84    918.54    FS     below the delay-buffer stack
+g22   720.00    918.54    FS     below the delay-buffer stack, east end
+g23   919.68    918.54    FS     mouth of stream 0's channel
+g24   1,119.84  918.54    FS     stream 0's channel
+g25   1,320.00  918.54    FS     stream 0's channel
+g26   1,519.68  918.54    FS     stream 0's channel, east end
+g27   120.00    1,118.88  N      bank channel, west
+g28   319.68    1,118.88  N      bank channel
+g29   670.08    1,118.88  N      bank channel, 100 um from its east mouth
+===== ========= ========= ====== ============================================================================
+
+A metal-only fix changes no cell and no base layer. It cuts a spare input from its tie net and wires it, and the
+spare's output, to the logic it mends, on Metal1 to Metal5 and their vias; a spare flip-flop takes the clock of the
+registers beside it (the nearest clock net of the tree's leaves) and the reset of its domain's synchronizer. The
+fix is signed off as a level of its own with the derivative's limits, the resynthesized RTL as ``files.synth``, and
+a ``[frozen]`` table that starts from the derivative's final DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/compact/flow/final.def"
+   keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+   except = ["spare_g*"]
+   reason = "a metal-only fix rewires spare cells alone; a spare flip-flop that is used joins the clock tree"
+
+``logic`` is not kept, since the fix changes the function; ``base_layers`` and ``placement`` hold every cell, fill
+included, in its place, and ``except`` lets the used spares change their connections and a used spare flip-flop
+join the clock tree's sinks. No such fix has been made, and this table has not been run.

@@ -74,14 +74,14 @@ Metal5  20.11%           21.17%           18.09%
 total   21.54%           21.89%           20.55%
 ======= ================ ================ =======================
 
-================================ ================================================ =================================================
+================================ ================================================ ==================================================
 figure                           (a)                                              (b)
-================================ ================================================ =================================================
+================================ ================================================ ==================================================
 overflow, 15% kept               9 tracks on 9 gcell edges                        1 track on 1 gcell edge
 tightest area, 15% kept          (14.4, 1051.2) to (43.2, 1080.0) um, 107%        (0.0, 950.4) to (28.8, 979.2) um, 106%
 overflow, 30% kept               0                                                13 tracks on 13 gcell edges
-tightest area, 30% kept          (1022.4, 921.6) to (1051.2, 950.4) um, 99%      (835.2, 950.4) to (864.0, 979.2) um, 103%
-================================ ================================================ =================================================
+tightest area, 30% kept          (1022.4, 921.6) to (1051.2, 950.4) um, 99%       (835.2, 950.4) to (864.0, 979.2) um, 103%
+================================ ================================================ ==================================================
 
 Both shapes are tightest in the strip west of the delay-buffer stack, which has no rows and carries the wires round
 the stack, and (b) with 30% kept also at the stack's east end beside DB1, the bank channel's mouth. In (a) the gap
