@@ -1,6 +1,7 @@
 # the derivative's routed netlist proved equal to the RTL, with the synthesis
 # stages of the base, whose netlist it was laid out from; the sign-off's rtl
-# check does not decide it (signoff/pending, cyllene_des_compact:rtl)
+# check leaves the parser's header-start flags to random runs
+# (signoff/cyllene_des_compact.toml)
 .PHONY: compact-rtl-equiv compact-rtl-equiv-fault
 
 compact-rtl-equiv: $(BUILD)/syn/cyllene_des.v
