@@ -42,6 +42,11 @@ files = [
 ]
 plusargs = ["+test=config", "+test=startup", "+test=framing", "+test=ahb", "+test=fec_single"]
 
+# scan_fresh_good is loaded straight from word_fresh_good, one of the parser registers that the included list gives
+[[retimed]]
+registers = ["u_pkt_parser.scan_fresh_good"]
+reason = "each lane's scan_fresh_good is a copy of word_fresh_good, which the included list rests on the random runs; on the derivative's routed netlist the rtl check reports both bits as different and then cannot pair the parser registers behind them, so they rest on the random runs as well, and make compact-rtl-equiv proves the routed netlist equal to the RTL"
+
 # revision B's 60 ps hold uncertainty and 0.8 ns transition come from constraints/revision_b.sdc in both modes.
 # The spare cells need no entry here: their inputs, the spare flip-flop's clock and reset among them, are on tie
 # cells, so no clock reaches that flip-flop and no path starts or ends at a spare; they have no counterpart in the
