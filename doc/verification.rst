@@ -698,3 +698,36 @@ On the grade's layout of run 34 (``runs/runs.rst``) all pass: the parser proof c
 the eleven block cases end with ``BENCH PASS`` (0.3 to 0.5 s each), the abstract has the base's 423 pins and 520
 shapes, and the eight chains shift 6,456 times each without an error. The parser unit bench also runs with the
 grade's define in ``make unit-benches``.
+
+Compact derivative checks
+-------------------------
+
+The compact derivative runs the block's bench, cases and mutant draws, since its netlist is the base's. Its own
+checks hold the spare cells and the new layout:
+
+================================= ====================================================== ===============================
+check                             what it holds                                          seen to fail (fault target)
+================================= ====================================================== ===============================
+``make compact-spare-check``      the spare cells of the routed DEF and netlist against  one spare input left floating
+                                  ``flow/spare_cells.plan``: count and cells of each     (``spare-fault-floating``); a
+                                  group, fixed places, every input on a tie net of its   spare flip-flop put on chain 0
+                                  group with at most eight loads, outputs open, no spare (``spare-fault-chain``), each
+                                  on a chain, DEF and netlist alike                      in both views
+                                  (``tests/spares/check_spares.py``)
+``make compact-rtl-equiv``        the derivative's routed netlist equal to the RTL,      two read-data bits of the bus
+                                  with the base's synthesis stages (the equivalence      slave swapped: not equal
+                                  checker), beside the sign-off's ``rtl`` check          (``compact-rtl-equiv-fault``)
+``make compact-layout``           the scan shift test, the four-state reset check on     as for the block
+                                  the placed netlist with its spares, the spare-cell
+                                  check and ``base-netlist-check`` on the netlist the
+                                  derivative is laid out from
+``make compact-check-floorplan``  the block's floorplan and scan targets on the          as for the block
+                                  derivative, with the utilization that its outline
+                                  gives and its spare flip-flops off every chain; in CI
+================================= ====================================================== ===============================
+
+On run 47 (``runs/runs.rst``) all pass: 30 groups and 450 cells with 90 tie nets, the eight chains shift 6,456
+times each, the sixteen control outputs are known after reset, and the proof finds the netlists equal. The
+sign-off's ``rtl`` check rests the parser's two header-start flags (``scan_fresh_good``) on its random runs in the
+derivative, as it rests the registers of the block's ``[[retimed]]`` list, and this proof covers them
+(``runs/compact/layout.rst``).

@@ -53,6 +53,12 @@ run NUM_VC change                                stage reached    setup ns    TN
 41  2      release 1.1, revision B               whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
 42  2      release 1.1, grade                    whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 43  2      release bars on runs 40 to 42         release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+44  2      compact: trial (a), block's height    global route     +1.697      0   \-          9 [7]_   \-  \-
+45  2      compact: trial (b), 1.6:1, crossing   global route     +1.703      0   \-          1 [7]_   \-  \-
+46  2      compact: shape (a), 30% kept          global route     +1.899 [8]_ 0   +0.026 [8]_ 18       \-  \-
+47  2      compact: 15% kept for pin access      layout           +1.986      0   +0.061      0        0   803,242
+48  2      compact: whole sign-off of run 47     whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
+49  2      compact: scan_fresh_good retimed      partial sign-off \-          \-  \-          \-       \-  \-
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -64,6 +70,9 @@ run NUM_VC change                                stage reached    setup ns    TN
    setup +0.871 ns and hold +0.051 ns.
 .. [6] Runs 26 to 38 marked grade, and run 42, are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
    and the 0.8 ns transition limit; their setup is that of ``link_clk`` at the slow corner.
+.. [7] At placement, as a report: the placement stage's global route with 15% of Metal2 and Metal3 kept, before the
+   clock tree and repair; runs 44 to 48 are of ``cyllene_des_compact``, with 60 ps of hold uncertainty.
+.. [8] After the clock tree, before global routing stopped over capacity.
 
 Records:
 
@@ -92,5 +101,9 @@ Records:
 - runs 40 to 43: Release 1.1, all three levels from a clean checkout of ``6b21b09`` and their release bars
   (``signoff/signoff.rst``, SIGNOFF PASS on all three; the grade's chip-top model check failed on ``rst_n``;
   release bars failed on mutants)
+- runs 44 and 45: The compact derivative's outline trials (``compact/trials.rst``)
+- runs 46 to 49: The compact derivative's layout and its whole sign-off (``compact/layout.rst``; run 48 failed
+  ``rtl``, which run 49 passed with the parser's header-start flags under ``[[retimed]]``, and ``record``, which wants
+  the level's first row)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -3,7 +3,7 @@ Compact derivative: the layout
 ================================
 
 These runs made the layout of ``cyllene_des_compact`` in the frozen outline of shape (a) (``trials.rst``) and signed
-it off (runs 46 to 48 of ``runs/runs.rst``): ``make compact-finish`` from the base's synthesized netlist, which
+it off (runs 46 to 49 of ``runs/runs.rst``): ``make compact-finish`` from the base's synthesized netlist, which
 ``make compact-base-netlist-check`` finds equal to release 1.0.1's (sha256 ``75b1436b...``), on 4 threads.
 
 .. image:: layout.png
@@ -51,8 +51,8 @@ spare-cell check and the netlist digest check; ``make compact-check-floorplan`` 
 placement, 30 spare flip-flops on no chain), and ``make compact-integration-check`` passed in both modes: the
 functional models agree with flat timing within 27 ps (``pnl0_hs``, slow corner) and the shift models within 23 ps.
 
-Whole sign-off (run 48)
-=======================
+Whole sign-off (runs 48 and 49)
+===============================
 
 ``signoff run signoff/cyllene_des_compact.toml`` on run 47 passed 29 checks, DRC (2,273 s) and LVS with the spare
 cells among them, and failed two::
@@ -63,7 +63,22 @@ cells among them, and failed two::
           error run: runs/signoff.csv has no row for cyllene_des_compact: run once with --record, and commit it
 
 ``record`` needs the level's first row in ``runs/signoff.csv``, which a run with ``--record`` writes, as for the
-grade's first whole run. The ``rtl`` failure is discussed below.
+grade's first whole run. A run of the checks that give the main figures (``--record --only bench,size,placement,
+power,slack,constrained,exceptions,sdc,routing,goals,record``) wrote it.
+
+The rtl check, run again alone on the same layout, failed in the same way (746 s), and so did a copy of the layout
+with the 450 spare cells taken out, so the spare cells are not its cause. The same check passed on the base's routed
+netlist of the same synthesized netlist in this session (7 of 7, 584 s), the whole run's ``equiv`` check proved the
+derivative's routed netlist equal to that synthesized netlist, and ``make compact-rtl-equiv`` proved it equal to
+the RTL. The first two registers reported, ``u_pkt_parser.scan_fresh_good[0]`` and ``[1]``, are loaded straight
+from ``word_fresh_good``, one of the parser registers that the block's ``[[retimed]]`` list already rests on the
+check's random runs, because synthesis merged the registers in front of them. Once these two did not compare, the
+check read the RTL a second way and could not pair 85 more parser and counter registers, whose names that reading
+changes.
+
+Fix: the derivative's configuration lists ``u_pkt_parser.scan_fresh_good`` under ``[[retimed]]`` with that reason.
+The rtl check then passed on run 47 (run 49, 7 of 7 in 761 s), with the same 56 compare points resting on 20,000
+random cycles as the base's, and ``make compact-rtl-equiv`` stands beside it.
 
 ================================== ================================ ================================
 figure                             derivative (run 48)              block, base (run 40)
