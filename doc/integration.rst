@@ -570,7 +570,35 @@ the chip top is this:
   across the narrower die from x = 0 to 1,688.16 um. The chip top meets each at both ends; sign-off feeds them 2 um
   inside each edge, at x = 2.00 and 1,686.16 um (``signoff/cyllene_des_compact.power.toml``).
 - The cells are denser, 77.0% of the core less the macros' rings at sign-off against the block's 56.8%, so the
-  block's power and drop per area rise a little; the figures are in the table below.
+  power and drop per area rise a little; the figures are in the table below.
+
+======================================= ============================ =====================================
+figure                                  block, base                  compact derivative
+======================================= ============================ =====================================
+die                                     1,975.20 x 1,243.62 um       1,688.16 x 1,243.62 um
+die area                                2,456,398 um2                2,099,430 um2
+utilization at the start (ringed,       52.08%, 61.47%               70.21%, 72.33%
+cells and macros over the core)
+utilization at sign-off (same)          56.79%, 64.24%               77.01%, 75.78%
+hold uncertainty, transition limit      40 ps, 1.2 ns                60 ps, 0.8 ns
+``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.080 / 0.693 / 0.462 ns
+``link_clk`` register spread            174 / 109 / 70 ps            152 / 103 / 79 ps
+``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.212 / 0.775 / 0.519 ns
+``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     0.688 / 0.440 / 0.297 ns
+port registers from their clock's mean  58 ps at most                103 ps at most (panel outputs, slow)
+forwarding stages A and B from the mean within 58 ps                 60 ps and 35 ps (slow)
+wire length                             2,490,358 um                 2,319,435 um
+power at the workload                   64.1 mW                      64.5 mW
+  clock tree, registers                 8.7 mW, 31.4 mW              9.1 mW, 31.3 mW
+  other logic, macros                   4.9 mW, 19.0 mW              5.0 mW, 19.0 mW
+IR drop, VDD and VSS                    0.28%, 0.28%                 0.31%, 0.23%
+======================================= ============================ =====================================
+
+The derivative's figures come from its whole sign-off (runs 48 and 53) and ``make compact-clock-report`` on run 47,
+the block's from the base's sign-off and its clock report. As for the block, the chip top's own drop up to the strap
+ends must stay within 3% less the derivative's drop per rail. ``make compact-integration-check`` agrees on every
+port at the three corners, within 27 ps (``pnl0_hs``) in the functional mode and 23 ps in scan shift, against 170 to
+400 ps and 800 ps.
 
 The spare cells
 ---------------

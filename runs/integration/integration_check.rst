@@ -198,6 +198,35 @@ The shift model copy has 1.0 ns added to every delay value of one scan output's 
 A LEF without its Metal3 obstruction also failed, by hand:
 ``FAIL Metal3 is used but the obstructions leave 2456356.752 um2 open outside the pins``.
 
+The reset's constraint at the chip top
+======================================
+
+The grade's functional model read ``rst_n`` 152 ps more pessimistic than flat timing at the slow corner (105 ps
+typical, 69 ps fast) against its bound of 128 ps, at release 1.1 (``grade-reset-model``). The block bounds the reset
+by ``set_max_delay`` with ``-ignore_clock_latency``, which ``write_timing_model`` cannot keep: each model gives
+``rst_n`` a setup check against each clock whose value is the reset's arrival plus the recovery time less the early
+clock latency of the synchronizer flip-flop that it reaches (``u_rst_link.stage2`` for ``link_clk``), without naming
+that flip-flop or its latency. The chip top had then taken the model's ``max_clock_tree_path`` off the bound, which
+is the latest ``link_clk`` register's latency, 1.100 ns at the slow corner, while the model had taken off the
+synchronizer's 0.947 ns (0.997 ns less the 5% early derate):
+
+====== ========== ============ ========== ===================== ========================= ========= ========
+corner model arc  flat arrival recovery   synchronizer latency  ``max_clock_tree_path``   predicted measured
+====== ========== ============ ========== ===================== ========================= ========= ========
+slow   0.232 ns   0.936 ns     0.244 ns   0.947 ns              1.100 ns                  -153 ps   -152 ps
+typ    0.118 ns   0.571 ns     0.140 ns   0.592 ns              0.698 ns                  -106 ps   -105 ps
+fast   0.053 ns   0.365 ns     0.088 ns   0.399 ns              0.469 ns                  -70 ps    -69 ps
+====== ========== ============ ========== ===================== ========================= ========= ========
+
+So the difference was the chip-top check's own constraint, 103 ps from the synchronizer's earlier place on the tree
+and 50 ps from the derate, not the model or the layout. ``tests/integration/make_top.py`` now gives both views the
+block's bound with the clock latency counted, ``set_max_delay`` of one link period from the reset's source to each
+clock, which is the latency that the models' checks take off. The 2% bound and the comparison are unchanged. The
+grade's functional ``rst_n`` then agrees within 6 ps (5 ps fast) and its shift ``rst_n`` within 16 ps; the base's
+and revision B's ``rst_n`` within 26 ps (the ``hclk`` synchronizer), where they read 107 to 127 ps before. A copy of
+the grade's slow model with 0.2 ns added to the reset arcs fails at -194 ps. The chip top now checks the reset with
+the clock latency counted; the block's own sign-off still holds the latency-free bound.
+
 Not checked
 ===========
 
