@@ -9,30 +9,11 @@ matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 import numpy  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
+from outline import read_lef_sizes  # noqa: E402
 
 
 class MapError(Exception):
     pass
-
-
-def read_lef(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) == 2:
-                    macro = words[1]
-                elif macro and words[0] == "CLASS":
-                    classes[macro] = words[1]
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif macro and words[0] == "END" and words[1:] == [macro]:
-                    macro = None
-    return sizes, classes
 
 
 def plain(name):
@@ -76,7 +57,7 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
-        sizes, classes = read_lef(args.lef)
+        sizes, classes, _ = read_lef_sizes(args.lef)
         die, cells, nets = read_def(args.def_file)
         columns = int(die[2] / args.tile) + 1
         rows = int(die[3] / args.tile) + 1
