@@ -59,13 +59,18 @@ run NUM_VC change                                stage reached    setup ns    TN
 47  2      compact: 15% kept for pin access      layout           +1.986      0   +0.061      0        0   803,242
 48  2      compact: whole sign-off of run 47     whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
 49  2      compact: scan_fresh_good retimed      partial sign-off \-          \-  \-          \-       \-  \-
+50  2      release 1.2, clean checkout, base     whole sign-off   +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+51  2      release 1.2, revision B               whole sign-off   +1.677 [3]_ 0   +0.010 [3]_ 0        0   793,980
+52  2      release 1.2, grade                    whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
+53  2      release 1.2, compact derivative       whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
+54  2      release bars on runs 50 to 53         release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
-.. [5] SIGNOFF FAIL on both revisions (run 38: the grade; run 43: all three levels) for ``mutants`` alone, which
+.. [5] SIGNOFF FAIL on both revisions (run 38: the grade; run 43: all three levels; run 54: all four) for ``mutants`` alone, which
    counts only the design's own bench at a release (25 of 30); revision B's hold there is +0.010 ns, the grade's
    setup +0.871 ns and hold +0.051 ns.
 .. [6] Runs 26 to 38 marked grade, and run 42, are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty
@@ -105,5 +110,7 @@ Records:
 - runs 46 to 49: The compact derivative's layout and its whole sign-off (``compact/layout.rst``; run 48 failed
   ``rtl``, which run 49 passed with the parser's header-start flags under ``[[retimed]]``, and ``record``, which wants
   the level's first row)
+- runs 50 to 54: Release 1.2, all four levels from a clean checkout of ``61f9503`` and their release bars
+  (``signoff/signoff.rst``; release bars failed on mutants)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -406,3 +406,74 @@ release 1.0.1; every other check passed, ``record`` included, which compared eac
 The survivors are 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the block's control draw (90 in the
 grade's, the same line of the router). 77 of the 80 proof command files in each run's ``mutants/proofs`` start the
 prover under ``prlimit --cpu=20``. The bar stays open as ``release-mutants`` with 25 of 30.
+
+Seventh whole runs: release 1.2 (runs 50 to 54)
+===============================================
+
+``make signoff`` ran in a fresh clone of commit ``61f9503`` with an empty build folder, and built all four levels
+from the RTL: the base, revision B by its ECO on the routed base, the 6.25 Gb/s grade with its own design JSON,
+constraints and layout settings, and the compact derivative from the base's synthesized netlist in its own outline
+with its spare cells. It took 3 hours 34 minutes on 4 threads, beside the release run below on a second clone. The base's
+synthesized netlist, both revisions' routed DEFs and netlists, the grade's routed DEF and netlist, and the
+derivative's routed DEF and netlist came out the same byte for byte as in the builds of release 1.1 (runs 40 to 42)
+and of run 47, so the layouts are release 1.1's and the derivative's run 47.
+
+The project's checks passed in the same run, all of them: revision B's netlist proved equal to the base's, the
+chip-top check of all four levels in the functional mode and in scan shift, the scan shift test (8 chains, 6,456
+shifts each) and the four-state reset check of the block, the grade and the derivative, the unit benches, the base's
+netlist against release 1.0.1's digest (``75b1436b...``, also as the derivative's input), the grade's abstract
+against the base's, the block's eleven cases on the grade's RTL, the derivative's spare-cell check (30 groups, 450
+cells, 0 failed) and its routed netlist proved equal to the RTL. The chip-top check now bounds the reset with the
+clock latency counted in both views (``runs/integration/integration_check.rst``), and its largest disagreements,
+model minus flat, were:
+
+============= ============================== ============== ============================= ==============
+level         functional, other ports        ``rst_n``      shift, scan ports             ``rst_n``
+============= ============================== ============== ============================= ==============
+base          -37 ps (``ahb_hrdata[27]``)    +26 ps         -35 ps (``scan_out[1]``)      +16 ps
+revision B    -38 ps (``ahb_hrdata[30]``)    +26 ps         -35 ps (``scan_out[1]``)      +16 ps
+grade         -21 ps (``pnl1_de``)           +6 ps          -20 ps (``scan_out[6]``)      +16 ps
+derivative    -27 ps (``pnl0_hs``)           +4 ps          -23 ps (``scan_out[6]``)      +4 ps
+============= ============================== ============== ============================= ==============
+
+All are at the slow corner and within their bounds (2% of the period: 170 to 400 ps, 128 ps for the grade's
+``link_clk`` ports, 800 ps in shift). The four sign-off runs gave:
+
+::
+
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record
+  grade-integration-check exit 0, compact-integration-check exit 0
+
+``make signoff`` ended with exit 0. The GDS files differ from the earlier builds' only where they hold the date.
+
+Each run wrote the same figures to ``runs/signoff.csv`` as before (the file did not change). The longest checks were
+the DRC deck with its extra rules (3,462 s for the base, 2,798 s for revision B, 2,664 s for the grade and 2,355 s for the derivative) and the mutant check
+(1,065, 803, 673 and 642 s), longer than at release 1.1 because the release run shared the machine. In each run the
+mutant check caught 27 of 30 and 19 of 20.
+
+Not checked by these runs: the DRC deck's density rules (``density was not checked``), the inside of the kit's
+SRAMs, and the extra bench on the netlists, which the sign-off's netlist simulation does not run.
+
+Release bars of release 1.2
+---------------------------
+
+``make release`` ran in a second fresh clone of ``61f9503``, after ``make finish eco views grade-layout
+compact-layout`` had built the four layouts there (19 minutes, the same DEFs byte for byte). It took 1 hour 35 minutes
+and failed on ``mutants`` alone at all four levels, as at release 1.1; every other check passed, ``rtl`` and
+``record`` included, which compared each level's figures with ``runs/signoff.csv``:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 902 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+  SIGNOFF FAIL cyllene_des (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_revb (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+  SIGNOFF FAIL cyllene_des_6g25 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_compact (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The survivors are 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the control draw (90 in the grade's,
+the same line of the router). 77 of the 80 proof command files in each run's ``mutants/proofs`` start the prover
+under ``prlimit --cpu=20``, so ``mutant-proofs`` stays listed. The bar stays open as ``release-mutants`` with 25 of 30.

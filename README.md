@@ -7,76 +7,78 @@ stream in its own line buffer across to the pixel clock, and drives two 1920 x 7
 A PI loop on the master stream's buffer occupancy steers the external fractional-N PLL that makes the pixel clock.
 It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about 32,700 logic cells, in two
 revisions: the base and revision B, an ECO of the routed base for tighter hold and transition limits. A speed grade
-of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with the same outline and pins.
+of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with the same outline and pins, and the
+compact derivative `cyllene_des_compact` lays the base's netlist out in 85.5% of the block's die area, with 30 groups
+of spare cells for a later metal-only fix.
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is made from commit `6b21b09`, and the commits after it change only documents, run records and the rule
-of `make mutant-traces`, which now takes the level's design JSON. It adds
-the 6.25 Gb/s grade `cyllene_des_6g25` to the base and revision B, whose layouts are those of release 1.0.1 byte for
-byte (release 1.0.1 stays buildable from `64947d6`). Its figures come from `make signoff` in a clean checkout of
-`6b21b09`, which built all three levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for
-review findings DR-16 and DR-20 in `a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2),
-ran the project's own checks and the whole sign-off of each level, and from `make release` on the same build (runs 40
-to 43 of [runs/runs.rst](runs/runs.rst)). [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports'
-lines, and [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst) the grade's layouts. The grade's targets are
-the block's except where its cell says so.
+Release 1.2 is made from commit `61f9503`, and the commits after it change only documents, run records and the way
+the floorplan trials' density map reads the LEF files (`flow/density_map.py`, which `make signoff` does not run). It adds
+the compact derivative to the base, revision B and the 6.25 Gb/s grade, whose layouts are those of release 1.1 byte
+for byte (release 1.1 stays buildable from `6b21b09`). Its figures come from `make signoff` in a clean checkout of
+`61f9503`, which built all four levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for review
+findings DR-16 and DR-20 in `a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2), ran
+the project's own checks and the whole sign-off of each level, and from `make release` on a second clean checkout of
+the same commit (runs 50 to 54 of [runs/runs.rst](runs/runs.rst)). [runs/signoff/signoff.rst](runs/signoff/signoff.rst)
+has the reports' lines, [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst) the grade's layouts and
+[runs/compact](runs/compact/layout.rst) the derivative's trials and layout. The grade's and the derivative's targets
+are the block's except where their cells say so.
 
-| requirement | target | base | revision B | grade 6.25 Gb/s | run |
-|---|---|---|---|---|---|
-| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | 6.25 Gb/s at 6.4 ns (target 6.25), every pixel delivered | bench run `workload` (`workload_6g25`) |
-| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | 63 cycles, decoder RTL unchanged | decoder unit bench (`tests/decoder`) |
-| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
-| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | 33,000 logic cells, 34,910 synthesized | synthesis, sign-off `size` |
-| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
-| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | +0.871 ns at 6.4 ns (link_clk, parser CRC stage); shift +24.62 ns | sign-off `slack` |
-| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | +0.051 ns at 60 ps (fast corner, `scan_in[5]` to an AHB shadow register) | sign-off `slack` |
-| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | met, port registers within 116 ps of the mean | sign-off `sdc`, `clocks` |
-| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean; gate checks pass | sign-off, `make scan-test`, extra bench |
-| outline (16) | 1.6:1, 52% at the start | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | same outline and pins, 52.18% at the start | `flow/frozen_outline.tcl`, sign-off `goals`, `make grade-pin-check` |
-| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | 0.35% VDD, 0.35% VSS | sign-off `ir` |
-| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | 0.772 ns signal (limit 0.8), clock 99 ps at typical | sign-off `electrical` |
-| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | no ECO revision: revision B's limits are built in | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
-| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.8% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | sign-off `mutants`, `make mutant-traces` |
-| hand-off views | models agree with flat timing within 20 ps or 2% of the period | functional: all 410 timed ports agree at three corners, largest difference -107 ps on `rst_n`, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, largest -35 ps on the scan ports and -118 ps on `rst_n` (bound 800 ps) | functional -116 ps on `rst_n`, 38 ps elsewhere; shift -35 ps, -127 ps on `rst_n` | functional: `rst_n` -152 ps against 128 ps (missed, pessimistic), 21 ps elsewhere; shift: 20 ps on the scan ports, -89 ps on `rst_n` | `make integration-check`, `make grade-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
-| power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | sign-off `power` |
+| requirement | target | base | revision B | grade 6.25 Gb/s | compact derivative | run |
+|---|---|---|---|---|---|---|
+| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | 6.25 Gb/s at 6.4 ns (target 6.25), every pixel delivered | same netlist as the base, 4.7004 Gb/s | bench run `workload` (`workload_6g25`) |
+| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | 63 cycles, decoder RTL unchanged | same netlist | decoder unit bench (`tests/decoder`) |
+| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | same netlist | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
+| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | 33,000 logic cells, 34,910 synthesized | the base's netlist byte for byte, and 450 spare cells | synthesis, sign-off `size`, `make base-netlist-check` |
+| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
+| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | +0.871 ns at 6.4 ns (link_clk, parser CRC stage); shift +24.62 ns | +1.960 ns; shift +25.06 ns | sign-off `slack` |
+| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | +0.051 ns at 60 ps (fast corner, `scan_in[5]` to an AHB shadow register) | +0.044 ns at 60 ps (fast corner) | sign-off `slack` |
+| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | met, port registers within 116 ps of the mean | met, port registers within 93 ps of the mean | sign-off `sdc`, `clocks` |
+| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean; gate checks pass | both modes timed; 8 chains restitched, shift clean; spare flip-flops on no chain | sign-off, `make scan-test`, extra bench |
+| outline (16) | 1.6:1, 52% at the start; derivative at most 2,100,000 um2 | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | same outline and pins, 52.18% at the start | die 1,688.16 x 1,243.62 um (1.36:1), 2,099,430 um2, 70.21% at the start with the spare cells; west and east pins as the block's | `flow/frozen_outline.tcl`, `flow/compact_outline.tcl`, sign-off `goals` |
+| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | met | sign-off `routing`, `grid` |
+| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | 0.35% VDD, 0.35% VSS | 0.31% VDD, 0.23% VSS | sign-off `ir` |
+| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | 0.772 ns signal (limit 0.8), clock 99 ps at typical | 0.710 ns signal (limit 0.8), clock 97 ps at typical | sign-off `electrical` |
+| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | no ECO revision: revision B's limits are built in | no ECO revision: revision B's limits built in; hold buffers and delay cells 0.96% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean with the spare cells | sign-off `drc`, `lvs` |
+| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.8% | same bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | same as the base | sign-off `mutants`, `make mutant-traces` |
+| hand-off views | models agree with flat timing within 2% of the period | functional: all 410 timed ports agree at three corners, `rst_n` within 26 ps, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, within 35 ps (bound 800 ps) | functional: `rst_n` 26 ps, 38 ps elsewhere; shift 35 ps | functional: `rst_n` within 6 ps of 128 ps allowed, 21 ps elsewhere; shift 20 ps | functional 27 ps (`pnl0_hs`); shift 23 ps | `make integration-check`, `make grade-integration-check`, `make compact-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | 64.5 mW | sign-off `power` |
 
 ## What is closed and what is open
 
-All three levels passed their whole sign-off in one `make signoff` from a clean checkout of `6b21b09`:
-`SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included) and
-`SIGNOFF PASS cyllene_des_6g25: 30 passed`. The project's own checks passed with them but one: revision B's netlist
-proved equal to the base's, the chip-top check of both revisions' views in the functional mode and in scan shift,
-the scan shift test and the four-state reset check of the block and of the grade, the unit benches, the base's
-netlist against release 1.0.1's, the grade's abstract against the base's and the block's cases on the grade's RTL.
-The base and revision B are **signed off**. The grade is signed off by the sign-off command, and **one of the
-project's checks of it is open**: the chip-top check of its functional timing model reads `rst_n` 152 ps pessimistic
-against a bound of 128 ps (2% of 6.4 ns), because the model cannot say which registers the reset reaches and the
-chip top takes its longest `link_clk` tree path off the reset bound. Its shift model's `rst_n` and every other port
-agree (at most 21 ps). This stands in `signoff/pending` as `grade-reset-model`, and `make signoff` ends with exit 2
-for it.
+All four levels passed their whole sign-off in one `make signoff` from a clean checkout of `61f9503`:
+`SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included),
+`SIGNOFF PASS cyllene_des_6g25: 30 passed` and `SIGNOFF PASS cyllene_des_compact: 30 passed`, and the project's own
+checks passed with them: revision B's netlist proved equal to the base's, the chip-top check of all four levels'
+views in the functional mode and in scan shift, the scan shift test and the four-state reset check of the block, the
+grade and the derivative, the unit benches, the base's netlist against release 1.0.1's, the grade's abstract against
+the base's, the block's cases on the grade's RTL, and the derivative's spare-cell check and RTL proof. The base,
+revision B, the grade and the derivative are **signed off**. The grade's chip-top check, open at release 1.1, is
+closed: the check now bounds the reset with the clock latency counted in both views, the latency that the models'
+reset checks take off, and the grade's `rst_n` agrees within 6 ps
+([runs/integration](runs/integration/integration_check.rst)).
 
-The release bars are **not met**. `make release` on the same build gave SIGNOFF FAIL on all three levels for
-`mutants` alone, with every other check passed. At a release only the design's own bench counts, and it catches 25 of
-30 mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose checkers are bound to
-the delay-buffer banks and the clock gates, and it catches two more (27 of 30). The sign-off's proofs of the
-survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise (still so in signoff
-1.6d at this release), so they end without an answer; run by hand without the limit they find mutants 16, 18 and 23
-different from the design, and leave 3, 24 and 91 undecided after 19 to 38 minutes of CPU time. `make
-mutant-traces` compares every output and every SRAM and clock-gate pin of the eleven bench runs: no output differs
-for any survivor, and 16 and 23 change only the pins of a delay-buffer bank and a clock gate, which the design's
-bench may not reach. This stays in `signoff/pending` as `release-mutants`, with 25 of 30 as the best figure, and the
-proof limit as `mutant-proofs`, a fault of the sign-off command ([doc/verification.rst](doc/verification.rst),
-Mutants).
+The release bars are **not met**. `make release` on a second clean checkout of the same commit gave SIGNOFF FAIL on
+all four levels for `mutants` alone, with every other check passed. At a release only the design's own bench counts,
+and it catches 25 of 30 mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose
+checkers are bound to the delay-buffer banks and the clock gates, and it catches two more (27 of 30). The sign-off's
+proofs of the survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise (still
+so in signoff 1.6d at this release: 77 of the 80 proof command files of each release run), so they end without an
+answer; run by hand without the limit they find mutants 16, 18 and 23 different from the design, and leave 3, 24 and
+91 undecided after 19 to 38 minutes of CPU time. `make mutant-traces` compares every output and every SRAM and
+clock-gate pin of the eleven bench runs: no output differs for any survivor, and 16 and 23 change only the pins of a
+delay-buffer bank and a clock gate, which the design's bench may not reach. This stays in `signoff/pending` as
+`release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
+command ([doc/verification.rst](doc/verification.rst), Mutants).
 
 Also open, and written down where they apply:
 
-- The sign-off's DRC leaves out the density rules, and the block has no metal fill. The integration notes give the
+- The sign-off's DRC leaves out the density rules, and no level has metal fill. The integration notes give the
   density that the chip top's fill must add over the block ([doc/integration.rst](doc/integration.rst)).
 - The SPEF of each corner is one nominal extraction with the capacitance scaled as the sign-off's corners are. The
   crossings' bounds and the paths inside the block need flat timing with the netlist and SPEF.
@@ -84,30 +86,35 @@ Also open, and written down where they apply:
   transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
   revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
 - The extra bench is not run on the netlists by the sign-off; it was run by hand on the block's synthesized and
-  routed netlists and passed, and was not run on the grade's netlists.
+  routed netlists and passed, and was not run on the grade's or the derivative's netlists.
 - The grade's clock tracking holds its bound only with paced traffic, at most 1,020 bytes of a stream ahead of an
   even spread over the line (worst 187 pixels); a source that sends each line's packets back to back misses it by up
   to 421 pixels of the 341 allowed ([runs/clock_tracking](runs/clock_tracking/clock_tracking.rst)).
+- The derivative's rtl check rests the parser's two header-start flags on random runs, as the block's rests the
+  registers behind them; `make compact-rtl-equiv` proves its routed netlist equal to the RTL
+  ([runs/compact/layout.rst](runs/compact/layout.rst)). No metal-only fix has used its spare cells, and the `[frozen]`
+  table that the integration notes give for one has not been run.
 
-Closed: the specification with the grade's section, the interface and review table (the block's twenty findings
-and the grade's five closed by their runs), the reference model with the grade's paced traffic, the RTL (frozen at
-`d47c3fb`, changed since only for DR-16 and DR-20, and for the grade behind its define), the bench and its extra
-bench with the checks of every stream and decoder clock gate, the grade's twelve cases, constraints of both modes, of
-revision B and of the grade, synthesis and equivalence, the layouts from floorplan to GDS, revision B's ECO with its
-record, repeatability and equivalence to the base, the hand-off views of all three levels with timing models of both
-modes and their committed copies, the chip-top check in both modes (but the grade's functional model, above), the
-integration notes, the scan shift test and
-the four-state reset check.
+Closed: the specification with the grade's and the derivative's sections, the interface and review table (the
+block's twenty findings, the grade's five and the derivative's seven closed or written down by their runs), the
+reference model with the grade's paced traffic, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20,
+and for the grade behind its define), the bench and its extra bench with the checks of every stream and decoder
+clock gate, the grade's twelve cases, constraints of both modes, of revision B, of the grade and of the derivative,
+synthesis and equivalence, the layouts from floorplan to GDS, the derivative's outline trials and spare cells,
+revision B's ECO with its record, repeatability and equivalence to the base, the hand-off views of all four levels
+with timing models of both modes and their committed copies, the chip-top check in both modes, the integration
+notes, the scan shift test and the four-state reset check.
 
-Earlier releases: release 1.0.1 is commit `64947d6` (both revisions, with the shift-mode models and the decoder gate
-checks), signed off by runs 23 to 25; release 1.0 is commit `11027a5`, with the same layouts and figures but without
-those, signed off by runs 20 to 22. A checkout of either builds it with `make signoff`.
+Earlier releases: release 1.1 is commit `6b21b09` (the base, revision B and the grade), signed off by runs 40 to 43;
+release 1.0.1 is commit `64947d6` (both revisions, with the shift-mode models and the decoder gate checks), signed off
+by runs 23 to 25; release 1.0 is commit `11027a5`, with the same layouts and figures but without those, signed off by
+runs 20 to 22. A checkout of any of them builds it with `make signoff`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, unit benches, the bench with coverage and mutants, synthesis, early sign-off, equivalence, layout to placement with its checks, the scan and reset checks |
+| `make ci` | the test command: model tests, lint, unit benches, the bench with coverage and mutants, synthesis, early sign-off, equivalence, layout to placement with its checks, the scan and reset checks, the grade's early sign-off and the derivative's placement with its checks and early sign-off |
 | `make synth` | synthesis into `build/syn` |
 | `make finish` | layout from the netlist to the final DEF, netlist and GDS in `build/flow` |
 | `make eco` | revision B, the ECO of the routed base, in `build/flow/revision_b` |
@@ -117,10 +124,12 @@ those, signed off by runs 20 to 22. A checkout of either builds it with `make si
 | `make committed-views` | copies the LEF and the Liberty models of both modes and revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
 | `make integration-check` | times a small chip top with the models and flat, per port, corner and mode, and compares the LEF with the routed DEF (`make integration-faults` shows the checks failing on damaged copies) |
 | `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one; `make grade-mutant-traces` for the grade's runs) |
-| `make signoff` | all three layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
-| `make release` | the release bars of the three levels on the same build |
+| `make signoff` | all four layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade, the compact derivative), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
+| `make release` | the release bars of the four levels on the same build |
 | `make grade-<target>` | any layout target for the 6.25 Gb/s grade in `build/6g25` (`grade-synth`, `grade-place`, `grade-finish`, `grade-unit-paths`, `grade-clock-report`, `grade-port-report`, ...) |
 | `make grade-layout` | the grade's layout, views, scan shift and reset checks; `make grade-integration-check` times its views in a chip top; `make committed-grade-views` refreshes `views/grade_6g25` |
+| `make compact-<target>` | any layout target for the compact derivative in `build/compact`, from the base's netlist (`compact-place`, `compact-finish`, `compact-check-floorplan`, `compact-clock-report`, `compact-spare-check`, ...); `compact-outline-now` computes its outline under the die area cap |
+| `make compact-layout` | the derivative's layout, views, scan shift, reset, spare-cell and netlist digest checks; `make compact-integration-check` times its views in a chip top, `make compact-rtl-equiv` proves its routed netlist equal to the RTL, `make committed-compact-views` refreshes `views/compact` |
 | `make grade-pin-check`, `grade-block-cases`, `grade-parser-equiv`, `base-netlist-check` | the grade's abstract against the base's, the block's cases on the grade's RTL, the grade's parser proved equal to the block's, and the base's netlist against release 1.0.1's (each with a `-fault` target that must see it fail) |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
 | `python3 model/gen_cases.py --grade 6g25` | regenerates the 6.25 Gb/s grade's vectors in `tests/cases/*_6g25` |
