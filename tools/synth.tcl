@@ -43,6 +43,10 @@ set_design_rules -same_polarity
 # units stay apart for the counts, logic is optimised across them
 set_keep_hierarchy -all -across
 
+# with gating, the constraints time the raw reset as an input (constraints/func.sdc)
+if {[dict exists $options gating_cell]} {
+  set ::reset_timed_in_synthesis 1
+}
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # room for placement, scan muxes and repair: register paths get 5% beyond the constraints' derate
@@ -51,7 +55,25 @@ set_layout_estimate -figures {derate 0.05}
 # the clock gates stay, also where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# register clock gating of the low-power revision: the list names the
+# registers that keep their hold multiplexers, and no gate goes behind one of
+# the instantiated gates
+if {[dict exists $options gating_cell]} {
+  set ungated {}
+  foreach line [split [read [open [dict get $options gating_except]]] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend ungated $line
+    }
+  }
+  set_clock_gating -cells [dict get $options gating_cell] -min_bits [dict get $options gating_min_bits] \
+    -not_behind_gates -except $ungated
+}
+
 synthesize -stages $out/stages
+if {[dict exists $options gating_cell]} {
+  write_hints $out/hints
+}
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt

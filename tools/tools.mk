@@ -25,17 +25,26 @@ SRAM_LIBS := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08
 
 .PHONY: synth eqcheck early FORCE
 
-# a new NUM_VC rebuilds the netlist
+# register clock gating, for a level that gives its gate cell, the fewest
+# bits behind a gate and the list of registers that keep their multiplexers
+GATING_CELL ?=
+GATING_MIN_BITS ?= 4
+GATING_EXCEPT ?= constraints/ungated_registers.txt
+SYNTH_GATING := $(if $(GATING_CELL),gating_cell $(GATING_CELL) gating_min_bits $(GATING_MIN_BITS) \
+  gating_except $(GATING_EXCEPT))
+
+# a new NUM_VC or gating setting rebuilds the netlist
+SYNTH_PARAMETERS = NUM_VC=$(NUM_VC)$(if $(GATING_CELL), $(SYNTH_GATING))
 $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
-	@echo "NUM_VC=$(NUM_VC)" | cmp -s - $@ || echo "NUM_VC=$(NUM_VC)" > $@
+	@echo "$(SYNTH_PARAMETERS)" | cmp -s - $@ || echo "$(SYNTH_PARAMETERS)" > $@
 
 $(SYNTH_DIR)/cyllene_des.v: $(SYNTH_DIR)/parameters $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) constraints/func.sdc \
-  constraints/crossings.sdc constraints/scan_ports.sdc $(SDC_EXTRA) $(RTL_FILES)
-	rm -rf $(SYNTH_DIR)/stages
+  constraints/crossings.sdc constraints/scan_ports.sdc $(SDC_EXTRA) $(RTL_FILES) $(if $(GATING_CELL),$(GATING_EXCEPT))
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	$(GATESYN) tools/synth.tcl files $(SYNTH_DIR)/files.f sdc $(SDC_FUNC) num_vc $(NUM_VC) \
-	  defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) $(SYNTH_GATING) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep 'no register matches' $(SYNTH_DIR)/synth.log
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
