@@ -68,8 +68,14 @@ source [file join [file dirname [info script]] scan_ports.sdc]
 # asynchronous reset
 # rst_n asserts at any time and reaches only the reset synchronizers, which release it per domain,
 # so it is bounded by the shortest period of those domains and has no hold check
-set_max_delay $link_period_ns -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {[info exists ::reset_timed_in_synthesis]} {
+  # the low-power revision's synthesis infers a clock gate only where the registers' reset is timed to their clock;
+  # in operation test_mode is 0 and the reset comes from a synchronizer, so it reads both ports as inputs on hclk
+  set_input_delay 0.0 -clock hclk [get_ports {rst_n test_mode}]
+} else {
+  set_max_delay $link_period_ns -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # clock domain crossings
 source [file join [file dirname [info script]] crossings.sdc]
