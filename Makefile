@@ -19,6 +19,8 @@ include tests/integration/integration.mk
 include tests/mutants/mutants.mk
 include tests/grade/grade.mk
 include tests/spares/spares.mk
+include tests/lp/gates.mk
+include tests/lp/pins.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
   grade-layout grade-integration-check compact-layout compact-integration-check \
@@ -154,6 +156,27 @@ committed-compact-views: $(BUILD)/syn/cyllene_des.v
 	$(MAKE) layout-views $(COMPACT_VARS)
 	mkdir -p views/compact
 	cp $(addprefix $(COMPACT_BUILD)/flow/views/,$(COMMITTED_VIEWS)) views/compact/
+
+# the low-power revision: the block's RTL synthesized again with register
+# clock gating, laid out in the block's outline and channels with revision
+# B's limits and the derivative's spare cells, in a build folder of its own
+# (make lp-synth, lp-place, ...)
+LP_BUILD ?= $(BUILD)/lp
+LP_GATING_MIN_BITS ?= 4
+LP_VARS := BUILD=$(LP_BUILD) RESULTS=$(LP_BUILD)/flow NETLIST=$(LP_BUILD)/syn/cyllene_des.v \
+  DESIGN_JSON=design_lp.json SDC_FUNC=constraints/func_lp.sdc SDC_EXTRA=constraints/revision_b.sdc \
+  SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
+  SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.15 \
+  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
+  INTEGRATION_CONFIG="signoff/cyllene_des_lp.limits.toml signoff/cyllene_des.common.toml"
+
+lp-%:
+	$(MAKE) $* $(LP_VARS)
+
+# every gate of the synthesized netlist, the block's and the inferred ones,
+# with its test enable on scan_en in the placed layout
+lp-gate-check:
+	$(MAKE) lp-gate-enable-check LP_GATE_COUNT=$$(grep -c '^ *sg13g2_slgcp_1 ' $(LP_BUILD)/syn/cyllene_des.v)
 
 clean:
 	rm -rf $(BUILD)/*
