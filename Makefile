@@ -21,6 +21,7 @@ include tests/grade/grade.mk
 include tests/spares/spares.mk
 include tests/lp/gates.mk
 include tests/lp/pins.mk
+include tools/lp_equiv.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
   grade-layout grade-integration-check compact-layout compact-integration-check \

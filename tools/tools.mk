@@ -60,6 +60,11 @@ synth: $(SYNTH_DIR)/cyllene_des.v $(SYNTH_DIR)/cell_count.txt
 # the netlist of synthesis, or of a later step with its chains stitched; scan outputs are compared in neither
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/cyllene_des.v
 
+# the job, and the stages that guide it; a gated netlist takes the hints of
+# its gates, which hold the stages too
+EQCHECK_JOB ?= tools/eqcheck/cyllene_des.yaml
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+
 # the checker refuses linked paths and inputs in its own folder, so it runs in the real folder on copies
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/cyllene_des.v
 	rm -rf $(EQCHECK_DIR)
@@ -70,8 +75,8 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/cyllene_des.v
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	$(PYTHON) scripts/drop_ports.py $(EQCHECK_NETLIST) --top cyllene_des --port scan_out \
 	  --output $(EQCHECK_DIR)/in/cyllene_des.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed 's|@KIT@|$(KIT_REF)|g' tools/eqcheck/cyllene_des.yaml > $(EQCHECK_DIR)/job.yaml
+	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
+	sed 's|@KIT@|$(KIT_REF)|g' $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd "$$(readlink -f $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
 	@grep -i 'verdict' $(EQCHECK_DIR)/run.log
