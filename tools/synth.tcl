@@ -9,6 +9,13 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# with gating, the reset synchronizers are read as a cell whose output is timed
+# to its clock, since a gate is inferred only behind a reset that is timed to
+# the registers' clock; their netlist is put in after synthesis
+if {[dict exists $options reset_model]} {
+  read_liberty [dict get $options reset_model]
+}
+
 # wire loads from the technology, macro sizes from their abstracts
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -43,9 +50,9 @@ set_design_rules -same_polarity
 # units stay apart for the counts, logic is optimised across them
 set_keep_hierarchy -all -across
 
-# with gating, the constraints time the raw reset as an input (constraints/func.sdc)
+# with gating, the crossings are untimed here (constraints/func.sdc)
 if {[dict exists $options gating_cell]} {
-  set ::reset_timed_in_synthesis 1
+  set ::crossings_untimed_in_synthesis 1
 }
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 

@@ -30,8 +30,27 @@ SRAM_LIBS := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08
 GATING_CELL ?=
 GATING_MIN_BITS ?= 4
 GATING_EXCEPT ?= constraints/ungated_registers.txt
+GATING_RESET_MODEL := tools/cyl_rst_sync_slow.lib
 SYNTH_GATING := $(if $(GATING_CELL),gating_cell $(GATING_CELL) gating_min_bits $(GATING_MIN_BITS) \
-  gating_except $(GATING_EXCEPT))
+  gating_except $(GATING_EXCEPT) reset_model $(GATING_RESET_MODEL))
+GATING_INPUTS := $(GATING_EXCEPT) $(GATING_RESET_MODEL) tools/synth_reset_sync.tcl constraints/reset_sync.sdc \
+  scripts/inline_module.py
+
+# the gated synthesis reads the reset synchronizers as a cell, whose own
+# netlist then takes the place of its instances, and joins the stages for the
+# equivalence hints
+define reset_sync_netlist
+	$(GATESYN) tools/synth_reset_sync.tcl rtl rtl/cyl_rst_sync.sv sdc constraints/reset_sync.sdc \
+	  threads $(SYNTH_THREADS) out $(SYNTH_DIR) > $(SYNTH_DIR)/reset_sync.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/reset_sync.log; exit 1; }
+	$(PYTHON) scripts/inline_module.py $(SYNTH_DIR)/cyllene_des.v --module cyl_rst_sync \
+	  --module-netlist $(SYNTH_DIR)/cyl_rst_sync.v --output $(SYNTH_DIR)/cyllene_des.v \
+	  || { rm -f $(SYNTH_DIR)/cyllene_des.v; exit 1; }
+	cat $(SYNTH_DIR)/cyl_rst_sync.v >> $(SYNTH_DIR)/cyllene_des.hier.v
+	for stage in $(SYNTH_DIR)/stages/*.v $(SYNTH_DIR)/hints/*.v; do \
+	  ! grep -q '^  cyl_rst_sync ' $$stage || cat $(SYNTH_DIR)/cyl_rst_sync.v >> $$stage; \
+	done
+endef
 
 # a new NUM_VC or gating setting rebuilds the netlist
 SYNTH_PARAMETERS = NUM_VC=$(NUM_VC)$(if $(GATING_CELL), $(SYNTH_GATING))
@@ -40,13 +59,14 @@ $(SYNTH_DIR)/parameters: FORCE
 	@echo "$(SYNTH_PARAMETERS)" | cmp -s - $@ || echo "$(SYNTH_PARAMETERS)" > $@
 
 $(SYNTH_DIR)/cyllene_des.v: $(SYNTH_DIR)/parameters $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) constraints/func.sdc \
-  constraints/crossings.sdc constraints/scan_ports.sdc $(SDC_EXTRA) $(RTL_FILES) $(if $(GATING_CELL),$(GATING_EXCEPT))
+  constraints/crossings.sdc constraints/scan_ports.sdc $(SDC_EXTRA) $(RTL_FILES) $(if $(GATING_CELL),$(GATING_INPUTS))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	$(GATESYN) tools/synth.tcl files $(SYNTH_DIR)/files.f sdc $(SDC_FUNC) num_vc $(NUM_VC) \
 	  defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) $(SYNTH_GATING) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep 'no register matches' $(SYNTH_DIR)/synth.log
+	$(if $(GATING_CELL),$(reset_sync_netlist))
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/cyllene_des.v scripts/cell_count.py
