@@ -68,14 +68,14 @@ source [file join [file dirname [info script]] scan_ports.sdc]
 # asynchronous reset
 # rst_n asserts at any time and reaches only the reset synchronizers, which release it per domain,
 # so it is bounded by the shortest period of those domains and has no hold check
-if {[info exists ::reset_timed_in_synthesis]} {
-  # the low-power revision's synthesis infers a clock gate only where the registers' reset is timed to their clock;
-  # in operation test_mode is 0 and the reset comes from a synchronizer, so it reads both ports as inputs on hclk
-  set_input_delay 0.0 -clock hclk [get_ports {rst_n test_mode}]
-} else {
-  set_max_delay $link_period_ns -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-}
+set_max_delay $link_period_ns -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
-source [file join [file dirname [info script]] crossings.sdc]
+if {[info exists ::crossings_untimed_in_synthesis]} {
+  # the low-power revision's synthesis infers no clock gate for a register at either end of a delay limit between
+  # clocks, nor for one whose enable reads such a register, so its crossings are untimed there; layout times them
+  set_clock_groups -asynchronous -group link_clk -group pix_clk -group hclk
+} else {
+  source [file join [file dirname [info script]] crossings.sdc]
+}
