@@ -11,6 +11,7 @@ SOURCE_DATES := $(shell $(PYTHON) scripts/source_dates.py --record $(BUILD)/sour
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/recover.mk
 include tests/checks.mk
 include eco/eco.mk
 include tools/eco_equiv.mk
@@ -21,6 +22,7 @@ include tests/grade/grade.mk
 include tests/spares/spares.mk
 include tests/lp/gates.mk
 include tests/lp/pins.mk
+include tests/lp/power.mk
 include tools/lp_equiv.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
@@ -168,7 +170,7 @@ LP_VARS := BUILD=$(LP_BUILD) RESULTS=$(LP_BUILD)/flow NETLIST=$(LP_BUILD)/syn/cy
   DESIGN_JSON=design_lp.json SDC_FUNC=constraints/func_lp.sdc SDC_EXTRA=constraints/revision_b.sdc \
   SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
   SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.15 \
-  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
+  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log FINISH_INPUT=$(LP_BUILD)/flow/6_3_recover.odb \
   INTEGRATION_CONFIG="signoff/cyllene_des_lp.limits.toml signoff/cyllene_des.common.toml"
 
 lp-%:

@@ -5,7 +5,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS)/6_2_route.odb
+read_db $::env(FINISH_INPUT)
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -100,6 +100,9 @@ CTS_DB = $(RESULTS)/5_cts.odb
 GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
+# the finish stage reads the routed layout, or a later stage's where a level has one
+FINISH_INPUT ?= $(ROUTE_DB)
+export FINISH_INPUT
 
 .PHONY: outline-now floorplan pdn place place-picture place-maps placed-timing check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate layout-views views clean-flow
 
@@ -162,7 +165,7 @@ $(GLOBAL_ROUTE_DB): $(CTS_DB) flow/global_route.tcl flow/timing_report.tcl
 $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl
 	$(call run_stage,6_2_route,route)
 
-$(FINISH_DB): $(ROUTE_DB) flow/finish.tcl flow/timing_report.tcl
+$(FINISH_DB): $(FINISH_INPUT) flow/finish.tcl flow/timing_report.tcl
 	$(call run_stage,7_finish,finish)
 
 $(RESULTS)/final.png: $(FINISH_DB) flow/picture.tcl
