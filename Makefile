@@ -27,11 +27,11 @@ include tools/lp_equiv.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \
   grade-layout grade-integration-check compact-layout compact-integration-check \
-  committed-compact-views clean
+  committed-compact-views lp-layout lp-integration-check committed-lp-views clean
 
 ci: model-test lint unit-benches bench synth base-netlist-check early eqcheck place check-floorplan \
   early-place eqcheck-place scan-test x-check grade-synth grade-early compact-place compact-check-floorplan \
-  compact-early-place
+  compact-early-place lp-synth lp-early lp-place lp-check-floorplan lp-gate-check lp-early-place
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -166,15 +166,32 @@ committed-compact-views: $(BUILD)/syn/cyllene_des.v
 # (make lp-synth, lp-place, ...)
 LP_BUILD ?= $(BUILD)/lp
 LP_GATING_MIN_BITS ?= 4
+# the finish stage reads the sizing recovery stage's layout; 6_2_route measures the layout without it
+LP_FINISH_STAGE ?= 6_3_recover
 LP_VARS := BUILD=$(LP_BUILD) RESULTS=$(LP_BUILD)/flow NETLIST=$(LP_BUILD)/syn/cyllene_des.v \
   DESIGN_JSON=design_lp.json SDC_FUNC=constraints/func_lp.sdc SDC_EXTRA=constraints/revision_b.sdc \
   SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
   SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.15 \
-  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log FINISH_INPUT=$(LP_BUILD)/flow/6_3_recover.odb \
+  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log FINISH_INPUT=$(LP_BUILD)/flow/$(LP_FINISH_STAGE).odb \
   INTEGRATION_CONFIG="signoff/cyllene_des_lp.limits.toml signoff/cyllene_des.common.toml"
 
 lp-%:
 	$(MAKE) $* $(LP_VARS)
+
+# the revision's layout, views and own checks, which make signoff runs; the
+# four-state check reads its placed netlist, which holds the joined test
+# enables and the spare cells
+lp-layout:
+	$(MAKE) finish layout-views scan-test x-check spare-check $(LP_VARS) XCHECK_NETLIST=$(LP_BUILD)/flow/4_3_place.v
+	$(MAKE) lp-gate-check lp-pin-check base-netlist-check
+
+lp-integration-check:
+	$(MAKE) integration-check-base $(LP_VARS)
+
+committed-lp-views:
+	$(MAKE) layout-views $(LP_VARS)
+	mkdir -p views/lp
+	cp $(addprefix $(LP_BUILD)/flow/views/,$(COMMITTED_VIEWS)) views/lp/
 
 # every gate of the synthesized netlist, the block's and the inferred ones,
 # with its test enable on scan_en in the placed layout

@@ -51,6 +51,43 @@ set groups {
   {"AHB output registers" {ahb_hrdata* ahb_hreadyout ahb_hresp irq} out}
 }
 
+# clock pins of the registers behind a gate, through the buffers and
+# inverters of its tree
+proc pins_behind {gate} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+        lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      } else {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# registers behind the gates that synthesis inferred, against those behind
+# no gate; the instantiated gates carry the block's names
+set inferred_pins {}
+foreach gate $gates {
+  if {[string match *clockgate* [get_full_name $gate]]} {
+    lappend inferred_pins {*}[pins_behind $gate]
+  }
+}
+set gated_pins {}
+foreach gate $gates {
+  lappend gated_pins {*}[pins_behind $gate]
+}
+
 set out [open $::env(REPORT) w]
 puts $out "corner $::env(CORNER), parasitics $::env(PARASITICS) on [file tail $::env(REPORT_DB)]"
 puts $out "arrival: midway between early and late arrival of the rising edge, ns"
@@ -95,6 +132,17 @@ foreach clock {link_clk pix_clk hclk} {
     }
   }
   lappend rows [list "clock gates" $gate_pins]
+  set behind {}
+  set free {}
+  foreach pin $registers {
+    if {[lsearch -exact $inferred_pins $pin] >= 0} {
+      lappend behind $pin
+    } elseif {[lsearch -exact $gated_pins $pin] < 0} {
+      lappend free $pin
+    }
+  }
+  lappend rows [list "behind inferred gates" $behind]
+  lappend rows [list "behind no gate" $free]
 
   foreach row $rows {
     lassign $row label pins

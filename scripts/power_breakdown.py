@@ -18,6 +18,7 @@ TOP_UNIT = "top level"
 PORTS = "ports"
 CLOCK_TREE = "clock tree"
 FILL = "fill"
+SPARES = "spare cells"
 MAX_LEAVES = 18
 REST_LEAVES = 12
 MAX_DEPTH = 8
@@ -440,6 +441,8 @@ class Placer:
         design = self.design
         if instance in self.tree:
             return CLOCK_TREE
+        if instance.startswith("spare_g"):
+            return SPARES
         signal_pins = [pin for pin in design.cell(instance)["pins"]
                        if design.cell(instance)["pins"][pin]["direction"] in ("input", "output", "inout")]
         if not signal_pins:
@@ -902,12 +905,13 @@ def breakdown(options):
     # A second pass cuts the cones at the enable nets found in the first, so that a register whose
     # enable was merged into its own logic still finds the net that its neighbours share.
     enables = Enables(design, activity)
-    first = {name: enables.analyse(name) for name, (unit, group) in placed.items() if group == "registers"}
+    first = {name: enables.analyse(name) for name, (unit, group) in placed.items()
+             if group == "registers" and unit != SPARES}
     enables.known = {result["key"][1] for result in first.values()
                      if result["kind"] == "enabled" and result["key"][0] == "net"}
     registers = []
     for name, (unit, group) in placed.items():
-        if group != "registers":
+        if group != "registers" or unit == SPARES:
             continue
         clock_pin = design.clock_pin(name)
         clock_net = design.pins[name].get(clock_pin) if clock_pin else None
@@ -985,7 +989,7 @@ def tsv_value(value):
 
 
 def group_name(unit):
-    return unit if unit in (TOP_UNIT, PORTS, CLOCK_TREE, FILL) else literal(unit)
+    return unit if unit in (TOP_UNIT, PORTS, CLOCK_TREE, FILL, SPARES) else literal(unit)
 
 
 def write_outputs(result, options):
@@ -1074,7 +1078,7 @@ def write_outputs(result, options):
 
     heading("Five largest units")
     rows = []
-    design_units = [unit for unit in units if unit not in (PORTS, CLOCK_TREE, FILL, TOP_UNIT)]
+    design_units = [unit for unit in units if unit not in (PORTS, CLOCK_TREE, FILL, SPARES, TOP_UNIT)]
     for rank, unit in enumerate(design_units[:5], start=1):
         values = per_unit[unit]
         rows.append([str(rank), literal(unit), number(milliwatts(values["registers"])),

@@ -59,7 +59,7 @@ def read_liberty(paths):
 
 
 def cell_kind(pins):
-    """'buffer' with its input pin, 'tie' with its value, or None."""
+    """'buffer' or 'inverter' with its input pin, 'tie' with its value, or None."""
     inputs = [pin for pin, (direction, _) in pins.items() if direction == "input"]
     outputs = [(pin, function) for pin, (direction, function) in pins.items() if direction == "output"]
     if len(outputs) != 1:
@@ -67,6 +67,8 @@ def cell_kind(pins):
     function = re.sub(r"[\s()]", "", outputs[0][1] or "")
     if len(inputs) == 1 and function == inputs[0]:
         return "buffer", inputs[0]
+    if len(inputs) == 1 and function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+        return "inverter", inputs[0]
     if not inputs and function in ("0", "1"):
         return "tie", function
     return None, None
@@ -148,6 +150,7 @@ def trace(layout, cells, instance, pin, port):
             return supply, None, f"tied to supply net {plain(supply)}"
         return first, None, "floating, the pin is on no net"
     buffers = 0
+    inversions = 0
     seen = set()
     while True:
         if net in seen:
@@ -179,6 +182,8 @@ def trace(layout, cells, instance, pin, port):
             return first, None, f"other driver, net {plain(net)} has {len(drivers)} drivers ({names}){after}"
         owner, terminal = drivers[0]
         if owner == "PIN":
+            if terminal == port and inversions % 2 == 1:
+                return first, None, f"other driver, port {terminal} through {inversions} inverters{after}"
             if terminal == port:
                 return first, buffers, None
             return first, None, f"other driver, port {terminal}{after}"
@@ -187,9 +192,10 @@ def trace(layout, cells, instance, pin, port):
         if kind == "tie":
             level = "low" if detail == "0" else "high"
             return first, None, f"tied {level} by {plain(owner)} ({master}){after}"
-        if kind != "buffer":
+        if kind not in ("buffer", "inverter"):
             return first, None, f"other driver, {plain(owner)} ({master}) {terminal}{after}"
         buffers += 1
+        inversions += kind == "inverter"
         net = layout.net_of.get((owner, detail))
         if net is None:
             return first, None, f"floating, input {detail} of buffer {plain(owner)} is on no net{after}"
