@@ -165,8 +165,16 @@ def check_utilization(checks, start, placed, final, sizes, classes, args):
     ringed = sum((sizes[c[0]][0] + 2 * args.ring) * (sizes[c[0]][1] + 2 * args.ring) for c in macros.values())
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros.values())
     at_start = 100.0 * standard_area(start, sizes, classes) / (core_area - ringed)
-    checks.expect(abs(at_start - args.utilization) <= 0.5, "utilization at the start of placement",
-                  f"{at_start:.2f}% against {args.utilization}%")
+    if args.keeps_outline:
+        found = re.search(r"^set die_area \{([^}]*)\}", args.outline.read_text(), re.M)
+        frozen = [float(n) for n in found.group(1).split()]
+        checks.expect(all(abs(a - b) < 0.005 for a, b in zip(start.die, frozen)) and len(start.die) == 4,
+                      "die of the frozen outline", f"{start.die} against {frozen}")
+        print(f"note  utilization at the start of placement: {at_start:.2f}%, the outline's netlist "
+              f"{args.utilization}%")
+    else:
+        checks.expect(abs(at_start - args.utilization) <= 0.5, "utilization at the start of placement",
+                      f"{at_start:.2f}% against {args.utilization}%")
     placed_cells = standard_area(placed, sizes, classes)
     print(f"note  placed: {100.0 * placed_cells / (core_area - ringed):.2f}% as specified, "
           f"{100.0 * (placed_cells + macro_area) / core_area:.2f}% as cells and macros over the core")
@@ -406,6 +414,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, help="percent; else the figure that the outline gives")
     parser.add_argument("--outline", type=Path, help="outline computed under a die area cap")
+    parser.add_argument("--keeps-outline", action="store_true",
+                        help="a level with another netlist in the outline's die: the die is held, the utilization told")
     parser.add_argument("--ring", type=float, required=True)
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--macros", type=int, required=True)
