@@ -23,6 +23,7 @@ include tests/spares/spares.mk
 include tests/lp/gates.mk
 include tests/lp/pins.mk
 include tests/lp/power.mk
+include tests/lp/extra_bench.mk
 include tools/lp_equiv.mk
 
 .PHONY: ci model-test lint bench unit-benches eqcheck-place signoff release committed-views committed-grade-views \

@@ -13,6 +13,10 @@ module checker_census #(
                buffer_banks, buffer_reads, decoder_gates, decoder_windows);
       $display("census: stream gates %0d %0d (link) and %0d %0d (pixel)", link_gates[0], link_gates[1], pixel_gates[0],
                pixel_gates[1]);
+      $display("census: %0d inferred register gates, %0d clocked, %0d passed a clock edge, %0d held off the whole run",
+               inferred_gates, inferred_clocked, inferred_passed, inferred_gates - inferred_passed);
+      $display("census: latched enable checked in %0d cycles of inferred gates and %0d of the block's, %0d raced",
+               inferred_cycles, block_cycles, raced_cycles);
     end
     if (buffer_banks != BANKS) begin
       $display("ERROR: the buffer schedule checker is bound to %0d banks, expected %0d", buffer_banks, BANKS);
@@ -42,6 +46,11 @@ module checker_census #(
     end
     if (decoder_windows == 0) begin
       $display("ERROR: no codeword window was checked at a decoder clock gate");
+      problems++;
+    end
+    if (inferred_clocked != inferred_gates) begin
+      $display("ERROR: %0d of %0d inferred register gates saw no edge of their clock during the run",
+               inferred_gates - inferred_clocked, inferred_gates);
       problems++;
     end
     if (other_gates != 0) begin

@@ -10,4 +10,12 @@ package checker_census_pkg;
   int decoder_windows = 0;
   int other_gates = 0;
 
+  // gates that synthesis inferred for register enables, and cycles checked against each gate's latched enable
+  int     inferred_gates = 0;
+  int     inferred_clocked = 0;
+  int     inferred_passed = 0;
+  longint inferred_cycles = 0;
+  longint block_cycles = 0;
+  longint raced_cycles = 0;
+
 endpackage

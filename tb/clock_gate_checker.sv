@@ -4,6 +4,8 @@ module clock_gate_checker #(
 ) (
   input logic        clk,
   input logic        gclk,
+  input logic        gate,
+  input logic        test_enable,
   input logic        link_clk,
   input logic        pix_clk,
   input logic        rst_n,
@@ -36,6 +38,7 @@ module clock_gate_checker #(
     LINK,
     PIXEL,
     DECODER,
+    INFERRED,
     OTHER
   } place_t;
 
@@ -54,6 +57,21 @@ module clock_gate_checker #(
   int     running_checked;
   int     latest_edge;
   int     at;
+
+  // every gate against its latch, which takes the enable while the clock is low
+  logic    open_enable;
+  logic    latched;
+  logic    raced;
+  logic    phase_open;
+  realtime clock_rise_at;
+  realtime open_change_at;
+  realtime gated_rise_at;
+  realtime gated_fall_at;
+  int      gated_rises;
+  int      rises_before;
+  int      released_cycles;
+  int      cycles;
+  int      passed;
 
   logic [1:0] link_on;
   logic [1:0] pixel_on;
@@ -104,7 +122,8 @@ module clock_gate_checker #(
     return -1;
   endfunction
 
-  // the gate's place from its instance path, which a netlist keeps in the cell's escaped name
+  // the gate's place from its instance path, which a netlist keeps in the cell's escaped name; synthesis names
+  // the gates that it infers for register enables clockgate, also inside a stream or the decoder
   initial begin
     name = $sformatf("%m");
     place = OTHER;
@@ -118,7 +137,10 @@ module clock_gate_checker #(
         stream = 1;
       end
     end
-    if (stream >= 0 && find(name, "u_packer.") >= 0) begin
+    if (find(name, "clockgate") >= 0) begin
+      place = INFERRED;
+      checker_census_pkg::inferred_gates++;
+    end else if (stream >= 0 && find(name, "u_packer.") >= 0) begin
       place = LINK;
       checker_census_pkg::link_gates[stream]++;
     end else if (stream >= 0 && find(name, "u_stream_out.") >= 0) begin
@@ -151,14 +173,66 @@ module clock_gate_checker #(
     stopped_checked = 0;
     running_checked = 0;
     latest_edge = 0;
+    open_enable = 1'bx;
+    latched = 1'bx;
+    raced = 1'b0;
+    phase_open = 1'b0;
+    clock_rise_at = 0.0;
+    open_change_at = -1.0;
+    gated_rise_at = -1.0;
+    gated_fall_at = -1.0;
+    gated_rises = 0;
+    rises_before = 0;
+    released_cycles = 0;
+    cycles = 0;
+    passed = 0;
   end
 
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
+    released_cycles = 0;
+  end
+
+  // An enable that changes in the time step of the clock's rise, before the rise, comes from another domain and
+  // may be taken or not in a zero-delay run, so that cycle is not held to either.
+  always @(clk or gate or test_enable) begin
+    if (clk === 1'b0 && (gate | test_enable) !== open_enable) begin
+      open_enable = gate | test_enable;
+      open_change_at = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    latched = open_enable;
+    raced = open_change_at == $realtime;
+    clock_rise_at = $realtime;
+    rises_before = gated_rise_at == $realtime ? gated_rises - 1 : gated_rises;
+    phase_open = reset_seen;
+    if (reset_seen && gated_rise_at != $realtime && gated_rise_at > gated_fall_at) begin
+      report("GCLK stayed high through the low phase of CLK");
+    end
+    if (reset_seen && rst_n) begin
+      released_cycles++;
+    end
   end
 
   always @(posedge gclk) begin
     edges++;
+    gated_rises++;
+    gated_rise_at = $realtime;
+    if (reset_seen && clk !== 1'b1) begin
+      report("GCLK rose while CLK is low");
+    end
+  end
+
+  always @(negedge gclk) begin
+    gated_fall_at = $realtime;
+  end
+
+  always @(gclk) begin
+    if (released_cycles > SETTLE && $isunknown(gclk)) begin
+      report("GCLK unknown after reset");
+    end
   end
 
   always @(posedge pix_clk) begin
@@ -169,8 +243,43 @@ module clock_gate_checker #(
   always @(negedge clk) begin
     logic side_on;
     logic ran;
+    int   pulses;
     ran = edges != edges_before;
     edges_before = edges;
+
+    // every gate: one pulse at the rise of CLK while the latched enable is high, none while it is low
+    if (phase_open) begin
+      phase_open = 1'b0;
+      pulses = gated_rises - rises_before;
+      if (pulses > 1) begin
+        report($sformatf("GCLK pulsed %0d times in one high phase of CLK", pulses));
+      end else if (pulses == 1 && gated_rise_at != clock_rise_at) begin
+        report($sformatf("GCLK rose %0.3f ns after CLK", gated_rise_at - clock_rise_at));
+      end
+      if (!raced && latched === 1'b1 && pulses == 0) begin
+        report("no GCLK pulse in a high phase of CLK with the enable latched high");
+      end else if (!raced && latched === 1'b0 && pulses != 0) begin
+        report("GCLK pulse in a high phase of CLK with the enable latched low");
+      end
+      if (cycles == 0 && place == INFERRED) begin
+        checker_census_pkg::inferred_clocked++;
+      end
+      if (passed == 0 && pulses != 0 && place == INFERRED) begin
+        checker_census_pkg::inferred_passed++;
+      end
+      cycles++;
+      if (pulses != 0) begin
+        passed++;
+      end
+      if (raced) begin
+        checker_census_pkg::raced_cycles++;
+      end
+      if (place == INFERRED) begin
+        checker_census_pkg::inferred_cycles++;
+      end else begin
+        checker_census_pkg::block_cycles++;
+      end
+    end
     if (place == LINK || place == PIXEL) begin
       if (!rst_n || !reset_seen || changes[stream] != seen_changes) begin
         seen_changes = changes[stream];
@@ -205,6 +314,13 @@ module clock_gate_checker #(
   end
 
   final begin
+    if (place == INFERRED && cycles == 0) begin
+      $display("ERROR: clock gate %s saw no edge of its clock during the run", name);
+      errors++;
+    end
+    if (place == INFERRED && errors != 0) begin
+      $display("clock gate %s: inferred, %0d cycles checked, %0d passed, %0d errors", name, cycles, passed, errors);
+    end
     if ((place == LINK || place == PIXEL) && stopped_checked == 0) begin
       $display("ERROR: clock gate %s was never checked with its stream disabled", name);
       errors++;
