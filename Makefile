@@ -56,36 +56,44 @@ unit-benches:
 eqcheck-place: place
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/4_3_place.v
 
-# the whole sign-off of both revisions, the 6.25 Gb/s grade and the compact
-# derivative on their routed layouts, one after the other, with the project's
-# own checks beside them
+# the whole sign-off of both revisions, the 6.25 Gb/s grade, the compact
+# derivative and the low-power revision on their routed layouts, one after the
+# other, with the project's own checks beside them
 SIGNOFF_CONFIG_B := signoff/cyllene_des_revb.toml
 
 SIGNOFF_CONFIG_GRADE := signoff/cyllene_des_6g25.toml
 
 SIGNOFF_CONFIG_COMPACT := signoff/cyllene_des_compact.toml
 
+SIGNOFF_CONFIG_LP := signoff/cyllene_des_lp.toml
+
 signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
-  grade-layout grade-pin-check grade-block-cases compact-layout compact-rtl-equiv
+  grade-layout grade-pin-check grade-block-cases compact-layout compact-rtl-equiv lp-layout lp-rtl-equiv \
+  lp-extra-bench
 	$(MAKE) grade-integration-check; echo $$? > $(BUILD)/grade_integration_status
 	$(MAKE) compact-integration-check; echo $$? > $(BUILD)/compact_integration_status
+	$(MAKE) lp-integration-check; echo $$? > $(BUILD)/lp_integration_status
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --record --out $(BUILD)/signoff/revision_b; revision_b=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_GRADE) --record --out $(BUILD)/signoff/grade_6g25; grade=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_COMPACT) --record --out $(BUILD)/signoff/compact; compact=$$?; \
+	  signoff run $(SIGNOFF_CONFIG_LP) --record --out $(BUILD)/signoff/lp; lp=$$?; \
 	  grade_integration=$$(cat $(BUILD)/grade_integration_status); \
 	  compact_integration=$$(cat $(BUILD)/compact_integration_status); \
-	  echo "grade-integration-check exit $$grade_integration, compact-integration-check exit $$compact_integration"; \
-	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$compact -eq 0 \
-	    -a $$grade_integration -eq 0 -a $$compact_integration -eq 0
+	  lp_integration=$$(cat $(BUILD)/lp_integration_status); \
+	  echo "grade-integration-check exit $$grade_integration, compact-integration-check exit $$compact_integration," \
+	    "lp-integration-check exit $$lp_integration"; \
+	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$compact -eq 0 -a $$lp -eq 0 \
+	    -a $$grade_integration -eq 0 -a $$compact_integration -eq 0 -a $$lp_integration -eq 0
 
-# the release bars of the four levels, after make signoff on the same build
+# the release bars of the five levels, after make signoff on the same build
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release; base=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_B) --release --out $(BUILD)/signoff/release_b; revision_b=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_GRADE) --release --out $(BUILD)/signoff/release_6g25; grade=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_COMPACT) --release --out $(BUILD)/signoff/release_compact; compact=$$?; \
-	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$compact -eq 0
+	  signoff run $(SIGNOFF_CONFIG_LP) --release --out $(BUILD)/signoff/release_lp; lp=$$?; \
+	  test $$base -eq 0 -a $$revision_b -eq 0 -a $$grade -eq 0 -a $$compact -eq 0 -a $$lp -eq 0
 
 # the abstracts and timing models of both modes that the repository keeps for
 # the chip top, refreshed from the views just built; sign-off compares them

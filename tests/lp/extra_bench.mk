@@ -5,7 +5,7 @@ PYTHON ?= python3
 # and macros, on the gated netlist in place of the RTL; outside CI
 LP_EXTRA_CONFIG ?= signoff/cyllene_des_lp.toml
 LP_EXTRA_DESIGN ?= design_lp.json
-LP_EXTRA_NETLIST ?= $(BUILD)/lp/syn/cyllene_des.v
+LP_EXTRA_NETLIST ?= $(BUILD)/lp/flow/final.v
 LP_EXTRA_CASES ?= config fec_single
 LP_EXTRA_SEED ?= 1
 LP_EXTRA_DIR ?= $(BUILD)/lp_extra/bench
