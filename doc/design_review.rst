@@ -316,3 +316,100 @@ findings are CD-1 and CD-2, and its lesser points follow them in the table.
      - The integration notes give the ``[frozen]`` table for such a fix.
      - :doc:`integration` (Compact derivative)
      - written down; no fix has been made
+
+The plan's section for the low-power revision had a review of its own, by one reader and by reading only, against
+the kit's typical Liberty (clock gate, scan flip-flop and SRAM power tables), the block's power, clock-tree and
+revision B records, the bench's workload and the synthesis tool's clock-gating options. Its findings are LP-1 to
+LP-3, and its lesser points follow them in the table as LP-4 to LP-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - LP-1
+     - The goal was set before the estimate and counted savings that the workload does not have. The macros' 19.0 mW
+       is access energy that the function needs, the decoder's stages are already gated and the tree's leaves are
+       already at the fanout of 8, so a 10% cut from register clock pins alone needs about 2,000 held link-clock
+       flip-flops. The reference was the base (run 40), about 0.4 mW under the same netlist at revision B's limits.
+     - high
+     - The plan estimates per domain, about 6 mW net. The goal is 8% under revision B's 64.12 mW (run 41), at most
+       59.0 mW, and the breakdown per unit and class measured on the block's layout comes before any change and
+       replaces the estimate. Each step is measured by the sign-off's ``power`` on a routed layout before the next.
+     - breakdown of the block's and revision B's layouts (run 55, 64.06 and 64.12 mW); sign-off ``power`` and the
+       ``power_mw`` goal on the revision's routed layout (runs 57 to 59: 56.06 mW gated, 55.96 mW after sizing)
+     - closed
+   * - LP-2
+     - The power figure credits the bench's idle stretches. The whole ``workload`` run counts, with about 8 us
+       before the first link word and the pixel side's wait for mid-occupancy and its drain, 11 to 16% of the run,
+       in which new gates shut what the base clocks; about 1 to 1.5 mW of the saving could come from there.
+     - high
+     - The goal stays on the sign-off's whole-run figure, like for like with runs 40 and 41. The steady-state
+       window's figures (first displayed frame to last link word) of the revision and of revision B are reported
+       beside it, with the share of the saving made outside the window.
+     - sign-off ``power`` over the steady-state window (18.77 to 132.76 us): revision B 67.12 mW (run 55), the
+       revision 59.03 mW (run 58); 18% of the saving falls outside the window, in 17% of the run
+     - closed
+   * - LP-3
+     - Gates of a few bits have no tree and break the clock-slew limit. ``sg13g2_slgcp_1`` comes in one size, its
+       output transition is about 170 to 190 ps at eight scan flip-flops and their wire, over the sign-off's 150 ps
+       at clock pins (typical), and the tree builder may leave a net of ten registers or fewer without a tree.
+     - high
+     - Synthesis bounds the bits behind a gate by the gate's drive, 3 to 6 flip-flops, and the tree builder puts a
+       buffer behind a gate where its load asks for one (119 of 541); the tree is the block's, counted in power and
+       skew, and the gates are placed beside the registers they drive.
+     - sign-off ``clocks`` (clock-pin slew at typical at most 135 ps, port registers within their bound) and
+       ``electrical`` on the revision's layout (runs 58 and 59)
+     - closed
+   * - LP-4
+     - Synthesis leaves an inferred gate's test enable tied, and the scan swap rewires flip-flops only, so shift
+       would stop at every such gate.
+     - medium
+     - The scan swap stage joins each gate's test enable to ``scan_en``, on the ``scan_en`` buffer tree. A check
+       lists every gate whose test enable is not on ``scan_en`` and is seen failing once on a copy with one left
+       tied.
+     - ``make lp-gate-check`` (551 of 551 gates on ``scan_en``) and ``lp-gate-enable-fault``; scan shift test and
+       four-state reset check on the gated netlist (``make lp-layout``, run 58)
+     - closed
+   * - LP-5
+     - A gate inferred behind one of the block's instantiated gates would stand behind another gate. The block has
+       ten, not the eleven that the plan counted: one on each packer, one on each stream's pixel side and six in
+       the decoder. The synthesis rule against it covers only registers in the gate's own module, and the pixel
+       gate of each stream drives ``cyl_unpacker`` and ``cyl_panel_timing`` through their ``gclk`` ports.
+     - medium
+     - Every register behind the ten gates is in the list of registers that keep their multiplexers, with the
+       forwarding-bus stages, the synchronizers, the reset synchronizers and the port registers (:doc:`specification`,
+       Register clock gating).
+     - count of inferred gates whose clock comes from another gate in the synthesized netlist: none of 541
+       (``runs/lp/layout.rst``); the extra bench finds the ten among the inferred ones (``make lp-extra-bench``)
+     - closed
+   * - LP-6
+     - A cut SRAM enable cannot be proved at the macro pins, where the equivalence proofs compare macros.
+     - medium
+     - A cut is made only where the per-instance report shows an access whose data no register takes. It sits
+       behind ``CYL_LP`` with that reason and is compared with the block's unit by simulation.
+     - macro accesses at the workload (run 55, ``runs/lp/sram_accesses.rst``): every read's data is taken, and
+       the one cut that keeps the function is worth 0.037 mW, so none is made and ``CYL_LP`` is not defined
+     - closed
+   * - LP-7
+     - A sizing stage that downsizes cells for power could break the 0.8 ns transition limit, hold at 60 ps at the
+       fast corner or the clock tree.
+     - medium
+     - The recovery stage leaves the clock-tree cells alone, routes incrementally once per pass and measures each
+       pass. Setup stays non-negative at the slow corner, hold is met with 60 ps at the fast corner, and no net
+       exceeds 0.8 ns.
+     - the stage's report of each pass (1,446 cells resized, 0.10 mW saved, +1.00 ns of setup left) and the
+       sign-off's ``slack``, ``electrical`` and ``clocks`` on its layout (runs 58 and 59)
+     - closed
+   * - LP-8
+     - A change behind ``CYL_LP`` has to meet the mutant bars of the whole sign-off, and at a release the bar is met
+       at no level (25 of 30 with the design's bench alone).
+     - low
+     - The release mutant bar stays listed for every level in ``signoff/pending``, the revision among them.
+     - release run of the revision, with release 1.3 (not yet run)
+     - open

@@ -665,3 +665,49 @@ a ``[frozen]`` table that starts from the derivative's final DEF:
 ``logic`` is not kept, since the fix changes the function; ``base_layers`` and ``placement`` hold every cell, fill
 included, in its place, and ``except`` lets the used spares change their connections and a used spare flip-flop
 join the clock tree's sinks. No such fix has been made, and this table has not been run.
+
+Low-power revision
+==================
+
+The revision ``cyllene_des_lp`` is the block's RTL synthesized again with register clock gating and laid out in the
+block's outline, so it drops into the block's slot: the die, every signal pin with its layer and shape, the supply
+straps and the macro places are the block's (``make lp-pin-check`` holds its abstract to ``views/base``), its ports
+behave as the block's and its budgets and modes are the block's, with revision B's 60 ps of hold uncertainty and
+0.8 ns of signal transition. Its views are built by ``make lp-layout`` in ``build/lp/flow/views`` and kept in
+``views/lp``. It carries the derivative's 30 groups of spare cells (Compact derivative, The spare cells) on the
+block's standard-cell area. What differs for the chip top is this:
+
+- Power at the workload is 55.96 mW against revision B's 64.12 mW, over the steady-state window 59.03 mW against
+  67.12 mW; the static drop is 0.26% on ``VDD`` and 0.24% on ``VSS``, fed at the same strap ends, so the chip top
+  keeps 2.74% and 2.76% of the 3% for its own drop (table below).
+- The clock tree is deeper, since its free branches are balanced to those behind the 541 added gates: the insertion
+  of each clock is 0.4 to 0.5 ns longer than the block's. The timing models carry it, and a chip top that balances
+  its own tree to the block's must take the revision's models.
+- The scan chains are restitched (eight, 828 to 1,012 flip-flops, balanced within each domain), so their order
+  differs from the block's; the chain lengths per domain are the block's. In shift every gate is open.
+
+======================================= ============================ =====================================
+figure                                  revision B                   low-power revision
+======================================= ============================ =====================================
+power at the workload                   64.1 mW                      56.0 mW
+  clock tree, registers                 8.7 mW, 31.4 mW              9.5 mW, 22.2 mW
+  other logic, macros                   5.0 mW, 19.0 mW              5.3 mW, 19.0 mW
+power, steady-state window              67.1 mW                      59.0 mW
+clock gates                             10                           551 (541 inferred, 3,032 bits)
+``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.540 / 0.987 / 0.659 ns
+``link_clk`` register spread            174 / 109 / 70 ps            213 / 136 / 98 ps
+``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.341 / 0.865 / 0.579 ns
+``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     1.155 / 0.738 / 0.491 ns
+port registers from their clock's mean  58 ps at most                106 ps at most (panel outputs, slow)
+forwarding stages A and B from the mean within 58 ps                 17 ps and 66 ps (slow)
+utilization at the start                52.08%                       50.33%
+wire length                             2,491,440 um                 2,455,845 um
+IR drop, VDD and VSS                    0.28%, 0.28%                 0.26%, 0.24%
+======================================= ============================ =====================================
+
+Revision B's clock figures are the block's, whose tree it keeps. Power per unit, beside the block's and revision
+B's, is in ``runs/lp/breakdown_lp.rst``, ``runs/lp/breakdown_base.rst`` and ``runs/lp/breakdown_revb.rst``; the
+five largest units of the revision are the decoder (11.7 mW, 8.5 of it macros), each stream (10.2 mW, 5.2 of it
+macros), the parser (4.3 mW) and the router (3.7 mW, revision B 4.9). The AHB slave, whose registers hold while the
+bus is idle, falls from 3.4 to 0.4 mW. ``make lp-integration-check`` agrees on every port at the three corners,
+within 34 ps (``pnl0_de``, slow) in the functional mode and 32 ps (``scan_out[5]``) in scan shift.

@@ -737,3 +737,309 @@ equal to the synthesized one, in which the spares, being unobservable, take no p
 (``tests/spares/check_spares.py``) lists the spares from the routed DEF and netlist and checks their count, cells,
 positions, tie-offs and chains. The integration notes list the groups with their positions and say how a metal-only
 fix uses them.
+
+Low-power revision
+==================
+
+The revision ``cyllene_des_lp`` is the block for the chip's next tapeout, in the block's slot, drawing less power at
+the block's workload. Its RTL and function are the block's: ``design_lp.json`` names the same sources, bench and
+cases with ``NUM_VC`` = 2 and no define. Synthesis builds the RTL again with register clock gating on
+``sg13g2_slgcp_1``, the kit's one gate with a test enable and the cell of the block's own gates. Its clocks, setup
+uncertainty, port budgets, modes and eight scan chains are the block's. It holds revision B's 60 ps of hold
+uncertainty on every clock at both corners and 0.8 ns of transition on the core signal nets (0.5 ns on clock nets)
+from its first layout, and it has no ECO revision. ``constraints/func_lp.sdc`` reads the block's constraints and
+``constraints/revision_b.sdc`` after them, and scan shift reads ``constraints/shift.sdc`` and the same file. The gating
+is set for this revision's synthesis only, so the base's netlist stays release 1.0.1's and the released levels keep
+their netlists and layouts. An RTL change, should one be made (an SRAM enable, below), sits behind the define
+``CYL_LP``, which only this revision's design JSON would set.
+
+======================== ================================================================================
+item                     low-power revision
+======================== ================================================================================
+outline                  the block's, 1,975.20 x 1,243.62 um (2,456,398 um2)
+macros, pins, grid       the block's places, layers and supply straps
+``link_clk``             8.51 ns, setup uncertainty 0.25 ns
+``pix_clk``, ``hclk``    10.0 ns and 20.0 ns, setup uncertainty 0.30 ns and 0.60 ns
+hold uncertainty         60 ps on every clock, at the slow and fast corners, in both modes
+transition               0.8 ns on core signal nets, 0.5 ns on clock nets
+port budgets (ns)        PHY 3.0; forwarding bus 4.3 in and out; panels 4.5; PLL word 4.5; AHB 9.0
+scan shift               25 MHz on every clock, eight chains, as the block
+power                    at most 59.0 mW at the block's workload, revision B's 64.12 mW less 8%
+throughput               at least 4.7 Gb/s on the block's cases
+spare cells              the derivative's stage and rules, over the block's standard-cell area
+======================== ================================================================================
+
+Outline, pins and grid of the revision
+--------------------------------------
+
+The revision is a new layout in the block's frozen outline (``flow/frozen_outline.tcl``). Its floorplan takes the
+stream channels from the block's floorplan log, as the grade's does, so that the macros stand where the block's do
+whatever the gated netlist's area. Lower-left corners are given in um from the die origin, as the block's routed DEF
+holds them.
+
+====== ================================= ================== ===========
+macro  instance                          corner             orientation
+====== ================================= ================== ===========
+DB0    ``u_rs_decoder.u_buffer.u_bank0`` 40.32, 1,168.02    R0
+DB1    ``u_rs_decoder.u_buffer.u_bank1`` 40.32, 1,020.60    MX
+DB2    ``u_rs_decoder.u_buffer.u_bank2`` 40.32, 945.00      R0
+LB0a   ``g_stream[0].u_lb_lo``           1,259.52, 1,013.04 R0
+LB0b   ``g_stream[0].u_lb_hi``           1,259.52, 691.74   MX
+LB1a   ``g_stream[1].u_lb_lo``           1,259.52, 328.86   R0
+LB1b   ``g_stream[1].u_lb_hi``           1,259.52, 7.56     MX
+====== ================================= ================== ===========
+
+Every signal pin keeps the block's edge, layer, shape and position (:doc:`integration`, Outline and pins):
+
+======================== ===== ==== ========================= ======
+interface                edge  pins from to um                layer
+======================== ===== ==== ========================= ======
+``fwd_in``               west  96   559.44 to 681.24          Metal3
+``link_clk``             west  1    691.74                    Metal3
+``phy_*``                west  41   704.76 to 938.28          Metal3
+``pnl1_*``               east  27   229.32 to 327.18          Metal3
+``fwd_out``              east  96   559.44 to 681.24          Metal3
+``pnl0_*``               east  27   913.50 to 1,011.36        Metal3
+``ahb_*``, irq, hclk     south 88   11.04 to 563.52           Metal2
+rst_n, test_mode, scan   south 19   573.12 to 808.32          Metal2
+``pll_*``, ``pix_clk``   south 26   823.20 to 1,241.28        Metal2
+======================== ===== ==== ========================= ======
+
+The grid is the block's (Power grid above). The supply pins are the TopMetal2 straps, 4.0 um wide at a pitch of
+75.6 um, 17 for ``VSS`` at y = 26.46 + 75.6 k um and 16 for ``VDD`` at y = 64.26 + 75.6 k um, and sign-off feeds
+them at both ends, x = 2.00 and 1,973.20 um, from ``signoff/cyllene_des.power.toml``, which the block and the
+revision share. ``make lp-pin-check`` holds the revision's LEF abstract to the base's in ``views/base``: the same
+outline and origin, the same pins with the same direction and use, and every pin shape on the same layer at the same
+place. ``make lp-pin-fault`` sees it fail on a copy of the base's abstract with ``fwd_out[0]`` moved by one
+0.42 um track.
+
+The gates, their buffers and the spare cells add area and the removed hold multiplexers take some away. The starting
+utilization, by the Floorplan section's measure with the spare cells counted, is 50.33%, beside the block's
+52.08%: the 3,032 multiplexers that the gates replace weigh more than the 541 gates and the spares.
+
+Register clock gating
+---------------------
+
+Synthesis turns the enable of a register, its hold multiplexer, into a clock gate where at least four bits share
+that enable. The fewest bits are set from the power breakdown below, because the gate's own clock pin costs
+about 15 fJ a cycle, the buffer behind it more, and a held scan flip-flop's clock pin draws about 42 fJ a cycle in
+the breakdown (4.98 uW at 117.5 MHz, 2.12 uW at 50 MHz). Synthesis chooses the gates by structure from the enables
+and reads no activity. Were it to read activity, that would come from named bench runs other than ``workload``, so
+that the power figure is not measured on the run that tuned the netlist.
+
+Synthesis infers a gate only for an enable whose source registers have a reset that is timed to their own clock.
+Every register here is reset through the test bypass of its domain's reset synchronizer (``cyl_rst_sync``), whose
+raw reset arm has no clock, so the gated synthesis reads the synchronizer as a cell with a Liberty model of its own
+(``tools/cyl_rst_sync_slow.lib``: ``rst_sync_n`` changes on the rising edge of ``clk``, which is what timing sees
+with ``test_mode`` at 0), synthesizes the synchronizer alone and puts its cells in place of the three instances.
+For the same reason it reads the three clocks as asynchronous groups in place of the crossing limits of
+``constraints/crossings.sdc``, which layout and sign-off read as before. With the reset untimed, synthesis took 77
+bits in 14 gates; with the raw reset timed on one clock, one domain at a time (``runs/lp/layout.rst``).
+
+The registers in the tables below never get a gate and keep their multiplexers. Synthesis reads them from
+``constraints/ungated_registers.txt``. Its own rule against a gate behind a gate covers only registers in the module
+that instantiates the gate, so the registers that take a stream's pixel clock through the ``gclk`` ports of
+``cyl_unpacker`` and ``cyl_panel_timing`` are named in the list as well. The reset synchronizers are read as a cell
+by the gated synthesis (below), so they need no entry. In the tables, ``g_stream[*]`` stands for both streams and
+``g_ev_link[*]`` and ``g_ev_pix[*]`` for every event crossing.
+
+==================== ======================================== ==============================================
+rule                 instance                                 registers
+==================== ======================================== ==============================================
+forwarding bus       ``u_fwd_pipe``                           ``stage_a``, ``stage_b``
+synchronizers        ``u_status_sync``                        ``stage``
+\                    ``u_ahb_regs.u_sync_cfg_link_ack``,      ``stage``
+                     ``u_sync_cfg_pix_ack``,
+                     ``u_sync_snap_link_ack``,
+                     ``u_sync_snap_pix_ack``
+\                    ``u_cfg_link.u_sync_req``,               ``stage``
+                     ``u_cfg_pix.u_sync_req``
+\                    ``u_snap_link.u_sync_req``,              ``stage``
+                     ``u_snap_pix.u_sync_req``
+\                    ``g_ev_link[*].u_event_sync``,           ``src_req``, ``src_pending``, ``dst_ack``,
+                     ``g_ev_pix[*].u_event_sync``             ``u_sync_ack.stage``, ``u_sync_toggle.stage``
+\                    ``g_stream[*].u_packer``                 ``u_clr_sync.stage``, ``u_rd_sync.stage``
+\                    ``g_stream[*].u_stream_out.u_unpacker``  ``u_wr_sync.stage``, ``u_flag_sync.stage``
+reset synchronizers  ``u_rst_link``, ``u_rst_pix``,           ``stage1``, ``stage2``
+                     ``u_rst_hclk``
+==================== ======================================== ==============================================
+
+The port registers are those that take an input port with nothing between but their own hold multiplexer, and
+those that drive an output port. The AHB slave decodes its address phase from the ports, so its input port
+registers are the three that hold that phase. Its staging registers, interrupt enables and apply and snapshot bits
+take ``ahb_hwdata`` in the data phase under those three and may be gated; like every register on a port path they
+stay within the spread around the clock's mean arrival that the clock report checks. ``ahb_hresp`` is a constant and
+has no register.
+
+============================ ====================================== ================================================
+port                         instance                               registers
+============================ ====================================== ================================================
+``phy_data``, ``phy_valid``  ``u_rx_front``                         ``port_data``, ``port_valid``
+``fwd_in``, ``fwd_out``      ``u_fwd_pipe``                         ``stage_a``, ``stage_b``
+AHB address phase            ``u_ahb_regs``                         ``write_valid``, ``write_word``, ``write_lanes``
+``ahb_hrdata``,              ``u_ahb_regs``                         ``ahb_hrdata``, ``ahb_hreadyout``, ``irq``
+``ahb_hreadyout``, ``irq``
+``pnl0_*``, ``pnl1_*``       ``g_stream[*].u_stream_out.u_timing``  ``pnl_rgb``, ``pnl_de``, ``pnl_hs``, ``pnl_vs``
+``pll_ffw``, ``pll_ffw_upd`` ``u_clk_track``                        ``pll_ffw``, ``pll_ffw_upd``
+============================ ====================================== ================================================
+
+The block's ten instantiated gates stay as they are, and no register behind one of them gets a gate of its own, so
+that no gate stands behind another. Each stream has one on its packer's link clock and one on its unpacker's and
+timing generator's pixel clock, and the decoder has six.
+
+============================================ ========================================================================
+gate                                         registers behind it
+============================================ ========================================================================
+``g_stream[*].u_packer.u_clkgate``           ``rd_bin``, ``state``, ``byte_pos``, ``asm_data``, ``asm_mask``,
+                                             ``dirty``, ``mem_en_q``, ``mem_addr_q``, ``mem_din_q``, ``mem_mask_q``,
+                                             ``clr_ack``, ``realign_req``, ``ev_overflow``, ``pub_ptr``,
+                                             ``wr_ptr_gray``, ``fs_ptr``, ``fs_toggle``, ``fs_hold``, ``fs_pending``,
+                                             ``fs_pending_ptr``, ``u_rd_sync.stage``
+``g_stream[*].u_stream_out.u_clkgate``,      ``wr_bin``, ``fs_toggle_prev``, ``realign_prev``, ``mem_en_q``,
+in ``u_unpacker``                            ``mem_we_q``, ``mem_addr_q``, ``mem_din_q``, ``read_q1``, ``read_q2``,
+                                             ``capture``, ``capture_valid``, ``w0``, ``w1``, ``w2``, ``mode``,
+                                             ``clr_req``, ``rd``, ``fill_phase``, ``head``, ``fetch``, ``count``,
+                                             ``held``, ``fs_reg``, ``fs_valid``, ``end_byte``, ``end_valid``,
+                                             ``rd_ptr_gray``, ``occupancy``, ``start_ready``, ``head_at_fs``,
+                                             ``ev_underflow``, ``u_wr_sync.stage``, ``u_flag_sync.stage``
+``g_stream[*].u_stream_out.u_clkgate``,      ``pending``, ``h_length``, ``v_length``, ``running``, ``h_segment``,
+in ``u_timing``                              ``h_left``, ``h_first``, ``v_segment``, ``v_left``, ``de_flag``,
+                                             ``hs_flag``, ``vs_flag``, ``strobe_flag``, ``last_line_flag``,
+                                             ``last_pixel_flag``, ``pnl_rgb``, ``pnl_de``, ``line_strobe``, ``seek``,
+                                             ``ev_realign``
+``u_rs_decoder.u_syndrome.u_gate``           ``out_s0`` to ``out_s3``, ``out_errors``, ``out_resync``
+``u_rs_decoder.u_solver.u_gate1``            ``stage1_s0``, ``stage1_s1``, ``stage1_det``, ``stage1_n1``,
+                                             ``stage1_n2``
+``u_rs_decoder.u_solver.u_gate2``            ``stage2_two_errors``, ``stage2_locator_ok``, ``stage2_inverse``,
+                                             ``stage2_p0`` to ``stage2_p2``, ``stage2_s0``,
+                                             ``stage2_l0`` to ``stage2_l2``
+``u_rs_decoder.u_solver.u_gate3``            ``stage3_two_errors``, ``stage3_locator_ok``, ``stage3_excluded``,
+                                             ``stage3_c``, ``out_a``, ``out_b``, ``out_l0`` to ``out_l2``
+``u_rs_decoder.u_chien.u_lane_gate``         ``l0``, ``b``, ``g_lane[*].t1``, ``g_lane[*].t2``, ``g_lane[*].u``
+``u_rs_decoder.u_chien.u_correction_gate``   ``correction``
+============================================ ========================================================================
+
+Every other register with an enable may be gated: among them the AHB slave's staging registers, shadows, counter
+copies and interrupt registers, the configuration captures (``u_cfg_link.cfg``, ``u_cfg_pix.cfg``) and counter
+snapshots (``u_snap_link.held``, ``u_snap_pix.held``), the router's contexts, the clock tracking loop's registers
+between samples, and the counters and polarity registers that run on a stream's free clock. The equivalence check
+proves the gated netlist equal to the RTL with the hints that synthesis writes for its gates, and the sign-off's own
+checks take each gate as the enable it replaces.
+
+Gates, test enable and clock tree
+---------------------------------
+
+Synthesis leaves each gate that it inferred with its test enable tied low, and the scan swap rewires flip-flops only.
+The scan swap stage (``flow/scan_swap.tcl``) therefore joins the test enable of every ``sg13g2_slgcp_1`` to
+``scan_en``, on the ``scan_en`` buffer tree, and removes a tie cell that is left without loads. In shift every gate
+is open and every flip-flop shifts; in capture the gates follow their enables, so capture exercises them. A check of
+the placed netlist lists every gate whose test enable is not on ``scan_en``, and it is seen to fail on a copy with
+one gate's test enable left tied. The scan shift test and the four-state reset check run on the gated netlist. The
+chains are stitched again, eight, balanced within each domain, with no spare flip-flop on any.
+
+``sg13g2_slgcp_1`` comes in one size. At eight scan flip-flops and their wire its output transition is about 170
+to 190 ps at the typical corner, over the 150 ps that sign-off allows at clock pins, and the tree builder can leave
+a clock net of ten registers or fewer without a tree. Synthesis therefore bounds the bits behind one gate by the
+gate's drive: the 3,032 gated registers stand behind 541 gates, 3 to 6 behind each (337 gates of 6, 195 of 5).
+The tree builder put a buffer behind 119 of them, and the other 422 drive their flip-flops directly. The tree is the
+block's (leaves of at most eight, the skew bound of 150 ps), and the gates are placed beside their registers by the
+placer, which sees them as the registers' drivers. At the typical corner the clock pins behind inferred gates
+arrive on the mean within 29 ps of those behind no gate (14 ps on ``link_clk``, 29 on ``pix_clk``, 27 on
+``hclk``), and the worst clock-pin slew is 135 ps.
+
+============ ===== ===== ==================================================================================
+domain       gates bits  registers
+============ ===== ===== ==================================================================================
+``link_clk`` 177   977   router, counter snapshot, parser, configuration capture, descrambler, counters
+``pix_clk``  92    533   configuration capture, counter snapshot, unpacker and timing counters, tracking
+``hclk``     272   1,522 AHB slave: staging words, shadows, counter copies, interrupt registers
+============ ===== ===== ==================================================================================
+
+The enabled registers that keep their multiplexers are the port registers of the rules above, the 30 bits whose
+enable serves fewer than four, and about 140 whose enable synthesis built into other logic; together they hold
+0.47 mW of clock-pin power while their enables are inactive (``runs/lp/breakdown_lp.rst``).
+
+A gate's enable is timed to the gate's clock pin, which the tree reaches earlier than the registers behind it, and
+the configuration and context enables come from decode logic. Placed timing at the slow corner with the gates in is
+the first check: +1.398 ns on ``link_clk``, +2.466 ns on ``pix_clk`` and +5.419 ns on ``hclk`` with ideal clocks,
+and no enable of a gate misses. Skew, the port registers' spread and hold at 60 ps at the fast corner are measured
+at the first clock tree (after the tree and repair, +0.026 ns of hold at the fast corner on ``link_clk`` with
+60 ps of uncertainty, and the registers of each clock within 136 ps at the typical corner), and hold buffers and
+delay cells take 0.98% of the standard-cell area.
+
+Power of the revision
+---------------------
+
+The goal's figure is the sign-off's ``power`` at the typical corner in the functional mode, on the final netlist
+with extracted parasitics, over the whole ``workload`` run, as for every level. It therefore compares like for like
+with runs 40 (the base, 64.06 mW) and 41 (revision B, 64.12 mW) of ``runs/runs.rst``. The workload is the bench's
+busiest run: both panels at the shortest line time, a link word every cycle, AHB idle and no FEC errors. Its first
+8 us pass before the first link word, and the pixel side waits for mid-occupancy and drains at the end. A gate saves
+more in those stretches than in traffic, so the steady-state window, from the first displayed frame to the last link
+word, is reported beside the whole run for both the revision and revision B, with the share of the saving made
+outside it.
+
+=================================== ============== ===================
+figure                              revision B     low-power revision
+=================================== ============== ===================
+whole run (mW)                      64.12          55.96
+steady-state window (mW)            67.12          59.03
+saving made outside the window      \-             18%
+=================================== ============== ===================
+
+The base at its workload (run 40) draws 31.4 mW in registers (49%), 19.0 mW in the macros (30%), 8.7 mW in the clock
+tree (14%) and 4.9 mW in other logic (8%). The macros' energy is the accesses that the function needs, the decoder's
+correction stages are already gated by ``errors_present``, and the tree's leaf clusters are already at the kit's
+fanout of 8, so the saving must come from the clock pins and leaf nets of registers that hold their value. Before any
+change the block's power is broken down per unit and per class (clock tree, registers, logic, each macro) from the
+sign-off's per-instance power of the block's layout, and the registers with an enable are counted per unit and
+domain. That breakdown replaces the estimate below, and each step is judged against it by the sign-off's ``power`` on
+a routed layout before the next step.
+
+==================== =========== ============================================= ============== ==================
+step                 domain      saved or spent                                plan (mW)      from the breakdown
+==================== =========== ============================================= ============== ==================
+1 register gating    ``hclk``    about 1,650 flip-flops, AHB idle              about 2.3      2.6
+1 register gating    pixel       configuration shadows, tracking between       about 1.5      0.9 to 1.9
+                                 samples, held timing registers
+1 register gating    link        configuration, counter snapshots, router      about 3.5      2.7
+                                 contexts between packets, held word registers
+3 tree for the gates all         the gates' own clock power, the buffers       about -1.3     +0.2
+                                 behind them, the balancing of the tree
+4 SRAM enables       link, pixel an access whose data no register takes        none estimated none estimated
+5 cell sizing        all         cells downsized off the critical paths        none estimated about 0.3
+net                                                                            about 6 (9%)   6.7 to 7.7
+==================== =========== ============================================= ============== ==================
+
+The estimate from the breakdown (``runs/lp/breakdown.rst``, revision B's layout of run 41) takes, in each domain,
+the clock-pin power of the enabled registers that no existing gate covers while their enable is inactive: 3.32 mW
+for 1,565 such registers in ``hclk``, 3.28 mW for 778 in ``link_clk`` and 1.89 mW for 505 in ``pix_clk``. Of these,
+the registers whose enable serves at least four bits in the block's netlist are counted as gated: 1,203, 651 and
+236. The pixel domain's range covers the configuration capture, whose 328 registers the block's netlist selects with
+248 distinct nets while the RTL loads them under one enable. The tree's line weighs the gates' own clock pins (about
+15 fJ a cycle each) and a buffer behind each against the leaf buffers that stop behind the gates.
+
+The panel timing's held lengths and segment counters run on the stream's gated pixel clock, so the rules above leave
+them to the stream gate, and the breakdown decides what remains of the pixel estimate. Step 2, the test enable,
+changes no power in the functional mode.
+
+Step 4 cuts a macro enable only where the per-instance report shows a macro access whose data no register takes. The
+cut sits behind ``CYL_LP`` with the reason from the report, and it is compared with the block's unit by simulation,
+since the equivalence proofs compare macros at their pins and cannot show it. Step 5 is a scripted recovery stage
+after routing. It downsizes cells off the critical paths and leaves the clock-tree cells alone, with one incremental
+route per pass and each pass measured. Setup stays non-negative at the slow corner, and hold at 60 ps at the fast
+corner and the 0.8 ns transition limit hold. On the revision's layout it resized 1,446 cells in two passes and saved
+0.10 mW, and the setup slack that it leaves is +1.00 ns at the slow corner by the sign-off.
+
+Spare cells of the revision
+---------------------------
+
+The revision carries the derivative's spare cells with the derivative's stage and rules (Compact derivative, Spare
+cells): the groups of ``flow/spare_cells.plan``, one at each point of a 200 um grid over the block's standard-cell
+area that has room in one row, inserted after the scan swap and before the first global placement, fixed, named
+``spare_gNN_CELL_K``, with every input on a tie cell and every output open, and on no scan chain. No group stands
+within 60 um of the bank channel's east mouth or in the strip west of the delay-buffer stack. Where more points have
+room than the plan has groups, the stage leaves out the point nearest to another, as for the derivative. A group
+holds no clock gate, so the join of the test enables leaves it alone. The spares take 0.8% of the
+standard-cell area at the start of placement, are counted in the starting utilization and left out of the power
+workload, and ``make lp-spare-check`` checks their count, cells, positions, tie-offs and chains.

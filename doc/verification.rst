@@ -381,7 +381,7 @@ both counts stay as they were.
 A proof's outputs are the ports and the pins of the SRAM macros and clock gates, which it cuts out, and every clock
 and gated clock ticks freely from a start of zeros. Its counterexample names the inputs by index only, so the three
 that were decided were not replayed at the ports. ``make mutant-traces`` instead rebuilds the bench on the sign-off's
-mutated design with monitors on every output and on every pin of the seven macros and eleven clock gates, runs each of
+mutated design with monitors on every output and on every pin of the seven macros and ten clock gates, runs each of
 the eleven runs without a mutant and with each survivor, and compares the traces edge by edge
 (``tests/mutants/``). No output of any run differs for any of the six survivors. The pins differ as follows:
 
@@ -731,3 +731,44 @@ times each, the sixteen control outputs are known after reset, and the proof fin
 sign-off's ``rtl`` check rests the parser's two header-start flags (``scan_fresh_good``) on its random runs in the
 derivative, as it rests the registers of the block's ``[[retimed]]`` list, and this proof covers them
 (``runs/compact/layout.rst``).
+
+Low-power revision checks
+-------------------------
+
+The low-power revision runs the block's bench, cases and mutant draws on its own gated netlist; its RTL is the
+block's. Its own checks hold the inferred clock gates and the revision's layout:
+
+================================= ====================================================== ===============================
+check                             what it holds                                          seen to fail (fault target)
+================================= ====================================================== ===============================
+``make lp-gate-check``            every ``sg13g2_slgcp_1`` of the placed layout, the     one gate's test enable moved to
+                                  synthesized netlist's count, with its test enable on   a tie-low cell of its own
+                                  ``scan_en`` through buffers or inverter pairs only     (``lp-gate-enable-fault``)
+                                  (``tests/lp/check_gate_enables.py``); in CI
+``make lp-rtl-equiv``             the routed gated netlist equal to the RTL, guided by   two read-data bits of the bus
+                                  the hints of the gates that synthesis wrote (the       slave swapped: not equal
+                                  equivalence checker, gates taken as enables)           (``lp-rtl-equiv-fault``)
+``make lp-extra-bench``           the extra bench on the routed gated netlist, runs      one inferred gate's output made
+                                  ``config`` and ``fec_single``: the block's ten gates   its clock: the gate checker
+                                  found by name, every inferred gate clocked and its     names it
+                                  output held to its latched enable, ``BENCH PASS``      (``lp-extra-bench-fault``)
+``make lp-pin-check``             the revision's abstract against the base's: outline,   ``fwd_out[0]`` moved by one
+                                  every pin, its direction, use, layer and shapes        track (``lp-pin-fault``)
+``make lp-breakdown``             the sign-off's per-instance power by unit and class,   a column taken out, an instance
+                                  equal to its class figures within 0.5%, and enabled    the layout lacks, a total 1 mW
+                                  registers per unit and domain                          over (``lp-breakdown-fault``)
+``make lp-layout``                the scan shift test, the four-state reset check on the as for the block and the
+                                  placed netlist, the spare-cell check, the gate and pin derivative
+                                  checks and ``base-netlist-check``
+``make lp-check-floorplan``       the block's floorplan and scan targets, the die held   the derivative's layout, whose
+                                  to the block's frozen outline and the utilization      die is not the block's
+                                  stated; in CI
+================================= ====================================================== ===============================
+
+The gate checkers of the extra bench (``tb/clock_gate_checker.sv``) tell the inferred gates from the block's ten by
+name and check every gate, the ten included, against its latched enable: no rise of the output while the clock is
+low, one pulse in a high phase, a pulse exactly when the enable latched high, no X on the output after reset. Only
+the latched-low, latched-high and no-clock checks have been seen failing (a gate whose output follows its clock, one
+stuck low, one without a clock); the others have not been triggered. On run 58 all the checks above pass: 551
+gates on the ``scan_en`` tree, the eight chains shift 6,456 times each, the sixteen control outputs are known after
+reset, and the proof finds the netlists equal (``runs/lp/layout.rst``).

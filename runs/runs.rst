@@ -64,6 +64,11 @@ run NUM_VC change                                stage reached    setup ns    TN
 52  2      release 1.2, grade                    whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 53  2      release 1.2, compact derivative       whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
 54  2      release bars on runs 50 to 53         release [5]_     +1.677 [3]_ 0   +0.025 [3]_ 0        0   792,588
+55  2      lp: power of base and revision B      partial sign-off \-          \-  \-          \-       \-  \-
+56  2      lp: gates in ``hclk`` only (161)      partial sign-off +1.919 [3]_ 0   +0.056 [3]_ 0        0   \-
+57  2      lp: gates in all domains (541)        layout [9]_      +1.846      0   +0.061      0        0   781,306
+58  2      lp: sizing recovery after routing     partial sign-off +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
+59  2      lp: whole sign-off of run 58          whole sign-off   +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -78,6 +83,8 @@ run NUM_VC change                                stage reached    setup ns    TN
 .. [7] At placement, as a report: the placement stage's global route with 15% of Metal2 and Metal3 kept, before the
    clock tree and repair; runs 44 to 48 are of ``cyllene_des_compact``, with 60 ps of hold uncertainty.
 .. [8] After the clock tree, before global routing stopped over capacity.
+.. [9] With the sign-off's ``power`` alone; runs 55 to 59 are of ``cyllene_des_lp`` (run 55 of the released base and
+   revision B), with 60 ps of hold uncertainty.
 
 Records:
 
@@ -112,5 +119,9 @@ Records:
   the level's first row)
 - runs 50 to 54: Release 1.2, all four levels from a clean checkout of ``61f9503`` and their release bars
   (``signoff/signoff.rst``; release bars failed on mutants)
+- run 55: Where the power goes before any change, by unit and class, and revision B's steady-state window
+  (``lp/breakdown.rst``); the macros' accesses at the workload (``lp/sram_accesses.rst``)
+- runs 56 to 59: The low-power revision's gated synthesis, its layouts step by step with their power, and its whole
+  sign-off (``lp/layout.rst``; run 56 missed the 0.8 ns transition on two nets)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -41,6 +41,20 @@ cyllene_des_compact,setup_slack_ns,1.95991
 cyllene_des_compact,synth_cells,34878
 cyllene_des_compact,timed_endpoints,45969
 cyllene_des_compact,wire_length_um,2.31943e+06
+cyllene_des_lp,bench_link_gbps,4.7004
+cyllene_des_lp,cell_area_um2,777766
+cyllene_des_lp,core_area_um2,2.40766e+06
+cyllene_des_lp,die_area_um2,2.4564e+06
+cyllene_des_lp,excepted_endpoints,18094
+cyllene_des_lp,exceptions,38
+cyllene_des_lp,hold_slack_ns,0.041238
+cyllene_des_lp,max_delays_ns,58.51
+cyllene_des_lp,period_ns,8.51
+cyllene_des_lp,power_mw,55.9559
+cyllene_des_lp,setup_slack_ns,1.00142
+cyllene_des_lp,synth_cells,30067
+cyllene_des_lp,timed_endpoints,46131
+cyllene_des_lp,wire_length_um,2.45585e+06
 cyllene_des_revb,bench_link_gbps,4.7004
 cyllene_des_revb,cell_area_um2,793980
 cyllene_des_revb,core_area_um2,2.40766e+06

@@ -9,7 +9,8 @@ It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about
 revisions: the base and revision B, an ECO of the routed base for tighter hold and transition limits. A speed grade
 of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with the same outline and pins, and the
 compact derivative `cyllene_des_compact` lays the base's netlist out in 85.5% of the block's die area, with 30 groups
-of spare cells for a later metal-only fix.
+of spare cells for a later metal-only fix. The low-power revision `cyllene_des_lp` synthesizes the block's RTL again
+with register clock gating and lays it out in the block's outline, pins and grid with revision B's limits.
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
@@ -49,6 +50,31 @@ are the block's except where their cells say so.
 | hand-off views | models agree with flat timing within 2% of the period | functional: all 410 timed ports agree at three corners, `rst_n` within 26 ps, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, within 35 ps (bound 800 ps) | functional: `rst_n` 26 ps, 38 ps elsewhere; shift 35 ps | functional: `rst_n` within 6 ps of 128 ps allowed, 21 ps elsewhere; shift 20 ps | functional 27 ps (`pnl0_hs`); shift 23 ps | `make integration-check`, `make grade-integration-check`, `make compact-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
 | power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | 64.5 mW | sign-off `power` |
 
+## Low-power revision
+
+The revision `cyllene_des_lp` is not yet part of a release. Its figures come from its layout of run 58 and its whole
+sign-off (run 59 of [runs/runs.rst](runs/runs.rst)), made from the code of commit `52e4e58` (the layout stages unchanged since `d472ac1`); release 1.3, a `make signoff` and
+`make release` of all five levels from a clean checkout, has not been run. The records are
+[runs/lp/breakdown.rst](runs/lp/breakdown.rst) (where the power went before any change),
+[runs/lp/layout.rst](runs/lp/layout.rst) (gates, steps and layout) and [runs/lp/sram_accesses.rst](runs/lp/sram_accesses.rst).
+Its targets are the block's with revision B's hold uncertainty and transition, its die at most the block's, and its
+power at most 59.0 mW at the block's workload.
+
+| requirement | target | low-power revision | revision B | run |
+|---|---|---|---|---|
+| power at the workload | at most 59.0 mW (revision B less 8%) | **55.96 mW**: clock tree 9.53, registers 22.15, logic 5.27, macros 19.01 | 64.12 mW: 8.71, 31.41, 4.99, 19.01 | sign-off `power`, `goals` |
+| power, steady state | reported beside it | 59.03 mW (first displayed frame to last link word) | 67.12 mW | `make lp-window-power` |
+| clock gates | inferred, none behind the block's gates | 541 inferred for 3,032 bits (3 to 6 each) beside the block's ten; test enables on `scan_en` | the block's ten | `make lp-gate-check`, `make lp-extra-bench` |
+| throughput | at least 4.7 Gb/s | 4.7004 Gb/s, every pixel delivered | same | bench run `workload` |
+| setup, slow corner | >= 0 | +1.001 ns; shift +24.6 ns | +1.677 ns | sign-off `slack` |
+| hold, slow and fast | >= 0 at 60 ps | +0.041 ns (fast corner) | +0.010 ns | sign-off `slack` |
+| outline and pins | the block's | the block's die, pins, layers and straps (pin check against the base's abstract); 50.33% at the start | the block's | `make lp-pin-check`, `make lp-check-floorplan` |
+| hold buffers | under 8% of cell area | 0.98% | 0.94% | `flow/recover_power.tcl` report |
+| equivalence | routed netlist equal to the RTL | proved with the gates' hints | equal to the base | `make lp-rtl-equiv`, sign-off `equiv`, `rtl` |
+| IR drop | at most 3% per rail | 0.26% VDD, 0.24% VSS | 0.28%, 0.28% | sign-off `ir` |
+| DRC and LVS | clean | 0 violations, LVS clean | clean | sign-off `drc`, `lvs` |
+| hand-off views | models agree with flat timing | functional within 34 ps (`pnl0_de`), shift within 32 ps | 38 ps, 35 ps | `make lp-integration-check` |
+
 ## What is closed and what is open
 
 All four levels passed their whole sign-off in one `make signoff` from a clean checkout of `61f9503`:
@@ -76,6 +102,12 @@ delay-buffer bank and a clock gate, which the design's bench may not reach. This
 `release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
 command ([doc/verification.rst](doc/verification.rst), Mutants).
 
+The low-power revision passed its own whole sign-off (run 59, `SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record`) and every project check that `make
+signoff` runs for it: `make lp-layout` (views, scan shift, four-state reset check, spare cells, test enables, pins,
+the base's netlist digest), `make lp-rtl-equiv`, `make lp-extra-bench` and `make lp-integration-check`. It is not yet
+released: release 1.3, `make signoff` and `make release` of all five levels from one clean checkout, is still to be
+run, and the other four levels' layouts are meant to stay byte for byte those of release 1.2.
+
 Also open, and written down where they apply:
 
 - The sign-off's DRC leaves out the density rules, and no level has metal fill. The integration notes give the
@@ -86,7 +118,12 @@ Also open, and written down where they apply:
   transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
   revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
 - The extra bench is not run on the netlists by the sign-off; it was run by hand on the block's synthesized and
-  routed netlists and passed, and was not run on the grade's or the derivative's netlists.
+  routed netlists and passed, and was not run on the grade's or the derivative's netlists. On the low-power
+  revision's routed netlist `make lp-extra-bench` runs it (two of its five runs) and `make signoff` includes it.
+- The low-power revision's synthesis reads the reset synchronizer as a cell and the clocks as asynchronous groups,
+  without which it infers gates in one clock domain at most; layout and sign-off time the real netlist with the
+  crossing limits ([runs/lp/layout.rst](runs/lp/layout.rst)). Its tree is 0.4 to 0.5 ns deeper than the block's,
+  which the chip top takes from the revision's own timing models ([doc/integration.rst](doc/integration.rst)).
 - The grade's clock tracking holds its bound only with paced traffic, at most 1,020 bytes of a stream ahead of an
   even spread over the line (worst 187 pixels); a source that sends each line's packets back to back misses it by up
   to 421 pixels of the 341 allowed ([runs/clock_tracking](runs/clock_tracking/clock_tracking.rst)).
@@ -114,7 +151,7 @@ runs 20 to 22. A checkout of any of them builds it with `make signoff`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, unit benches, the bench with coverage and mutants, synthesis, early sign-off, equivalence, layout to placement with its checks, the scan and reset checks, the grade's early sign-off and the derivative's placement with its checks and early sign-off |
+| `make ci` | the test command: model tests, lint, unit benches, the bench with coverage and mutants, synthesis, early sign-off, equivalence, layout to placement with its checks, the scan and reset checks, the grade's early sign-off, the derivative's placement with its checks and early sign-off, and the low-power revision's gated synthesis and placement with its early sign-off, floorplan and test-enable checks |
 | `make synth` | synthesis into `build/syn` |
 | `make finish` | layout from the netlist to the final DEF, netlist and GDS in `build/flow` |
 | `make eco` | revision B, the ECO of the routed base, in `build/flow/revision_b` |
@@ -124,12 +161,15 @@ runs 20 to 22. A checkout of any of them builds it with `make signoff`.
 | `make committed-views` | copies the LEF and the Liberty models of both modes and revisions into `views/base` and `views/revision_b`, which sign-off holds to the build |
 | `make integration-check` | times a small chip top with the models and flat, per port, corner and mode, and compares the LEF with the routed DEF (`make integration-faults` shows the checks failing on damaged copies) |
 | `make mutant-traces` | after a sign-off run, compares every output and kit-cell pin of the bench runs with and without each surviving mutant (`make mutant-traces-fault` shows it failing on a caught one; `make grade-mutant-traces` for the grade's runs) |
-| `make signoff` | all four layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade, the compact derivative), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
-| `make release` | the release bars of the four levels on the same build |
+| `make signoff` | all five layouts from a clean checkout (base, revision B, the 6.25 Gb/s grade, the compact derivative, the low-power revision), the views, the project's own checks and the whole sign-off of each level, recorded in `runs/signoff.csv` |
+| `make release` | the release bars of the five levels on the same build |
 | `make grade-<target>` | any layout target for the 6.25 Gb/s grade in `build/6g25` (`grade-synth`, `grade-place`, `grade-finish`, `grade-unit-paths`, `grade-clock-report`, `grade-port-report`, ...) |
 | `make grade-layout` | the grade's layout, views, scan shift and reset checks; `make grade-integration-check` times its views in a chip top; `make committed-grade-views` refreshes `views/grade_6g25` |
 | `make compact-<target>` | any layout target for the compact derivative in `build/compact`, from the base's netlist (`compact-place`, `compact-finish`, `compact-check-floorplan`, `compact-clock-report`, `compact-spare-check`, ...); `compact-outline-now` computes its outline under the die area cap |
 | `make compact-layout` | the derivative's layout, views, scan shift, reset, spare-cell and netlist digest checks; `make compact-integration-check` times its views in a chip top, `make compact-rtl-equiv` proves its routed netlist equal to the RTL, `make committed-compact-views` refreshes `views/compact` |
+| `make lp-<target>` | any layout target for the low-power revision in `build/lp`, with its gated synthesis (`lp-synth`, `lp-place`, `lp-finish`, `lp-clock-report`, `lp-check-floorplan`, `lp-gate-check`, ...) |
+| `make lp-layout` | the revision's layout, views, scan shift, reset, spare-cell, test-enable, pin and digest checks; `make lp-integration-check` times its views in a chip top, `make lp-rtl-equiv` proves its routed netlist equal to the RTL, `make lp-extra-bench` runs the extra bench on it, `make committed-lp-views` refreshes `views/lp` |
+| `make lp-breakdown`, `lp-window-power` | power per unit and class from a sign-off power run, and a level's power over the workload's steady-state window (variables in `tests/lp/power.mk`) |
 | `make grade-pin-check`, `grade-block-cases`, `grade-parser-equiv`, `base-netlist-check` | the grade's abstract against the base's, the block's cases on the grade's RTL, the grade's parser proved equal to the block's, and the base's netlist against release 1.0.1's (each with a `-fault` target that must see it fail) |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases` |
 | `python3 model/gen_cases.py --grade 6g25` | regenerates the 6.25 Gb/s grade's vectors in `tests/cases/*_6g25` |
