@@ -1,6 +1,6 @@
-===================================
+====================================
 Low-power revision: gates and layout
-===================================
+====================================
 
 These runs synthesized the block's RTL with register clock gating, laid ``cyllene_des_lp`` out in the block's
 frozen outline, channels and pins with revision B's limits and the derivative's spare cells, and measured each step
