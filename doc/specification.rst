@@ -1006,7 +1006,7 @@ step                 domain      saved or spent                                p
                                  contexts between packets, held word registers
 3 tree for the gates all         the gates' own clock power, the buffers       about -1.3     +0.2
                                  behind them, the balancing of the tree
-4 SRAM enables       link, pixel an access whose data no register takes        none estimated none estimated
+4 SRAM enables       link, pixel an access whose data no register takes        none estimated none (0.037)
 5 cell sizing        all         cells downsized off the critical paths        none estimated about 0.3
 net                                                                            about 6 (9%)   6.7 to 7.7
 ==================== =========== ============================================= ============== ==================
@@ -1025,7 +1025,12 @@ changes no power in the functional mode.
 
 Step 4 cuts a macro enable only where the per-instance report shows a macro access whose data no register takes. The
 cut sits behind ``CYL_LP`` with the reason from the report, and it is compared with the block's unit by simulation,
-since the equivalence proofs compare macros at their pins and cannot show it. Step 5 is a scripted recovery stage
+since the equivalence proofs compare macros at their pins and cannot show it. At the workload every read's data is
+taken by a register. The line buffers' fill writes, which no read takes there (4.4 mW by the Liberty's energy per
+access), carry the fill colour that a skipped pixel reads back, and which word needs its fill is known only on the
+packer's next pass, so no enable can tell them apart. The only cut that keeps the function, the low half's port A
+enable when no byte of that half is written, is worth 0.037 mW, so the revision makes none and defines no
+``CYL_LP`` (``runs/lp/sram_accesses.rst``). Step 5 is a scripted recovery stage
 after routing. It downsizes cells off the critical paths and leaves the clock-tree cells alone, with one incremental
 route per pass and each pass measured. Setup stays non-negative at the slow corner, and hold at 60 ps at the fast
 corner and the 0.8 ns transition limit hold. On the revision's layout it resized 1,446 cells in two passes and saved

@@ -87,6 +87,12 @@ configuration captures from 1.75 to 0.14 mW, the counter snapshots from 1.62 to 
 What remains is clocked every cycle by its function: the forwarding stages, the parser's and decoder's pipeline
 registers and the streams behind their own gates, and the macros' accesses.
 
+The enable paths to the gates, which the tree reaches ahead of their registers, were first timed at placement with
+ideal clocks (``make lp-placed-timing``, ``4_3_place_timing_slow_gates.rpt``): the worst is +2.13 ns on
+``link_clk`` (the parser's gates), +4.10 ns on ``pix_clk`` and +8.21 ns on ``hclk`` (the AHB slave's gates, from
+``ahb_hwdata`` within its 9.0 ns budget), and the setup of every clock at placement was +1.398, +2.466 and
++5.419 ns.
+
 Clock tree
 ==========
 
@@ -107,7 +113,8 @@ hclk       1.155 / 0.738 105 / 68 / 43  +27 ps        AHB in 56, out 45         
            / 0.491
 ========== ============= ============== ============= =========================== ============
 
-The insertion is 0.4 to 0.5 ns longer than the block's (``link_clk`` 1.040 ns slow), since the free branches are
+A gate stands a median 34 um from the farthest register it clocks (90% within 57 um, at most 216 um). The
+insertion is 0.4 to 0.5 ns longer than the block's (``link_clk`` 1.040 ns slow), since the free branches are
 balanced to the gated ones, which pass a gate and often a buffer; the chip top reads it from the revision's own
 timing models. The sign-off's ``clocks`` check passed on run 58 (clock-pin slew at most 150 ps at typical, port
 registers within their bound of the mean at every corner).
@@ -144,7 +151,9 @@ Whole sign-off (run 59)
     hold_slack_ns=0.041238 timed_endpoints=46131 exceptions=38 excepted_endpoints=18094 max_delays_ns=58.51
     SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record
 
-Setup is +1.001 ns at the slow corner (+3.368 typical, +3.586 fast), hold +0.116, +0.100 and +0.041 ns with 60 ps
+The worst setup path at the slow corner runs in the parser, from ``header_index[0]`` to ``body_left[1]``
+(+1.001 ns), and the worst hold at the fast corner from stream 0's packer (``mem_din_q[1]``) into its line-buffer
+macro (+0.041 ns). Setup is +1.001 ns at the slow corner (+3.368 typical, +3.586 fast), hold +0.116, +0.100 and +0.041 ns with 60 ps
 of uncertainty, and scan shift +24.10 ns and +0.041 ns. The sign-off's clock skew is 243 ps (the block's 167), port
 skew 97 ps, clock-pin slew 131 ps at typical; IR drop 0.26% on ``VDD`` (3.07 mV) and 0.24% on ``VSS``; wire length
 2,455,845 um. The ``rtl`` check paired every register without a ``[[retimed]]`` entry of the revision's own, and
