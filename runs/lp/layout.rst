@@ -151,6 +151,16 @@ Whole sign-off (run 59)
     hold_slack_ns=0.041238 timed_endpoints=46131 exceptions=38 excepted_endpoints=18094 max_delays_ns=58.51
     SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record
 
+Per clock, from the sign-off's functional-mode timing reports (setup / hold, ns, hold with 60 ps of uncertainty):
+
+============ ================= ================= =================
+clock        slow              typical           fast
+============ ================= ================= =================
+``link_clk`` +1.001 / +0.175   +3.368 / +0.100   +3.586 / +0.041
+``pix_clk``  +2.411 / +0.116   +4.425 / +0.103   +4.727 / +0.069
+``hclk``     +5.102 / +0.284   +7.216 / +0.153   +8.404 / +0.073
+============ ================= ================= =================
+
 The worst setup path at the slow corner runs in the parser, from ``header_index[0]`` to ``body_left[1]``
 (+1.001 ns), and the worst hold at the fast corner from stream 0's packer (``mem_din_q[1]``) into its line-buffer
 macro (+0.041 ns). Setup is +1.001 ns at the slow corner (+3.368 typical, +3.586 fast), hold +0.116, +0.100 and +0.041 ns with 60 ps
