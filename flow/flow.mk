@@ -102,8 +102,11 @@ CTS_DB = $(RESULTS)/5_cts.odb
 GLOBAL_ROUTE_DB = $(RESULTS)/6_1_global_route.odb
 ROUTE_DB = $(RESULTS)/6_2_route.odb
 FINISH_DB = $(RESULTS)/7_finish.odb
-# the finish stage reads the routed layout, or a later stage's where a level has one
-FINISH_INPUT ?= $(ROUTE_DB)
+# the finish stage reads the routed layout, or a later stage's where a level
+# names one; an assignment, not a default, so that a level's make does not take
+# the value that the block's make exports
+FINISH_STAGE ?=
+FINISH_INPUT = $(if $(FINISH_STAGE),$(RESULTS)/$(FINISH_STAGE).odb,$(ROUTE_DB))
 export FINISH_INPUT
 
 .PHONY: outline-now floorplan pdn place place-picture place-maps placed-timing check-floorplan early-place cts global-route route finish route-picture clock-report eco-estimate layout-views views clean-flow
