@@ -69,6 +69,8 @@ power at most 59.0 mW at the block's workload.
 | setup, slow corner | >= 0 | +1.001 ns; shift +24.6 ns | +1.677 ns | sign-off `slack` |
 | hold, slow and fast | >= 0 at 60 ps | +0.041 ns (fast corner) | +0.010 ns | sign-off `slack` |
 | outline and pins | the block's | the block's die, pins, layers and straps (pin check against the base's abstract); 50.33% at the start | the block's | `make lp-pin-check`, `make lp-check-floorplan` |
+| transition | 0.8 ns signal, 0.5 ns clock; clock pins 150 ps at typical | 0.651 ns signal (slow), clock pins 131 ps at typical | 0.713 ns, 99 ps | sign-off `electrical`, `clocks` |
+| clock tree | port registers within their bound of the mean | within 97 ps (panel outputs, slow); insertion 1.54 ns on `link_clk` (slow), 0.50 ns over the block's | within 80 ps; 1.04 ns | sign-off `clocks`, `make lp-clock-report` |
 | hold buffers | under 8% of cell area | 0.98% | 0.94% | `flow/recover_power.tcl` report |
 | equivalence | routed netlist equal to the RTL | proved with the gates' hints | equal to the base | `make lp-rtl-equiv`, sign-off `equiv`, `rtl` |
 | IR drop | at most 3% per rail | 0.26% VDD, 0.24% VSS | 0.28%, 0.28% | sign-off `ir` |
