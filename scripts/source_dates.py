@@ -59,10 +59,13 @@ def main():
         else:
             record[name] = [digest, mtime_ns]
 
+    # each call writes a file of its own, so that makes started together in
+    # one checkout do not take each other's file away
     os.makedirs(os.path.dirname(os.path.abspath(options.record)), exist_ok=True)
-    with open(options.record + ".new", "w") as handle:
+    written = f"{options.record}.{os.getpid()}.new"
+    with open(written, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
-    os.replace(options.record + ".new", options.record)
+    os.replace(written, options.record)
     if restored:
         print(f"source_dates: {restored} unchanged files put back to their recorded dates", file=sys.stderr)
 
