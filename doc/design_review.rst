@@ -411,5 +411,6 @@ LP-3, and its lesser points follow them in the table as LP-4 to LP-8.
        at no level (25 of 30 with the design's bench alone).
      - low
      - The release mutant bar stays listed for every level in ``signoff/pending``, the revision among them.
-     - release run of the revision, with release 1.3 (not yet run)
-     - open
+     - release run of the revision at release 1.3 (run 65): 25 of 30 by the design's own bench, the block's five
+       survivors, SIGNOFF FAIL on ``mutants`` alone; its whole runs 59 and 64 catch 27 of 30 and 19 of 20
+     - written down

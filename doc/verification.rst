@@ -575,6 +575,21 @@ leaves no cell there to bind to, and the census fails such a run because the gat
 was run by hand on the synthesized and the routed netlist, with the clock gates kept as cells and from the same four
 starts as the netlist simulation, and passed all five runs from every start, the decoder gate check included.
 
+At release 1.3 the extra bench's five runs (``config``, ``startup``, ``framing``, ``ahb``, ``fec_single``; the
+grade's ``_6g25`` cases at 6.4 ns) ran once more on the routed netlist of each of the five levels, from the release's
+``make signoff`` build, by the target of the low-power revision with the level's configuration, design JSON,
+netlist and cases named, for instance::
+
+    make lp-extra-bench LP_EXTRA_CONFIG=signoff/cyllene_des_compact.toml LP_EXTRA_DESIGN=design_compact.json \
+      LP_EXTRA_NETLIST=build/compact/flow/final.v LP_EXTRA_CASES="config startup framing ahb fec_single" \
+      LP_EXTRA_DIR=build/extra_compact
+
+All 25 runs passed (seed 1, one start from unknown state): in each, the stream gates and the decoder's six gates
+were found and checked, and on the low-power revision's netlist all 541 inferred gates were clocked, 440 to 500 of
+them passed a clock edge and 41 to 101 stayed shut for the whole run. The sign-off's own netlist simulation still
+does not run the extra bench, and these runs are not part of ``make signoff``, which runs two of them on the
+low-power revision alone (``make lp-extra-bench``).
+
 Own checks
 ==========
 

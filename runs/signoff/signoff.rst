@@ -477,3 +477,90 @@ and failed on ``mutants`` alone at all four levels, as at release 1.1; every oth
 The survivors are 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the control draw (90 in the grade's,
 the same line of the router). 77 of the 80 proof command files in each run's ``mutants/proofs`` start the prover
 under ``prlimit --cpu=20``, so ``mutant-proofs`` stays listed. The bar stays open as ``release-mutants`` with 25 of 30.
+
+Eighth whole runs: release 1.3 (runs 60 to 64)
+==============================================
+
+``make signoff`` ran in a fresh clone of commit ``26d28cc`` with an empty build folder, on a new machine of the same
+kind, and built all five levels from the RTL: the base, revision B by its ECO on the routed base, the 6.25 Gb/s grade,
+the compact derivative from the base's synthesized netlist, and the low-power revision from its own gated synthesis
+of the block's RTL. It took 5 hours 23 minutes on 4 threads, with a CI run and a layout build beside it in its first
+half hour and the extra bench runs of ``doc/verification.rst`` later: 48 minutes to build the five layouts and run
+the project's checks, and 45 to 65 minutes for each sign-off run. The base's synthesized netlist, both revisions' routed DEFs and netlists, the grade's and the
+derivative's routed DEFs and netlists came out the same byte for byte as those that ``make finish eco grade-layout
+compact-layout`` built at the same time in a fresh clone of release 1.2's commit ``61f9503``, so these four layouts
+are release 1.2's. The low-power revision's routed DEF is run 58's (sha256 ``6ee9b6d1e0af3e33...``, the figure that
+its breakdown records), and its figures are run 59's: 55.956 mW at the workload, setup +1.001 ns, hold +0.041 ns at
+60 ps, 777,766 um2 of cells, 2,455,845 um of wire.
+
+The project's checks passed in the same run, all of them: revision B's netlist proved equal to the base's, the
+chip-top check of all five levels in the functional mode and in scan shift, the scan shift test (8 chains, 6,456
+shifts each) and the four-state reset check of the block, the grade, the derivative and the revision, the unit
+benches, the base's netlist against release 1.0.1's digest (``75b1436b...``, also as the derivative's and the
+revision's check), the grade's and the revision's abstracts against the base's, the block's eleven cases on the
+grade's RTL, the derivative's and the revision's spare-cell checks (30 groups, 450 cells, 0 failed), the revision's
+test-enable check (551 gates on ``scan_en``, 4 to 6 buffers from the port), the derivative's routed netlist proved
+equal to the RTL, the revision's proved equal to the RTL with its gates' hints (``make lp-rtl-equiv``, EQUIVALENT),
+and the extra bench on the revision's routed netlist (``config`` and ``fec_single``). The chip-top check's largest
+disagreements, model minus flat, were:
+
+============= ============================== ============== ============================= ==============
+level         functional, other ports        ``rst_n``      shift, scan ports             ``rst_n``
+============= ============================== ============== ============================= ==============
+base          -37 ps (``ahb_hrdata[27]``)    +26 ps         -35 ps (``scan_out[1]``)      +16 ps
+revision B    -38 ps (``ahb_hrdata[30]``)    +26 ps         -35 ps (``scan_out[1]``)      +16 ps
+grade         -21 ps (``pnl1_de``)           +6 ps          -20 ps (``scan_out[6]``)      +16 ps
+derivative    -27 ps (``pnl0_hs``)           +4 ps          -23 ps (``scan_out[6]``)      +4 ps
+low-power     -34 ps (``pnl0_de``)           +8 ps          -32 ps (``scan_out[5]``)      +25 ps
+============= ============================== ============== ============================= ==============
+
+All are at the slow corner and within their bounds (2% of the period: 170 to 400 ps, 128 ps for the grade's
+``link_clk`` ports, 800 ps in shift); the first four rows are release 1.2's. The five sign-off runs gave:
+
+::
+
+  SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record
+  grade-integration-check exit 0, compact-integration-check exit 0, lp-integration-check exit 0
+
+``make signoff`` ended with exit 0. The GDS files of the first four levels equal those of the build of ``61f9503``
+once the dates of their library and structure records are cleared; those dates are all that differs.
+
+Each run wrote the same figures to ``runs/signoff.csv`` as before (the file did not change). The longest checks were
+the DRC deck with its extra rules (3,761 s for the base, 3,506 s for revision B, 3,323 s for the grade, 3,056 s for the derivative and 2,715 s
+for the low-power revision) and the ``rtl`` check (1,847, 1,810, 1,496, 1,732 and 1,481 s). In each run the mutant check caught
+27 of 30 and 19 of 20 (survivors 3, 18 and 24 of the all draw, and 91 of the control draw, 90 in the grade's). 75 of the 78 proof command
+files in each run's ``mutants/proofs`` still start the prover under ``prlimit --cpu=20`` in signoff 1.6d, so
+``mutant-proofs`` stays listed.
+
+Not checked by these runs: the DRC deck's density rules (``density was not checked``), the inside of the kit's
+SRAMs, and the extra bench on the netlists, which the sign-off's netlist simulation does not run; its five runs
+passed by hand on all five routed netlists of this build (``doc/verification.rst``).
+
+
+Release bars of release 1.3
+---------------------------
+
+On this machine the five whole runs of ``make signoff`` took about an hour each, and ``make release`` after them on
+the same build would not have ended within the session. Its five commands were therefore run one at a time on that
+build, the low-power revision's first (run 65), as ``signoff run signoff/cyllene_des_lp.toml --release --out
+build/signoff/release_lp``. It took 21 minutes and failed on ``mutants`` alone, as the other levels did at release
+1.2; every other check passed, ``rtl`` and ``record`` included, which compared its figures with ``runs/signoff.csv``:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 675 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+  SIGNOFF FAIL cyllene_des_lp (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The survivors are the block's: 3, 16, 18, 23 and 24 of the all draw and 91 of the control draw. 77 of the 80 proof
+command files in its ``mutants/proofs`` start the prover under ``prlimit --cpu=20``, so ``mutant-proofs`` stays
+listed. The bar stays open as ``release-mutants`` with 25 of 30.
+
+The release runs of the other four levels, the commands of ``make release`` for ``cyllene_des``,
+``cyllene_des_revb``, ``cyllene_des_6g25`` and ``cyllene_des_compact``, were started after it on the same build and
+had not ended when this record was written. Their layouts, RTL and bench are release 1.2's, whose release bars failed
+on ``mutants`` alone at all four levels (run 54).

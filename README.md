@@ -14,47 +14,49 @@ with register clock gating and lays it out in the block's outline, pins and grid
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is made from commit `61f9503`, and the commits after it change only documents, run records and the way
-the floorplan trials' density map reads the LEF files (`flow/density_map.py`, which `make signoff` does not run). It adds
-the compact derivative to the base, revision B and the 6.25 Gb/s grade, whose layouts are those of release 1.1 byte
-for byte (release 1.1 stays buildable from `6b21b09`). Its figures come from `make signoff` in a clean checkout of
-`61f9503`, which built all four levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for review
-findings DR-16 and DR-20 in `a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2), ran
-the project's own checks and the whole sign-off of each level, and from `make release` on a second clean checkout of
-the same commit (runs 50 to 54 of [runs/runs.rst](runs/runs.rst)). [runs/signoff/signoff.rst](runs/signoff/signoff.rst)
-has the reports' lines, [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst) the grade's layouts and
-[runs/compact](runs/compact/layout.rst) the derivative's trials and layout. The grade's and the derivative's targets
-are the block's except where their cells say so.
+Release 1.3 is made from commit `26d28cc`, and the commits after it change only documents, run records and the
+temporary file of the source-date record (`scripts/source_dates.py`, which lets makes run side by side). It adds
+the low-power revision to the base, revision B, the 6.25 Gb/s grade and the compact derivative, whose layouts are
+those of release 1.2 byte for byte (release 1.2 stays buildable from `61f9503`; release 1.1 from `6b21b09`). Its
+figures come from `make signoff` in a clean checkout of `26d28cc` with an empty build folder, which built all five
+levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for review findings DR-16 and DR-20 in
+`a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2; the low-power revision the same
+RTL synthesized with register clock gating), ran the project's own checks and the whole sign-off of each level, and
+from the release run of the low-power revision on the same build (runs 60 to 65 of [runs/runs.rst](runs/runs.rst)).
+[runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines, [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst)
+the grade's layouts, [runs/compact](runs/compact/layout.rst) the derivative's trials and layout, and
+[runs/lp](runs/lp/layout.rst) the low-power revision's breakdown, steps and layout. The other levels' targets are the
+block's except where their cells say so.
 
-| requirement | target | base | revision B | grade 6.25 Gb/s | compact derivative | run |
-|---|---|---|---|---|---|---|
-| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | 6.25 Gb/s at 6.4 ns (target 6.25), every pixel delivered | same netlist as the base, 4.7004 Gb/s | bench run `workload` (`workload_6g25`) |
-| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | 63 cycles, decoder RTL unchanged | same netlist | decoder unit bench (`tests/decoder`) |
-| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | same netlist | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
-| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | 33,000 logic cells, 34,910 synthesized | the base's netlist byte for byte, and 450 spare cells | synthesis, sign-off `size`, `make base-netlist-check` |
-| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
-| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | +0.871 ns at 6.4 ns (link_clk, parser CRC stage); shift +24.62 ns | +1.960 ns; shift +25.06 ns | sign-off `slack` |
-| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | +0.051 ns at 60 ps (fast corner, `scan_in[5]` to an AHB shadow register) | +0.044 ns at 60 ps (fast corner) | sign-off `slack` |
-| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | met, port registers within 116 ps of the mean | met, port registers within 93 ps of the mean | sign-off `sdc`, `clocks` |
-| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean; gate checks pass | both modes timed; 8 chains restitched, shift clean; spare flip-flops on no chain | sign-off, `make scan-test`, extra bench |
-| outline (16) | 1.6:1, 52% at the start; derivative at most 2,100,000 um2 | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | same outline and pins, 52.18% at the start | die 1,688.16 x 1,243.62 um (1.36:1), 2,099,430 um2, 70.21% at the start with the spare cells; west and east pins as the block's | `flow/frozen_outline.tcl`, `flow/compact_outline.tcl`, sign-off `goals` |
-| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | 0.35% VDD, 0.35% VSS | 0.31% VDD, 0.23% VSS | sign-off `ir` |
-| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | 0.772 ns signal (limit 0.8), clock 99 ps at typical | 0.710 ns signal (limit 0.8), clock 97 ps at typical | sign-off `electrical` |
-| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | no ECO revision: revision B's limits are built in | no ECO revision: revision B's limits built in; hold buffers and delay cells 0.96% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
-| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean with the spare cells | sign-off `drc`, `lvs` |
-| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.8% | same bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | same as the base | sign-off `mutants`, `make mutant-traces` |
-| hand-off views | models agree with flat timing within 2% of the period | functional: all 410 timed ports agree at three corners, `rst_n` within 26 ps, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, within 35 ps (bound 800 ps) | functional: `rst_n` 26 ps, 38 ps elsewhere; shift 35 ps | functional: `rst_n` within 6 ps of 128 ps allowed, 21 ps elsewhere; shift 20 ps | functional 27 ps (`pnl0_hs`); shift 23 ps | `make integration-check`, `make grade-integration-check`, `make compact-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
-| power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | 64.5 mW | sign-off `power` |
+| requirement | target | base | revision B | grade 6.25 Gb/s | compact derivative | low-power revision | run |
+|---|---|---|---|---|---|---|---|
+| throughput (8) | one 40-bit word a link cycle, at least 4.7 Gb/s, both panels | 4.7004 Gb/s, every pixel delivered | same RTL | 6.25 Gb/s at 6.4 ns (target 6.25), every pixel delivered | same netlist as the base, 4.7004 Gb/s | same RTL, 4.7004 Gb/s | bench run `workload` (`workload_6g25`) |
+| FEC latency (10) | at most 64 link cycles | 63 cycles for every word | same RTL | 63 cycles, decoder RTL unchanged | same netlist | same RTL | decoder unit bench (`tests/decoder`) |
+| clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | same netlist | same RTL | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
+| size (9) | about 31,000 instances; sign-off allows 1.5 times | 32,684 logic cells at `NUM_VC` = 2, 34,878 cells synthesized (at most 46,500) | same netlist | 33,000 logic cells, 34,910 synthesized | the base's netlist byte for byte, and 450 spare cells | 30,067 cells synthesized with 541 inferred clock gates, and 450 spare cells | synthesis, sign-off `size`, `make base-netlist-check` |
+| hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
+| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.677 ns (link_clk, parser); shift +24.60 ns | +1.677 ns, as the base; shift +24.60 ns | +0.871 ns at 6.4 ns (link_clk, parser CRC stage); shift +24.62 ns | +1.960 ns; shift +25.06 ns | +1.001 ns (link_clk, parser); shift +24.10 ns | sign-off `slack` |
+| hold, slow and fast (12, 13) | >= 0 | +0.025 ns at 40 ps (fast corner, stream 1 line-buffer write data) | +0.010 ns at 60 ps (fast corner, decoder bank 0 write data) | +0.051 ns at 60 ps (fast corner, `scan_in[5]` to an AHB shadow register) | +0.044 ns at 60 ps (fast corner) | +0.041 ns at 60 ps (fast corner, stream 0 line-buffer write data) | sign-off `slack` |
+| port budgets (14) | as specified | met, port registers within 80 ps of the mean | met | met, port registers within 116 ps of the mean | met, port registers within 93 ps of the mean | met, port registers within 97 ps of the mean | sign-off `sdc`, `clocks` |
+| modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains of 828 to 1,012 flops shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean; gate checks pass | both modes timed; 8 chains restitched, shift clean; spare flip-flops on no chain | both modes timed; 8 chains restitched, shift clean; the block's ten gates and the 541 inferred ones follow their enables, test enables on `scan_en` | sign-off, `make scan-test`, extra bench |
+| outline (16) | 1.6:1, 52% at the start; derivative at most 2,100,000 um2 | die 1,975.20 x 1,243.62 um (1.59:1), 52.08% at the start | same outline | same outline and pins, 52.18% at the start | die 1,688.16 x 1,243.62 um (1.36:1), 2,099,430 um2, 70.21% at the start with the spare cells; west and east pins as the block's | the block's die, pins, macros and straps, 50.33% at the start | `flow/frozen_outline.tcl`, `flow/compact_outline.tcl`, sign-off `goals` |
+| layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | met | met | sign-off `routing`, `grid` |
+| IR drop (17) | at most 3% per rail | 0.28% VDD, 0.28% VSS, fed at the strap ends | 0.28% VDD, 0.28% VSS | 0.35% VDD, 0.35% VSS | 0.31% VDD, 0.23% VSS | 0.26% VDD, 0.24% VSS | sign-off `ir` |
+| transition (18, 19) | 1.2 ns signal (revision B 0.8 ns), 0.5 ns clock | 1.017 ns signal (limit 1.2), clock 99 ps at typical | 0.713 ns signal (limit 0.8), clock 99 ps at typical | 0.772 ns signal (limit 0.8), clock 99 ps at typical | 0.710 ns signal (limit 0.8), clock 97 ps at typical | 0.651 ns signal (limit 0.8), clock 131 ps at typical | sign-off `electrical` |
+| ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 238 instances edited (0.554%: 182 added, 50 resized, 10 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 0.94% | no ECO revision: revision B's limits are built in | no ECO revision: revision B's limits built in; hold buffers and delay cells 0.96% | no ECO revision: revision B's limits built in; hold buffers and delay cells 0.98% | `make eco`, `make eco-equiv`, sign-off `frozen`, [runs/eco/revision_b.rst](runs/eco/revision_b.rst) |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean with the spare cells | 0 violations, LVS clean with the spare cells | sign-off `drc`, `lvs` |
+| coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.8% | same bench | same bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; 25 of 30 by the design's own bench, which binds at a release | same | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | same as the base | 27 of 30, 19 of 20; 25 of 30 by the design's own bench | sign-off `mutants`, `make mutant-traces` |
+| hand-off views | models agree with flat timing within 2% of the period | functional: all 410 timed ports agree at three corners, `rst_n` within 26 ps, 37 ps elsewhere (bounds 170 to 400 ps); shift: the 16 scan ports and `rst_n` agree, within 35 ps (bound 800 ps) | functional: `rst_n` 26 ps, 38 ps elsewhere; shift 35 ps | functional: `rst_n` within 6 ps of 128 ps allowed, 21 ps elsewhere; shift 20 ps | functional 27 ps (`pnl0_hs`); shift 23 ps | functional 34 ps (`pnl0_de`); shift 32 ps | `make integration-check`, `make grade-integration-check`, `make compact-integration-check`, [runs/integration](runs/integration/integration_check.rst) |
+| power | at the workload | 64.1 mW | 64.1 mW | 77.2 mW | 64.5 mW | **56.0 mW** (at most 59.0) | sign-off `power` |
 
 ## Low-power revision
 
-The revision `cyllene_des_lp` is not yet part of a release. Its figures come from its layout of run 58 and its whole
-sign-off (run 59 of [runs/runs.rst](runs/runs.rst)), made from the code of commit `52e4e58` (the layout stages unchanged since `d472ac1`); release 1.3, a `make signoff` and
-`make release` of all five levels from a clean checkout, has not been run. The records are
+The revision `cyllene_des_lp` is part of release 1.3. Its layout is that of run 58, which the release's clean
+build rebuilt byte for byte; its figures come from its whole sign-off in the release's `make signoff` (run 64 of
+[runs/runs.rst](runs/runs.rst)), which gave the same figures as its first whole sign-off (run 59). The records are
 [runs/lp/breakdown.rst](runs/lp/breakdown.rst) (where the power went before any change),
 [runs/lp/layout.rst](runs/lp/layout.rst) (gates, steps and layout) and [runs/lp/sram_accesses.rst](runs/lp/sram_accesses.rst).
 Its targets are the block's with revision B's hold uncertainty and transition, its die at most the block's, and its
@@ -66,7 +68,7 @@ power at most 59.0 mW at the block's workload.
 | power, steady state | reported beside it | 59.03 mW (first displayed frame to last link word) | 67.12 mW | `make lp-window-power` |
 | clock gates | inferred, none behind the block's gates | 541 inferred for 3,032 bits (3 to 6 each) beside the block's ten; test enables on `scan_en` | the block's ten | `make lp-gate-check`, `make lp-extra-bench` |
 | throughput | at least 4.7 Gb/s | 4.7004 Gb/s, every pixel delivered | same | bench run `workload` |
-| setup, slow corner | >= 0 | +1.001 ns; shift +24.6 ns | +1.677 ns | sign-off `slack` |
+| setup, slow corner | >= 0 | +1.001 ns; shift +24.10 ns | +1.677 ns | sign-off `slack` |
 | hold, slow and fast | >= 0 at 60 ps | +0.041 ns (fast corner) | +0.010 ns | sign-off `slack` |
 | outline and pins | the block's | the block's die, pins, layers and straps (pin check against the base's abstract); 50.33% at the start | the block's | `make lp-pin-check`, `make lp-check-floorplan` |
 | transition | 0.8 ns signal, 0.5 ns clock; clock pins 150 ps at typical | 0.651 ns signal (slow), clock pins 131 ps at typical | 0.713 ns, 99 ps | sign-off `electrical`, `clocks` |
@@ -79,36 +81,35 @@ power at most 59.0 mW at the block's workload.
 
 ## What is closed and what is open
 
-All four levels passed their whole sign-off in one `make signoff` from a clean checkout of `61f9503`:
+All five levels passed their whole sign-off in one `make signoff` from a clean checkout of `26d28cc`:
 `SIGNOFF PASS cyllene_des: 30 passed`, `SIGNOFF PASS cyllene_des_revb: 31 passed` (its `frozen` check included),
-`SIGNOFF PASS cyllene_des_6g25: 30 passed` and `SIGNOFF PASS cyllene_des_compact: 30 passed`, and the project's own
-checks passed with them: revision B's netlist proved equal to the base's, the chip-top check of all four levels'
-views in the functional mode and in scan shift, the scan shift test and the four-state reset check of the block, the
-grade and the derivative, the unit benches, the base's netlist against release 1.0.1's, the grade's abstract against
-the base's, the block's cases on the grade's RTL, and the derivative's spare-cell check and RTL proof. The base,
-revision B, the grade and the derivative are **signed off**. The grade's chip-top check, open at release 1.1, is
-closed: the check now bounds the reset with the clock latency counted in both views, the latency that the models'
-reset checks take off, and the grade's `rst_n` agrees within 6 ps
-([runs/integration](runs/integration/integration_check.rst)).
+`SIGNOFF PASS cyllene_des_6g25: 30 passed`, `SIGNOFF PASS cyllene_des_compact: 30 passed` and
+`SIGNOFF PASS cyllene_des_lp: 30 passed`, and the project's own checks passed with them: revision B's netlist proved
+equal to the base's, the chip-top check of all five levels' views in the functional mode and in scan shift, the scan
+shift test and the four-state reset check of the block, the grade, the derivative and the low-power revision, the
+unit benches, the base's netlist against release 1.0.1's, the grade's and the revision's abstracts against the
+base's, the block's cases on the grade's RTL, the derivative's and the revision's spare-cell checks, the revision's
+test-enable check, and the derivative's and the revision's routed netlists proved equal to the RTL, the revision's
+with the hints of its clock gates, and the extra bench on the revision's routed netlist. The base, revision B, the
+grade, the derivative and the low-power revision are **signed off**. The revision draws 55.96 mW at the block's
+workload against its target of at most 59.0 mW and revision B's 64.12 mW (59.03 mW against 67.12 mW over the
+steady-state window).
 
-The release bars are **not met**. `make release` on a second clean checkout of the same commit gave SIGNOFF FAIL on
-all four levels for `mutants` alone, with every other check passed. At a release only the design's own bench counts,
-and it catches 25 of 30 mutants of the full draw against a bar of 26. The whole runs also count an extra bench whose
-checkers are bound to the delay-buffer banks and the clock gates, and it catches two more (27 of 30). The sign-off's
-proofs of the survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does not raise (still
-so in signoff 1.6d at this release: 77 of the 80 proof command files of each release run), so they end without an
-answer; run by hand without the limit they find mutants 16, 18 and 23 different from the design, and leave 3, 24 and
-91 undecided after 19 to 38 minutes of CPU time. `make mutant-traces` compares every output and every SRAM and
-clock-gate pin of the eleven bench runs: no output differs for any survivor, and 16 and 23 change only the pins of a
-delay-buffer bank and a clock gate, which the design's bench may not reach. This stays in `signoff/pending` as
-`release-mutants`, with 25 of 30 as the best figure, and the proof limit as `mutant-proofs`, a fault of the sign-off
-command ([doc/verification.rst](doc/verification.rst), Mutants).
-
-The low-power revision passed its own whole sign-off (run 59, `SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record`) and every project check that `make
-signoff` runs for it: `make lp-layout` (views, scan shift, four-state reset check, spare cells, test enables, pins,
-the base's netlist digest), `make lp-rtl-equiv`, `make lp-extra-bench` and `make lp-integration-check`. It is not yet
-released: release 1.3, `make signoff` and `make release` of all five levels from one clean checkout, is still to be
-run, and the other four levels' layouts are meant to stay byte for byte those of release 1.2.
+The release bars are **not met**. The commands of `make release` ran one at a time on the build of `make signoff`,
+the low-power revision's first: it gave SIGNOFF FAIL for `mutants` alone, with every other check passed (run 65), as
+the base, revision B, the grade and the derivative did at release 1.2 on the same layouts (run 54). The release runs
+of those four levels for release 1.3 had not ended when this was written. At a release only the design's own bench
+counts, and it catches 25 of 30 mutants of the full draw against a bar of 26. The whole runs also count an extra
+bench whose checkers are bound to the delay-buffer banks and the clock gates, and it catches two more (27 of 30).
+The sign-off's proofs of the survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does
+not raise (still so in signoff 1.6d at this release: 75 of the 78 proof command files of each whole run, 77 of the
+80 of the release run), so they end without an answer; run by hand without the limit they find mutants 16, 18 and 23
+different from the design, and leave 3, 24 and 91 undecided after 19 to 38 minutes of CPU time. `make
+mutant-traces` compares every output and every SRAM and clock-gate pin of the eleven bench runs: no output differs
+for any survivor, and 16 and 23 change only the pins of a delay-buffer bank and a clock gate, which the design's
+bench may not reach. This stays in `signoff/pending` as `release-mutants`, with 25 of 30 as the best figure, and
+the proof limit as `mutant-proofs`, a fault of the sign-off command ([doc/verification.rst](doc/verification.rst),
+Mutants).
 
 Also open, and written down where they apply:
 
@@ -119,9 +120,10 @@ Also open, and written down where they apply:
 - Revision B's worst hold (+0.010 ns at 60 ps) is on a decoder bank input that its ECO buffers for the 0.8 ns
   transition limit. Balancing the line-buffer write clock branch raises the base's hold margin to +0.049 ns but not
   revision B's, and was not adopted ([runs/cts/line_buffer_branch.rst](runs/cts/line_buffer_branch.rst)).
-- The extra bench is not run on the netlists by the sign-off; it was run by hand on the block's synthesized and
-  routed netlists and passed, and was not run on the grade's or the derivative's netlists. On the low-power
-  revision's routed netlist `make lp-extra-bench` runs it (two of its five runs) and `make signoff` includes it.
+- The extra bench is not run on the netlists by the sign-off. `make signoff` runs two of its five runs on the
+  low-power revision's routed netlist (`make lp-extra-bench`); all five ran by hand on the routed netlists of all five
+  levels from the build of release 1.3 and passed ([doc/verification.rst](doc/verification.rst)), but no target
+  runs them on every level.
 - The low-power revision's synthesis reads the reset synchronizer as a cell and the clocks as asynchronous groups,
   without which it infers gates in one clock domain at most; layout and sign-off time the real netlist with the
   crossing limits ([runs/lp/layout.rst](runs/lp/layout.rst)). Its tree is 0.4 to 0.5 ns deeper than the block's,
@@ -134,20 +136,25 @@ Also open, and written down where they apply:
   ([runs/compact/layout.rst](runs/compact/layout.rst)). No metal-only fix has used its spare cells, and the `[frozen]`
   table that the integration notes give for one has not been run.
 
-Closed: the specification with the grade's and the derivative's sections, the interface and review table (the
-block's twenty findings, the grade's five and the derivative's seven closed or written down by their runs), the
-reference model with the grade's paced traffic, the RTL (frozen at `d47c3fb`, changed since only for DR-16 and DR-20,
-and for the grade behind its define), the bench and its extra bench with the checks of every stream and decoder
-clock gate, the grade's twelve cases, constraints of both modes, of revision B, of the grade and of the derivative,
-synthesis and equivalence, the layouts from floorplan to GDS, the derivative's outline trials and spare cells,
-revision B's ECO with its record, repeatability and equivalence to the base, the hand-off views of all four levels
-with timing models of both modes and their committed copies, the chip-top check in both modes, the integration
-notes, the scan shift test and the four-state reset check.
+Closed: the specification with the grade's, the derivative's and the low-power revision's sections, the interface
+and review table (the block's twenty findings, the grade's five, the derivative's seven and the revision's eight
+closed or written down by their runs), the reference model with the grade's paced traffic, the RTL (frozen at
+`d47c3fb`, changed since only for DR-16 and DR-20, and for the grade behind its define; the revision changes none),
+the bench and its extra bench with the checks of every stream and decoder clock gate and of the revision's inferred
+gates, the grade's twelve cases, constraints of both modes, of revision B, of the grade, of the derivative and of the
+revision, synthesis (the revision's with register clock gating) and equivalence, the layouts from floorplan to GDS,
+the derivative's outline trials and spare cells, revision B's ECO with its record, repeatability and equivalence to
+the base, the revision's power breakdown, gating, test enables and sizing recovery, the hand-off views of all five
+levels with timing models of both modes and their committed copies, the chip-top check in both modes, the
+integration notes, the scan shift test and the four-state reset check.
 
-Earlier releases: release 1.1 is commit `6b21b09` (the base, revision B and the grade), signed off by runs 40 to 43;
-release 1.0.1 is commit `64947d6` (both revisions, with the shift-mode models and the decoder gate checks), signed off
-by runs 23 to 25; release 1.0 is commit `11027a5`, with the same layouts and figures but without those, signed off by
-runs 20 to 22. A checkout of any of them builds it with `make signoff`.
+Earlier releases: release 1.2 is commit `61f9503` (the base, revision B, the grade and the derivative), signed off by
+runs 50 to 54; in a clean checkout of it on the machine of release 1.3, `make finish eco grade-layout
+compact-layout` built the four layouts with the same DEFs and netlists as release 1.3's, byte for byte. Release 1.1
+is commit `6b21b09` (the base, revision B and the grade), signed off by runs 40 to 43; release 1.0.1 is commit
+`64947d6` (both revisions, with the shift-mode models and the decoder gate checks), signed off by runs 23 to 25;
+release 1.0 is commit `11027a5`, with the same layouts and figures but without those, signed off by runs 20 to 22. A
+checkout of any of them builds it with `make signoff`.
 
 ## Using the repository
 
