@@ -74,15 +74,14 @@ run NUM_VC change                                stage reached    setup ns    TN
 62  2      release 1.3, grade                    whole sign-off   +0.871 [3]_ 0   +0.051 [3]_ 0        0   806,218
 63  2      release 1.3, compact derivative       whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
 64  2      release 1.3, low-power revision       whole sign-off   +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
-65  2      release bars of run 64                release [5]_     +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
+65  2      release bars on runs 60 to 64         release [5]_     +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
 .. [2] Insertion delay only: 2.17 ns on ``link_clk`` with the distance, 1.19 ns without.
 .. [3] The sign-off's figure.
 .. [4] Each failed electrical or slack at the sign-off; the record gives each round.
-.. [5] SIGNOFF FAIL on both revisions (run 38: the grade; run 43: all three levels; run 54: all four; run 65: the low-power
-   revision) for ``mutants`` alone, which
+.. [5] SIGNOFF FAIL on both revisions (run 38: the grade; run 43: all three levels; run 54: all four; run 65: all five) for ``mutants`` alone, which
    counts only the design's own bench at a release (25 of 30); revision B's hold there is +0.010 ns, the grade's
    setup +0.871 ns and hold +0.051 ns.
 .. [6] Runs 26 to 38 marked grade, and run 42, are of ``cyllene_des_6g25`` at a 6.4 ns link clock, with 60 ps of hold uncertainty

@@ -544,9 +544,8 @@ passed by hand on all five routed netlists of this build (``doc/verification.rst
 Release bars of release 1.3
 ---------------------------
 
-On this machine the five whole runs of ``make signoff`` took about an hour each, and ``make release`` after them on
-the same build would not have ended within the session. Its five commands were therefore run one at a time on that
-build, the low-power revision's first (run 65), as ``signoff run signoff/cyllene_des_lp.toml --release --out
+The five commands of ``make release`` ran one at a time on the build of ``make signoff``, after it, the low-power
+revision's first (run 65), as ``signoff run signoff/cyllene_des_lp.toml --release --out
 build/signoff/release_lp``. It took 21 minutes and failed on ``mutants`` alone, as the other levels did at release
 1.2; every other check passed, ``rtl`` and ``record`` included, which compared its figures with ``runs/signoff.csv``:
 
@@ -560,7 +559,19 @@ The survivors are the block's: 3, 16, 18, 23 and 24 of the all draw and 91 of th
 command files in its ``mutants/proofs`` start the prover under ``prlimit --cpu=20``, so ``mutant-proofs`` stays
 listed. The bar stays open as ``release-mutants`` with 25 of 30.
 
-The release runs of the other four levels, the commands of ``make release`` for ``cyllene_des``,
-``cyllene_des_revb``, ``cyllene_des_6g25`` and ``cyllene_des_compact``, were started after it on the same build and
-had not ended when this record was written. Their layouts, RTL and bench are release 1.2's, whose release bars failed
-on ``mutants`` alone at all four levels (run 54).
+The release runs of the other four levels followed on the same build, one at a time, with the commands of ``make
+release`` for ``cyllene_des``, ``cyllene_des_revb``, ``cyllene_des_6g25`` and ``cyllene_des_compact`` (their own
+``--out`` folders, 89 minutes for the four). Each failed on ``mutants`` alone, with every other check passed,
+``record`` included, as at release 1.2:
+
+::
+
+  SIGNOFF FAIL cyllene_des (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_revb (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+  SIGNOFF FAIL cyllene_des_6g25 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_compact (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+  SIGNOFF FAIL cyllene_des_lp (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The survivors are again 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the control draw (90 in the
+grade's, the same line of the router). In each, 77 of the 80 proof command files start the prover under
+``prlimit --cpu=20``.

@@ -24,7 +24,7 @@ figures come from `make signoff` in a clean checkout of `26d28cc` with an empty 
 levels to GDS from the RTL (the block's RTL frozen at `d47c3fb` and changed for review findings DR-16 and DR-20 in
 `a3e3c61`, the grade's parser change behind its define in `e26db90`, `NUM_VC` = 2; the low-power revision the same
 RTL synthesized with register clock gating), ran the project's own checks and the whole sign-off of each level, and
-from the release run of the low-power revision on the same build (runs 60 to 65 of [runs/runs.rst](runs/runs.rst)).
+from the release runs of all five levels on the same build, the commands of `make release` one at a time (runs 60 to 65 of [runs/runs.rst](runs/runs.rst)).
 [runs/signoff/signoff.rst](runs/signoff/signoff.rst) has the reports' lines, [runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst)
 the grade's layouts, [runs/compact](runs/compact/layout.rst) the derivative's trials and layout, and
 [runs/lp](runs/lp/layout.rst) the low-power revision's breakdown, steps and layout. The other levels' targets are the
@@ -96,14 +96,13 @@ workload against its target of at most 59.0 mW and revision B's 64.12 mW (59.03 
 steady-state window).
 
 The release bars are **not met**. The commands of `make release` ran one at a time on the build of `make signoff`,
-the low-power revision's first: it gave SIGNOFF FAIL for `mutants` alone, with every other check passed (run 65), as
-the base, revision B, the grade and the derivative did at release 1.2 on the same layouts (run 54). The release runs
-of those four levels for release 1.3 had not ended when this was written. At a release only the design's own bench
+the low-power revision's first, and all five gave SIGNOFF FAIL for `mutants` alone, with every other check passed
+(run 65), as the four earlier levels did at release 1.2 on the same layouts (run 54). At a release only the design's own bench
 counts, and it catches 25 of 30 mutants of the full draw against a bar of 26. The whole runs also count an extra
 bench whose checkers are bound to the delay-buffer banks and the clock gates, and it catches two more (27 of 30).
 The sign-off's proofs of the survivors run under a fixed 20 s CPU limit, which the configuration's `patience` does
 not raise (still so in signoff 1.6d at this release: 75 of the 78 proof command files of each whole run, 77 of the
-80 of the release run), so they end without an answer; run by hand without the limit they find mutants 16, 18 and 23
+80 of each release run), so they end without an answer; run by hand without the limit they find mutants 16, 18 and 23
 different from the design, and leave 3, 24 and 91 undecided after 19 to 38 minutes of CPU time. `make
 mutant-traces` compares every output and every SRAM and clock-gate pin of the eleven bench runs: no output differs
 for any survivor, and 16 and 23 change only the pins of a delay-buffer bank and a clock gate, which the design's
