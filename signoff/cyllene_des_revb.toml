@@ -1,4 +1,4 @@
-include = ["signoff/cyllene_des.limits.toml", "signoff/cyllene_des.common.toml", "signoff/cyllene_des.power.toml"]
+include = ["signoff/cyllene_des_revb.limits.toml", "signoff/cyllene_des.common.toml", "signoff/cyllene_des.power.toml"]
 name = "cyllene_des_revb"
 design = "design.json"
 
@@ -51,11 +51,6 @@ sdc = ["constraints/func.sdc", "constraints/revision_b.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/revision_b.sdc"]
-
-# the 60 ps hold uncertainty of this revision is set by constraints/revision_b.sdc in both modes. No
-# [[timing.clock]] entry states it here, because the included limits already name every clock and the first
-# entry that matches a clock binds, so a later entry for the same clock would never be read. The sdc check
-# therefore holds this revision to the base's 40 ps at least, and the SDC's 60 ps is what is timed.
 
 # the ECO adds and resizes cells only; fill is removed and placed again around them
 [frozen]
