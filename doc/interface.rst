@@ -256,9 +256,11 @@ IRQ_STATUS and IRQ_ENABLE share these bits. The specification defines each event
 ===== ====================== ===========================================================================================
 bit   event                  raised when
 ===== ====================== ===========================================================================================
-0     lock lost              The frame lock leaves ``LOCK``.
+0     lock lost              Four missed markers in a row end ``LOCK`` (loss of lock). A framing error ends it with
+                             bit 2 instead.
 1     lock gained            The frame lock enters ``LOCK``.
-2     framing discard        A codeword is discarded because ``phy_valid`` fell while locked.
+2     framing discard        A word with ``phy_valid`` low while locked (a framing error), which discards the codeword
+                             in progress, if any.
 3     uncorrectable          The decoder flags a codeword uncorrectable. A missed marker raises no event of its own.
 4     packet error           A header error, a CRC error or a pointer error.
 5     routing error          A packet of an unmapped VC or a position error.
@@ -316,8 +318,8 @@ cycle of its clock and stops at 65,535.
 ========= ===================== ========================================================================================
 address   name                  content
 ========= ===================== ========================================================================================
-0x200     CNT_LOCK_LOSS         Losses of lock.
-0x204     CNT_DISCARD           Codewords discarded for ``phy_valid`` low.
+0x200     CNT_LOCK_LOSS         Losses of lock by four missed markers in a row.
+0x204     CNT_DISCARD           Framing errors.
 0x208     CNT_CW_CORRECTED      Codewords with at least one corrected symbol.
 0x20C     CNT_CW_UNCORR         Codewords that the decoder flagged uncorrectable.
 0x210     CNT_PACKETS           Packets with a good CRC, of every type.
@@ -361,14 +363,18 @@ fields at its safe points:
      - taken
    * - contexts, link stream enables, ``h_active`` and ``v_active`` (link side)
      - By the router between packets. A packet in progress finishes with the old configuration. A context whose VC ID, stream or enable changes becomes unaligned.
-   * - panel timing, polarity and fill
+   * - panel timing and polarity
      - By each stream's timing generator at its next frame start, or at once while it is stopped.
+   * - fill
+     - At once. The pixel side writes it into each word that it clears, so a skipped pixel shows the fill colour in force when its bytes were cleared, one lap of the ring (4,096 bytes) before they are read, and a pixel across two words can show bytes of two fill colours after a change.
    * - pixel stream enables
-     - A stream that is disabled finishes its frame, whose length its own timing sets, also when its source has stopped. It then holds its outputs inactive and clears both pointers. A stream that is enabled starts unaligned and begins at a frame start, as the specification describes.
+     - A stream that is disabled finishes its frame, whose length its own timing sets, also when its source has stopped. It then holds its outputs inactive and clears both pointers. A stream that is enabled starts unaligned and first writes the fill colour into its whole line buffer, which takes about 520 ``pix_clk`` cycles after the enable arrives; it begins at the first frame start that arrives after that, as the specification describes. An enable that arrives before a disabled stream has finished its frame lets it go on or realign, which is free.
    * - tracking fields
      - At the loop's next sample while tracking is enabled. Enabling tracking starts the integrator from zero. While tracking is disabled, a new nominal word reaches ``pll_ffw`` as the PLL word section gives.
 
-To change a stream's timing or enable, software writes the staging registers and applies both sides.
+To change a stream's timing or enable, software writes the staging registers and applies both sides. While the
+stream is enabled, the pixels of the frame in progress when the change arrives are free, and every later frame that it
+shows is shown as sent.
 
 Counter snapshot
 ----------------

@@ -34,8 +34,8 @@ state        behaviour
              ``HUNT``. No codeword is delivered in ``CHECK``.
 ``LOCK``     The 50 words after each marker position are delivered as a codeword. A marker position that does not
              hold the marker counts as missed, and four missed markers in a row return to ``HUNT`` (loss of lock).
-             A word with ``phy_valid`` low is a framing error: the codeword in progress is discarded and counted,
-             and the framer returns to ``HUNT``. At a marker position no codeword is in progress, so the codeword
+             A word with ``phy_valid`` low is a framing error: it is counted, the codeword in progress is
+             discarded, and the framer returns to ``HUNT``. At a marker position no codeword is in progress, so the codeword
              before it has been delivered whole.
 ============ ====================================================================================================
 
@@ -316,7 +316,8 @@ For a video packet of type t, position (L, P) and n = (length - 4) / 3 pixels:
 #. An unaligned context drops every packet until one of type 3, which aligns it: the router issues a frame start
    and sets E to 0.
 #. An aligned context that receives type 3 with E above 0 skips the rest of the frame (frame size - E pixels),
-   issues a frame start and sets E to 0. With E = 0 it does nothing more.
+   issues a frame start and sets E to 0. With E = 0 it does nothing more. A frame whose last packets are lost
+   therefore underflows at its first missing pixel outside its last word, and the stream realigns.
 #. For types 1 and 2, a context with E at the frame size first issues a frame start and sets E to 0. With
    N = L x h_active + P below E, the packet is late: a position error, dropped. With N above E, the router skips
    N - E pixels.
@@ -331,10 +332,10 @@ Pixel side
 ----------
 
 The timing generator's frame begins with the first active line, and each line begins with its active pixels,
-followed by the front porch, the sync and the back porch. After reset, after enable and after any overflow,
-underflow or loss of lock, a stream is unaligned: its outputs stay inactive until a frame-start pointer has arrived
-and the occupancy has reached 256 words. The generator then moves the read pointer to that frame start and begins a
-frame, and the stream is aligned.
+followed by the front porch, the sync and the back porch. After reset, after enable and after any overflow or
+underflow, a stream is unaligned: its outputs stay inactive until a frame-start pointer has arrived and the occupancy
+has reached 256 words. A loss of lock leaves the streams and the router contexts as they are. The generator then
+moves the read pointer to that frame start and begins a frame, and the stream is aligned.
 
 Clock tracking
 --------------

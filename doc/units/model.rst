@@ -134,7 +134,7 @@ Limits of the model
 
 The receive path is modelled by transaction, not by cycle, so the model predicts no overflow or underflow and keeps
 both overflow counters at zero. It predicts no pixel-side counter either. In operation without errors these stay at
-zero, and each return to the unaligned state after overflow, underflow or loss of lock counts one realignment, but
+zero, and each return to the unaligned state after overflow or underflow counts one realignment, but
 the first alignment after reset does not. A frame that a context's realignment cuts short is returned with
 ``complete`` false, and its pixels as written. The line buffer's contents before the first fill are not known, so a
 pixel skipped during the first lap of the ring after reset reads back as whatever the memory held.
