@@ -50,6 +50,8 @@ unit-benches:
 	$(MAKE) -C tests/parser run
 	$(MAKE) -C tests/parser run DEFINES=CYL_GRADE_6G25 BUILD=$(abspath $(BUILD))/pkt_6g25
 	$(MAKE) -C tests/stream
+	$(MAKE) -C tests/stream cases
+	$(MAKE) -C tests/track
 	$(MAKE) -C tests/ahb
 
 # the last netlist of the flow that CI runs, with its scan chains stitched

@@ -266,8 +266,8 @@ bit   event                  raised when
 5     routing error          A packet of an unmapped VC or a position error.
 6     overflow 0             Stream 0's line buffer overflows.
 7     overflow 1             Stream 1's line buffer overflows.
-8     underflow 0            Stream 0 reads an empty line buffer.
-9     underflow 1            Stream 1 reads an empty line buffer.
+8     underflow 0            Stream 0, enabled, reads an empty line buffer or ends a frame with nothing written past it.
+9     underflow 1            Stream 1, enabled, reads an empty line buffer or ends a frame with nothing written past it.
 10    realign 0              Stream 0 starts a frame after waiting for alignment.
 11    realign 1              Stream 1 starts a frame after waiting for alignment.
 ===== ====================== ===========================================================================================

@@ -150,24 +150,24 @@ their planned size in instances and the count of the synthesized netlist at ``NU
 module              clock     function                                                     estimate   count
 =================== ========= ============================================================ ========== ===============
 cyl_rx_front        link      port registers, marker search, lock, discard marking         900        353
-cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      413
-cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,178
-cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      951
-cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      750
+cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      409
+cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,165
+cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      964
+cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      743
 cyl_descrambler     link      40-bit self-synchronizing descrambler                        300        300
 cyl_fwd_pipe        link      the serializer's two 96-bit stages                           200        192
-cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,342
-cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,736
-cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,581 and 1,601
-cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 1,780 and 1,744
-cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   945 and 914
-cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,189
-cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      6,059
-cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                145 and 906
-cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 333
-cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      97
-wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  244
-top level                     glue logic of ``cyllene_des``                                           250
+cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,371
+cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,700
+cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,649 and 1,620
+cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 2,104 and 2,110
+cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   863 and 885
+cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,343
+cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      5,987
+cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                144 and 925
+cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 334
+cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      96
+wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  387
+top level                     glue logic of ``cyllene_des``                                           243
 =================== ========= ============================================================ ========== ===============
 
 ``cyl_rs_decoder`` groups the four decoder units and ``cyl_stream_out`` groups a stream's unpacker and panel timing.
@@ -179,25 +179,23 @@ Size
 ----
 
 The block is built with ``NUM_VC`` = 2, the default of the top level's parameter. At that size synthesis
-(``make synth``) gives 32,684 instances, counted as logic cells without buffers and tie cells by
-``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 470 instances.
+(``make synth``) gives 33,568 instances, counted as logic cells without buffers and tie cells by
+``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 490 instances.
 
 =========== ================
 ``NUM_VC``  instances
 =========== ================
-2           32,684
-3           33,261
-4           33,791
-5           34,099
-6           34,669
-7           35,004
-8           35,571
+2           33,568
+3           34,102
+4           34,830
+5           35,152
+6           35,805
+7           36,020
+8           36,527
 =========== ================
 
 No allowed ``NUM_VC`` reaches the 31,000 instances that were planned, so the smallest one comes nearest, and the
-planned size is corrected from about 31,000 instances to 32,684. No function was added or removed to meet the plan.
-The sweep over ``NUM_VC`` was made on the RTL of the freeze, which gave 32,761 at ``NUM_VC`` = 2; the changes after
-the freeze (DR-16 and DR-20) removed 77 instances, most of which is the variation of synthesis.
+planned size is corrected from about 31,000 instances to 33,568. No function was added or removed to meet the plan.
 
 FEC latency
 -----------
@@ -271,8 +269,8 @@ and across the end of the ring.
 The write pointer counts complete words written (10 bits, the ninth bit counting laps) and crosses to the pixel
 side in Gray code. The read pointer counts words that the pixel side has read and cleared, and crosses back in Gray
 code. Occupancy is the difference in words, 0 to 512; the midpoint is 256 words (682 pixels) and a quarter of the
-buffer is 128 words (341 pixels). The frame-start pointer is the byte address of pixel 0 of line 0, and crosses with
-a toggle handshake while the address is held.
+buffer is 128 words (341 pixels). The frame-start pointer is the byte position of pixel 0 of line 0 with its lap bit,
+and crosses with a toggle handshake while the position is held.
 
 The pixel side writes the fill colour into each word after reading it, so a pixel that the packer skips reads back
 as the fill colour on the next pass.
@@ -900,14 +898,15 @@ gate                                         registers behind it
 in ``u_unpacker``                            ``mem_we_q``, ``mem_addr_q``, ``mem_din_q``, ``read_q1``, ``read_q2``,
                                              ``capture``, ``capture_valid``, ``w0``, ``w1``, ``w2``, ``mode``,
                                              ``clr_req``, ``rd``, ``fill_phase``, ``head``, ``fetch``, ``count``,
-                                             ``held``, ``fs_reg``, ``fs_valid``, ``end_byte``, ``end_valid``,
-                                             ``rd_ptr_gray``, ``occupancy``, ``start_ready``, ``head_at_fs``,
-                                             ``ev_underflow``, ``u_wr_sync.stage``, ``u_flag_sync.stage``
+                                             ``held``, ``fs_queue``, ``fs_count``, ``end_byte``, ``end_valid``,
+                                             ``rd_ptr_gray``, ``occupancy``, ``start_ready``, ``frame_continue``,
+                                             ``frame_empty``, ``ev_underflow``, ``u_wr_sync.stage``,
+                                             ``u_flag_sync.stage``
 ``g_stream[*].u_stream_out.u_clkgate``,      ``pending``, ``h_length``, ``v_length``, ``running``, ``h_segment``,
 in ``u_timing``                              ``h_left``, ``h_first``, ``v_segment``, ``v_left``, ``de_flag``,
-                                             ``hs_flag``, ``vs_flag``, ``strobe_flag``, ``last_line_flag``,
-                                             ``last_pixel_flag``, ``pnl_rgb``, ``pnl_de``, ``line_strobe``, ``seek``,
-                                             ``ev_realign``
+                                             ``hs_flag``, ``vs_flag``, ``strobe_flag``, ``line_start_flag``,
+                                             ``lines_to_end_flag``, ``last_pixel_flag``, ``pnl_rgb``, ``pnl_de``,
+                                             ``line_strobe``, ``seek``, ``ev_realign``
 ``u_rs_decoder.u_syndrome.u_gate``           ``out_s0`` to ``out_s3``, ``out_errors``, ``out_resync``
 ``u_rs_decoder.u_solver.u_gate1``            ``stage1_s0``, ``stage1_s1``, ``stage1_det``, ``stage1_n1``,
                                              ``stage1_n2``

@@ -184,7 +184,7 @@ Runs
      - DR-8
      - overflow, underflow
    * - ``config``
-     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, the source of stream 1 stopped in mid-frame and the stream disabled two lines later while its panel still shows buffered lines (it underflows and parks), a pixel-side apply of new sync polarities while stream 1 is disabled and its clocks are gated, a context moved to another VC between packets, stream 1 enabled again with its source restarted, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame. Each apply around the disable must leave busy within the bound.
+     - New sync, back porch and polarity at a frame start, a staging write right after APPLY and a second APPLY while the first is busy (both must wait for the next apply), a new nominal word while tracking is off, the source of stream 1 stopped in mid-frame and the stream disabled two lines later while its panel still shows buffered lines (the frame runs to its end with the fill colour and the stream parks), a pixel-side apply of new sync polarities while stream 1 is disabled and its clocks are gated, a context moved to another VC between packets, stream 1 enabled again with its source restarted, and the two contexts swapped between the streams before a frame whose first packet is lost, so that stream 1 must skip that frame (the frame end before it counts stream 1's one underflow). Each apply around the disable must leave busy within the bound.
      - DR-9, DR-17
      - configuration changes, stream disable
    * - ``ahb``

@@ -937,8 +937,8 @@ def case_config(level):
     case.read(STREAM_BASE[0], timing.h_active | ((timing.h_front + 8) << 16), 0x0FFF0FFF)
     # tracking stays off while its nominal word changes
     case.write(TRK_NOMINAL, RESET_NOMINAL + 1000)
-    # The source of stream 1 has stopped, so its frame never ends and the panel underflows. The disable must
-    # still be taken at once, and the outputs park when the buffered lines run out.
+    # The source of stream 1 has stopped in mid-frame. The disable must still be taken at once, and the frame runs
+    # to its end, with the fill colour once the buffered lines run out, before the outputs park.
     case.op(OP_WAIT_LINK, 0, disable)
     case.read(STATUS, 0x7, 0x7)
     case.write(STREAM_BASE[0], timing_words(timing)[0])
@@ -960,6 +960,7 @@ def case_config(level):
     case.write(CTX, context_word(swapped[0]))
     case.write(CTX + 4, context_word(swapped[1]))
     case.apply(1)
+    # the frame end before the skipped frame finds nothing written past it, which is stream 1's one underflow
     standard_end(case, receiver, underflow=((0, 0), (1, 1)))
     case.add_frames(receiver, 0)
     case.add_frames(receiver, 1, required=(1, 4, 5), unchecked=(2,))

@@ -28,11 +28,15 @@ module cyl_clk_track (
                    & (cfg_master ? (stream_en[1] & aligned1 & line_strobe1)
                                  : (stream_en[0] & aligned0 & line_strobe0));
 
-  // error in words against the midpoint, scaled by both gains
+  // proportional term on the nominal word, and the integrator step
+  // the sample's nominal word and limits are taken in its own cycle, so that an apply
+  // arriving while the sample is in the pipeline changes only the next sample
   logic signed [10:0] error;
   logic signed [25:0] error_wide;
-  logic signed [25:0] prop;
+  logic signed [26:0] ffw_base;
   logic signed [25:0] integ_step;
+  logic        [23:0] ffw_min_held;
+  logic        [23:0] ffw_max_held;
   logic               error_valid;
 
   assign error      = $signed({1'b0, occupancy}) - 11'sd256;
@@ -40,13 +44,19 @@ module cyl_clk_track (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prop        <= '0;
-      integ_step  <= '0;
-      error_valid <= 1'b0;
+      ffw_base     <= '0;
+      integ_step   <= '0;
+      ffw_min_held <= '0;
+      ffw_max_held <= '0;
+      error_valid  <= 1'b0;
     end else begin
-      prop        <= error_wide <<< cfg_kp_shift;
+      ffw_base    <= $signed({3'd0, cfg_nominal}) + 27'(error_wide <<< cfg_kp_shift);
       integ_step  <= error_wide <<< cfg_ki_shift;
       error_valid <= sample;
+      if (sample) begin
+        ffw_min_held <= cfg_ffw_min;
+        ffw_max_held <= cfg_ffw_max;
+      end
     end
   end
 
@@ -54,19 +64,19 @@ module cyl_clk_track (
   logic signed [31:0] integ;
   logic        [16:0] candidate_low;
   logic signed [16:0] candidate_high;
-  logic signed [25:0] prop_held;
+  logic signed [26:0] ffw_base_held;
   logic               term_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_low  <= '0;
       candidate_high <= '0;
-      prop_held      <= '0;
+      ffw_base_held  <= '0;
       term_valid     <= 1'b0;
     end else begin
       candidate_low  <= {1'b0, integ[15:0]} + {1'b0, integ_step[15:0]};
       candidate_high <= 17'($signed(integ[31:16])) + 17'($signed(integ_step[25:16]));
-      prop_held      <= prop;
+      ffw_base_held  <= ffw_base;
       term_valid     <= error_valid & cfg_enable;
     end
   end
@@ -87,7 +97,7 @@ module cyl_clk_track (
       integ_held <= '0;
       raw_valid  <= 1'b0;
     end else begin
-      ffw_raw    <= $signed({3'd0, cfg_nominal}) + 27'(prop_held) + integ_part + integ_carry;
+      ffw_raw    <= ffw_base_held + integ_part + integ_carry;
       integ_held <= {candidate_high[15:0] + {15'd0, candidate_low[16]}, candidate_low[15:0]};
       raw_valid  <= term_valid & cfg_enable;
     end
@@ -97,24 +107,30 @@ module cyl_clk_track (
   logic above_max;
   logic below_min;
 
-  assign above_max = ffw_raw > $signed({3'd0, cfg_ffw_max});
-  assign below_min = ffw_raw < $signed({3'd0, cfg_ffw_min});
+  assign above_max = ffw_raw > $signed({3'd0, ffw_max_held});
+  assign below_min = ffw_raw < $signed({3'd0, ffw_min_held});
 
+  // while disabled the nominal word waits one cycle after an update, because pll_ffw_upd
+  // must not be high in two consecutive cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integ       <= '0;
       pll_ffw     <= cyl_pkg::RST_TRK_NOMINAL;
       pll_ffw_upd <= 1'b0;
     end else if (!cfg_enable) begin
-      integ       <= '0;
-      pll_ffw     <= cfg_nominal;
-      pll_ffw_upd <= pll_ffw != cfg_nominal;
+      integ <= '0;
+      if (pll_ffw_upd) begin
+        pll_ffw_upd <= 1'b0;
+      end else begin
+        pll_ffw     <= cfg_nominal;
+        pll_ffw_upd <= pll_ffw != cfg_nominal;
+      end
     end else if (raw_valid) begin
       pll_ffw_upd <= 1'b1;
       if (above_max) begin
-        pll_ffw <= cfg_ffw_max;
+        pll_ffw <= ffw_max_held;
       end else if (below_min) begin
-        pll_ffw <= cfg_ffw_min;
+        pll_ffw <= ffw_min_held;
       end else begin
         pll_ffw <= ffw_raw[23:0];
         integ   <= integ_held;

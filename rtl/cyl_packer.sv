@@ -15,7 +15,7 @@ module cyl_packer (
   output logic [63:0] mem_mask,
   output logic [9:0]  wr_ptr_gray,
   input  logic [9:0]  rd_ptr_gray,
-  output logic [11:0] fs_ptr,
+  output logic [12:0] fs_ptr,
   output logic        fs_toggle,
   input  logic        clr_req,
   output logic        clr_ack,
@@ -334,7 +334,7 @@ module cyl_packer (
   end
 
   // frame-start pointer, held for eight cycles after each toggle
-  logic [11:0] fs_pending_ptr;
+  logic [12:0] fs_pending_ptr;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,13 +350,13 @@ module cyl_packer (
       if (clr_req_sync) begin
         fs_pending <= 1'b0;
       end else if ((fs_hold == 3'd0) && (fs_accept || fs_pending)) begin
-        fs_ptr     <= fs_accept ? byte_pos[11:0] : fs_pending_ptr;
+        fs_ptr     <= fs_accept ? byte_pos : fs_pending_ptr;
         fs_toggle  <= ~fs_toggle;
         fs_hold    <= 3'd7;
         fs_pending <= 1'b0;
       end else if (fs_accept) begin
         fs_pending     <= 1'b1;
-        fs_pending_ptr <= byte_pos[11:0];
+        fs_pending_ptr <= byte_pos;
       end
     end
   end

@@ -8,11 +8,14 @@ module cyl_panel_timing
   input  logic               cfg_enable,
   input  logic [PANEL_W-1:0] cfg_panel,
   input  logic               start_ready,
-  input  logic               head_at_fs,
+  input  logic               frame_continue,
+  input  logic               frame_empty,
+  output logic               end_underflow,
   input  logic               lost,
   input  logic [23:0]        pix_rgb,
   output logic               pix_pop,
-  output logic               last_line,
+  output logic               line_start,
+  output logic [2:0]         lines_to_end,
   output logic               last_pixel,
   output logic [11:0]        h_active,
   output logic               aligned,
@@ -81,14 +84,19 @@ module cyl_panel_timing
   assign line_end      = h_segment_end & (h_next == ACTIVE);
   assign frame_end     = line_end & v_segment_end & (v_next == ACTIVE);
 
-  // start, park at the end of a frame, realign
+  // start, park at the end of a frame, realign; a disabled stream finishes its frame whatever its data does
   logic start_now;
+  logic lose_now;
   logic lose_alignment;
   logic stop_now;
 
   assign start_now      = ~running & start_ready & cfg_enable & ~lost;
-  assign lose_alignment = running & (lost | (frame_end & cfg_enable & ~head_at_fs));
-  assign stop_now       = running & (lost | (frame_end & (~cfg_enable | ~head_at_fs)));
+  assign lose_now       = cfg_enable & lost;
+  assign lose_alignment = running & (lose_now | (frame_end & cfg_enable & ~frame_continue));
+  assign stop_now       = running & (lose_now | (frame_end & (~cfg_enable | ~frame_continue)));
+
+  // a frame end with nothing written past the head stops the raster before the next frame reads the empty buffer
+  assign end_underflow = running & frame_end & cfg_enable & ~frame_continue & frame_empty;
 
   logic pending;
   logic load;
@@ -172,41 +180,54 @@ module cyl_panel_timing
   end
 
   // raster flags of this cycle
-  logic show;
-  logic active_now;
-  logic last_line_now;
-  logic de_flag;
-  logic hs_flag;
-  logic vs_flag;
-  logic strobe_flag;
-  logic last_line_flag;
-  logic last_pixel_flag;
+  logic       show;
+  logic       active_now;
+  logic       last_line_now;
+  logic       line_start_now;
+  logic [2:0] lines_left_now;
+  logic [2:0] frame_lines_now;
+  logic       de_flag;
+  logic       hs_flag;
+  logic       vs_flag;
+  logic       strobe_flag;
+  logic       line_start_flag;
+  logic [2:0] lines_to_end_flag;
+  logic       last_pixel_flag;
 
-  assign show          = running & ~lost;
+  assign show          = running & ~lose_now;
   assign active_now    = (h_segment == ACTIVE) & (v_segment == ACTIVE);
   assign last_line_now = active_now & v_segment_end;
 
+  // the head is at a line start at the first pixel of each line and in vertical blanking, where it waits at the
+  // next frame; lines_to_end is 0 for more than five lines and while new lengths wait for the frame end
+  assign line_start_now  = (active_now & h_first) | (v_segment != ACTIVE);
+  assign lines_left_now  = (v_left <= 12'd5) ? v_left[2:0] : 3'd0;
+  assign frame_lines_now = ((v_length[ACTIVE] <= 12'd5) & ~pending) ? v_length[ACTIVE][2:0] : 3'd0;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      de_flag         <= 1'b0;
-      hs_flag         <= 1'b0;
-      vs_flag         <= 1'b0;
-      strobe_flag     <= 1'b0;
-      last_line_flag  <= 1'b0;
-      last_pixel_flag <= 1'b0;
+      de_flag           <= 1'b0;
+      hs_flag           <= 1'b0;
+      vs_flag           <= 1'b0;
+      strobe_flag       <= 1'b0;
+      line_start_flag   <= 1'b0;
+      lines_to_end_flag <= '0;
+      last_pixel_flag   <= 1'b0;
     end else begin
-      de_flag         <= show & active_now;
-      hs_flag         <= show & (h_segment == SYNC);
-      vs_flag         <= show & (v_segment == SYNC);
-      strobe_flag     <= show & active_now & h_first;
-      last_line_flag  <= show & last_line_now & h_first;
-      last_pixel_flag <= show & last_line_now & h_segment_end;
+      de_flag           <= show & active_now;
+      hs_flag           <= show & (h_segment == SYNC);
+      vs_flag           <= show & (v_segment == SYNC);
+      strobe_flag       <= show & active_now & h_first;
+      line_start_flag   <= show & line_start_now;
+      lines_to_end_flag <= active_now ? lines_left_now : frame_lines_now;
+      last_pixel_flag   <= show & last_line_now & h_segment_end;
     end
   end
 
-  assign pix_pop    = de_flag;
-  assign last_line  = last_line_flag;
-  assign last_pixel = last_pixel_flag;
+  assign pix_pop      = de_flag;
+  assign line_start   = line_start_flag;
+  assign lines_to_end = lines_to_end_flag;
+  assign last_pixel   = last_pixel_flag;
   assign h_active   = h_length[ACTIVE];
   assign aligned    = running;
 

@@ -16,7 +16,7 @@ module cyl_stream_out
   input  logic [63:0]        mem_dout,
   input  logic [9:0]         wr_ptr_gray,
   output logic [9:0]         rd_ptr_gray,
-  input  logic [11:0]        fs_ptr,
+  input  logic [12:0]        fs_ptr,
   input  logic               fs_toggle,
   output logic               clr_req,
   input  logic               clr_ack,
@@ -57,78 +57,87 @@ module cyl_stream_out
 
   // unpacker to timing generator
   logic        pix_pop;
-  logic        last_line;
+  logic        line_start;
+  logic [2:0]  lines_to_end;
   logic        last_pixel;
   logic [11:0] h_active;
   logic [23:0] pix_rgb;
   logic        lost;
   logic        start_ready;
-  logic        head_at_fs;
+  logic        frame_continue;
+  logic        frame_empty;
+  logic        end_underflow;
   logic        seek;
 
   // fill writes and reads cover whole words
   assign mem_mask = '1;
 
   cyl_unpacker u_unpacker (
-    .clk           (clk),
-    .gclk          (gclk),
-    .rst_n         (rst_n),
-    .cfg_enable    (cfg_enable),
-    .cfg_fill      (cfg_fill),
-    .mem_en        (mem_en),
-    .mem_we        (mem_we),
-    .mem_addr      (mem_addr),
-    .mem_din       (mem_din),
-    .mem_dout      (mem_dout),
-    .wr_ptr_gray   (wr_ptr_gray),
-    .rd_ptr_gray   (rd_ptr_gray),
-    .fs_ptr        (fs_ptr),
-    .fs_toggle     (fs_toggle),
-    .clr_req       (clr_req),
-    .clr_ack       (clr_ack),
-    .realign_req   (realign_req),
-    .occupancy     (occupancy),
-    .busy          (busy),
-    .pix_pop       (pix_pop),
-    .last_line     (last_line),
-    .last_pixel    (last_pixel),
-    .h_active      (h_active),
-    .aligned       (aligned),
-    .seek          (seek),
-    .pix_rgb       (pix_rgb),
-    .lost          (lost),
-    .start_ready   (start_ready),
-    .head_at_fs    (head_at_fs),
-    .ev_underflow  (ev_underflow),
-    .cnt_clear     (cnt_clear),
-    .cnt_underflow (cnt_underflow)
+    .clk            (clk),
+    .gclk           (gclk),
+    .rst_n          (rst_n),
+    .cfg_enable     (cfg_enable),
+    .cfg_fill       (cfg_fill),
+    .mem_en         (mem_en),
+    .mem_we         (mem_we),
+    .mem_addr       (mem_addr),
+    .mem_din        (mem_din),
+    .mem_dout       (mem_dout),
+    .wr_ptr_gray    (wr_ptr_gray),
+    .rd_ptr_gray    (rd_ptr_gray),
+    .fs_ptr         (fs_ptr),
+    .fs_toggle      (fs_toggle),
+    .clr_req        (clr_req),
+    .clr_ack        (clr_ack),
+    .realign_req    (realign_req),
+    .occupancy      (occupancy),
+    .busy           (busy),
+    .pix_pop        (pix_pop),
+    .line_start     (line_start),
+    .lines_to_end   (lines_to_end),
+    .last_pixel     (last_pixel),
+    .h_active       (h_active),
+    .aligned        (aligned),
+    .seek           (seek),
+    .pix_rgb        (pix_rgb),
+    .lost           (lost),
+    .start_ready    (start_ready),
+    .frame_continue (frame_continue),
+    .frame_empty    (frame_empty),
+    .end_underflow  (end_underflow),
+    .ev_underflow   (ev_underflow),
+    .cnt_clear      (cnt_clear),
+    .cnt_underflow  (cnt_underflow)
   );
 
   cyl_panel_timing u_timing (
-    .clk         (clk),
-    .gclk        (gclk),
-    .rst_n       (rst_n),
-    .cfg_update  (cfg_update),
-    .cfg_enable  (cfg_enable),
-    .cfg_panel   (cfg_panel),
-    .start_ready (start_ready),
-    .head_at_fs  (head_at_fs),
-    .lost        (lost),
-    .pix_rgb     (pix_rgb),
-    .pix_pop     (pix_pop),
-    .last_line   (last_line),
-    .last_pixel  (last_pixel),
-    .h_active    (h_active),
-    .aligned     (aligned),
-    .seek        (seek),
-    .line_strobe (line_strobe),
-    .pnl_rgb     (pnl_rgb),
-    .pnl_de      (pnl_de),
-    .pnl_hs      (pnl_hs),
-    .pnl_vs      (pnl_vs),
-    .ev_realign  (ev_realign),
-    .cnt_clear   (cnt_clear),
-    .cnt_realign (cnt_realign)
+    .clk            (clk),
+    .gclk           (gclk),
+    .rst_n          (rst_n),
+    .cfg_update     (cfg_update),
+    .cfg_enable     (cfg_enable),
+    .cfg_panel      (cfg_panel),
+    .start_ready    (start_ready),
+    .frame_continue (frame_continue),
+    .frame_empty    (frame_empty),
+    .end_underflow  (end_underflow),
+    .lost           (lost),
+    .pix_rgb        (pix_rgb),
+    .pix_pop        (pix_pop),
+    .line_start     (line_start),
+    .lines_to_end   (lines_to_end),
+    .last_pixel     (last_pixel),
+    .h_active       (h_active),
+    .aligned        (aligned),
+    .seek           (seek),
+    .line_strobe    (line_strobe),
+    .pnl_rgb        (pnl_rgb),
+    .pnl_de         (pnl_de),
+    .pnl_hs         (pnl_hs),
+    .pnl_vs         (pnl_vs),
+    .ev_realign     (ev_realign),
+    .cnt_clear      (cnt_clear),
+    .cnt_realign    (cnt_realign)
   );
 
 endmodule

@@ -11,7 +11,7 @@ module cyl_unpacker (
   input  logic [63:0] mem_dout,
   input  logic [9:0]  wr_ptr_gray,
   output logic [9:0]  rd_ptr_gray,
-  input  logic [11:0] fs_ptr,
+  input  logic [12:0] fs_ptr,
   input  logic        fs_toggle,
   output logic        clr_req,
   input  logic        clr_ack,
@@ -19,7 +19,8 @@ module cyl_unpacker (
   output logic [9:0]  occupancy,
   output logic        busy,
   input  logic        pix_pop,
-  input  logic        last_line,
+  input  logic        line_start,
+  input  logic [2:0]  lines_to_end,
   input  logic        last_pixel,
   input  logic [11:0] h_active,
   input  logic        aligned,
@@ -27,7 +28,9 @@ module cyl_unpacker (
   output logic [23:0] pix_rgb,
   output logic        lost,
   output logic        start_ready,
-  output logic        head_at_fs,
+  output logic        frame_continue,
+  output logic        frame_empty,
+  input  logic        end_underflow,
   output logic        ev_underflow,
   input  logic        cnt_clear,
   output logic [15:0] cnt_underflow
@@ -102,11 +105,34 @@ module cyl_unpacker (
   logic [9:0]  fetch;
   logic [1:0]  count;
   logic [1:0]  held;
-  logic [11:0] fs_reg;
-  logic        fs_valid;
   logic        run_mode;
+  logic        fs_mode;
 
   assign run_mode = (mode == SEEK) | (mode == READ);
+  assign fs_mode  = run_mode | (mode == RELEASE);
+
+  // frame-start pointers not yet passed, oldest first, with the lap bit of the byte position
+  localparam int FS_DEPTH = 4;
+
+  logic [12:0] fs_queue [FS_DEPTH];
+  logic [2:0]  fs_count;
+  logic        fs_valid;
+  logic [12:0] fs_front;
+  logic [9:0]  fs_rd_gap;
+  logic [12:0] fs_head_gap;
+  logic        fs_behind_rd;
+  logic        fs_behind_head;
+  logic        fs_push;
+  logic        fs_pop;
+  logic        fs_clear;
+  logic [2:0]  fs_slot;
+
+  assign fs_valid       = fs_count != 3'd0;
+  assign fs_front       = fs_queue[0];
+  assign fs_rd_gap      = fs_front[12:3] - rd;
+  assign fs_head_gap    = fs_front - head;
+  assign fs_behind_rd   = fs_rd_gap[9] & (fs_rd_gap[8:0] != 9'd0);
+  assign fs_behind_head = fs_head_gap[12] & (fs_head_gap[11:0] != 12'd0);
 
   // read window: w0 holds the head pixel's first byte
   logic [63:0]  w0;
@@ -129,27 +155,41 @@ module cyl_unpacker (
 
   assign lost = underflow | (run_mode & realign_change);
 
-  // end of the frame, known from the first pixel of its last line
-  logic [11:0] line_bytes;
-  logic [11:0] end_byte;
+  // end of the frame, known from the head at the start of one of its last five lines
+  logic [12:0] line_bytes;
+  logic [12:0] rest_bytes;
+  logic [12:0] end_byte;
   logic        end_valid;
   logic        refetch;
 
-  assign line_bytes = {h_active[10:0], 1'b0} + h_active;
+  assign line_bytes = {h_active, 1'b0} + {1'b0, h_active};
   assign refetch    = pop & last_pixel;
+
+  always_comb begin
+    case (lines_to_end)
+      3'd1:    rest_bytes = line_bytes;
+      3'd2:    rest_bytes = {line_bytes[11:0], 1'b0};
+      3'd3:    rest_bytes = {line_bytes[11:0], 1'b0} + line_bytes;
+      3'd4:    rest_bytes = {line_bytes[10:0], 2'b00};
+      3'd5:    rest_bytes = {line_bytes[10:0], 2'b00} + line_bytes;
+      default: rest_bytes = '0;
+    endcase
+  end
 
   // mode changes
   logic go_off;
   logic flush;
   logic at_fs;
-  logic fs_far;
 
   assign go_off = ~cfg_enable & ~aligned & (mode != OFF);
-  assign flush  = seek
-                | (run_mode & realign_change)
-                | ((mode == READ) & ~aligned & fs_change & ~start_ready);
-  assign at_fs  = fs_valid & (rd[8:0] == fs_reg[11:3]);
-  assign fs_far = fs_valid & ({1'b0, fs_reg[11:3] - rd[8:0]} > (wr_bin - rd));
+  assign flush  = seek | (run_mode & realign_change) | underflow;
+  assign at_fs  = fs_valid & (rd == fs_front[12:3]);
+
+  // a frame start beyond the write pointer is kept: the published pointer trails a skip by up to 512 words
+  assign fs_clear = ~fs_mode | realign_change;
+  assign fs_pop   = fs_valid & (((mode == SEEK) & fs_behind_rd) | ((mode == READ) & fs_behind_head));
+  assign fs_push  = fs_change & ((fs_count != 3'd4) | fs_pop);
+  assign fs_slot  = fs_count - {2'd0, fs_pop};
 
   // port b: reads have priority, clears fill the idle cycles
   logic slots_free;
@@ -163,7 +203,7 @@ module cyl_unpacker (
   logic       end_word;
 
   assign fetch_gap  = wr_bin - fetch;
-  assign end_word   = end_valid & (end_byte[2:0] != 3'd0) & (fetch == wr_bin) & (fetch[8:0] == end_byte[11:3]);
+  assign end_word   = end_valid & (end_byte[2:0] != 3'd0) & (fetch == wr_bin) & (fetch == end_byte[12:3]);
   assign slots_free = (count != 2'd3) | word_pop;
   assign word_ready = ((fetch_gap != 10'd0) & ~(fetch_gap[9] & (fetch_gap[8:0] != 9'd0))) | end_word;
   assign read_go    = (mode == READ) & ~flush & ~go_off & ~refetch & slots_free & word_ready;
@@ -273,21 +313,12 @@ module cyl_unpacker (
       fetch      <= '0;
       count      <= '0;
       held       <= '0;
-      fs_reg     <= '0;
-      fs_valid   <= 1'b0;
       end_byte   <= '0;
       end_valid  <= 1'b0;
     end else begin
       if (clear_go) begin
         rd         <= rd + 10'd1;
         fill_phase <= (fill_phase == 2'd0) ? 2'd2 : fill_phase - 2'd1;
-      end
-
-      if (run_mode && fs_change) begin
-        fs_reg   <= fs_ptr;
-        fs_valid <= 1'b1;
-      end else if (!run_mode || (realign_change && run_mode) || ((mode == SEEK) && fs_far)) begin
-        fs_valid <= 1'b0;
       end
 
       if (go_off) begin
@@ -319,9 +350,9 @@ module cyl_unpacker (
             end
           end
           SEEK: begin
-            if (at_fs && !flush && !fs_change) begin
+            if (at_fs && !flush && !aligned) begin
               mode  <= READ;
-              head  <= {rd, fs_reg[2:0]};
+              head  <= fs_front;
               fetch <= rd;
               count <= '0;
               held  <= '0;
@@ -343,9 +374,9 @@ module cyl_unpacker (
               if (pop) begin
                 head <= head + 13'd3;
               end
-              if (pop && last_line) begin
-                end_byte  <= head[11:0] + line_bytes;
-                end_valid <= 1'b1;
+              if (line_start) begin
+                end_byte  <= head + rest_bytes;
+                end_valid <= lines_to_end != 3'd0;
               end
               if (read_go) begin
                 fetch <= fetch + 10'd1;
@@ -362,6 +393,35 @@ module cyl_unpacker (
     end
   end
 
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_count <= '0;
+      for (int i = 0; i < FS_DEPTH; i++) begin
+        fs_queue[i] <= '0;
+      end
+    end else begin
+      if (fs_clear) begin
+        fs_count <= '0;
+      end else begin
+        fs_count <= fs_slot + {2'd0, fs_push};
+      end
+      for (int i = 0; i < FS_DEPTH; i++) begin
+        if (fs_push && (fs_slot == 3'(i))) begin
+          fs_queue[i] <= fs_ptr;
+        end else if (fs_pop && (i < FS_DEPTH - 1)) begin
+          fs_queue[i] <= fs_queue[(i + 1) % FS_DEPTH];
+        end
+      end
+    end
+  end
+
+  // at the head the next frame follows, or nothing has been written past it yet
+  logic [9:0] head_gap;
+  logic       head_passed;
+
+  assign head_gap    = wr_bin - head[12:3];
+  assign head_passed = (head_gap != 10'd0) & (~head_gap[9] | (head_gap[8:0] == 9'd0));
+
   // pointer to the link side, published once the packer holds its pointers clear
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,15 +434,17 @@ module cyl_unpacker (
   // status towards the timing generator and the clock tracking
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      occupancy    <= '0;
-      start_ready  <= 1'b0;
-      head_at_fs   <= 1'b0;
-      ev_underflow <= 1'b0;
+      occupancy      <= '0;
+      start_ready    <= 1'b0;
+      frame_continue <= 1'b0;
+      frame_empty    <= 1'b0;
+      ev_underflow   <= 1'b0;
     end else begin
-      occupancy    <= run_mode ? (wr_bin - rd) : 10'd0;
-      start_ready  <= (mode == READ) & ~aligned & ~flush & (held == 2'd3) & (occupancy[9] | occupancy[8]);
-      head_at_fs   <= fs_valid & (head[11:0] == fs_reg);
-      ev_underflow <= underflow;
+      occupancy      <= run_mode ? (wr_bin - rd) : 10'd0;
+      start_ready    <= (mode == READ) & ~aligned & ~flush & (held == 2'd3) & (occupancy[9] | occupancy[8]);
+      frame_continue <= (mode == READ) & fs_valid & (fs_front == head);
+      frame_empty    <= (mode == READ) & ~fs_valid & ~head_passed;
+      ev_underflow   <= (underflow & cfg_enable) | end_underflow;
     end
   end
 

@@ -378,7 +378,7 @@ module cyllene_des
     logic [63:0] lb_b_dout;
     logic [9:0]  wr_ptr_gray;
     logic [9:0]  rd_ptr_gray;
-    logic [11:0] fs_ptr;
+    logic [12:0] fs_ptr;
     logic        fs_toggle;
     logic        clr_req;
     logic        clr_ack;

@@ -68,7 +68,8 @@ pixels or more is taken as an overflow without its length in words being compute
 Frame-start pointer
 -------------------
 
-``fs_ptr`` holds the byte address of the frame start and ``fs_toggle`` changes with it. Both are held for 8
+``fs_ptr`` holds the byte position of the frame start with its lap bit (13 bits) and ``fs_toggle`` changes with
+it. Both are held for 8
 ``link_clk`` cycles (68 ns), which covers the unpacker's capture, 4 ``pix_clk`` cycles after the toggle, for a
 pixel clock above 59 MHz. A frame start inside this hold is kept and sent when the hold ends, and a later one
 replaces it. While a frame start is held, the published pointer waits, for at most 8 cycles, and moves on one
@@ -109,13 +110,26 @@ INIT        Entered when the stream is enabled. Writes the fill colour into all 
             components of the first lap, and waits for ``clr_ack``.
 RELEASE     Sets the read pointer and ``rd_ptr_gray`` to zero, then lowers ``clr_req`` one cycle later and waits for
             ``clr_ack`` to fall.
-SEEK        Unaligned. Clears the words from the read pointer up to the write pointer, or up to the word of the last
-            frame-start pointer if one has been captured and lies between the two pointers. A frame-start pointer
-            outside that range is dropped.
+SEEK        Unaligned. Clears the words from the read pointer up to the write pointer, or up to the word of the oldest
+            frame-start pointer held if that comes first, and then enters READ at that pointer.
 READ        The read pointer is at the frame start's word. The window is filled from there, and the stream is ready to
             start when the window holds three words and the occupancy has reached 256 words. The timing generator then
-            starts the frame, and the unpacker serves one pixel per cycle on ``pix_pop``.
+            starts the frame, and the unpacker serves one pixel per cycle on ``pix_pop``. Frame starts that arrive
+            meanwhile are held behind the one it waits at.
 =========== ==============================================================================================================
+
+Frame-start pointers
+--------------------
+
+The unpacker holds up to four frame-start pointers in the order of arrival, each a byte position with its lap bit,
+so that positions within a lap of the read pointer compare without doubt. A pointer is taken when its toggle arrives
+in RELEASE, SEEK or READ, also when it lies beyond the synchronized write pointer, because the published pointer
+trails a skip by up to 512 words. The oldest pointer is dropped in SEEK once the read pointer has passed its word,
+and in READ once the head has passed it, so the oldest pointer held is the next frame start at or after the head. A
+change of ``realign_req`` drops every pointer held, also one that arrives in the same cycle, since the overflow cut
+the frame that it starts. A pointer that arrives while four are held is dropped. That happens only with frames
+shorter than 342 pixels (128 words) and the source more than three frames ahead, and the frame end that needs the
+pointer then realigns the stream.
 
 The read pointer counts words that have been read and cleared, and ``rd_ptr_gray`` changes on the edge on which the
 macro takes the clear write. ``occupancy`` is the synchronized write pointer less the read pointer, registered, and
@@ -134,25 +148,33 @@ next free cycle. Port B is busy in 6 of 8 cycles while pixels are served.
 
 The last word of a frame may be read before it is complete. Its bytes of this frame are already in the memory,
 written by the packer's write in a cycle without pixels, and the next frame's bytes follow only when the next frame
-arrives. At the first pixel of the frame's last line the unpacker computes the frame's end address (head plus
-3 x ``h_active``). If the frame ends inside a word, that word may be read while it equals the write pointer. After
-the frame's last pixel the window is emptied and read again from the head, so the next frame's first bytes come
-from the completed word.
+arrives. The unpacker computes the frame's end address (the head plus 3 x ``h_active`` for each line left) at the
+first pixel of each of the frame's last five lines, and for a frame of five lines or fewer also in the vertical
+blanking before it, while no new timing waits for the frame end. If the frame ends inside a word, that word may be
+read while it equals the write pointer. Five lines leave at least eight cycles between the end address and the first
+pixel that needs the last word, also with lines of one pixel and a blanking of three cycles. After the frame's last
+pixel the window is emptied and read again from the head, so the next frame's first bytes come from the completed
+word. The first frame after a change of ``v_active`` to five lines or fewer gets its end address only at its first
+pixel.
 
 Underflow
 ---------
 
 A pixel is due (``pix_pop``) while its bytes are not in the window. The pixel is output as the fill colour,
-``ev_underflow`` pulses, ``cnt_underflow`` counts and the stream loses its alignment. A word counts as present once
-the synchronized write pointer has passed it and it has been read, which takes four cycles.
+``ev_underflow`` pulses, ``cnt_underflow`` counts and the stream loses its alignment. A frame end at which no
+frame-start pointer is held and nothing has been written past the head is an underflow too, since the next frame's
+first pixel would read the empty buffer: the event and count come at the frame end, where the raster stops. A word
+counts as present once the synchronized write pointer has passed it and it has been read, which takes four cycles.
+A disabled stream that runs out of data raises no event and keeps its raster, and the rest of its frame shows the
+fill colour.
 
 Realignment
 -----------
 
 The stream loses its alignment on an underflow, on a change of ``realign_req`` (an overflow on the link side), and
-at the end of a frame whose last byte is not the last captured frame-start pointer. The last case covers a source
-that restarts its frames, for example after a loss of lock. The unpacker then empties its window and enters SEEK.
-A change of ``realign_req`` also drops the captured frame-start pointer, since the frame that follows it was cut.
+at a frame end where the oldest frame-start pointer held is not at the head. The last case covers a source whose
+frames do not match the timing in use, for example after a change of ``h_active`` or ``v_active`` in mid-frame. The
+unpacker then empties its window and enters SEEK.
 
 Panel timing generator
 ======================
@@ -185,28 +207,35 @@ The timing fields are taken into working registers while the raster is stopped a
 end of the frame in which it arrived. The fill colour and the enable act at once.
 
 A frame ends after the last cycle of its last back porch line. There the raster goes on with the next frame if the
-stream is enabled and the head is at the last captured frame-start pointer. It stops, with the outputs going
-inactive from the first cycle of the next frame, if the stream is disabled (parked) or the head is elsewhere
-(realignment). An underflow or a ``realign_req`` change stops it at once: the pixel in progress leaves, and the
-outputs are inactive from the next cycle.
+stream is enabled and the oldest frame-start pointer held is at the head. It stops, with the outputs going
+inactive from the first cycle of the next frame, if the stream is disabled (parked), if the head is elsewhere
+(realignment) or if the buffer is empty at the head (underflow). An underflow or a ``realign_req`` change stops an
+enabled stream's raster at once: the pixel in progress leaves, and the outputs are inactive from the next cycle. A
+disabled stream's raster runs to the end of its frame whatever its data does.
 
 Interface between the unpacker and the timing generator
 ========================================================
 
-================ ========= ================================================================================================
-signal           from      meaning
-================ ========= ================================================================================================
-``pix_pop``      timing    A pixel is due in this cycle.
-``last_line``    timing    With ``pix_pop``, the pixel is the first of the frame's last active line.
-``last_pixel``   timing    With ``pix_pop``, the pixel is the last of the frame.
-``h_active``     timing    The active pixels per line in use.
-``aligned``      timing    The raster is running.
-``seek``         timing    One cycle: the raster has just stopped to realign. The unpacker empties its window.
-``pix_rgb``      unpacker  The head pixel, or the fill colour if its bytes are not in the window.
-``lost``         unpacker  An underflow in this cycle, or a change of ``realign_req``. The raster stops.
-``start_ready``  unpacker  Registered: the window is at a frame start and the occupancy has reached 256 words.
-``head_at_fs``   unpacker  Registered: the head is at the last captured frame-start pointer.
-================ ========= ================================================================================================
+================== ========= ===========================================================================================
+signal             from      meaning
+================== ========= ===========================================================================================
+``pix_pop``        timing    A pixel is due in this cycle.
+``line_start``     timing    The head is at the start of a line: the first pixel of an active line, with ``pix_pop``, or
+                             vertical blanking, where the head waits at the next frame.
+``lines_to_end``   timing    With ``line_start``, the lines of the frame from the head's line on, or 0 for more than
+                             five and in a blanking before new timing is taken.
+``last_pixel``     timing    With ``pix_pop``, the pixel is the last of the frame.
+``h_active``       timing    The active pixels per line in use.
+``aligned``        timing    The raster is running.
+``seek``           timing    One cycle: the raster has just stopped to realign. The unpacker empties its window.
+``pix_rgb``        unpacker  The head pixel, or the fill colour if its bytes are not in the window.
+``lost``           unpacker  An underflow in this cycle, or a change of ``realign_req``. The raster of an enabled stream
+                             stops.
+``start_ready``    unpacker  Registered: the window is at a frame start and the occupancy has reached 256 words.
+``frame_continue`` unpacker  Registered: the oldest frame-start pointer held is at the head.
+``frame_empty``    unpacker  Registered: no frame-start pointer is held and nothing has been written past the head.
+``end_underflow``  timing    The raster stops at a frame end with ``frame_empty``. The unpacker counts an underflow.
+================== ========= ===========================================================================================
 
 Enabling and disabling a stream
 ===============================
@@ -219,10 +248,8 @@ running.
 #. Disable while aligned: the raster finishes the frame and parks. The unpacker then enters OFF and raises
    ``clr_req``, the packer clears its pointers and drops its input, and both clocks stop.
 
-The frame can only finish if the router still delivers it. The router stops routing a stream as soon as its link
-side is disabled, so software should apply the pixel-side disable first and the link-side disable once STATUS shows
-the stream unaligned. When both sides are applied together, the stream underflows in the rest of its frame, counts
-the underflow and then parks.
+The router stops routing a stream as soon as its link side is disabled. The frame still runs to its end, and pixels
+that do not arrive show the fill colour.
 
 Resets
 ======
@@ -242,19 +269,21 @@ equations are computed exactly in a four-stage pipeline.
 ======= ==================================================================================================================
 edge    registers
 ======= ==================================================================================================================
-1       e << kp_shift and e << ki_shift, with e = occupancy - 256
-2       the integrator candidate in two 17-bit halves without the carry between them, and the proportional term
-3       ``ffw_raw`` = nominal + proportional term + candidate >>> 8 (27 bits signed), and the candidate's low 32 bits
-4       ``pll_ffw`` with the limits applied, ``integ`` when within them, ``pll_ffw_upd``
+1       nominal + (e << kp_shift) (27 bits signed) and e << ki_shift, with e = occupancy - 256, and both limits
+2       the integrator candidate in two 17-bit halves without the carry between them, and the sum of stage 1
+3       ``ffw_raw`` = sum of stage 1 + candidate >>> 8 (27 bits signed), and the candidate's low 32 bits
+4       ``pll_ffw`` with the limits of stage 1 applied, ``integ`` when within them, ``pll_ffw_upd``
 ======= ==================================================================================================================
 
 ``pll_ffw`` and ``pll_ffw_upd`` change four ``pix_clk`` cycles after the cycle in which ``line_strobe`` is high.
 Every sample gives an update pulse, also when the word is unchanged. The candidate is exact at 33 bits, and only
-its low 32 bits are stored in ``integ``. ``kp_shift``, ``ki_shift`` and the nominal word are read in stages 1 to 3
-and the limits in stage 4 of the sample's pipeline. Samples are at least a line apart, so the integrator that stage 2
-reads always holds the previous sample's result. While tracking is disabled, ``integ`` is zero and ``pll_ffw``
-follows the nominal word one cycle later, with an update pulse when it changes. A sample in flight when tracking is
-disabled is dropped. The master's disable or loss of alignment stops the samples, which holds the loop.
+its low 32 bits are stored in ``integ``. Each sample is computed from the fields in force in its own cycle: stage 1
+takes ``kp_shift``, ``ki_shift``, the nominal word and both limits, so an apply that arrives while a sample is in the
+pipeline takes effect from the next sample. Samples are at least a line apart, so the integrator that stage 2 reads
+always holds the previous sample's result. While tracking is disabled, ``integ`` is zero and ``pll_ffw`` follows the
+nominal word one cycle later, with an update pulse when it changes, but never in the cycle after an update pulse, so
+``pll_ffw_upd`` is never high in two consecutive cycles. A sample in flight when tracking is disabled is dropped. The
+master's disable or loss of alignment stops the samples, which holds the loop.
 
 Rules the specification leaves open
 ===================================
@@ -265,13 +294,17 @@ case                                            rule
 frame of any size                               The last word of a frame is written and read before it is complete,
                                                 so frames need not be a multiple of 8 pixels.
 underflow inside a frame's last word            The bytes that are missing read as the fill colour without an
-                                                underflow event. The frame-end check then realigns the stream.
+                                                underflow event. A frame end at which the source has still not
+                                                written past the head counts the underflow.
 packer input while ``cfg_enable`` is low        Written. The enable only keeps the clock running.
 frame start while the packer is dropping        Resumes writing at the position where the overflow left it.
 two frame starts within 8 link cycles           The later one is sent when the hold of the earlier one ends, and the
                                                 published pointer waits until then.
-frame-start pointer behind the read pointer     Dropped in SEEK. The stream waits for the next frame start.
-new frame start while waiting for occupancy     The unpacker moves on to it, unless the start is already committed.
+frame-start pointer behind the read pointer     Dropped. The stream waits for the next frame start.
+frame start and overflow seen in one cycle      The frame start is dropped, and the stream waits for a later one.
+new frame start while waiting for occupancy     Held. The unpacker stays at the frame start it waits at until 256
+                                                words follow it.
+fifth frame-start pointer held                  Dropped. The frame end that needs it realigns the stream.
 counter clear and event in one cycle            The counter restarts at one.
 fill colour change                              Taken at once, for clears and for underflow pixels.
 =============================================== ======================================================================
@@ -279,13 +312,13 @@ fill colour change                              Taken at once, for clears and fo
 Unit testbench
 ==============
 
-``tests/stream`` holds a Verilator bench of one stream wired as in the top level, with a model of the clock-gate
-cell and the kit's two-port SRAM model read in place (``make -C tests/stream``). The link clock runs at 8.51 ns and
+``tests/stream`` holds a Verilator bench of one stream wired as in the top level (``stream_path.sv``), with a model
+of the clock-gate cell and the kit's two-port SRAM model read in place (``make -C tests/stream``). The link clock runs at 8.51 ns and
 the pixel clock at 10.0 ns. The source plays the router: it sends 30 frames of 203 x 10 pixels (the frame ends
 inside a word) on the panel's line period, with 1 and 2 pixels per cycle, idle cycles, and skips of 1 to 300 pixels
 at the start, middle and end of lines and across lines. In frames 3 and 23 a skip of 340 pixels is followed in the
-next cycle by two pixels in every cycle, as when a lost packet's gap shows only at the next packet. The checker follows the raster from each alignment and
-compares every cycle's ``pnl_de``, ``pnl_hs``, ``pnl_vs``, ``line_strobe`` and, for active pixels, ``pnl_rgb``
+next cycle by two pixels in every cycle, as when a lost packet's gap shows only at the next packet. The checker
+follows the raster from each alignment and compares every cycle's ``pnl_de``, ``pnl_hs``, ``pnl_vs``, ``line_strobe`` and, for active pixels, ``pnl_rgb``
 against the byte stream as sent, with skipped pixels as the fill colour.
 
 The run injects an underflow (the source pauses for five lines), an overflow (six lines sent early), a cut frame (a
@@ -308,23 +341,82 @@ held frame                the frame before the cut frame stopped, the frame afte
 realignment               6 starts after waiting, 3 stops in mid-frame, 1 stop at a frame end for the restart
 disable                   parked at the frame end, pointers cleared, no edge on either gated clock while off
 re-enable                 5 frames after the enable
-reset                     3 frames after the reset, counters restarted
-clock tracking            237 updates of the stream's loop and 985 of the random one, 0 mismatches, both limits hit
+reset                     3 frames after the reset, counters restarted, and the frame end after the source's last
+                          frame counted as an underflow
+clock tracking            237 updates of the stream's loop and 972 of the random one, 0 mismatches, both limits hit
 ========================= ========================================================================================
 
-The bench also passes with the pixel clock at 80 MHz and at 125 MHz, with a link period of 11.1 ns, and with frames
-of 200 x 10 pixels. It was seen to fail on each of these changes, made in a copy of the RTL.
+The bench also passes with each of these changes of its parameters, 14 of 14 checks with 0 errors in each run.
 
-=================================================================== ==============================================
-change                                                              seen as
-=================================================================== ==============================================
-fill phase stepped the wrong way                                    1,671 pixel errors
-candidate shifted by 7 in place of 8                                183 and 432 tracking mismatches
-binary in place of Gray code on ``wr_ptr_gray``                     9 of 12 checks fail
-no read of a frame's last word before it is complete                16 underflows, 17 stops in mid-frame
-no write of a part-filled word in cycles without pixels             30 pixel errors
-published pointer not waiting while a frame start is held           the frame after the cut frame not shown
-=================================================================== ==============================================
+============================================== ======== ====== =============== ================
+parameters                                     start-up frames pixels compared tracking updates
+============================================== ======== ====== =============== ================
+pixel clock at 80 MHz (``PIX_HALF_PS=6250``)   4,514    18     47,875          236 and 939
+pixel clock at 125 MHz (``PIX_HALF_PS=4000``)  4,626    19     48,320          239 and 824
+link period of 11.1 ns (``LINK_HALF_PS=5550``) 4,572    19     48,512          239 and 1,002
+frames of 200 x 10 pixels (``H_ACTIVE=200``)   4,512    19     47,349          237 and 950
+============================================== ======== ====== =============== ================
+
+It fails on each of these changes, made in a copy of the RTL and run with ``RTL_DIR`` pointing at the copy.
+
+========================================================= ============= ==========================================
+change                                                    checks failed seen as
+========================================================= ============= ==========================================
+fill phase stepped the wrong way                          5 of 14       2,177 of 2,902 skipped pixels in the wrong
+                                                                        colour order, no frame complete
+candidate shifted by 7 in place of 8                      2 of 14       181 of 237 and 445 of 972 updates wrong
+binary in place of Gray code on ``wr_ptr_gray``           11 of 14      25 overflows, no frame complete
+no read of a frame's last word before it is complete      7 of 14       16 underflows, 17 stops in mid-frame
+no write of a part-filled word in cycles without pixels   4 of 14       29 pixel errors in the last two pixels of
+                                                                        frames
+published pointer not waiting while a frame start is held 1 of 14       the frame after the cut frame not shown
+========================================================= ============= ==========================================
+
+``make -C tests/stream cases`` runs ``stream_cases_tb.sv`` on the same wiring, one run for each case below, with the
+link clock at 8.51 ns, the pixel clock at 93.6 MHz and tracking off. Its source plays the router by the router rules,
+a context becoming unaligned when its stream's ``h_active`` or ``v_active`` changes. In every case the checker
+compares DE, HS, VS, ``line_strobe`` and the pixels with the timing in force and the pixels as sent, requires every
+alignment to be on a frame start with 256 words behind it and within 3 us of that point after each stop, and
+compares ``cnt_realign``, ``cnt_underflow`` and ``cnt_overflow`` with the events seen.
+
+===== ====================================================================== ==========================================
+case  input                                                                  required
+===== ====================================================================== ==========================================
+1a    160 x 20 in 276 x 24, 20-pixel packets, the last packet of every frame every frame shown, whole or up to its
+      from frame 1 on never sent                                             underflow
+1a2   16 x 44 in 42 x 48; 28 times the source stops in mid-frame and resumes each resumption's first frame start taken
+      0.5 to 5.7 us after the underflow with a new frame
+1b    65 x 33 in 106 x 38; 16 times 12 lines are sent and the source resumes no start on a frame start that the
+      0.9 to 1.5 frames later, its skip filling the ring                     overflow cut
+1c    64 x 40 in 106 x 44, changed to 80 x 32 (``h_back`` 14) 0.4 of a frame every frame after the one in progress
+      after a panel frame start, both sides applied in one write             shown as sent
+2     32 x 16 in 96 x 22 (192 words a frame)                                 aligned, then every frame shown
+3a    40 x 20 in 82 x 25, the source moved 8 lines earlier                   no stop, no overflow, 1 alignment
+3b    64 x 40 in 106 x 44, the source stops after a whole frame              frames shown in full, then one underflow
+                                                                             counted
+4     ``h_active`` 1 to 6, 700 pixels or more a frame, ``h_back`` 30 and 40, three frames shown in full, no underflow
+      12 configurations, three frames and a stop                             before the third ends
+5     64 x 40 in 106 x 44, the source stops in line 20 and both enables fall the raster runs to the frame end, then
+      a line later                                                           parks
+5b    64 x 40 in 106 x 44, the pixel side alone disabled, the source pausing the raster runs to the frame end with the
+      in mid-frame until the buffer runs empty and then sending the rest of  fill colour from the first missing pixel
+      the frame in its line slots                                            on, no underflow, then parks
+===== ====================================================================== ==========================================
+
+Cases 1a to 5 fail on the unpacker, packer and timing generator as they were before the frame-start pointers
+carried their lap bit and were held four deep, before the frame end knew an empty buffer, and before the end address
+came five lines ahead. Case 5b fails when an underflow does not empty the window. The runs take about 9 seconds after
+a build of about 60 seconds.
+
+``tests/track`` holds a bench of ``cyl_clk_track`` alone (``make -C tests/track``). Case 6a turns tracking off at
+eight timings from the sample's cycle to three cycles after its result, and requires that ``pll_ffw_upd`` is never
+high in two consecutive cycles, that ``pll_ffw`` never changes without it and that the nominal word follows within
+four cycles. Case 6b alternates two configurations (``kp_shift`` 11 and 8, ``ki_shift`` 12 and 14, nominal words
+15,099,494 and 15,120,000 with limits 60,000 on either side), one arriving in the cycle after a sample with
+``integ`` at -10,461,184 and e = +4, which must give 15,066,886, then 300 random lines with an apply between
+mid-line and the cycle after the result. Every update is compared with the equations computed from the fields of
+the sample's cycle. Both cases fail on the loop as it was before each sample held its own fields and before the
+nominal word waited a cycle after an update.
 
 A run takes under a second after a build of about 15 seconds.
 

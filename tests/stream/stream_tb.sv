@@ -78,24 +78,6 @@ module stream_tb;
   };
 
   // device under test: one stream as the top level connects it
-  logic        lb_a_en;
-  logic        lb_a_we;
-  logic [8:0]  lb_a_addr;
-  logic [63:0] lb_a_din;
-  logic [63:0] lb_a_mask;
-  logic        lb_b_en;
-  logic        lb_b_we;
-  logic [8:0]  lb_b_addr;
-  logic [63:0] lb_b_din;
-  logic [63:0] lb_b_mask;
-  logic [63:0] lb_b_dout;
-  logic [9:0]  wr_ptr_gray;
-  logic [9:0]  rd_ptr_gray;
-  logic [11:0] fs_ptr;
-  logic        fs_toggle;
-  logic        clr_req;
-  logic        clr_ack;
-  logic        realign_req;
   logic        ev_overflow;
   logic [15:0] cnt_overflow;
   logic [9:0]  occupancy;
@@ -110,100 +92,36 @@ module stream_tb;
   logic [15:0] cnt_underflow;
   logic [15:0] cnt_realign;
 
-  cyl_packer u_packer (
-    .clk            (link_clk),
-    .rst_n          (rst_link_n),
-    .scan_en        (1'b0),
-    .cfg_enable     (link_enable),
-    .in_pix_count   (rt_pix_count),
-    .in_pix_data    (rt_pix_data),
-    .in_skip        (rt_skip),
-    .in_skip_count  (rt_skip_count),
-    .in_frame_start (rt_frame_start),
-    .mem_en         (lb_a_en),
-    .mem_we         (lb_a_we),
-    .mem_addr       (lb_a_addr),
-    .mem_din        (lb_a_din),
-    .mem_mask       (lb_a_mask),
-    .wr_ptr_gray    (wr_ptr_gray),
-    .rd_ptr_gray    (rd_ptr_gray),
-    .fs_ptr         (fs_ptr),
-    .fs_toggle      (fs_toggle),
-    .clr_req        (clr_req),
-    .clr_ack        (clr_ack),
-    .realign_req    (realign_req),
+  stream_path u_stream (
+    .link_clk       (link_clk),
+    .pix_clk        (pix_clk),
+    .rst_link_n     (rst_link_n),
+    .rst_pix_n      (rst_pix_n),
+    .link_enable    (link_enable),
+    .pix_enable     (pix_enable),
+    .cfg_update     (cfg_update),
+    .cfg_panel      (cfg_panel),
+    .cfg_fill       (FILL),
+    .rt_pix_count   (rt_pix_count),
+    .rt_pix_data    (rt_pix_data),
+    .rt_skip        (rt_skip),
+    .rt_skip_count  (rt_skip_count),
+    .rt_frame_start (rt_frame_start),
+    .cnt_clear_link (cnt_clear_link),
+    .cnt_clear_pix  (cnt_clear_pix),
     .ev_overflow    (ev_overflow),
-    .cnt_clear      (cnt_clear_link),
-    .cnt_overflow   (cnt_overflow)
-  );
-
-  cyl_sram_dp512x32 u_lb_lo (
-    .a_clk  (link_clk),
-    .a_en   (lb_a_en),
-    .a_we   (lb_a_we),
-    .a_addr (lb_a_addr),
-    .a_din  (lb_a_din[31:0]),
-    .a_mask (lb_a_mask[31:0]),
-    .a_dout (),
-    .b_clk  (pix_clk),
-    .b_en   (lb_b_en),
-    .b_we   (lb_b_we),
-    .b_addr (lb_b_addr),
-    .b_din  (lb_b_din[31:0]),
-    .b_mask (lb_b_mask[31:0]),
-    .b_dout (lb_b_dout[31:0])
-  );
-
-  cyl_sram_dp512x32 u_lb_hi (
-    .a_clk  (link_clk),
-    .a_en   (lb_a_en),
-    .a_we   (lb_a_we),
-    .a_addr (lb_a_addr),
-    .a_din  (lb_a_din[63:32]),
-    .a_mask (lb_a_mask[63:32]),
-    .a_dout (),
-    .b_clk  (pix_clk),
-    .b_en   (lb_b_en),
-    .b_we   (lb_b_we),
-    .b_addr (lb_b_addr),
-    .b_din  (lb_b_din[63:32]),
-    .b_mask (lb_b_mask[63:32]),
-    .b_dout (lb_b_dout[63:32])
-  );
-
-  cyl_stream_out u_stream_out (
-    .clk           (pix_clk),
-    .rst_n         (rst_pix_n),
-    .scan_en       (1'b0),
-    .cfg_update    (cfg_update),
-    .cfg_enable    (pix_enable),
-    .cfg_panel     (cfg_panel),
-    .cfg_fill      (FILL),
-    .mem_en        (lb_b_en),
-    .mem_we        (lb_b_we),
-    .mem_addr      (lb_b_addr),
-    .mem_din       (lb_b_din),
-    .mem_mask      (lb_b_mask),
-    .mem_dout      (lb_b_dout),
-    .wr_ptr_gray   (wr_ptr_gray),
-    .rd_ptr_gray   (rd_ptr_gray),
-    .fs_ptr        (fs_ptr),
-    .fs_toggle     (fs_toggle),
-    .clr_req       (clr_req),
-    .clr_ack       (clr_ack),
-    .realign_req   (realign_req),
-    .occupancy     (occupancy),
-    .aligned       (aligned),
-    .line_strobe   (line_strobe),
-    .pnl_rgb       (pnl_rgb),
-    .pnl_de        (pnl_de),
-    .pnl_hs        (pnl_hs),
-    .pnl_vs        (pnl_vs),
-    .ev_underflow  (ev_underflow),
-    .ev_realign    (ev_realign),
-    .cnt_clear     (cnt_clear_pix),
-    .cnt_underflow (cnt_underflow),
-    .cnt_realign   (cnt_realign)
+    .cnt_overflow   (cnt_overflow),
+    .occupancy      (occupancy),
+    .aligned        (aligned),
+    .line_strobe    (line_strobe),
+    .pnl_rgb        (pnl_rgb),
+    .pnl_de         (pnl_de),
+    .pnl_hs         (pnl_hs),
+    .pnl_vs         (pnl_vs),
+    .ev_underflow   (ev_underflow),
+    .ev_realign     (ev_realign),
+    .cnt_underflow  (cnt_underflow),
+    .cnt_realign    (cnt_realign)
   );
 
   // clock tracking on this stream as the master
@@ -793,11 +711,11 @@ module stream_tb;
   int link_gclk_edges = 0;
   int pix_gclk_edges  = 0;
 
-  always @(posedge u_packer.gclk) begin
+  always @(posedge u_stream.u_packer.gclk) begin
     link_gclk_edges++;
   end
 
-  always @(posedge u_stream_out.gclk) begin
+  always @(posedge u_stream.u_stream_out.gclk) begin
     pix_gclk_edges++;
   end
 
@@ -816,6 +734,7 @@ module stream_tb;
     int align_before_reset;
     int parked_mid_before;
     int underflow_before_reset;
+    int underflow_fill_before_reset;
     int overflow_before_reset;
     int realign_before_reset;
     int long_shown;
@@ -848,7 +767,7 @@ module stream_tb;
     repeat (200) @(posedge pix_clk);
     link_edges_off = link_gclk_edges;
     pix_edges_off  = pix_gclk_edges;
-    pointers_clear = (wr_ptr_gray == 10'd0) && clr_req && clr_ack && (occupancy == 10'd0);
+    pointers_clear = (u_stream.wr_ptr_gray == 10'd0) && u_stream.clr_req && u_stream.clr_ack && (occupancy == 10'd0);
     repeat (3000) @(posedge pix_clk);
     check("disable", (parked_at_end == parked_before + 1) && pointers_clear
                      && (int'(cnt_realign) == realign_before) && (int'(cnt_underflow) == underflow_before),
@@ -871,6 +790,7 @@ module stream_tb;
     align_before_reset     = align_count;
     parked_mid_before      = parked_mid;
     underflow_before_reset = int'(cnt_underflow);
+    underflow_fill_before_reset = underflow_fill;
     overflow_before_reset  = int'(cnt_overflow);
     realign_before_reset   = int'(cnt_realign);
     #3;
@@ -903,8 +823,9 @@ module stream_tb;
     check("long skip", (long_first.size() == 2) && (long_shown == 2),
           $sformatf("%0d of %0d skips of %0d pixels followed at the full rate shown in full%s", long_shown,
                     long_first.size(), LONG_SKIP, long_text));
-    check("underflow", (underflow_before_reset == 1) && (underflow_fill == 1),
-          $sformatf("underflow count %0d, fill pixels at underflow %0d", underflow_before_reset, underflow_fill));
+    check("underflow", (underflow_before_reset == 1) && (underflow_fill_before_reset == 1),
+          $sformatf("underflow count %0d, fill pixels at underflow %0d", underflow_before_reset,
+                    underflow_fill_before_reset));
     check("overflow", overflow_before_reset == 2, $sformatf("overflow count %0d", overflow_before_reset));
     check("held frame", frame_shown.exists(HELD_FRAME) && !frame_shown.exists(HELD_FRAME - 1),
           $sformatf("frame before the cut shown %0b, held frame shown %0b", frame_shown.exists(HELD_FRAME - 1),
@@ -913,11 +834,13 @@ module stream_tb;
           $sformatf("realign count %0d, stopped mid-frame %0d, alignments %0d", realign_before_reset,
                     parked_mid_before, align_before_reset));
     check("re-enable", frames_after_enable >= 4, $sformatf("%0d frames after re-enable", frames_after_enable));
+    // the frame after the source's last one would read the empty buffer, so it counts an underflow
     check("reset", (frames_after_reset >= 2) && (align_count == align_before_reset + 1)
-                   && (parked_mid == parked_mid_before + 1) && (cnt_underflow == 16'd0)
+                   && (parked_mid == parked_mid_before + 1) && (cnt_underflow == 16'd1)
                    && (cnt_overflow == 16'd0) && (cnt_realign == 16'd1),
-          $sformatf("%0d frames after the reset, counters %0d %0d %0d",
-                    frames_after_reset, cnt_underflow, cnt_overflow, cnt_realign));
+          $sformatf("%0d frames after the reset, %0d alignments, %0d stops in mid-frame, counters %0d %0d %0d",
+                    frames_after_reset, align_count - align_before_reset, parked_mid - parked_mid_before,
+                    cnt_underflow, cnt_overflow, cnt_realign));
     check("tracking", (stream_ref.compared >= 200) && (stream_ref.mismatches == 0) && (stream_ref.queue.size() == 0),
           $sformatf("%0d updates compared, %0d mismatches", stream_ref.compared, stream_ref.mismatches));
     check("tracking random", (rand_ref.compared >= 500) && (rand_ref.mismatches == 0)
