@@ -171,3 +171,33 @@ skew 97 ps, clock-pin slew 131 ps at typical; IR drop 0.26% on ``VDD`` (3.07 mV)
 mutants 27 of 30 and 19 of 20 with the extra bench (survivors 3, 18 and 24, control 91), 25 of 30 by the design's
 own bench as for the block. The mutants' proofs still run under a 20 s CPU limit (75 of the 78 command files), as
 ``signoff/pending`` lists under ``mutant-proofs``. The run wrote the revision's first row of ``runs/signoff.csv``.
+
+Layout of the repaired stream path (runs 70 to 73)
+===================================================
+
+The stream-path repair of ``dd075ff`` changes the revision's RTL as the block's, and its gated synthesis gives
+31,023 cells (the block's 35,738). The first layout on it (run 70) stopped at global routing after repair, with 18
+gcell edges one track over their adjusted capacity in one column, x 7.2 to 14.4 um and y 943 to 1,073 um::
+
+    [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
+    violation type: Vertical congestion
+        comment: capacity:24 usage:25 congestion:1
+        bbox = (7.2000, 943.2000) - (14.4000, 950.4000) on Layer -
+
+That column is the strip west of the delay-buffer stack, which holds no rows and carries the wires round the stack,
+here among them a net of the decoder's buffer and nets of buffers that repair added. Its vertical capacity is
+Metal2 and Metal4, 15 tracks each in a 7.2 um gcell, less the 15% kept for pin access on Metal2 and Metal3 and the
+15% kept on Metal4 and Metal5: 24 tracks for 25 wires.
+
+Two tries kept the pin reserve off the strip, which has no pins. With the reserve on Metal2 and Metal3 given as
+region adjustments over the rows alone (run 71), the strip took more wires and global routing stopped before repair
+at the strip's east edge, where the stack blocks Metal1 to Metal4: two horizontal edges at x 36.0 to 43.2 um
+(capacity 16, usage 19 and 18). With the region adjustments on Metal2 alone (run 72) it stopped at the same column,
+two vertical edges at y 1,072.8 to 1,087.2 um (capacity 10, usage 11). Both show the strip's own capacity at its
+limit, so the region adjustments went, and ``flow/global_route.tcl`` is as before.
+
+Run 73 keeps 10% of Metal2 and Metal3 for pin access in this revision (``GRT_PIN_RESERVE``), which gives the
+strip's column 26 vertical tracks. Global routing fits after repair, detailed routing ends with 0 violations, and
+the flow's figures after sizing recovery are, setup / hold in ns at the slow and fast corners with 60 ps of hold
+uncertainty on the flow's extraction: ``link_clk`` +1.466 / +0.065, ``pix_clk`` +1.794 / +0.083, ``hclk``
++5.749 / +0.068. Pin access over the rows held with the smaller reserve (no router violation).
