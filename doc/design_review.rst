@@ -237,7 +237,7 @@ checkout and signed it off again, so the figures below hold for it.
        engineering samples, and a revision B that is no ECO of it.
      - high
      - Every change of the grade sits behind ``CYL_GRADE_6G25``, which only the grade's design JSON sets.
-     - ``make base-netlist-check`` (in CI) against release 1.0.1's digest, ``make base-netlist-fault``; the base's
+     - ``make base-netlist-check`` (in CI) against the base netlist's recorded digest, ``make base-netlist-fault``; the base's
        layout rebuilt byte-identical to release 1.0.1's; the base's whole sign-off with the split configuration (run 35);
        release 1.1 from a clean checkout (runs 40 to 43)
      - closed: at release 1.1 the base's netlist and both revisions' layouts are release 1.0.1's byte for byte, and

@@ -505,10 +505,11 @@ RTL freeze
 
 The RTL was frozen at commit ``d47c3fb``, after the first routed layout and sign-off runs, with ``NUM_VC`` = 2 and
 the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computed from its netlist at 52% starting
-utilization, which ``flow/frozen_outline.tcl`` keeps. Two changes followed for review findings DR-16 and DR-20, each
-named in its commit. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its
-commit message. The 6.25 Gb/s grade's parser loop (review finding SG-2, commit ``e26db90``) sits behind the grade's
-define, and the block's synthesized netlist stays byte-identical to release 1.0.1's.
+utilization, which ``flow/frozen_outline.tcl`` keeps. Changes followed for review findings DR-16 and DR-20 and for
+the repair of the stream path and clock tracking (commit ``dd075ff``), each named in its commit. A later change to
+the RTL needs a reason from a report, a review finding or a failing test, named in its commit message. The 6.25 Gb/s
+grade's parser loop (review finding SG-2, commit ``e26db90``) sits behind the grade's define, and the block's
+synthesized netlist stays byte-identical to the digest recorded from ``dd075ff``.
 
 Speed grade 6.25 Gb/s
 =====================
@@ -649,7 +650,7 @@ clock at both corners and 0.8 ns of transition on the core signal nets (0.5 ns o
 serves either outcome of the aging review, and it has no ECO revision. ``constraints/func_compact.sdc`` reads the
 block's constraints and ``constraints/revision_b.sdc`` after them; scan shift reads ``constraints/shift.sdc`` and
 the same file. The flow reads the netlist that ``make synth`` writes for the base, and ``make compact-base-netlist-check``
-holds it to release 1.0.1's digest.
+holds it to the base netlist's recorded digest.
 
 ======================== ================================================================================
 item                     derivative
@@ -748,8 +749,8 @@ uncertainty, port budgets, modes and eight scan chains are the block's. It holds
 uncertainty on every clock at both corners and 0.8 ns of transition on the core signal nets (0.5 ns on clock nets)
 from its first layout, and it has no ECO revision. ``constraints/func_lp.sdc`` reads the block's constraints and
 ``constraints/revision_b.sdc`` after them, and scan shift reads ``constraints/shift.sdc`` and the same file. The gating
-is set for this revision's synthesis only, so the base's netlist stays release 1.0.1's and the released levels keep
-their netlists and layouts. An RTL change, should one be made (an SRAM enable, below), sits behind the define
+is set for this revision's synthesis only, so the base's netlist and the other levels' netlists and layouts do not
+depend on it. An RTL change, should one be made (an SRAM enable, below), sits behind the define
 ``CYL_LP``, which only this revision's design JSON would set.
 
 ======================== ================================================================================

@@ -694,7 +694,7 @@ Five more checks hold the 6.25 Gb/s grade beside the block, each with a fault ta
 check                           what it holds                                            seen to fail (fault target)
 =============================== ======================================================== ===============================
 ``make base-netlist-check``     the base's synthesized netlist byte for byte against     one inverter one size larger
-                                the digest of release 1.0.1's                            (``base-netlist-fault``)
+                                the digest recorded from commit ``dd075ff``              (``base-netlist-fault``)
                                 (``tests/cases/base_netlist``); in CI
 ``make grade-parser-equiv``     the grade's parser equal to the block's in every output  one lane left out of the loop's
                                 and register, every cycle from reset (Yosys              third header byte, 8 cells

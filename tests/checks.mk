@@ -51,8 +51,8 @@ x-check-netlist: $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv
 	  tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/netlist.f
 	@$(call run_check,$(CHECKS_DIR)/xcheck/netlist.f,xcheck_tb,$(CHECKS_DIR)/xcheck/netlist.log)
 
-# the base's synthesized netlist against the digest of release 1.0.1's, which
-# the base must keep (the grade's changes sit behind its define)
+# the base's synthesized netlist against its recorded digest, which the base
+# must keep (the grade's changes sit behind its define)
 BASE_NETLIST ?= $(BUILD)/syn/cyllene_des.v
 BASE_NETLIST_RECORD ?= tests/cases/base_netlist/cyllene_des.v.sha256
 BASE_NETLIST_SOURCE ?= commit $(shell git rev-parse --short=7 HEAD)
