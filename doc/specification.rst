@@ -333,7 +333,9 @@ The timing generator's frame begins with the first active line, and each line be
 followed by the front porch, the sync and the back porch. After reset, after enable and after any overflow or
 underflow, a stream is unaligned: its outputs stay inactive until a frame-start pointer has arrived and the occupancy
 has reached 256 words. A loss of lock leaves the streams and the router contexts as they are. The generator then
-moves the read pointer to that frame start and begins a frame, and the stream is aligned.
+moves the read pointer to that frame start and begins a frame, and the stream is aligned. The pixel side holds the
+frame-start pointers of four frames, which covers frames of 64 words (171 pixels) or more. A stream of shorter frames
+realigns every few frames.
 
 Clock tracking
 --------------

@@ -127,9 +127,10 @@ in RELEASE, SEEK or READ, also when it lies beyond the synchronized write pointe
 trails a skip by up to 512 words. The oldest pointer is dropped in SEEK once the read pointer has passed its word,
 and in READ once the head has passed it, so the oldest pointer held is the next frame start at or after the head. A
 change of ``realign_req`` drops every pointer held, also one that arrives in the same cycle, since the overflow cut
-the frame that it starts. A pointer that arrives while four are held is dropped. That happens only with frames
-shorter than 342 pixels (128 words) and the source more than three frames ahead, and the frame end that needs the
-pointer then realigns the stream.
+the frame that it starts. A pointer that arrives while four are held is dropped, and the frame end that needs it
+realigns the stream. Four pointers cover frames of 128 words (342 pixels) or more at any occupancy, and frames of 64
+words (171 pixels) or more at the 256 words at which a stream starts. Shorter frames need more, so a stream of them
+realigns every few frames.
 
 The read pointer counts words that have been read and cleared, and ``rd_ptr_gray`` changes on the edge on which the
 macro takes the clear write. ``occupancy`` is the synchronized write pointer less the read pointer, registered, and
@@ -391,6 +392,8 @@ case  input                                                                  req
 1c    64 x 40 in 106 x 44, changed to 80 x 32 (``h_back`` 14) 0.4 of a frame every frame after the one in progress
       after a panel frame start, both sides applied in one write             shown as sent
 2     32 x 16 in 96 x 22 (192 words a frame)                                 aligned, then every frame shown
+2b    32 x 6 in 96 x 10 (72 words a frame), 28 frames, four frame-start      aligned once, then every frame shown, no
+      pointers held while aligned                                            stop, underflow or overflow
 3a    40 x 20 in 82 x 25, the source moved 8 lines earlier                   no stop, no overflow, 1 alignment
 3b    64 x 40 in 106 x 44, the source stops after a whole frame              frames shown in full, then one underflow
                                                                              counted
@@ -405,7 +408,8 @@ case  input                                                                  req
 
 Cases 1a to 5 fail on the unpacker, packer and timing generator as they were before the frame-start pointers
 carried their lap bit and were held four deep, before the frame end knew an empty buffer, and before the end address
-came five lines ahead. Case 5b fails when an underflow does not empty the window. The runs take about 9 seconds after
+came five lines ahead. Case 2b fails when a new pointer is never written into the queue's second, third or fourth
+slot, and case 5b when an underflow does not empty the window. The runs take about 9 seconds after
 a build of about 60 seconds.
 
 ``tests/track`` holds a bench of ``cyl_clk_track`` alone (``make -C tests/track``). Case 6a turns tracking off at

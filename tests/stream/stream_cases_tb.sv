@@ -181,7 +181,7 @@ module stream_cases_tb;
     if (skip) begin
       sent_bytes += 3 * skip_count;
     end
-    for (int i = frames.size() - 1; (i >= 0) && (i >= frames.size() - 3); i--) begin
+    for (int i = frames.size() - 1; (i >= 0) && (i >= frames.size() - 8); i--) begin
       if ((frames[i].fs_time >= 0.0) && (frames[i].time_low < 0.0) && (sent_bytes - frames[i].fs_total >= 2041)) begin
         frames[i].time_low = $realtime;
       end
@@ -1037,6 +1037,82 @@ module stream_cases_tb;
     finish_case(faults);
   endtask
 
+  // 2b: frames of 72 words, so that 256 words reach into the fourth frame after the head and four frame starts
+  // are held
+  int queue_max = 0;
+
+  always @(negedge pix_clk) begin
+    if (aligned && (int'(u_stream.u_stream_out.u_unpacker.fs_count) > queue_max)) begin
+      queue_max = int'(u_stream.u_stream_out.u_unpacker.fs_count);
+    end
+  end
+
+  task automatic case_queue_depth();
+    string faults;
+    int    first;
+    int    last;
+    int    early_stops;
+    int    early_underflows;
+    real   last_start;
+    set_timing('{32, 8, 8, 48, 6, 1, 2, 1});
+    start_stream(pix_timing);
+    queue_max = 0;
+    send_frames(28);
+    wait_frames(5.0);
+    faults     = generic_faults($realtime);
+    first      = (alignments.size() > 0) ? alignments[0].id : -1;
+    last       = frames.size() - 1;
+    last_start = -1.0;
+    foreach (shown[i]) begin
+      if ((shown[i].id == last) && shown[i].complete) begin
+        last_start = shown[i].time_start;
+      end
+    end
+    if ((alignments.size() != 1) || (first < 0)) begin
+      faults = {faults, $sformatf("; %0d alignments, the first on frame %0d, %s", alignments.size(), first,
+                                  counters_text())};
+    end else begin
+      faults = {faults, missing_frames(first, last, 1'b1)};
+      if (last - first < 20) begin
+        faults = {faults, $sformatf("; aligned on frame %0d of %0d, fewer than 20 frames after it", first, last)};
+      end
+    end
+
+    // the source stops after frame `last`, whose end is the only stop and underflow allowed
+    early_stops      = 0;
+    early_underflows = 0;
+    foreach (stops[i]) begin
+      if (!stops[i].at_end || (stops[i].id != last)) begin
+        early_stops++;
+        if (early_stops == 1) begin
+          faults = {faults, $sformatf("; stopped at %0.2f us in frame %0d at cycle %0d of %0d",
+                                      stops[i].time_stop / US, stops[i].id, stops[i].cycle + 1, stops[i].cycles)};
+        end
+      end
+    end
+    if (early_stops > 1) begin
+      faults = {faults, $sformatf(" (%0d such stops)", early_stops)};
+    end
+    foreach (underflow_times[i]) begin
+      if ((last_start < 0.0) || (underflow_times[i] < last_start)) begin
+        early_underflows++;
+      end
+    end
+    if (early_underflows > 0) begin
+      faults = {faults, $sformatf("; %0d underflows before frame %0d", early_underflows, last)};
+    end
+    if ((overflow_times.size() > 0) || (cnt_overflow != 16'd0)) begin
+      faults = {faults, $sformatf("; %0d overflows, %s", overflow_times.size(), counters_text())};
+    end
+    if (queue_max < 4) begin
+      faults = {faults, $sformatf("; at most %0d frame-start pointers held while aligned", queue_max)};
+    end
+    if (trace) begin
+      $display("trace at most %0d frame-start pointers held while aligned", queue_max);
+    end
+    finish_case(faults);
+  endtask
+
   // 3a: the source moves 8 lines ahead while the stream is aligned
   task automatic case_source_ahead();
     string faults;
@@ -1310,6 +1386,7 @@ module stream_cases_tb;
       "1b":    case_resume_overflow();
       "1c":    case_size_change();
       "2":     case_small_frame();
+      "2b":    case_queue_depth();
       "3a":    case_source_ahead();
       "3b":    case_source_stops();
       "4":     case_narrow_frame();
