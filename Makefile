@@ -181,7 +181,7 @@ LP_GATING_MIN_BITS ?= 4
 LP_FINISH_STAGE ?= 6_3_recover
 LP_VARS := BUILD=$(LP_BUILD) RESULTS=$(LP_BUILD)/flow NETLIST=$(LP_BUILD)/syn/cyllene_des.v \
   DESIGN_JSON=design_lp.json SDC_FUNC=constraints/func_lp.sdc SDC_EXTRA=constraints/revision_b.sdc \
-  SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml UTILIZATION= FLOORPLAN_CHECK_ARGS=--keeps-outline GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
+  SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml UTILIZATION= GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
   SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.10 \
   BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log FINISH_STAGE=$(LP_FINISH_STAGE) \
   INTEGRATION_CONFIG="signoff/cyllene_des_lp.limits.toml signoff/cyllene_des.common.toml"

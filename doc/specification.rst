@@ -425,9 +425,12 @@ Floorplan
 The core is a rectangle of width to height 1.6. Its size follows from the synthesized netlist: the standard-cell
 area at the start of placement, with every flip-flop counted as its scan flip-flop, is 52% of the placeable area,
 which is the core less each macro with a 20 um ring around it. ``flow/outline.py`` computes it, and the result is
-frozen at RTL freeze in ``flow/frozen_outline.tcl``. For the present netlist ``make outline-now`` computes a core
-1.92 um wider, and the frozen outline gives it a starting utilization of 52.08%. The sign-off figure
-``utilisation_pct`` counts cells and macros over the whole core and reads about 61% at the start.
+frozen at RTL freeze in ``flow/frozen_outline.tcl`` (52.01% with the netlist of the freeze), whose die the
+specification's limits hold. For the present netlist ``make outline-now`` computes a die of 1,990.08 x 1,251.18 um,
+2,489,948 um2, above the frozen 2,456,400 um2, and the frozen outline gives it a starting utilization of 53.23%. The
+floorplan check (``make check-floorplan``) holds every level's die to its frozen outline and states the utilization.
+The sign-off figure ``utilisation_pct`` counts cells and macros over the whole core and reads about 62% at the
+start.
 
 .. code-block:: text
 

@@ -737,8 +737,9 @@ check                             what it holds                                 
                                   check and ``base-netlist-check`` on the netlist the
                                   derivative is laid out from
 ``make compact-check-floorplan``  the block's floorplan and scan targets on the          as for the block
-                                  derivative, with the utilization that its outline
-                                  gives and its spare flip-flops off every chain; in CI
+                                  derivative, the die held to its frozen outline and
+                                  the utilization stated, its spare flip-flops off
+                                  every chain; in CI
 ================================= ====================================================== ===============================
 
 On run 47 (``runs/runs.rst``) all pass: 30 groups and 450 cells with 90 tie nets, the eight chains shift 6,456

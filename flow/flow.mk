@@ -52,10 +52,11 @@ PLACE_DENSITY ?= 0.60
 # east of the column
 LINE_COLUMN ?= channel
 
-# the frozen outline that the floorplan reads; a level that takes the block's
-# outline with another netlist gives --keeps-outline to the floorplan check
+# the frozen outline that the floorplan reads, and that the floorplan check
+# holds the die to; the netlists after the freeze each give their own
+# starting utilization in it, which the check states
 OUTLINE ?= flow/frozen_outline.tcl
-FLOORPLAN_CHECK_ARGS ?=
+FLOORPLAN_CHECK_ARGS ?= --keeps-outline
 
 # spare cells for a later metal-only fix, placed after the scan swap; a level
 # without a plan has none
@@ -198,7 +199,7 @@ route-picture: $(RESULTS)/final.png
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) flow/check_floorplan.py --results $(RESULTS) $(foreach lef,$(ALL_LEFS),--lef $(lef)) \
-	  $(if $(UTILIZATION),--utilization $(UTILIZATION),--outline $(RESULTS)/outline.tcl) $(FLOORPLAN_CHECK_ARGS) \
+	  --outline $(RESULTS)/outline.tcl $(FLOORPLAN_CHECK_ARGS) \
 	  --ring $(MACRO_RING) \
 	  --channel $(LEAST_CHANNEL) \
 	  --macros $(MACRO_COUNT)

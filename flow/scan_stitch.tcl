@@ -21,12 +21,14 @@ proc driver_of {net} {
   return NULL
 }
 
-# what drives a net through buffers: {cell INST}, {port NAME} or nothing
+# what drives a net through buffers and inverters: {cell INST}, {port NAME} or
+# nothing; synthesis may put an inverter between a crossing's two registers
 proc source_of {net} {
   set driver [driver_of $net]
   while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"} {
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
       return [list cell $inst]
     }
     set driver [driver_of [[$inst findITerm A] getNet]]

@@ -1,18 +1,18 @@
 name,figure,value
 cyllene_des,bench_link_gbps,4.7004
-cyllene_des,cell_area_um2,792588
+cyllene_des,cell_area_um2,813450
 cyllene_des,core_area_um2,2.40766e+06
 cyllene_des,die_area_um2,2.4564e+06
-cyllene_des,excepted_endpoints,18094
+cyllene_des,excepted_endpoints,18710
 cyllene_des,exceptions,38
-cyllene_des,hold_slack_ns,0.024722
+cyllene_des,hold_slack_ns,0.069343
 cyllene_des,max_delays_ns,58.51
 cyllene_des,period_ns,8.51
-cyllene_des,power_mw,64.0607
-cyllene_des,setup_slack_ns,1.67688
-cyllene_des,synth_cells,34878
-cyllene_des,timed_endpoints,45969
-cyllene_des,wire_length_um,2.49036e+06
+cyllene_des,power_mw,65.5482
+cyllene_des,setup_slack_ns,1.74452
+cyllene_des,synth_cells,35731
+cyllene_des,timed_endpoints,46857
+cyllene_des,wire_length_um,2.57438e+06
 cyllene_des_6g25,bench_link_gbps,6.25
 cyllene_des_6g25,cell_area_um2,806218
 cyllene_des_6g25,core_area_um2,2.40766e+06
@@ -42,19 +42,19 @@ cyllene_des_compact,synth_cells,34878
 cyllene_des_compact,timed_endpoints,45969
 cyllene_des_compact,wire_length_um,2.31943e+06
 cyllene_des_lp,bench_link_gbps,4.7004
-cyllene_des_lp,cell_area_um2,777766
+cyllene_des_lp,cell_area_um2,797371
 cyllene_des_lp,core_area_um2,2.40766e+06
 cyllene_des_lp,die_area_um2,2.4564e+06
-cyllene_des_lp,excepted_endpoints,18094
+cyllene_des_lp,excepted_endpoints,18704
 cyllene_des_lp,exceptions,38
-cyllene_des_lp,hold_slack_ns,0.041238
+cyllene_des_lp,hold_slack_ns,0.051736
 cyllene_des_lp,max_delays_ns,58.51
 cyllene_des_lp,period_ns,8.51
-cyllene_des_lp,power_mw,55.9559
-cyllene_des_lp,setup_slack_ns,1.00142
-cyllene_des_lp,synth_cells,30067
-cyllene_des_lp,timed_endpoints,46131
-cyllene_des_lp,wire_length_um,2.45585e+06
+cyllene_des_lp,power_mw,55.8532
+cyllene_des_lp,setup_slack_ns,1.00623
+cyllene_des_lp,synth_cells,31025
+cyllene_des_lp,timed_endpoints,47017
+cyllene_des_lp,wire_length_um,2.49842e+06
 cyllene_des_revb,bench_link_gbps,4.7004
 cyllene_des_revb,cell_area_um2,793980
 cyllene_des_revb,core_area_um2,2.40766e+06
