@@ -330,14 +330,18 @@ control logic. A mutant is caught when a run fails or hangs.
 ======= =========== =========== =======================
 draw    needed      caught      by the design's bench
 ======= =========== =========== =======================
-all     26 of 30    27 of 30    25 of 30
-control 14 of 20    19 of 20    19 of 20
+all     26 of 30    26 of 30    24 of 30
+control 14 of 20    18 of 20    18 of 20
 ======= =========== =========== =======================
 
 The all draw meets its bar with the checks on the kit cells described below, which run in a second build of the
 bench. The sign-off command counts that build for mutants and coverage but not at a release, where the design's
-bench alone catches 25 of 30. The survivors at a release are 3, 16, 18, 23 and 24 of the all draw and 91 of the
-control draw, and the whole runs leave 3, 18, 24 and 91.
+bench alone catches 24 of 30. The whole runs leave 3, 7, 18 and 24 of the all draw and 91 and 92 of the control
+draw, and at a release 16 and 23 survive too (base, run 66). Mutant 7 stops a new frame-start pointer from being
+written into one slot of the unpacker's queue, which the bench's frames, long enough for two or three pointers, never
+fill; mutant 92 removes an underflow from the unpacker's flush, which matters only for a disabled stream whose data
+resume in the same frame. The stream unit bench catches both (cases 2b and 5b, ``make -C tests/stream cases``),
+which the sign-off's mutant runs do not include, and the top-level bench and its vectors are held as they are.
 
 These checks were added for mutants that had survived, and each was seen to fail on its mutant.
 
