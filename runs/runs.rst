@@ -75,6 +75,15 @@ run NUM_VC change                                stage reached    setup ns    TN
 63  2      release 1.3, compact derivative       whole sign-off   +1.960 [3]_ 0   +0.044 [3]_ 0        0   803,242
 64  2      release 1.3, low-power revision       whole sign-off   +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
 65  2      release bars on runs 60 to 64         release [5]_     +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
+66  2      repaired stream path, base            whole sign-off   +1.745 [3]_ 0   +0.069 [3]_ 0        0   813,450
+67  2      repaired RTL, revision B ECO          layout           +1.805      0   +0.054      \-       0   \-
+68  2      repaired RTL, grade                   layout           +0.434      0   +0.058      0        0   \-
+69  2      repaired RTL, compact, restitched     layout           +1.693      0   +0.071      0        0   \-
+70  2      lp: repaired RTL, 15% kept            global route     \-          \-  \-          18       \-  \-
+71  2      lp: reserve off the strip, M2 and M3  global route     \-          \-  \-          2        \-  \-
+72  2      lp: reserve off the strip, M2         global route     \-          \-  \-          2        \-  \-
+73  2      lp: 10% kept for pin access           layout           +1.466      0   +0.065      0        0   \-
+74  2      lp: whole sign-off of run 73          whole sign-off   +1.006 [3]_ 0   +0.052 [3]_ 0        0   797,370
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -131,5 +140,7 @@ Records:
   sign-off (``lp/layout.rst``; run 56 missed the 0.8 ns transition on two nets)
 - runs 60 to 65: Release 1.3, all five levels from a clean checkout of ``26d28cc`` and the release bars
   (``signoff/signoff.rst``; release bars failed on mutants)
+- runs 66 to 74: The stream-path repair laid out at every level; the base's and the low-power revision's whole
+  sign-off (``signoff/signoff.rst``, SIGNOFF PASS on both), the revision's global-route tries (``lp/layout.rst``)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -575,3 +575,29 @@ release`` for ``cyllene_des``, ``cyllene_des_revb``, ``cyllene_des_6g25`` and ``
 The survivors are again 3, 16, 18, 23 and 24 of the all draw at every level, and 91 of the control draw (90 in the
 grade's, the same line of the router). In each, 77 of the 80 proof command files start the prover under
 ``prlimit --cpu=20``.
+
+Ninth whole runs: the stream-path repair (runs 66 and 74)
+=========================================================
+
+The RTL of ``dd075ff`` (stream path and clock tracking) was laid out again at every level in ``build/``, with
+``make finish``, ``make eco``, ``make grade-finish``, ``make compact-finish`` and ``make lp-finish`` at 4 threads, and
+the project's checks of ``make signoff`` ran on them, each with exit 0: ``eco-equiv``, ``integration-check``,
+``scan-test`` (8 chains, 6,888 shifts), ``x-check``, ``unit-benches``, ``grade-layout``, ``grade-pin-check``,
+``grade-block-cases``, ``compact-layout``, ``compact-rtl-equiv``, ``lp-layout``, ``lp-rtl-equiv``,
+``lp-extra-bench`` and the three levels' integration checks (the derivative's again after its restitch). The whole
+sign-off of the base and of the low-power revision ran one at a time with ``--record``::
+
+    SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+    figures: synth_cells=35731 cell_area_um2=8.1345e+05 wire_length_um=2.5744e+06 power_mw=65.548
+    setup_slack_ns=1.7445 hold_slack_ns=0.069343
+    SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record
+    figures: synth_cells=31025 cell_area_um2=7.9737e+05 wire_length_um=2.4984e+06 power_mw=55.853
+    setup_slack_ns=1.0062 hold_slack_ns=0.051736
+
+The base took 52 minutes (DRC and ``rtl`` the longest); the low-power revision's ``rtl`` took 1,244 s and DRC
+3,008 s. The base's mutant check caught 26 of 30 and 18 of 20 (survivors 3, 7, 18 and 24, control 91 and 92; 24 of
+30 by the design's own bench), IR drop 0.29% on ``VDD`` (3.44 mV), worst signal transition 1.088 ns (limit 1.2),
+clock-pin slew 97 ps at typical, port registers within 164 ps of their mean (``pnl_hs`` of stream 0, slow).
+
+Not run at this commit: the whole sign-off of revision B (started on its own limits file), of the grade and of the
+derivative on the repaired RTL, and the release bars. The DRC deck's density rules stay unchecked.

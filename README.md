@@ -5,7 +5,7 @@ Cyllene-DES is the forward-channel video receiver of a display-side automotive l
 RS(250,246) codeword, descrambles, parses packets, routes two virtual channels to two panel streams, buffers each
 stream in its own line buffer across to the pixel clock, and drives two 1920 x 720 panels with RGB, DE, HS and VS.
 A PI loop on the master stream's buffer occupancy steers the external fractional-N PLL that makes the pixel clock.
-It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about 32,700 logic cells, in two
+It is one flat block, `cyllene_des`, in IHP SG13G2 with seven SRAM macros, about 33,600 logic cells, in two
 revisions: the base and revision B, an ECO of the routed base for tighter hold and transition limits. A speed grade
 of the same block, `cyllene_des_6g25`, runs a 6.25 Gb/s link at 156.25 MHz with the same outline and pins, and the
 compact derivative `cyllene_des_compact` lays the base's netlist out in 85.5% of the block's die area, with 30 groups
@@ -13,6 +13,40 @@ of spare cells for a later metal-only fix. The low-power revision `cyllene_des_l
 with register clock gating and lays it out in the block's outline, pins and grid with revision B's limits.
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
+
+## Current state: the stream-path repair
+
+Commit `dd075ff` repairs the stream path and clock tracking (frame-start pointers with their lap bit, held four
+deep; frame ends that count an empty buffer as an underflow; the frame's end address five lines ahead; disabled
+streams that finish their frame; one configuration for each tracking sample), with a test for each fault in the
+stream and tracking unit benches. Every level was laid out again on it. Revision B now takes its own locked limits
+(`signoff/cyllene_des_revb.limits.toml`: 60 ps of hold uncertainty, 0.8 ns transition). Figures of this state come
+from the layouts built in `build/` at commits `5e0a478` to `14bc8cc` and their whole sign-off runs (runs 66 to 74 of
+[runs/runs.rst](runs/runs.rst)); CI passed on `14bc8cc` (15 minutes, empty HOME).
+
+| level | whole sign-off on the repaired RTL | setup / hold (ns) | power |
+|---|---|---|---|
+| base `cyllene_des` | **SIGNOFF PASS**, 30 passed (run 66) | +1.745 slow / +0.069 fast at 40 ps; shift +24.88 | 65.55 mW |
+| low-power revision `cyllene_des_lp` | **SIGNOFF PASS**, 30 passed (run 74) | +1.006 / +0.052 at 60 ps | 55.85 mW (at most 59.0) |
+| revision B `cyllene_des_revb` | running at this commit, not yet signed off | flow: +1.805 / +0.054 at 60 ps | |
+| grade `cyllene_des_6g25` | not yet run | flow: +0.434 / +0.058 at 60 ps | |
+| compact derivative `cyllene_des_compact` | not yet run | flow: +1.693 / +0.071 at 60 ps | |
+
+The project's checks passed on these layouts: revision B's netlist equal to the base's, the chip-top check of all
+five levels, scan shift and four-state reset checks, the unit benches (with the new stream cases and the tracking
+bench), the base's netlist against its new digest, the grade's pin check and block cases, the derivative's and the
+low-power revision's spare-cell, equivalence and gate checks, and the extra bench on the revision's netlist. The
+repaired netlist has 33,568 logic cells (35,738 synthesized) and starts at 53.23% in the outline frozen at the RTL
+freeze (52.01% with the freeze's netlist), whose die the specification's limits hold; the floorplan check now holds
+each level's die to its frozen outline and states the utilization. The low-power revision keeps 10% of Metal2 and
+Metal3 for pin access (runs 70 to 73 in [runs/lp/layout.rst](runs/lp/layout.rst)).
+
+Open: the whole sign-off of revision B, the grade and the derivative on the repaired RTL; the README table below
+still holds release 1.3's figures for those three and for the columns not listed above. No ECO or metal-fix script of
+an earlier layout is left over: revision B's ECO (`eco/revision_b.tcl`) runs on the new base. A stream of frames
+shorter than 64 words (171 pixels) realigns every few frames, because the pixel side holds four frame-start
+pointers (doc/units/stream.rst). The release bars were not run on the repaired RTL; the whole run's mutant notes
+give 24 of 30 by the design's own bench (`release-mutants`).
 
 ## Release 1.3
 
