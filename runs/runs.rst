@@ -76,7 +76,7 @@ run NUM_VC change                                stage reached    setup ns    TN
 64  2      release 1.3, low-power revision       whole sign-off   +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
 65  2      release bars on runs 60 to 64         release [5]_     +1.001 [3]_ 0   +0.041 [3]_ 0        0   777,646
 66  2      repaired stream path, base            whole sign-off   +1.745 [3]_ 0   +0.069 [3]_ 0        0   813,450
-67  2      repaired RTL, revision B ECO          layout           +1.805      0   +0.054      \-       0   \-
+67  2      repaired RTL, revision B, own limits  whole sign-off   +1.766 [3]_ 0   +0.026 [3]_ \-       0   814,901
 68  2      repaired RTL, grade                   layout           +0.434      0   +0.058      0        0   \-
 69  2      repaired RTL, compact, restitched     layout           +1.693      0   +0.071      0        0   \-
 70  2      lp: repaired RTL, 15% kept            global route     \-          \-  \-          18       \-  \-

@@ -599,5 +599,18 @@ The base took 52 minutes (DRC and ``rtl`` the longest); the low-power revision's
 30 by the design's own bench), IR drop 0.29% on ``VDD`` (3.44 mV), worst signal transition 1.088 ns (limit 1.2),
 clock-pin slew 97 ps at typical, port registers within 164 ps of their mean (``pnl_hs`` of stream 0, slow).
 
-Not run at this commit: the whole sign-off of revision B (started on its own limits file), of the grade and of the
-derivative on the repaired RTL, and the release bars. The DRC deck's density rules stay unchecked.
+Revision B's whole run (run 67) on its own limits file, ``signoff/cyllene_des_revb.limits.toml``, ended::
+
+    FAIL  electrical   17 of 19 items passed, 304 s
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer1545/A 0.9125 ns (at most 0.8),
+        load_slew8493/X 0.9086 ns (at most 0.8)
+    figures: cell_area_um2=8.149e+05 power_mw=65.588 setup_slack_ns=1.7656 hold_slack_ns=0.026416
+    SIGNOFF FAIL cyllene_des_revb (not signed off): 30 passed; failed: electrical
+
+Every other check passed, ``frozen`` and ``slack`` among them (hold +0.026 ns at 60 ps). With the block's limits the
+revision's transition was held to 1.2 ns by the sign-off and to 0.8 ns only by its SDC and the ECO's repair on the
+flow's extraction; these two nets pass that repair and miss 0.8 ns on the sign-off's slow-corner wires. The miss is
+listed in ``signoff/pending`` with its figures until the ECO repairs on those wires.
+
+Not run at this commit: the whole sign-off of the grade and of the derivative on the repaired RTL, and the release
+bars. The DRC deck's density rules stay unchecked.

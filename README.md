@@ -28,7 +28,7 @@ from the layouts built in `build/` at commits `5e0a478` to `14bc8cc` and their w
 |---|---|---|---|
 | base `cyllene_des` | **SIGNOFF PASS**, 30 passed (run 66) | +1.745 slow / +0.069 fast at 40 ps; shift +24.88 | 65.55 mW |
 | low-power revision `cyllene_des_lp` | **SIGNOFF PASS**, 30 passed (run 74) | +1.006 / +0.052 at 60 ps | 55.85 mW (at most 59.0) |
-| revision B `cyllene_des_revb` | running at this commit, not yet signed off | flow: +1.805 / +0.054 at 60 ps | |
+| revision B `cyllene_des_revb` | **SIGNOFF FAIL**, 30 passed, `electrical` failed on its own 0.8 ns limit: 2 pins at 0.9125 and 0.9086 ns (run 67, pending) | +1.766 / +0.026 at 60 ps | 65.59 mW |
 | grade `cyllene_des_6g25` | not yet run | flow: +0.434 / +0.058 at 60 ps | |
 | compact derivative `cyllene_des_compact` | not yet run | flow: +1.693 / +0.071 at 60 ps | |
 
@@ -41,7 +41,7 @@ freeze (52.01% with the freeze's netlist), whose die the specification's limits 
 each level's die to its frozen outline and states the utilization. The low-power revision keeps 10% of Metal2 and
 Metal3 for pin access (runs 70 to 73 in [runs/lp/layout.rst](runs/lp/layout.rst)).
 
-Open: the whole sign-off of revision B, the grade and the derivative on the repaired RTL; the README table below
+Open: revision B's transition on two nets under its own 0.8 ns limit (`signoff/pending`), and the whole sign-off of the grade and the derivative on the repaired RTL; the README table below
 still holds release 1.3's figures for those three and for the columns not listed above. No ECO or metal-fix script of
 an earlier layout is left over: revision B's ECO (`eco/revision_b.tcl`) runs on the new base. A stream of frames
 shorter than 64 words (171 pixels) realigns every few frames, because the pixel side holds four frame-start
