@@ -9,6 +9,7 @@ ECO_DB = $(ECO_RESULTS)/8_eco.odb
 $(ECO_DB): $(FINISH_DB) eco/revision_b.tcl $(SDC_REVISION) flow/timing_report.tcl flow/cell_area.tcl
 	@mkdir -p $(ECO_RESULTS)
 	BASE=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) SDC_REVISION=$(SDC_REVISION) FLOW_DIR=flow \
+	  RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) \
 	  $(PIN) $(PNR_EXE) -threads $(NUM_THREADS) -exit -log $(ECO_RESULTS)/8_eco.log eco/revision_b.tcl > /dev/null \
 	  || { tail -20 $(ECO_RESULTS)/8_eco.log; exit 1; }
 

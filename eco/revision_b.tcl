@@ -13,7 +13,6 @@ read_sdc $::env(SDC_REVISION)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(BASE)/final.spef
 
 set out $::env(ECO_RESULTS)
 set reports $out/reports
@@ -21,37 +20,68 @@ file mkdir $reports
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# the base layout as it stands, fill left out
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# The extraction rules are nominal. The sign-off scales every capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, so the ECO times and
+# repairs each corner on such a copy
+proc read_corner_extraction {nominal_spef} {
+  set in [open $nominal_spef]
+  set nominal [read $in]
+  close $in
+  if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
+    error "no capacitance unit of 1 PF in $nominal_spef"
+  }
+  foreach {corner scale} [list slow $::env(RC_MAX_SCALE) fast $::env(RC_MIN_SCALE)] {
+    regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled
+    set corner_spef [file rootname $nominal_spef]_$corner.spef
+    set spef_out [open $corner_spef w]
+    puts -nonewline $spef_out $scaled
+    close $spef_out
+    read_spef -corner $corner $corner_spef
+  }
 }
+file copy -force $::env(BASE)/final.spef $out/8_eco_base.spef
+read_corner_extraction $out/8_eco_base.spef
+
+# the base layout as it stands, fill left out
+proc snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+remove_fillers
+set before [snapshot $block]
 report_check_types -max_slew -violators -digits 3 > $reports/8_eco_limits_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/8_eco_hold_before.rpt
 
-# The sign-off's slow corner takes the extraction's capacitance 12% higher,
-# the repair below judges nets on its own estimates, and routing again can
-# lengthen a net that the edits pass: one net of 0.61 ns on the base's
-# extraction read 0.81 ns at the sign-off after the ECO. Drivers of nets whose
-# extracted transition is over 0.6 ns therefore first get the next stronger
-# cell of their kind
-set extracted_limit 0.6
-set_max_transition $extracted_limit [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
-set_max_transition 0.8 [current_design]
-set drivers {}
-foreach line [split $text \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net ne ""} {
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+# Routing again can lengthen a net that the edits pass, and the repair below
+# judges nets on its own estimates, so drivers of nets over 0.68 ns (85% of
+# the limit) on the slow copy first get the next stronger cell of their kind
+set transition_limit 0.8
+proc transition_drivers {fraction} {
+  set threshold [format %.3f [expr {$fraction * $::transition_limit}]]
+  set_max_transition $threshold [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 3 -no_line_splits}
+  set_max_transition $::transition_limit [current_design]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit]} {
+      if {abs($limit - $threshold) > 0.0005} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
       }
     }
   }
+  return [dict keys $drivers]
 }
-foreach name [dict keys $drivers] {
+set drivers {}
+foreach name [transition_drivers 0.85] {
   set inst [$block findInst $name]
   set master [$inst getMaster]
   if {![regexp {^(sg13g2_\w+_)(\d+)$} [$master getName] -> stem drive]} {
@@ -63,15 +93,15 @@ foreach name [dict keys $drivers] {
       puts "stronger driver for the extracted transition: $name [$master getName] -> $stem$stronger"
       $inst swapMaster $candidate
       set_dont_touch [get_cells $name]
+      lappend drivers $name
       break
     }
   }
 }
 
-# then transitions and hold at both corners on the repair's estimates; the
-# sign-off's fast corner has lighter wires than this extraction, and at 20 ps
-# of margin one SRAM data input missed hold there by 1 ps, so hold keeps the
-# base's 45 ps
+# then transitions and hold at both corners on the repair's estimates; at
+# 20 ps of margin one SRAM data input missed hold at the sign-off by 1 ps, so
+# hold keeps the base's 45 ps
 set slew_margin 20
 set hold_margin 0.045
 global_route -start_incremental
@@ -80,31 +110,78 @@ repair_timing -hold -hold_margin $hold_margin
 
 # the hold repair would size the stronger drivers down again, so they are
 # held until here
-foreach name [dict keys $drivers] {
+foreach name $drivers {
   unset_dont_touch [get_cells $name]
 }
 
-# only new and resized cells may move in legalization
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    lappend unchanged $inst
-    $inst setPlacementStatus LOCKED
+# legalize, with only new and resized cells free to move, and route anew the
+# wires of every net at a cell that is new, moved or resized since the
+# snapshot
+proc route_changes {block snapshot reports} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 1] eq [[$inst getMaster] getName]} {
+      lappend unchanged $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 
-# wires of every net at a new, moved or resized cell are routed anew
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] \
+      && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $reports/8_eco_drc.rpt -verbose 1
+  return [dict keys $rerouted]
+}
+set rerouted [route_changes $block $before $reports]
+
+# Each round extracts the routed layout, reads it as the sign-off does, and
+# where a slow-corner transition is over 95% of the limit repairs
+# transitions and hold as above and routes the changes again; a third
+# round is not taken
+set transition_rounds 0
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/8_eco_round.spef
+  read_corner_extraction $out/8_eco_round.spef
+  set over [transition_drivers 0.95]
+  puts "transition round $round: [llength $over] drivers over 95% of the limit at the slow corner"
+  if {[llength $over] == 0} {
+    break
+  }
+  incr transition_rounds
+  set round_start [snapshot $block]
+  global_route -start_incremental
+  repair_design -slew_margin 5
+  repair_timing -hold -hold_margin $hold_margin
+  lappend rerouted {*}[route_changes $block $round_start $reports]
+}
+set rerouted [lsort -unique $rerouted]
+
+# the edits against the base
 set added 0
 set resized 0
 set moved 0
 set edited 0
-set rerouted {}
 set edits {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -129,13 +206,6 @@ foreach inst [$block getInsts] {
       lappend edits "moved $name ($from) -> ($to)"
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set rerouted [$net getName] 1
-    }
-  }
 }
 set removed 0
 foreach name [dict keys $before] {
@@ -144,9 +214,6 @@ foreach name [dict keys $before] {
     lappend edits "removed $name [lindex [dict get $before $name] 1]"
   }
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $reports/8_eco_drc.rpt -verbose 1
 
 filler_placement $fill_cells
 global_connect
@@ -169,7 +236,8 @@ puts $report [format "%-44s %8d" "cells resized" $resized]
 puts $report [format "%-44s %8d" "cells moved" $moved]
 puts $report [format "%-44s %8.3f" "edited, percent of the base's instances" \
   [expr {100.0 * ($added + $removed + $edited) / $base_instances}]]
-puts $report [format "%-44s %8d" "nets routed anew" [dict size $rerouted]]
+puts $report [format "%-44s %8d" "nets routed anew" [llength $rerouted]]
+puts $report [format "%-44s %8d" "rounds for slow-corner transitions" $transition_rounds]
 puts $report [format "%-44s %8.2f" "hold buffers, percent of standard-cell area" [expr {100.0 * $hold_area / $cell_area}]]
 close $report
 
