@@ -56,16 +56,16 @@ cyllene_des_lp,synth_cells,31025
 cyllene_des_lp,timed_endpoints,47017
 cyllene_des_lp,wire_length_um,2.49842e+06
 cyllene_des_revb,bench_link_gbps,4.7004
-cyllene_des_revb,cell_area_um2,814901
+cyllene_des_revb,cell_area_um2,815538
 cyllene_des_revb,core_area_um2,2.40766e+06
 cyllene_des_revb,die_area_um2,2.4564e+06
 cyllene_des_revb,excepted_endpoints,18710
 cyllene_des_revb,exceptions,38
-cyllene_des_revb,hold_slack_ns,0.026416
+cyllene_des_revb,hold_slack_ns,0.034642
 cyllene_des_revb,max_delays_ns,58.51
 cyllene_des_revb,period_ns,8.51
-cyllene_des_revb,power_mw,65.5882
-cyllene_des_revb,setup_slack_ns,1.76557
+cyllene_des_revb,power_mw,65.5916
+cyllene_des_revb,setup_slack_ns,1.76292
 cyllene_des_revb,synth_cells,35731
 cyllene_des_revb,timed_endpoints,46857
-cyllene_des_revb,wire_length_um,2.55741e+06
+cyllene_des_revb,wire_length_um,2.55706e+06
