@@ -70,7 +70,7 @@ SIGNOFF_CONFIG_COMPACT := signoff/cyllene_des_compact.toml
 SIGNOFF_CONFIG_LP := signoff/cyllene_des_lp.toml
 
 signoff: finish eco views eco-equiv integration-check scan-test x-check unit-benches base-netlist-check \
-  grade-layout grade-pin-check grade-block-cases compact-layout compact-rtl-equiv lp-layout lp-rtl-equiv \
+  grade-layout grade-pin-check grade-block-cases grade-rtl-equiv compact-layout compact-rtl-equiv lp-layout lp-rtl-equiv \
   lp-extra-bench
 	$(MAKE) grade-integration-check; echo $$? > $(BUILD)/grade_integration_status
 	$(MAKE) compact-integration-check; echo $$? > $(BUILD)/compact_integration_status

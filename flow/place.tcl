@@ -9,8 +9,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ports get a buffer each, then the cells are placed again from where the
 # first placement left them, for timing at the mission's clocks and for routes
 buffer_ports
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 1} {
+    dict set port_buffers [$bterm getName] [[[lindex [$net getITerms] 0] getInst] getName]
+  }
+}
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $::env(PLACE_DENSITY)
+
+# Timing-driven placement may join loads of a late path to the input port
+# itself, ahead of the port's buffer (the grade's reset synchronizers on
+# rst_n), and no port may meet logic unbuffered, so those loads go back to
+# the buffer's output
+foreach port [dict keys $port_buffers] {
+  set buffer [$block findInst [dict get $port_buffers $port]]
+  if {$buffer eq "NULL"} {
+    error "the buffer of port $port was removed in placement"
+  }
+  set net [[$block findBTerm $port] getNet]
+  set buffer_out [$buffer getFirstOutput]
+  if {$buffer_out eq "NULL" || [$buffer_out getNet] eq "NULL"} {
+    error "port buffer [$buffer getName] of $port has no output net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      puts "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of port $port moved behind [$buffer getName]"
+      $iterm disconnect
+      $iterm connect [$buffer_out getNet]
+    }
+  }
+}
 detailed_placement
 check_placement
 global_connect
@@ -46,7 +77,6 @@ report_tns -digits 3 >> $reports/4_3_place_groute_timing.rpt
 # cells with a supply pin on no net
 check_setup -verbose > $reports/4_3_place_check_setup.rpt
 set facts [open $reports/4_3_place_facts.txt w]
-set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 puts $facts "routing_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]\
   [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"

@@ -41,6 +41,10 @@ files = [
 ]
 plusargs = ["+test=config_6g25", "+test=startup_6g25", "+test=framing_6g25", "+test=ahb_6g25", "+test=fec_single_6g25"]
 
+[[retimed]]
+registers = ["u_pkt_parser.scan_fresh_good"]
+reason = "each lane's scan_fresh_good is a copy of word_fresh_good, which the included list rests on the random runs; on the grade's routed netlist of the repaired RTL the rtl check reports both bits as different and then cannot pair the 85 parser registers behind them, so they rest on the random runs as well, and make grade-rtl-equiv proves the routed netlist equal to the grade's RTL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_6g25.sdc"]

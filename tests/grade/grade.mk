@@ -5,7 +5,7 @@ GRADE_LEF ?= $(BUILD)/6g25/flow/views/cyllene_des.lef
 GRADE_PINS_DIR ?= $(BUILD)/grade_pins
 GRADE_FAULT_PIN ?= phy_data[0]
 
-.PHONY: grade-pin-check grade-pin-fault grade-block-cases grade-block-cases-fault
+.PHONY: grade-pin-check grade-pin-fault grade-block-cases grade-block-cases-fault grade-rtl-equiv
 
 # outline and every pin as in the base's abstract, so that the chip top takes
 # either grade
@@ -77,3 +77,9 @@ grade-parser-equiv-fault: rtl/cyl_pkt_parser.sv tests/parser/grade_equiv.ys test
 	! cmp -s rtl/cyl_pkt_parser.sv $(GRADE_EQUIV_DIR)_fault/cyl_pkt_parser.sv
 	! $(call grade_parser_equiv,$(GRADE_EQUIV_DIR)_fault/cyl_pkt_parser.sv,$(GRADE_EQUIV_DIR)_fault)
 	grep -E 'unproven' $(GRADE_EQUIV_DIR)_fault/equiv.log | tail -2
+
+# the grade's routed netlist proved equal to the grade's RTL with its own
+# synthesis stages; the sign-off's rtl check leaves the parser's header-start
+# flags to random runs (signoff/cyllene_des_6g25.toml)
+grade-rtl-equiv:
+	$(MAKE) eqcheck $(GRADE_VARS) EQCHECK_NETLIST=$(GRADE_BUILD)/flow/final.v
