@@ -144,3 +144,57 @@ compared file by file with this one; its counts, hold share and cell area are th
 were not tried. In revision B's DEF the seven SRAMs are PLACED rather than FIXED, because the script returns every
 unchanged instance to PLACED after legalization; their locations and orientations are unchanged. With ``scan_en``
 free and the scan outputs kept, the same equivalence job also passed once by hand.
+
+The ECO on the repaired base (runs 67 and 75)
+=============================================
+
+Revision B's whole run on the repaired base with its own limits file (run 67, ECO script of ``913c915``) failed
+``electrical`` alone, on one net at the slow corner in both modes::
+
+  FAIL  electrical   17 of 19 items passed, 304 s
+      fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer1545/A 0.9125 ns (at most 0.8),
+      load_slew8493/X 0.9086 ns (at most 0.8)
+
+``load_slew8493`` is a ``sg13g2_dlygate4sd2_1`` of the base's hold repair. It drives about 195 um of wire to
+``rebuffer1545``, which feeds data input 22 of delay-buffer banks 0 and 1. The ECO's sizing step found the net over
+0.6 ns but has no stronger cell of a delay cell's kind, and its hold repair then gave the cell a
+``sg13g2_dlygate4sd3_1``, whose output is as weak. The ECO judged the net on the nominal extraction, where its own
+report ``8_eco_limits.rpt`` read 0.807 ns against 0.8 ns. The same extraction with the capacitance scaled by 1.12,
+as the sign-off's slow corner takes it, read 0.900 ns, and the sign-off 0.9125 ns.
+
+The ECO now reads the base's extraction scaled as the sign-off scales it (capacitance x1.12 slow, x0.88 fast) for
+its sizing step, which takes drivers over 85% of the limit (0.68 ns), and for its repairs. After routing it
+extracts the layout again and, while a slow-corner transition is over 95% of the limit, repairs transitions and hold
+and routes the changes again, for at most two rounds. On the scaled copy the sizing step took 40 drivers, the repair
+on estimates found 59 transition misses where it had found 22, and ``load_slew8493`` became a ``sg13g2_buf_1``. The
+check after routing found no pin over 0.76 ns, so no round was taken. Two trials were made on the same base:
+
+- A second transition and hold repair right after the first hold repair found no transition miss and padded 16 more
+  hold buffers, so it was left out.
+- The rounds after routing, with the threshold at 80% of the limit and a repair margin of 22% (a copy of the script,
+  to make them run), found 6 drivers in the first round and 1 in the second, and routed clean.
+
+=============================================== =============================== ===============================
+figure                                          run 67 (ECO of ``913c915``)     run 75 (ECO of ``34a06c5``)
+=============================================== =============================== ===============================
+cells added, resized, moved (none removed)      169, 67, 24                     251, 92, 26
+edited, percent of the base's instances         0.572%                          0.811%
+hold buffers and delay cells, cell area         1.03%                           1.09%
+worst signal transition, slow (sign-off)        0.9125 ns, 2 pins over 0.8      0.6954 ns (``rebuffer1580/A``)
+setup slack, slow (sign-off)                    +1.766 ns                       +1.763 ns (base +1.745)
+hold slack, fast, at 60 ps (sign-off)           +0.026 ns                       +0.035 ns
+cell area (sign-off)                            814,901 um2                     815,538 um2
+verdict                                         SIGNOFF FAIL, electrical        SIGNOFF PASS, 31 passed
+=============================================== =============================== ===============================
+
+Run 75 is ``signoff run signoff/cyllene_des_revb.toml --record`` on ``make finish eco`` of ``34a06c5`` in
+``build/``, 23 minutes, of which DRC took 1,354 s::
+
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+  figures: cell_area_um2=8.1554e+05 power_mw=65.592 setup_slack_ns=1.7629 hold_slack_ns=0.034642
+
+``frozen`` found no change to the ports, logic, clock tree, pins, pin order or outline of the base. The worst hold
+is at data input 22 of decoder bank 0, the net of the diagnosis, now behind the new buffer. IR drop 0.29% on
+``VDD`` and 0.26% on ``VSS``, port registers within 165 ps of their mean (``pnl_hs`` of stream 0, slow), clock
+pins 97 ps at typical, power 65.59 mW at the workload. ``make eco-equiv`` proved revision B's final netlist equal to
+the base's (EQUIVALENT, exit 0).
