@@ -73,8 +73,11 @@ GRT_PIN_RESERVE ?= 0.3
 BLOCK_FLOORPLAN_LOG ?=
 
 # repair margins: the block's leave room for the second revision's 0.8 ns
-# transition and 60 ps hold uncertainty; a level whose constraints already
-# hold those limits needs only the margin for the sign-off's lighter wires
+# transition and 60 ps hold uncertainty. A level whose constraints already
+# hold those limits needs only the margin for the sign-off's corners: its slow
+# corner takes the wires' capacitance 12% higher than the repair's estimates
+# (12% of transition for the grade and the derivative), and its fast corner's
+# wires are lighter
 SLEW_MARGIN ?= 35
 HOLD_MARGIN ?= 0.025
 ROUTE_HOLD_MARGIN ?= 0.045
