@@ -28,19 +28,19 @@ cyllene_des_6g25,synth_cells,34910
 cyllene_des_6g25,timed_endpoints,45999
 cyllene_des_6g25,wire_length_um,2.56628e+06
 cyllene_des_compact,bench_link_gbps,4.7004
-cyllene_des_compact,cell_area_um2,803242
+cyllene_des_compact,cell_area_um2,820907
 cyllene_des_compact,core_area_um2,2.05503e+06
 cyllene_des_compact,die_area_um2,2.09943e+06
-cyllene_des_compact,excepted_endpoints,18094
+cyllene_des_compact,excepted_endpoints,18710
 cyllene_des_compact,exceptions,38
-cyllene_des_compact,hold_slack_ns,0.044489
+cyllene_des_compact,hold_slack_ns,0.047656
 cyllene_des_compact,max_delays_ns,58.51
 cyllene_des_compact,period_ns,8.51
-cyllene_des_compact,power_mw,64.488
-cyllene_des_compact,setup_slack_ns,1.95991
-cyllene_des_compact,synth_cells,34878
-cyllene_des_compact,timed_endpoints,45969
-cyllene_des_compact,wire_length_um,2.31943e+06
+cyllene_des_compact,power_mw,65.6652
+cyllene_des_compact,setup_slack_ns,1.54812
+cyllene_des_compact,synth_cells,35731
+cyllene_des_compact,timed_endpoints,46857
+cyllene_des_compact,wire_length_um,2.34432e+06
 cyllene_des_lp,bench_link_gbps,4.7004
 cyllene_des_lp,cell_area_um2,797371
 cyllene_des_lp,core_area_um2,2.40766e+06
