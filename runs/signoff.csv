@@ -14,19 +14,19 @@ cyllene_des,synth_cells,35731
 cyllene_des,timed_endpoints,46857
 cyllene_des,wire_length_um,2.57438e+06
 cyllene_des_6g25,bench_link_gbps,6.25
-cyllene_des_6g25,cell_area_um2,806218
+cyllene_des_6g25,cell_area_um2,831826
 cyllene_des_6g25,core_area_um2,2.40766e+06
 cyllene_des_6g25,die_area_um2,2.4564e+06
-cyllene_des_6g25,excepted_endpoints,18104
+cyllene_des_6g25,excepted_endpoints,18724
 cyllene_des_6g25,exceptions,38
-cyllene_des_6g25,hold_slack_ns,0.050893
+cyllene_des_6g25,hold_slack_ns,0.058953
 cyllene_des_6g25,max_delays_ns,56.4
 cyllene_des_6g25,period_ns,6.4
-cyllene_des_6g25,power_mw,77.201
-cyllene_des_6g25,setup_slack_ns,0.870768
-cyllene_des_6g25,synth_cells,34910
-cyllene_des_6g25,timed_endpoints,45999
-cyllene_des_6g25,wire_length_um,2.56628e+06
+cyllene_des_6g25,power_mw,77.695
+cyllene_des_6g25,setup_slack_ns,0.544187
+cyllene_des_6g25,synth_cells,35846
+cyllene_des_6g25,timed_endpoints,46889
+cyllene_des_6g25,wire_length_um,2.62382e+06
 cyllene_des_compact,bench_link_gbps,4.7004
 cyllene_des_compact,cell_area_um2,820907
 cyllene_des_compact,core_area_um2,2.05503e+06

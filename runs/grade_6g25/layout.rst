@@ -212,3 +212,60 @@ synthesized netlist, routed DEF and netlist came out the same byte for byte as r
 ``SIGNOFF PASS cyllene_des_6g25: 30 passed`` with the same figures, and its release bars failed on ``mutants`` alone
 as in run 38. ``make grade-mutant-traces`` on the release run's survivors found no output that differs in any of the
 twelve runs (``doc/verification.rst``, Mutants).
+
+The repaired RTL (runs 68, 76 to 78 and 80)
+===========================================
+
+The grade's layout on the RTL of ``dd075ff`` (run 68: flow setup +0.434 ns, hold +0.058 ns, no router violations)
+failed its first whole sign-off (run 76) on two checks, with the other 28 passed (setup +0.404 ns, hold +0.061 ns at
+60 ps, 77.79 mW)::
+
+  FAIL  electrical   18 of 19 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 87 of 7372 registers' next states differ from the RTL: u_pkt_parser.scan_fresh_good[0],
+        u_pkt_parser.scan_fresh_good[1], u_pkt_parser.align_count[0], ...
+
+``buffer_ports`` had left ``input185`` as ``rst_n``'s only load, and the timing-driven global placement that follows
+joined the first stages of the three reset synchronizers (``RESET_B``) to the port again, ahead of the buffer, for the
+reset's 6.4 ns bound. ``flow/place.tcl`` now records each input port's buffer and moves such loads back to the
+buffer's output; on the grade it moved those three pins, and on the base and the derivative it moved none (their
+placed DEFs are unchanged byte for byte). The rtl check found the two ``scan_fresh_good`` bits different and could
+then not pair the 85 parser registers behind them, as on the derivative at release 1.2; the grade's configuration
+now lists ``u_pkt_parser.scan_fresh_good`` under ``[[retimed]]`` as the derivative's does, and ``make
+grade-rtl-equiv`` proves the grade's routed netlist equal to its RTL (EQUIVALENT, exit 0).
+
+The second whole run (run 77, flow +0.428 ns / +0.057 ns) passed ``rtl`` and every check up to DRC, which was stopped
+once ``electrical`` had failed on one net at the slow corner::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer3906/A 0.8146 ns (at most 0.8),
+        g_stream[1].u_stream_out.u_timing._0940_/Y 0.8145 ns (at most 0.8)
+
+The grade repaired transitions with 5% of the 0.8 ns limit in hand, on global-route estimates, and the sign-off's
+slow corner takes the wires' capacitance 12% higher. The derivative's layout on the repaired RTL had the same fault
+(``rebuffer1797/A`` at 0.822 ns, after a ``sg13g2_buf_1`` driving about 620 um). Both now repair with 12% in hand
+(run 78); read on their own extraction scaled as the sign-off scales it, neither layout has a pin over 0.76 ns.
+
+========================================= ======================= =======================
+figure (flow, routed)                     run 77, 5% in hand      run 78, 12% in hand
+========================================= ======================= =======================
+setup, ``link_clk``, slow                 +0.428 ns               +0.721 ns
+hold, fast, at 60 ps                      +0.057 ns               +0.058 ns
+pins over 0.8 ns, slow, scaled extraction 2                       0
+pins over 0.72 ns, same                   5                       0
+router violations                         0                       0
+========================================= ======================= =======================
+
+The tree stage had to be removed by hand to rebuild the grade, since make does not follow a changed variable.
+
+The whole sign-off of run 78's layout (run 80, ``signoff run signoff/cyllene_des_6g25.toml --record``, 27 minutes)
+passed::
+
+  SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+  figures: synth_cells=35846 cell_area_um2=8.3183e+05 power_mw=77.695 setup_slack_ns=0.54419 hold_slack_ns=0.058953
+
+Setup is +0.683 ns on data (``link_clk``, the parser's length scan) and +0.544 ns on the reset's recovery check, hold
++0.059 ns at 60 ps (``phy_data[34]`` into its port register, fast corner). The worst signal transition is 0.6998 ns
+(limit 0.8), clock pins 98 ps at typical, port registers within 77 ps of their mean, IR drop 0.35% on ``VDD`` and
+0.31% on ``VSS``, 33,843 logic cells, and the mutant check caught 26 of 30 and 18 of 20 (the block's survivors).
