@@ -84,6 +84,12 @@ run NUM_VC change                                stage reached    setup ns    TN
 72  2      lp: reserve off the strip, M2         global route     \-          \-  \-          2        \-  \-
 73  2      lp: 10% kept for pin access           layout           +1.466      0   +0.065      0        0   \-
 74  2      lp: whole sign-off of run 73          whole sign-off   +1.006 [3]_ 0   +0.052 [3]_ 0        0   797,370
+75  2      revision B, ECO on scaled corners     whole sign-off   +1.763 [3]_ 0   +0.035 [3]_ \-       0   815,538
+76  2      repaired RTL, grade, run 68           whole sign-off   +0.404 [3]_ 0   +0.061 [3]_ 0        0   827,450
+77  2      grade: port loads behind buffer       sign-off [10]_   +0.428      0   +0.057      0        0   \-
+78  2      grade, compact: 12% slew margin       layout [11]_     +0.721      0   +0.058      0        0   \-
+79  2      compact: whole sign-off of run 78     whole sign-off   +1.548 [3]_ 0   +0.048 [3]_ 0        0   820,907
+80  2      grade: whole sign-off of run 78       whole sign-off   +0.544 [3]_ 0   +0.059 [3]_ 0        0   831,826
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -100,6 +106,10 @@ run NUM_VC change                                stage reached    setup ns    TN
 .. [8] After the clock tree, before global routing stopped over capacity.
 .. [9] With the sign-off's ``power`` alone; runs 55 to 59 are of ``cyllene_des_lp`` (run 55 of the released base and
    revision B), with 60 ps of hold uncertainty.
+.. [10] Stopped in DRC once ``electrical`` had failed on one net at 0.8146 ns; every other check that ran passed,
+   ``rtl`` among them. Setup and hold are the flow's.
+.. [11] Both levels; the grade's figures, the derivative's +1.639 ns and +0.065 ns. Neither has a pin over 0.76 ns
+   on its extraction scaled as the sign-off's slow corner.
 
 Records:
 
@@ -142,5 +152,10 @@ Records:
   (``signoff/signoff.rst``; release bars failed on mutants)
 - runs 66 to 74: The stream-path repair laid out at every level; the base's and the low-power revision's whole
   sign-off (``signoff/signoff.rst``, SIGNOFF PASS on both), the revision's global-route tries (``lp/layout.rst``)
+- runs 67 and 75: Revision B's ECO on the repaired base, its transition miss and the repair on the sign-off's scaled
+  corners (``eco/revision_b.rst``, SIGNOFF PASS in run 75)
+- runs 76 to 80: The grade's and the derivative's whole sign-off on the repaired RTL, the unbuffered reset port,
+  the grade's rtl check and the 12% transition margin (``grade_6g25/layout.rst``, ``compact/layout.rst``, SIGNOFF
+  PASS in runs 79 and 80)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -130,3 +130,23 @@ clock's mean (panel outputs, slow corner). The shorter wires save 6.9% of wire l
 than the block; the denser rows cost hold margin, which repair restored with 0.96% of the area in hold buffers. The
 clock tree takes 0.44 mW more for its longer branches into a denser region, and the IR drop on ``VDD`` rises with the
 current per strap.
+
+The repaired RTL (runs 69, 78 and 79)
+=====================================
+
+The derivative was laid out again from the base's netlist of ``dd075ff`` (run 69, restitched after the scan stitcher
+learned to pass through inverters: flow setup +1.693 ns, hold +0.071 ns). Its extraction, scaled as the sign-off's
+slow corner takes it, read one net over the 0.8 ns limit (``rebuffer1797/A`` 0.822 ns, driven by a ``sg13g2_buf_1``
+over about 620 um), because the flow repaired transitions with 5% of the limit in hand on global-route estimates.
+With 12% in hand (run 78, the same change as the grade's) no pin is over 0.76 ns on that reading; flow setup +1.639
+ns, hold +0.065 ns, no router violations, the spare-cell, scan shift and four-state checks pass, ``make
+compact-rtl-equiv`` proves the routed netlist equal to the RTL, and the chip-top check of its views passes.
+
+Its whole sign-off (run 79, ``signoff run signoff/cyllene_des_compact.toml --record``, 18 minutes) passed::
+
+  SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record
+  figures: cell_area_um2=8.2091e+05 wire_length_um=2.3443e+06 power_mw=65.665 setup_slack_ns=1.5481 hold_slack_ns=0.047656
+
+Setup +1.548 ns (an SRAM read of delay-buffer bank 2), hold +0.048 ns at 60 ps (a byte mask of stream 1's line
+buffer), worst signal transition 0.7607 ns (limit 0.8), clock pins 99 ps at typical, port registers within 108 ps of
+their mean, IR drop 0.28% on ``VDD`` and 0.24% on ``VSS``, and the mutant check caught 26 of 30 and 18 of 20.
