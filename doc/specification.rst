@@ -464,6 +464,10 @@ rows took their vertical tracks. Stage B's region is sized for 50% density, whic
 pattern and computes every position from the die and the LEF sizes. The trials that set these choices are recorded
 under ``runs/placement``.
 
+Every input and output port gets a buffer before the timing-driven placement. That placement may join loads of a late
+path to the input port itself, ahead of its buffer (the grade's reset synchronizers on ``rst_n``), so the placement
+script moves such loads back to the buffer's output, and no port meets logic unbuffered.
+
 Power grid
 ==========
 
@@ -495,7 +499,9 @@ transition on the signal nets; the clock nets keep 0.5 ns. ``constraints/revisio
 read after each mode's own constraints. The revision is an ECO of the routed base: ``eco/revision_b.tcl``
 (``make eco``) reads the base database, removes the fill, repairs transitions and then hold with both corners
 loaded, legalizes with every unchanged cell locked, routes again only the nets of new and resized cells, and places
-the fill. It adds and resizes cells only. The logic, pins, outline, clock tree and scan order stay as in the base,
+the fill. It times both corners on the base's extraction with the capacitance scaled as the sign-off scales it
+(1.12 slow, 0.88 fast), first gives the next stronger cell of its kind to the driver of every net over 85% of the
+transition limit, and after routing extracts again and repeats the repair while a pin is over 95% of it. It adds and resizes cells only. The logic, pins, outline, clock tree and scan order stay as in the base,
 and ``signoff/cyllene_des_revb.toml`` compares them with the base in its ``[frozen]`` table and proves the netlist
 equal to the same synthesized netlist. ``make eco-equiv`` also proves revision B's final netlist equal to the base's,
 register by register.
@@ -591,7 +597,8 @@ Layout settings of the grade
 
 The grade's floorplan takes its stream channels from the block's floorplan log, so that its macros and pins stand
 where the block's do; its own netlist, with stronger forwarding-stage flip-flops, would have widened the centre
-channel. Repair aims at transitions 5% under the 0.8 ns limit and at hold with 25 ps of margin, since the grade's
+channel. Repair aims at transitions 12% under the 0.8 ns limit, for the sign-off's slow corner, which takes the
+wires' capacitance 12% higher than the repair's estimates, and at hold with 25 ps of margin, since the grade's
 constraints already hold revision B's limits. Global routing keeps 15% of Metal2 and Metal3 for pin access instead
 of the block's 30%. The strip west of the delay-buffer stack, which has no cells and so no pins, carries the banks'
 planned clock branches on top of the wires round the stack, and was one Metal2 track short along 9 to 18 gcell
@@ -707,7 +714,7 @@ DEF. The east edge is at x = 1,688.16 um.
 Placement runs at a target density of 0.72, since the rows hold 61.5% of their area in cells at the start of global
 placement and the block's 0.60 lies below that. Global routing keeps 15% of Metal2 and Metal3 for pin access, as the
 grade does: with the block's 30%, the strip west of the delay-buffer stack, which has no rows and carries the wires
-round the stack, was one track short on 18 gcell edges after the clock tree and repair. Repair aims at transitions 5%
+round the stack, was one track short on 18 gcell edges after the clock tree and repair. Repair aims at transitions 12%
 under the 0.8 ns limit and at hold with 25 ps of margin after routing, as for the grade.
 
 Power grid of the derivative

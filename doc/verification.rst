@@ -692,7 +692,8 @@ Each check was seen to fail on a copy with one fault planted in ``build/checks/`
 Speed grade and release checks
 -------------------------------
 
-Five more checks hold the 6.25 Gb/s grade beside the block, each with a fault target that must see it fail.
+Six more checks hold the 6.25 Gb/s grade beside the block, each but the last with a fault target that must see it
+fail.
 
 =============================== ======================================================== ===============================
 check                           what it holds                                            seen to fail (fault target)
@@ -711,12 +712,17 @@ check                           what it holds                                   
                                 every pin's direction, use, layer and shapes             (``grade-pin-fault``)
 ``make grade-layout``           the scan shift and reset checks above on the grade's     as for the block
                                 netlists
+``make grade-rtl-equiv``        the grade's routed netlist equal to the grade's RTL      the same rule as
+                                (the equivalence job of ``make eqcheck`` with the        ``compact-rtl-equiv``, whose
+                                grade's stages)                                          fault target fails
 =============================== ======================================================== ===============================
 
 On the grade's layout of run 34 (``runs/runs.rst``) all pass: the parser proof closes 1,419 of 1,419 compare points,
 the eleven block cases end with ``BENCH PASS`` (0.3 to 0.5 s each), the abstract has the base's 423 pins and 520
 shapes, and the eight chains shift 6,456 times each without an error. The parser unit bench also runs with the
-grade's define in ``make unit-benches``.
+grade's define in ``make unit-benches``. The sign-off's ``rtl`` check rests the parser's two header-start flags
+(``scan_fresh_good``) on its random runs in the grade too, and ``make grade-rtl-equiv`` covers them; on the grade's
+layout of run 78 it proved the routed netlist equal (EQUIVALENT, exit 0).
 
 Compact derivative checks
 -------------------------
