@@ -90,6 +90,8 @@ run NUM_VC change                                stage reached    setup ns    TN
 78  2      grade, compact: 12% slew margin       layout [11]_     +0.721      0   +0.058      0        0   \-
 79  2      compact: whole sign-off of run 78     whole sign-off   +1.548 [3]_ 0   +0.048 [3]_ 0        0   820,907
 80  2      grade: whole sign-off of run 78       whole sign-off   +0.544 [3]_ 0   +0.059 [3]_ 0        0   831,826
+81  2      base, built again, as run 66          whole sign-off   +1.745 [3]_ 0   +0.069 [3]_ 0        0   813,450
+82  2      lp: built again on a new machine      whole sign-off   +1.358 [3]_ 0   +0.047 [3]_ 0        0   793,876
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -157,5 +159,7 @@ Records:
 - runs 76 to 80: The grade's and the derivative's whole sign-off on the repaired RTL, the unbuffered reset port,
   the grade's rtl check and the 12% transition margin (``grade_6g25/layout.rst``, ``compact/layout.rst``, SIGNOFF
   PASS in runs 79 and 80)
+- runs 81 and 82: The base's and the low-power revision's whole sign-off on the layouts built here
+  (``signoff/signoff.rst``, ``lp/layout.rst``, SIGNOFF PASS on both)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

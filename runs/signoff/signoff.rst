@@ -614,3 +614,48 @@ listed in ``signoff/pending`` with its figures until the ECO repairs on those wi
 
 Not run at this commit: the whole sign-off of the grade and of the derivative on the repaired RTL, and the release
 bars. The DRC deck's density rules stay unchecked.
+
+Tenth whole runs: every level on the repaired RTL (runs 75 to 82)
+==================================================================
+
+The machine was new and ``build/`` empty. ``make finish``, ``make eco``, ``make grade-finish``, ``make
+compact-finish`` and ``make lp-layout`` built every level at 4 threads, and each level's whole sign-off ran one at a
+time with ``--record``. Revision B, the grade and the derivative needed changes first, each with its record:
+
+- revision B (run 67 failed ``electrical`` on its own 0.8 ns limit): the ECO repairs on the sign-off's scaled
+  corners (``eco/revision_b.rst``);
+- the grade (run 76 failed ``electrical`` on an unbuffered ``rst_n`` and ``rtl`` on 87 parser registers, run 77
+  ``electrical`` on one net at 0.8146 ns) and the derivative (one net at 0.822 ns on the scaled extraction): port
+  loads kept behind their buffers, ``scan_fresh_good`` under ``[[retimed]]`` with ``make grade-rtl-equiv``, and a
+  12% transition margin (``grade_6g25/layout.rst``, ``compact/layout.rst``).
+
+The last run of each level::
+
+    SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record          (run 75)
+    SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record (run 79)
+    SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record   (run 80)
+    SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record        (run 81)
+    SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record     (run 82)
+
+=============== ========== ========== =========== ======== ======== ========== ========= ========
+level           setup ns   hold ns    transition  IR VDD   power    cell area  mutants   minutes
+=============== ========== ========== =========== ======== ======== ========== ========= ========
+base            +1.745     +0.069     1.088 / 1.2 0.29%    65.55 mW 813,450    26, 18    24
+revision B      +1.763     +0.035     0.695 / 0.8 0.29%    65.59 mW 815,538    26, 18    23
+grade           +0.544     +0.059     0.700 / 0.8 0.35%    77.70 mW 831,826    26, 18    27
+derivative      +1.548     +0.048     0.761 / 0.8 0.28%    65.67 mW 820,907    26, 18    18
+low-power       +1.358     +0.047     0.737 / 0.8 0.27%    56.01 mW 793,876    26, 18    25
+=============== ========== ========== =========== ======== ======== ========== ========= ========
+
+Setup is the sign-off's worst at the slow corner (the grade's is the reset's recovery; +0.683 ns on data), hold the
+worst at the fast corner with 40 ps of uncertainty for the base and 60 ps for the others, transition the worst
+signal pin at the slow corner against its limit, mutants the caught ones of the all (30) and control (20) draws. The
+base's figures equal run 66's. In every run the design's own bench alone caught 24 of 30 (80.0%) of the all draw;
+the survivors are 3, 7, 18 and 24 and control 91 and 92 (90 and 91 in the grade's numbering).
+
+The project's checks of ``make signoff`` ran on these layouts with exit 0: ``eco-equiv``, ``integration-check``,
+``scan-test``, ``x-check``, ``base-netlist-check``, ``unit-benches``, ``grade-layout``, ``grade-pin-check``,
+``grade-block-cases``, ``grade-rtl-equiv``, ``compact-layout``, ``compact-rtl-equiv``, ``lp-layout``,
+``lp-rtl-equiv``, ``lp-extra-bench`` and the grade's, the derivative's and the low-power revision's integration
+checks. Not run: the release bars, and ``make signoff`` as one command from a clean checkout. The DRC deck's
+density rules stay unchecked.
