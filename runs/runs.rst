@@ -91,7 +91,12 @@ run NUM_VC change                                stage reached    setup ns    TN
 79  2      compact: whole sign-off of run 78     whole sign-off   +1.548 [3]_ 0   +0.048 [3]_ 0        0   820,907
 80  2      grade: whole sign-off of run 78       whole sign-off   +0.544 [3]_ 0   +0.059 [3]_ 0        0   831,826
 81  2      base, built again, as run 66          whole sign-off   +1.745 [3]_ 0   +0.069 [3]_ 0        0   813,450
-82  2      lp: built again on a new machine      whole sign-off   +1.358 [3]_ 0   +0.047 [3]_ 0        0   793,876
+82  2      lp: placed at 0.72 from the shell     whole sign-off   +1.358 [3]_ 0   +0.047 [3]_ 0        0   793,876
+83  2      make signoff, clean checkout: base    whole sign-off   +1.745 [3]_ 0   +0.069 [3]_ 0        0   813,450
+84  2      same: revision B                      whole sign-off   +1.763 [3]_ 0   +0.035 [3]_ \-       0   815,538
+85  2      same: grade                           whole sign-off   +0.544 [3]_ 0   +0.059 [3]_ 0        0   831,826
+86  2      same: compact derivative              whole sign-off   +1.548 [3]_ 0   +0.048 [3]_ 0        0   820,907
+87  2      same: low-power revision [12]_        whole sign-off   +1.006 [3]_ 0   +0.052 [3]_ 0        0   797,370
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -110,6 +115,8 @@ run NUM_VC change                                stage reached    setup ns    TN
    revision B), with 60 ps of hold uncertainty.
 .. [10] Stopped in DRC once ``electrical`` had failed on one net at 0.8146 ns; every other check that ran passed,
    ``rtl`` among them. Setup and hold are the flow's.
+.. [12] Failed ``rebuilt`` alone, on the views committed from run 82's layout; with the views of this build, which
+   are committed again, ``--only rebuilt`` passed on the same build.
 .. [11] Both levels; the grade's figures, the derivative's +1.639 ns and +0.065 ns. Neither has a pin over 0.76 ns
    on its extraction scaled as the sign-off's slow corner.
 
@@ -159,7 +166,9 @@ Records:
 - runs 76 to 80: The grade's and the derivative's whole sign-off on the repaired RTL, the unbuffered reset port,
   the grade's rtl check and the 12% transition margin (``grade_6g25/layout.rst``, ``compact/layout.rst``, SIGNOFF
   PASS in runs 79 and 80)
-- runs 81 and 82: The base's and the low-power revision's whole sign-off on the layouts built here
-  (``signoff/signoff.rst``, ``lp/layout.rst``, SIGNOFF PASS on both)
+- runs 81 and 82: The base's whole sign-off on the layout built here, and the low-power revision's on a layout
+  placed by mistake at the derivative's density (``signoff/signoff.rst``, ``lp/layout.rst``)
+- runs 83 to 87: ``make signoff`` in a clean checkout of ``9fb007f`` (``signoff/signoff.rst``, SIGNOFF PASS on four
+  levels, the low-power revision failed ``rebuilt`` alone)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -42,19 +42,19 @@ cyllene_des_compact,synth_cells,35731
 cyllene_des_compact,timed_endpoints,46857
 cyllene_des_compact,wire_length_um,2.34432e+06
 cyllene_des_lp,bench_link_gbps,4.7004
-cyllene_des_lp,cell_area_um2,793876
+cyllene_des_lp,cell_area_um2,797371
 cyllene_des_lp,core_area_um2,2.40766e+06
 cyllene_des_lp,die_area_um2,2.4564e+06
 cyllene_des_lp,excepted_endpoints,18704
 cyllene_des_lp,exceptions,38
-cyllene_des_lp,hold_slack_ns,0.047204
+cyllene_des_lp,hold_slack_ns,0.051736
 cyllene_des_lp,max_delays_ns,58.51
 cyllene_des_lp,period_ns,8.51
-cyllene_des_lp,power_mw,56.0114
-cyllene_des_lp,setup_slack_ns,1.35809
+cyllene_des_lp,power_mw,55.8532
+cyllene_des_lp,setup_slack_ns,1.00623
 cyllene_des_lp,synth_cells,31025
 cyllene_des_lp,timed_endpoints,47017
-cyllene_des_lp,wire_length_um,2.22279e+06
+cyllene_des_lp,wire_length_um,2.49842e+06
 cyllene_des_revb,bench_link_gbps,4.7004
 cyllene_des_revb,cell_area_um2,815538
 cyllene_des_revb,core_area_um2,2.40766e+06

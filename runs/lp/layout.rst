@@ -202,22 +202,22 @@ the flow's figures after sizing recovery are, setup / hold in ns at the slow and
 uncertainty on the flow's extraction: ``link_clk`` +1.466 / +0.065, ``pix_clk`` +1.794 / +0.083, ``hclk``
 +5.749 / +0.068. Pin access over the rows held with the smaller reserve (no router violation).
 
-The revision built again on the repaired RTL (run 82)
+A layout built with the derivative's density (run 82)
 =====================================================
 
-On a new machine with an empty build folder, ``make lp-layout`` at ``0c974df`` built a layout of the revision that
-differs from run 73's although its scripts, settings and synthesized netlist (31,025 cells) are the same: after
-sizing recovery the flow reads ``link_clk`` +1.264 / +0.054 ns, ``pix_clk`` +1.862 / +0.053 ns and ``hclk``
-+4.999 / +0.073 ns (setup / hold, slow and fast corners), against run 73's +1.466 / +0.065, +1.794 / +0.083 and
-+5.749 / +0.068, and 2.22 m of wire against 2.50 m. The cause was not traced. Placement moved no port load in it.
-Its committed views were rebuilt from it (``make committed-lp-views``), and its whole sign-off (run 82, 25 minutes)
-passed::
+On a new machine with an empty build folder, ``make lp-layout`` gave a layout that differed from run 73's from
+global placement on: after sizing recovery ``link_clk`` +1.264 / +0.054 ns, ``pix_clk`` +1.862 / +0.053 ns and
+``hclk`` +4.999 / +0.073 ns (setup / hold), against run 73's +1.466 / +0.065, +1.794 / +0.083 and +5.749 / +0.068,
+and 2.22 m of wire against 2.50 m. Its global placement log reads a target density of 0.72, the derivative's, where
+the revision takes the block's 0.60: the make was started from a shell that had exported ``PLACE_DENSITY=0.72`` for
+a placement probe of the derivative, and the flow takes its settings with ``?=``, so the caller's environment set
+it. Its whole sign-off (run 82) passed (56.01 mW, setup +1.358 ns, hold +0.047 ns), but make does not build that
+layout, and its views, committed for a while, went back to those of run 73's layout.
 
-  SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record
-  figures: synth_cells=31025 cell_area_um2=7.9388e+05 wire_length_um=2.2228e+06 power_mw=56.011
-  setup_slack_ns=1.3581 hold_slack_ns=0.047204
-
-Power is 56.01 mW at the workload against the target of at most 59.0 mW (clock tree 9.57, registers 22.50, logic
-4.94, macros 19.01), worst signal transition 0.737 ns, clock pins 108 ps at typical, IR drop 0.27% on ``VDD`` and
-0.25% on ``VSS``. The revision's chip-top check, its routed netlist's proof against the RTL with the gates' hints and
-the extra bench on its routed netlist passed on this layout.
+``make signoff`` in a clean checkout of ``9fb007f`` (run 87) built run 73's layout again, whose views equal those
+committed at ``ca99abe``. Its whole sign-off passed every check but ``rebuilt``, which compared them with the views
+of run 82's layout, committed at that time; with the views of ``ca99abe`` committed again, ``signoff run
+signoff/cyllene_des_lp.toml --only rebuilt`` on the same build passed (7 of 7). Its figures equal run 74's: setup
++1.006 ns (reset recovery; +1.374 ns on data), hold +0.052 ns at 60 ps, 55.85 mW at the workload (clock tree 8.97,
+registers 22.51, logic 5.36, macros 19.01), worst signal transition 0.747 ns, clock pins 126 ps at typical, IR drop
+0.24% on ``VDD``.

@@ -635,7 +635,7 @@ The last run of each level::
     SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record (run 79)
     SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record   (run 80)
     SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record        (run 81)
-    SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record     (run 82)
+    SIGNOFF PASS cyllene_des_lp: 30 passed; not applicable: frozen, levels, faults, record     (run 82, see below)
 
 =============== ========== ========== =========== ======== ======== ========== ========= ========
 level           setup ns   hold ns    transition  IR VDD   power    cell area  mutants   minutes
@@ -659,3 +659,27 @@ The project's checks of ``make signoff`` ran on these layouts with exit 0: ``eco
 ``lp-rtl-equiv``, ``lp-extra-bench`` and the grade's, the derivative's and the low-power revision's integration
 checks. Not run: the release bars, and ``make signoff`` as one command from a clean checkout. The DRC deck's
 density rules stay unchecked.
+
+Run 82's layout of the low-power revision was placed at the derivative's density of 0.72, which the shell that
+started its make had exported for a probe (``lp/layout.rst``); make does not build it.
+
+Eleventh whole runs: make signoff in a clean checkout (runs 83 to 87)
+======================================================================
+
+``make signoff`` ran in a clean checkout of ``9fb007f`` with ``build/`` linked to an empty folder, from 19:21 to
+21:30 on this machine. It built the five levels, whose DEFs equal those of runs 75, 79, 80 and 81 and run 73's for
+the low-power revision byte for byte, ran the project's checks, each with exit 0 (the three integration checks
+printed ``grade-integration-check exit 0, compact-integration-check exit 0, lp-integration-check exit 0``), and the
+five whole sign-offs::
+
+    SIGNOFF PASS cyllene_des: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS cyllene_des_6g25: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS cyllene_des_compact: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL cyllene_des_lp (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+``make signoff`` therefore ended with exit 2. The figures of the first four equal those of runs 81, 75, 80 and 79
+(``runs/signoff.csv`` is unchanged by them), and the low-power revision's equal run 74's. Its ``rebuilt`` check
+compared the build's views with those committed from run 82's layout; the clean build's views equal the ones
+committed at ``ca99abe``, which are committed again, and ``--only rebuilt`` on the same build then passed (7 of 7).
+A second ``make signoff`` with them was not run.

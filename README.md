@@ -19,21 +19,25 @@ with register clock gating and lays it out in the block's outline, pins and grid
 Commit `dd075ff` repairs the stream path and clock tracking (frame-start pointers with their lap bit, held four
 deep; frame ends that count an empty buffer as an underflow; the frame's end address five lines ahead; disabled
 streams that finish their frame; one configuration for each tracking sample), with a test for each fault in the
-stream and tracking unit benches. Every level was laid out again on it and passed its whole sign-off:
+stream and tracking unit benches. Every level was laid out again on it. `make signoff` in a clean checkout of
+`9fb007f` with an empty build folder (runs 83 to 87) built all five levels, ran the project's checks, all with exit
+0, and gave SIGNOFF PASS for four levels and, for the low-power revision, every check but `rebuilt`: the views
+committed at `9fb007f` for it came from a layout built by mistake with the derivative's placement density (run 82),
+and the clean build's views equal those committed again now, with which `rebuilt` passes (`--only rebuilt` on the
+same build). The last whole run of each level:
 
 | level | whole sign-off | run |
 |---|---|---|
-| base `cyllene_des` | **SIGNOFF PASS**, 30 passed | 81 (and 66) |
-| revision B `cyllene_des_revb`, on its own limits (60 ps hold uncertainty, 0.8 ns transition) | **SIGNOFF PASS**, 31 passed, `frozen` included | 75 |
-| grade `cyllene_des_6g25` | **SIGNOFF PASS**, 30 passed | 80 |
-| compact derivative `cyllene_des_compact` | **SIGNOFF PASS**, 30 passed | 79 |
-| low-power revision `cyllene_des_lp` | **SIGNOFF PASS**, 30 passed | 82 |
+| base `cyllene_des` | **SIGNOFF PASS**, 30 passed | 83 (as 66 and 81) |
+| revision B `cyllene_des_revb`, on its own limits (60 ps hold uncertainty, 0.8 ns transition) | **SIGNOFF PASS**, 31 passed, `frozen` included | 84 (as 75) |
+| grade `cyllene_des_6g25` | **SIGNOFF PASS**, 30 passed | 85 (as 80) |
+| compact derivative `cyllene_des_compact` | **SIGNOFF PASS**, 30 passed | 86 (as 79) |
+| low-power revision `cyllene_des_lp` | 29 passed, `rebuilt` failed on the views of run 82's layout; `rebuilt` passes with the views now committed | 87 |
 
 The figures below come from those runs ([runs/runs.rst](runs/runs.rst), with the reports' lines in
-[runs/signoff/signoff.rst](runs/signoff/signoff.rst)), on layouts built by make in an empty build folder at commits
-`913c915` (base), `34a06c5` (revision B), `a437da1` (grade and derivative) and `0c974df` (low-power revision); later
-commits change documents and run records only. The changes that the sign-off asked for on the way are in those
-commits: revision B's ECO repairs on the sign-off's scaled corners ([runs/eco/revision_b.rst](runs/eco/revision_b.rst)),
+[runs/signoff/signoff.rst](runs/signoff/signoff.rst)). The clean build gave the same DEFs as the layouts signed off
+earlier in runs 75, 79, 80 and 81 byte for byte, and the same figures. The changes that the sign-off asked for on the
+way: revision B's ECO repairs on the sign-off's scaled corners ([runs/eco/revision_b.rst](runs/eco/revision_b.rst)),
 placement keeps every input port's loads behind its buffer, the grade's rtl check rests two parser flags on random
 runs with an equivalence proof beside it, and the grade and the derivative repair transitions with 12% in hand
 ([runs/grade_6g25/layout.rst](runs/grade_6g25/layout.rst), [runs/compact/layout.rst](runs/compact/layout.rst)). No
@@ -47,22 +51,22 @@ base. `make ci` passed on `a437da1` in a clean clone.
 | clock tracking (6) | occupancy within 341 pixels of the midpoint at +/-500 ppm, no under- or overflow | worst 195 pixels, none | same RTL | worst 187 pixels with paced traffic, none; back-to-back traffic misses (421) | same netlist | same RTL | reference model, [runs/clock_tracking](runs/clock_tracking/clock_tracking.rst) |
 | size (9) | about 31,000 instances; sign-off allows 1.5 times | 33,568 logic cells at `NUM_VC` = 2, 35,731 synthesized (at most 46,500) | same netlist | 33,843 logic cells, 35,846 synthesized | the base's netlist, and 450 spare cells | 29,380 logic cells, 31,025 synthesized with inferred clock gates, and 450 spare cells | sign-off `size`, `make base-netlist-check` |
 | hold uncertainty (13, 19) | 40 ps; revision B 60 ps | 40 ps | 60 ps | 60 ps | 60 ps | 60 ps | `constraints/revision_b.sdc` |
-| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.745 ns (link_clk, parser CRC); shift +24.88 ns | +1.763 ns (same path); shift +24.88 ns | +0.683 ns on data (parser length scan), +0.544 ns reset recovery; shift +24.11 ns | +1.548 ns (delay-buffer bank read); shift +24.71 ns | +1.358 ns (parser); shift +24.03 ns | sign-off `slack` |
-| hold, slow and fast (12, 13) | >= 0 | +0.069 ns at 40 ps (fast corner, decoder bank 0 enable) | +0.035 ns at 60 ps (fast corner, decoder bank 0 data) | +0.059 ns at 60 ps (fast corner, `phy_data[34]`) | +0.048 ns at 60 ps (fast corner, stream 1 line-buffer mask) | +0.047 ns at 60 ps (fast corner, stream 1 line-buffer data) | sign-off `slack` |
-| port budgets (14) | as specified | met, port registers within 165 ps of the mean (bound 500) | met, 165 ps | met, 77 ps | met, 108 ps | met, 129 ps | sign-off `sdc`, `clocks` |
+| setup, slow corner (12, 13, 21) | >= 0 on every clock and mode; revision B not below the base | +1.745 ns (link_clk, parser CRC); shift +24.88 ns | +1.763 ns (same path); shift +24.88 ns | +0.683 ns on data (parser length scan), +0.544 ns reset recovery; shift +24.11 ns | +1.548 ns (delay-buffer bank read); shift +24.71 ns | +1.374 ns on data (parser), +1.006 ns reset recovery; shift +24.60 ns | sign-off `slack` |
+| hold, slow and fast (12, 13) | >= 0 | +0.069 ns at 40 ps (fast corner, decoder bank 0 enable) | +0.035 ns at 60 ps (fast corner, decoder bank 0 data) | +0.059 ns at 60 ps (fast corner, `phy_data[34]`) | +0.048 ns at 60 ps (fast corner, stream 1 line-buffer mask) | +0.052 ns at 60 ps (fast corner, stream 1 line-buffer data) | sign-off `slack` |
+| port budgets (14) | as specified | met, port registers within 165 ps of the mean (bound 500) | met, 165 ps | met, 77 ps | met, 108 ps | met, 105 ps | sign-off `sdc`, `clocks` |
 | modes (15) | func and scan shift at 25 MHz, eight chains, clock gating per stream and in the decoder | both modes timed; 8 chains shift clean; every stream and decoder clock gate follows its schedule | chains unchanged | both modes timed; 8 chains shift clean | both modes timed; 8 chains shift clean; spare flip-flops on no chain | both modes timed; 8 chains shift clean; inferred gates' test enables on `scan_en` | sign-off, `make scan-test`, extra bench |
 | outline (16) | 1.6:1, 52% at the start; derivative at most 2,100,000 um2 | die 1,975.20 x 1,243.62 um (1.59:1), frozen at the RTL freeze; **53.23%** at the start (pending) | same outline | same outline and pins, 53.39% | die 1,688.16 x 1,243.62 um, 2,099,430 um2, 71.74% with the spare cells | the block's die, pins, macros and straps, 51.53% | `make check-floorplan`, sign-off `goals` |
 | layers (17) | signals Metal1 to Metal5, grid Metal5 to TopMetal2 | met | met | met | met | met | sign-off `routing`, `grid` |
-| IR drop (17) | at most 3% per rail | 0.29% VDD, 0.26% VSS | 0.29%, 0.26% | 0.35%, 0.31% | 0.28%, 0.24% | 0.27%, 0.25% | sign-off `ir` |
-| transition (18, 19) | 1.2 ns signal (0.8 ns for the others), 0.5 ns clock | 1.088 ns signal, clock pins 97 ps at typical | 0.695 ns, 97 ps | 0.700 ns, 98 ps | 0.761 ns, 99 ps | 0.737 ns, 108 ps | sign-off `electrical`, `clocks` |
+| IR drop (17) | at most 3% per rail | 0.29% VDD, 0.26% VSS | 0.29%, 0.26% | 0.35%, 0.31% | 0.28%, 0.24% | 0.24%, 0.23% | sign-off `ir` |
+| transition (18, 19) | 1.2 ns signal (0.8 ns for the others), 0.5 ns clock | 1.088 ns signal, clock pins 97 ps at typical | 0.695 ns, 97 ps | 0.700 ns, 98 ps | 0.761 ns, 99 ps | 0.747 ns, 126 ps | sign-off `electrical`, `clocks` |
 | ECO (20, 21) | cells added or resized only, at most 3% of instances moved, frozen pins, macros, tree and scan order, equal logic, hold buffers under 8% | | 357 of 44,037 instances edited (0.811%: 251 added, 92 resized, 26 moved, none removed), frozen check clean, netlist equal to the base's, hold buffers and delay cells 1.09% | no ECO revision: revision B's limits are built in | the same | the same | `make eco`, `make eco-equiv`, sign-off `frozen` |
 | DRC and LVS | clean | 0 violations, LVS clean | 0, clean | 0, clean | 0, clean with the spare cells | 0, clean with the spare cells | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 99.5% and 98.8% | same bench | 99.5% and 98.9% | same bench | same bench | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20; 24 of 30 by the design's own bench, which binds at a release | same | same | same | same | sign-off `mutants` |
-| hand-off views | models agree with flat timing within their bounds | functional within 22 ps, shift within 21 ps | 23 ps, 21 ps | 33 ps, 33 ps | 45 ps, 45 ps (`scan_out[2]`) | 42 ps, 42 ps | `make integration-check` and the levels' own |
-| power | at the workload | 65.55 mW | 65.59 mW | 77.70 mW | 65.67 mW | **56.01 mW** (at most 59.0) | sign-off `power` |
+| hand-off views | models agree with flat timing within their bounds | functional within 22 ps, shift within 21 ps | 23 ps, 21 ps | 33 ps, 33 ps | 45 ps, 45 ps (`scan_out[2]`) | 28 ps, 27 ps | `make integration-check` and the levels' own |
+| power | at the workload | 65.55 mW | 65.59 mW | 77.70 mW | 65.67 mW | **55.85 mW** (at most 59.0) | sign-off `power` |
 
-The low-power revision's power splits into clock tree 9.57 mW, registers 22.50, logic 4.94 and macros 19.01, against
+The low-power revision's power splits into clock tree 8.97 mW, registers 22.51, logic 5.36 and macros 19.01, against
 revision B's 9.47, 32.10, 5.02 and 19.00 (the sign-off's figures). Its steady-state window
 (`make lp-window-power`) was not measured again on the repaired RTL.
 
@@ -85,13 +89,12 @@ Open, each written down where it applies:
 - Requirement 16's 52% starting utilization and the locked die limit cannot both hold: the repaired netlist starts at
   53.23% in the die frozen at the RTL freeze, and 52% would need 2,489,948 um2 against 2,456,400 um2
   (`signoff/pending`, `floorplan-utilization`).
-- The five whole runs ran one at a time on layouts built during the work, not in one `make signoff` from a clean
-  checkout of the final commit, which was not run.
-- The low-power revision built here differs from the layout of runs 73 and 74 (flow setup +1.264 ns after sizing
-  recovery, against +1.466 ns then) although its scripts and netlist are the same; the cause was not traced. Run 82
-  signs off the layout that make builds now, and its committed views come from it.
-- make follows the content of files, not changed make variables: a stage whose only change is a variable must be
-  removed by hand, as the grade's tree stage was.
+- No single `make signoff` has yet given SIGNOFF PASS at all five levels: in runs 83 to 87 the low-power revision
+  failed `rebuilt` alone, on views that the commit after it replaces (checked with `--only rebuilt`).
+- The flow's settings are make variables with `?=`, so a value in the caller's environment overrides them; that is
+  how run 82's layout got the derivative's density ([runs/lp/layout.rst](runs/lp/layout.rst)). make also follows
+  the content of files, not changed make variables: a stage whose only change is a variable must be removed by hand,
+  as the grade's tree stage was.
 - The sign-off's DRC leaves out the density rules, and no level has metal fill ([doc/integration.rst](doc/integration.rst)).
 - The grade's clock tracking holds its bound only with paced traffic; back-to-back lines miss it by up to 421 pixels
   of the 341 allowed ([runs/clock_tracking](runs/clock_tracking/clock_tracking.rst)).
