@@ -14,7 +14,7 @@ with register clock gating and lays it out in the block's outline, pins and grid
 
 <img src="runs/route/layout.png" width="480" alt="routed layout of cyllene_des">
 
-## Current state: the stream-path repair, signed off at every level
+## Current state: the stream-path repair
 
 Commit `dd075ff` repairs the stream path and clock tracking (frame-start pointers with their lap bit, held four
 deep; frame ends that count an empty buffer as an underflow; the frame's end address five lines ahead; disabled
@@ -32,7 +32,7 @@ same build). The last whole run of each level:
 | revision B `cyllene_des_revb`, on its own limits (60 ps hold uncertainty, 0.8 ns transition) | **SIGNOFF PASS**, 31 passed, `frozen` included | 84 (as 75) |
 | grade `cyllene_des_6g25` | **SIGNOFF PASS**, 30 passed | 85 (as 80) |
 | compact derivative `cyllene_des_compact` | **SIGNOFF PASS**, 30 passed | 86 (as 79) |
-| low-power revision `cyllene_des_lp` | 29 passed, `rebuilt` failed on the views of run 82's layout; `rebuilt` passes with the views now committed | 87 |
+| low-power revision `cyllene_des_lp` | 29 passed, `rebuilt` failed on the views then committed from run 82's layout; `rebuilt` passes with the views now committed. **SIGNOFF PASS**, 30 passed, in run 74 on the same layout (same DEF) and these views | 87, 74 |
 
 The figures below come from those runs ([runs/runs.rst](runs/runs.rst), with the reports' lines in
 [runs/signoff/signoff.rst](runs/signoff/signoff.rst)). The clean build gave the same DEFs as the layouts signed off
