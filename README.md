@@ -32,7 +32,7 @@ same build). The last whole run of each level:
 | revision B `cyllene_des_revb`, on its own limits (60 ps hold uncertainty, 0.8 ns transition) | **SIGNOFF PASS**, 31 passed, `frozen` included | 84 (as 75) |
 | grade `cyllene_des_6g25` | **SIGNOFF PASS**, 30 passed | 85 (as 80) |
 | compact derivative `cyllene_des_compact` | **SIGNOFF PASS**, 30 passed | 86 (as 79) |
-| low-power revision `cyllene_des_lp` | 29 passed, `rebuilt` failed on the views then committed from run 82's layout; `rebuilt` passes with the views now committed. **SIGNOFF PASS**, 30 passed, in run 74 on the same layout (same DEF) and these views | 87, 74 |
+| low-power revision `cyllene_des_lp` | 29 passed, `rebuilt` failed on the views then committed from run 82's layout; `rebuilt` passes with the views now committed. **SIGNOFF PASS**, 30 passed, in run 74 on a layout with the same figures to the last digit, and these views | 87, 74 |
 
 The figures below come from those runs ([runs/runs.rst](runs/runs.rst), with the reports' lines in
 [runs/signoff/signoff.rst](runs/signoff/signoff.rst)). The clean build gave the same DEFs as the layouts signed off
