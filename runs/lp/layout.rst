@@ -52,15 +52,15 @@ Each row is the sign-off's ``power`` over the whole workload on a routed layout 
 ``--out``); setup is the worst at the slow corner and hold the worst at the fast corner from the flow's final
 report, area the standard-cell area.
 
-========================= ===== ===== ===== ====== ===== ====== ====== ====== ====== ====
-step (run)                total clock regs  logic  macro setup  hold   area   gates  hold
-                          mW    mW    mW    mW     mW    ns     ns     um2           %
-========================= ===== ===== ===== ====== ===== ====== ====== ====== ====== ====
-revision B (41)           64.12 8.71  31.41 4.99   19.01 +1.677 +0.010 793,980 10    0.94
-gates, ``hclk`` only (56) 63.04 9.11  29.59 5.34   19.00 +1.919 +0.056 \-     171    \-
-gates, all domains (57)   56.06 9.52  22.17 5.37   19.01 +1.846 +0.061 781,306 551   0.98
-sizing recovery (58)      55.96 9.53  22.15 5.27   19.01 +1.053 +0.053 777,646 551   0.98
-========================= ===== ===== ===== ====== ===== ====== ====== ====== ====== ====
+========================= ===== ===== ===== ====== ===== ====== ====== ======= ====== ====
+step (run)                total clock regs  logic  macro setup  hold   area    gates  hold
+                          mW    mW    mW    mW     mW    ns     ns     um2            %
+========================= ===== ===== ===== ====== ===== ====== ====== ======= ====== ====
+revision B (41)           64.12 8.71  31.41 4.99   19.01 +1.677 +0.010 793,980 10     0.94
+gates, ``hclk`` only (56) 63.04 9.11  29.59 5.34   19.00 +1.919 +0.056 \-      171    \-
+gates, all domains (57)   56.06 9.52  22.17 5.37   19.01 +1.846 +0.061 781,306 551    0.98
+sizing recovery (58)      55.96 9.53  22.15 5.27   19.01 +1.053 +0.053 777,646 551    0.98
+========================= ===== ===== ===== ====== ===== ====== ====== ======= ====== ====
 
 Revision B's setup and hold are the sign-off's; run 56's too (its layout was not kept). The steps of the
 specification's estimate fall as follows.
