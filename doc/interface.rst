@@ -175,8 +175,8 @@ link        PHY words are ignored, ``fwd_out`` is zero, the frame    The fabric 
 pixel       The panel outputs are inactive, ``pll_ffw`` holds the    The fabric domain reads STATUS bits 1 and 2 as 0
             reset nominal word, ``pll_ffw_upd`` is low, and the      and gets no pixel events. A pixel-side apply or
             counters are zero.                                       snapshot stays busy and completes once the
-                                                                     domain runs. The link domain sees the read
-                                                                     pointers at zero, so the buffers may overflow.
+                                                                     domain runs. The link domain holds both line
+                                                                     buffers clear and drops the streams' video.
 fabric      ``ahb_hreadyout``, ``ahb_hrdata`` and ``irq`` are low,   The link and pixel domains keep the configuration
             and every register returns to its reset value.           that they last took, which after a reset is the
                                                                      reset configuration. An event that they raise

@@ -333,9 +333,11 @@ The timing generator's frame begins with the first active line, and each line be
 followed by the front porch, the sync and the back porch. After reset, after enable and after any overflow or
 underflow, a stream is unaligned: its outputs stay inactive until a frame-start pointer has arrived and the occupancy
 has reached 256 words. A loss of lock leaves the streams and the router contexts as they are. The generator then
-moves the read pointer to that frame start and begins a frame, and the stream is aligned. The pixel side holds the
-frame-start pointers of four frames, which covers frames of 64 words (171 pixels) or more. A stream of shorter frames
-realigns every few frames.
+moves the read pointer to that frame start and begins a frame, and the stream is aligned. While a stream is
+unaligned, its read pointer follows the write pointer, clearing each word, up to the frame start that it waits at;
+the occupancy counts from there, and an overflow is raised and counted as for an aligned stream. The pixel side
+holds the frame-start pointers of four frames, which covers frames of 64 words (171 pixels) or more. A stream of
+shorter frames realigns every few frames.
 
 Clock tracking
 --------------
