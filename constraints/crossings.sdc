@@ -27,7 +27,7 @@ set to_cells [find_registers {g_stream[*].u_stream_out/u_unpacker/u_flag_sync/st
 set_max_delay $link_pix -ignore_clock_latency -from [get_clocks link_clk] -to $to_cells
 set_false_path -hold -from [get_clocks link_clk] -to $to_cells
 # frame-start position: held by the packer from its toggle to the next one, captured after the synchronized toggle
-set to_cells [find_registers {g_stream[*].u_stream_out/u_unpacker/fs_queue[*]*}]
+set to_cells [find_registers {g_stream[*].u_stream_out/u_unpacker/fs_capture*}]
 set_max_delay $link_pix -ignore_clock_latency -from [get_clocks link_clk] -to $to_cells
 set_false_path -hold -from [get_clocks link_clk] -to $to_cells
 

@@ -335,9 +335,7 @@ underflow, a stream is unaligned: its outputs stay inactive until a frame-start 
 has reached 256 words. A loss of lock leaves the streams and the router contexts as they are. The generator then
 moves the read pointer to that frame start and begins a frame, and the stream is aligned. While a stream is
 unaligned, its read pointer follows the write pointer, clearing each word, up to the frame start that it waits at;
-the occupancy counts from there, and an overflow is raised and counted as for an aligned stream. The pixel side
-holds the frame-start pointers of four frames, which covers frames of 64 words (171 pixels) or more. A stream of
-shorter frames realigns every few frames.
+the occupancy counts from there, and an overflow is raised and counted as for an aligned stream.
 
 Clock tracking
 --------------
@@ -913,15 +911,16 @@ gate                                         registers behind it
 in ``u_unpacker``                            ``mem_we_q``, ``mem_addr_q``, ``mem_din_q``, ``read_q1``, ``read_q2``,
                                              ``capture``, ``capture_valid``, ``w0``, ``w1``, ``w2``, ``mode``,
                                              ``clr_req``, ``rd``, ``fill_phase``, ``head``, ``fetch``, ``count``,
-                                             ``held``, ``fs_queue``, ``fs_count``, ``end_byte``, ``end_valid``,
-                                             ``rd_ptr_gray``, ``occupancy``, ``start_ready``, ``frame_continue``,
-                                             ``frame_empty``, ``ev_underflow``, ``u_wr_sync.stage``,
-                                             ``u_flag_sync.stage``
+                                             ``held``, ``fs_capture``, ``fs_arrived``, ``fs_first``,
+                                             ``fs_space``, ``fs_count``, ``fs_runs``, ``fs_last``, ``end_byte``,
+                                             ``end_valid``, ``rd_ptr_gray``, ``occupancy``, ``start_ready``,
+                                             ``frame_continue``, ``frame_empty``, ``ev_underflow``,
+                                             ``u_wr_sync.stage``, ``u_flag_sync.stage``
 ``g_stream[*].u_stream_out.u_clkgate``,      ``pending``, ``h_length``, ``v_length``, ``running``, ``h_segment``,
 in ``u_timing``                              ``h_left``, ``h_first``, ``v_segment``, ``v_left``, ``de_flag``,
                                              ``hs_flag``, ``vs_flag``, ``strobe_flag``, ``line_start_flag``,
-                                             ``lines_to_end_flag``, ``last_pixel_flag``, ``pnl_rgb``, ``pnl_de``,
-                                             ``line_strobe``, ``seek``, ``ev_realign``
+                                             ``lines_to_end_flag``, ``last_pixel_flag``, ``h_active_flag``,
+                                             ``pnl_rgb``, ``pnl_de``, ``line_strobe``, ``seek``, ``ev_realign``
 ``u_rs_decoder.u_syndrome.u_gate``           ``out_s0`` to ``out_s3``, ``out_errors``, ``out_resync``
 ``u_rs_decoder.u_solver.u_gate1``            ``stage1_s0``, ``stage1_s1``, ``stage1_det``, ``stage1_n1``,
                                              ``stage1_n2``

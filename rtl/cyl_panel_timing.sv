@@ -193,16 +193,23 @@ module cyl_panel_timing
   logic       line_start_flag;
   logic [2:0] lines_to_end_flag;
   logic       last_pixel_flag;
+  logic [11:0] h_active_flag;
 
   assign show          = running & ~lose_now;
   assign active_now    = (h_segment == ACTIVE) & (v_segment == ACTIVE);
   assign last_line_now = active_now & v_segment_end;
 
   // the head is at a line start at the first pixel of each line and in vertical blanking, where it waits at the
-  // next frame; lines_to_end is 0 for more than five lines and while new lengths wait for the frame end
+  // next frame, whose lengths are those that wait for this frame's end, if any; lines_to_end is 0 for more than
+  // five lines
+  logic [11:0] next_h_active;
+  logic [11:0] next_v_active;
+
+  assign next_h_active   = pending ? cfg_length[0] : h_length[ACTIVE];
+  assign next_v_active   = pending ? cfg_length[4] : v_length[ACTIVE];
   assign line_start_now  = (active_now & h_first) | (v_segment != ACTIVE);
   assign lines_left_now  = (v_left <= 12'd5) ? v_left[2:0] : 3'd0;
-  assign frame_lines_now = ((v_length[ACTIVE] <= 12'd5) & ~pending) ? v_length[ACTIVE][2:0] : 3'd0;
+  assign frame_lines_now = (next_v_active <= 12'd5) ? next_v_active[2:0] : 3'd0;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,6 +220,7 @@ module cyl_panel_timing
       line_start_flag   <= 1'b0;
       lines_to_end_flag <= '0;
       last_pixel_flag   <= 1'b0;
+      h_active_flag     <= RST_H_ACTIVE;
     end else begin
       de_flag           <= show & active_now;
       hs_flag           <= show & (h_segment == SYNC);
@@ -221,6 +229,7 @@ module cyl_panel_timing
       line_start_flag   <= show & line_start_now;
       lines_to_end_flag <= active_now ? lines_left_now : frame_lines_now;
       last_pixel_flag   <= show & last_line_now & h_segment_end;
+      h_active_flag     <= active_now ? h_length[ACTIVE] : next_h_active;
     end
   end
 
@@ -228,7 +237,7 @@ module cyl_panel_timing
   assign line_start   = line_start_flag;
   assign lines_to_end = lines_to_end_flag;
   assign last_pixel   = last_pixel_flag;
-  assign h_active   = h_length[ACTIVE];
+  assign h_active   = h_active_flag;
   assign aligned    = running;
 
   // panel outputs, the lost alignment and the start after waiting for alignment

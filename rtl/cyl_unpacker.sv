@@ -111,11 +111,21 @@ module cyl_unpacker (
   assign run_mode = (mode == SEEK) | (mode == READ);
   assign fs_mode  = run_mode | (mode == RELEASE);
 
-  // frame-start pointers not yet passed, oldest first, with the lap bit of the byte position
-  localparam int FS_DEPTH = 4;
+  // frame-start pointers not yet passed, oldest first, as runs of equal spacing. a run holds its first pointer,
+  // the spacing and the number of pointers, so a stream of equal frames needs one run however short its frames.
+  // pointers are byte positions with their lap bit, and a spacing is taken modulo the lap.
+  localparam int FS_RUNS = 4;
 
-  logic [12:0] fs_queue [FS_DEPTH];
-  logic [2:0]  fs_count;
+  logic [12:0] fs_capture;
+  logic        fs_arrived;
+  logic [12:0] fs_first [FS_RUNS];
+  logic [12:0] fs_space [FS_RUNS];
+  logic [10:0] fs_count [FS_RUNS];
+  logic [2:0]  fs_runs;
+  logic [12:0] fs_last;
+  logic [1:0]  fs_tail;
+  logic [12:0] fs_gap;
+  logic        fs_extend;
   logic        fs_valid;
   logic [12:0] fs_front;
   logic [9:0]  fs_rd_gap;
@@ -125,10 +135,9 @@ module cyl_unpacker (
   logic        fs_push;
   logic        fs_pop;
   logic        fs_clear;
-  logic [2:0]  fs_slot;
 
-  assign fs_valid       = fs_count != 3'd0;
-  assign fs_front       = fs_queue[0];
+  assign fs_valid       = fs_runs != 3'd0;
+  assign fs_front       = fs_first[0];
   assign fs_rd_gap      = fs_front[12:3] - rd;
   assign fs_head_gap    = fs_front - head;
   assign fs_behind_rd   = fs_rd_gap[9] & (fs_rd_gap[8:0] != 9'd0);
@@ -185,11 +194,16 @@ module cyl_unpacker (
   assign flush  = seek | (run_mode & realign_change) | underflow;
   assign at_fs  = fs_valid & (rd == fs_front[12:3]);
 
-  // a frame start beyond the write pointer is kept: the published pointer trails a skip by up to 512 words
-  assign fs_clear = ~fs_mode | realign_change;
-  assign fs_pop   = fs_valid & (((mode == SEEK) & fs_behind_rd) | ((mode == READ) & fs_behind_head));
-  assign fs_push  = fs_change & ((fs_count != 3'd4) | fs_pop);
-  assign fs_slot  = fs_count - {2'd0, fs_pop};
+  // a frame start beyond the write pointer is kept: the published pointer trails a skip by up to 512 words.
+  // a pointer that follows the last one by its run's spacing joins that run, and a run of one takes any spacing.
+  // a captured pointer goes in before any pointer leaves.
+  assign fs_clear  = ~fs_mode | realign_change;
+  assign fs_tail   = 2'(fs_runs - 3'd1);
+  assign fs_gap    = fs_capture - fs_last;
+  assign fs_extend = fs_valid & (fs_count[fs_tail] != '1)
+                   & ((fs_count[fs_tail] == 11'd1) | (fs_gap == fs_space[fs_tail]));
+  assign fs_push   = fs_arrived & (fs_extend | (fs_runs != 3'(FS_RUNS)));
+  assign fs_pop    = ~fs_arrived & fs_valid & (((mode == SEEK) & fs_behind_rd) | ((mode == READ) & fs_behind_head));
 
   // port b: reads have priority, clears fill the idle cycles
   logic slots_free;
@@ -213,7 +227,7 @@ module cyl_unpacker (
     if (!go_off) begin
       case (mode)
         INIT:    clear_go = ~rd[9];
-        SEEK:    clear_go = (rd != wr_bin) & ~at_fs;
+        SEEK:    clear_go = (rd != wr_bin) & ~at_fs & ~fs_arrived;
         READ:    clear_go = ~read_go & (rd != head[12:3]);
         default: clear_go = 1'b0;
       endcase
@@ -393,25 +407,61 @@ module cyl_unpacker (
     end
   end
 
+  // the pointer is captured after its synchronized toggle and goes into the runs in the next cycle, while a
+  // seeking stream holds its clearing so that it cannot pass the frame's first word meanwhile
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      fs_count <= '0;
-      for (int i = 0; i < FS_DEPTH; i++) begin
-        fs_queue[i] <= '0;
-      end
+      fs_capture <= '0;
+      fs_arrived <= 1'b0;
     end else begin
-      if (fs_clear) begin
-        fs_count <= '0;
-      end else begin
-        fs_count <= fs_slot + {2'd0, fs_push};
+      fs_arrived <= fs_change & ~fs_clear;
+      if (fs_change) begin
+        fs_capture <= fs_ptr;
       end
-      for (int i = 0; i < FS_DEPTH; i++) begin
-        if (fs_push && (fs_slot == 3'(i))) begin
-          fs_queue[i] <= fs_ptr;
-        end else if (fs_pop && (i < FS_DEPTH - 1)) begin
-          fs_queue[i] <= fs_queue[(i + 1) % FS_DEPTH];
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_runs <= '0;
+      fs_last <= '0;
+      for (int i = 0; i < FS_RUNS; i++) begin
+        fs_first[i] <= '0;
+        fs_space[i] <= '0;
+        fs_count[i] <= '0;
+      end
+    end else if (fs_clear) begin
+      fs_runs <= '0;
+    end else if (fs_push) begin
+      fs_last <= fs_capture;
+      if (fs_extend) begin
+        for (int i = 0; i < FS_RUNS; i++) begin
+          if (fs_tail == 2'(i)) begin
+            fs_count[i] <= fs_count[i] + 11'd1;
+            if (fs_count[i] == 11'd1) begin
+              fs_space[i] <= fs_gap;
+            end
+          end
+        end
+      end else begin
+        fs_runs <= fs_runs + 3'd1;
+        for (int i = 0; i < FS_RUNS; i++) begin
+          if (fs_runs == 3'(i)) begin
+            fs_first[i] <= fs_capture;
+            fs_count[i] <= 11'd1;
+          end
         end
       end
+    end else if (fs_pop && (fs_count[0] == 11'd1)) begin
+      fs_runs <= fs_runs - 3'd1;
+      for (int i = 0; i < FS_RUNS - 1; i++) begin
+        fs_first[i] <= fs_first[i + 1];
+        fs_space[i] <= fs_space[i + 1];
+        fs_count[i] <= fs_count[i + 1];
+      end
+    end else if (fs_pop) begin
+      fs_first[0] <= fs_first[0] + fs_space[0];
+      fs_count[0] <= fs_count[0] - 11'd1;
     end
   end
 

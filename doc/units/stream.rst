@@ -121,16 +121,22 @@ READ        The read pointer is at the frame start's word. The window is filled 
 Frame-start pointers
 --------------------
 
-The unpacker holds up to four frame-start pointers in the order of arrival, each a byte position with its lap bit,
-so that positions within a lap of the read pointer compare without doubt. A pointer is taken when its toggle arrives
-in RELEASE, SEEK or READ, also when it lies beyond the synchronized write pointer, because the published pointer
-trails a skip by up to 512 words. The oldest pointer is dropped in SEEK once the read pointer has passed its word,
-and in READ once the head has passed it, so the oldest pointer held is the next frame start at or after the head. A
-change of ``realign_req`` drops every pointer held, also one that arrives in the same cycle, since the overflow cut
-the frame that it starts. A pointer that arrives while four are held is dropped, and the frame end that needs it
-realigns the stream. Four pointers cover frames of 128 words (342 pixels) or more at any occupancy, and frames of 64
-words (171 pixels) or more at the 256 words at which a stream starts. Shorter frames need more, so a stream of them
-realigns every few frames.
+The unpacker holds the frame-start pointers that it has not yet passed, in the order of arrival, each a byte
+position with its lap bit, so that positions within a lap of the read pointer compare without doubt. They are held
+as up to four runs of equal spacing. A run keeps its first pointer, the spacing modulo the lap and the number of
+pointers in it, up to 2,047. A new pointer joins the last run when it follows the last pointer by that run's spacing,
+or when that run holds one pointer, and otherwise starts a run. The frames of one timing take one run, however short
+they are and however many the buffer holds, and each change of the frame size within the buffer takes one more.
+
+A pointer is captured one cycle after its synchronized toggle changes in RELEASE, SEEK or READ, and goes into the
+runs in the next cycle, before any pointer leaves; SEEK holds its clearing in that cycle so that the read pointer
+cannot pass the frame's first word meanwhile. A pointer is taken also when it lies beyond the synchronized write
+pointer, because the published pointer trails a skip by up to 512 words. The oldest pointer leaves in SEEK once the
+read pointer has passed its word, and in READ once the head has passed it, so the oldest pointer held is the next
+frame start at or after the head. A change of ``realign_req`` drops every pointer held, also one captured in the
+same cycle, since the overflow cut the frame that it starts. A pointer that would start a fifth run is dropped, and
+the frame end that needs it realigns the stream. That takes frames of five sizes in the buffer at once, and the
+pixel side shows each frame only if its new timing is applied at the frame where the size changes.
 
 The read pointer counts words that have been read and cleared, and ``rd_ptr_gray`` changes on the edge on which the
 macro takes the clear write. ``occupancy`` is the synchronized write pointer less the read pointer, registered, and
@@ -151,12 +157,12 @@ The last word of a frame may be read before it is complete. Its bytes of this fr
 written by the packer's write in a cycle without pixels, and the next frame's bytes follow only when the next frame
 arrives. The unpacker computes the frame's end address (the head plus 3 x ``h_active`` for each line left) at the
 first pixel of each of the frame's last five lines, and for a frame of five lines or fewer also in the vertical
-blanking before it, while no new timing waits for the frame end. If the frame ends inside a word, that word may be
+blanking before it. There the timing generator gives the lines and ``h_active`` of the next frame, which are those
+that wait for the frame end when an apply has arrived. If the frame ends inside a word, that word may be
 read while it equals the write pointer. Five lines leave at least eight cycles between the end address and the first
 pixel that needs the last word, also with lines of one pixel and a blanking of three cycles. After the frame's last
 pixel the window is emptied and read again from the head, so the next frame's first bytes come from the completed
-word. The first frame after a change of ``v_active`` to five lines or fewer gets its end address only at its first
-pixel.
+word.
 
 Underflow
 ---------
@@ -224,9 +230,9 @@ signal             from      meaning
 ``line_start``     timing    The head is at the start of a line: the first pixel of an active line, with ``pix_pop``, or
                              vertical blanking, where the head waits at the next frame.
 ``lines_to_end``   timing    With ``line_start``, the lines of the frame from the head's line on, or 0 for more than
-                             five and in a blanking before new timing is taken.
+                             five. In vertical blanking, the lines of the next frame.
 ``last_pixel``     timing    With ``pix_pop``, the pixel is the last of the frame.
-``h_active``       timing    The active pixels per line in use.
+``h_active``       timing    With ``line_start``, the active pixels per line of the head's frame.
 ``aligned``        timing    The raster is running.
 ``seek``           timing    One cycle: the raster has just stopped to realign. The unpacker empties its window.
 ``pix_rgb``        unpacker  The head pixel, or the fill colour if its bytes are not in the window.
@@ -394,11 +400,24 @@ case  input                                                                  req
 2     32 x 16 in 96 x 22 (192 words a frame)                                 aligned, then every frame shown
 2b    32 x 6 in 96 x 10 (72 words a frame), 28 frames, four frame-start      aligned once, then every frame shown, no
       pointers held while aligned                                            stop, underflow or overflow
+2c    16 x 8 in 64 x 11 (48 words a frame), 40 frame times after the         aligned once, then every frame shown, no
+      alignment                                                              stop, underflow or overflow until the
+                                                                             source stops
+2d    8 x 8 in 64 x 11 (24 words a frame), 40 frame times after the          as 2c
+      alignment
+2e    20 x 12 in 68 x 15 (90 words a frame), the source moved 1.5 frames     as 2c
+      earlier once aligned, about 390 words held
+2f    frames of 16 x 8, 16 x 6, 12 x 7, 20 x 5 and 20 x 8 in 64-cycle lines, as 2c, with three or four runs of frame
+      the size changing every two frames, each new timing applied to the     starts held
+      pixel side while the panel shows the frame before it
 3a    40 x 20 in 82 x 25, the source moved 8 lines earlier                   no stop, no overflow, 1 alignment
 3b    64 x 40 in 106 x 44, the source stops after a whole frame              frames shown in full, then one underflow
                                                                              counted
 4     ``h_active`` 1 to 6, 700 pixels or more a frame, ``h_back`` 30 and 40, three frames shown in full, no underflow
       12 configurations, three frames and a stop                             before the third ends
+4b    3 x 400, 1 x 1,200 and 2 x 600 (``h_back`` 30, ``v_back`` 2): two      the one-line frame shown as sent, then one
+      frames, then ``v_active`` 1 applied to both sides while the panel      underflow at its end
+      shows the second, and one frame of one line, a single packet
 5     64 x 40 in 106 x 44, the source stops in line 20 and both enables fall the raster runs to the frame end, then
       a line later                                                           parks
 5b    64 x 40 in 106 x 44, the pixel side alone disabled, the source pausing the raster runs to the frame end with the
@@ -406,11 +425,11 @@ case  input                                                                  req
       the frame in its line slots                                            on, no underflow, then parks
 ===== ====================================================================== ==========================================
 
-Cases 1a to 5 fail on the unpacker, packer and timing generator as they were before the frame-start pointers
-carried their lap bit and were held four deep, before the frame end knew an empty buffer, and before the end address
-came five lines ahead. Case 2b fails when a new pointer is never written into the queue's second, third or fourth
-slot, and case 5b when an underflow does not empty the window. The runs take about 9 seconds after
-a build of about 60 seconds.
+Cases 1a to 5 fail on a stream path whose frame-start pointers lack their lap bit, whose frame end does not know an
+empty buffer, or whose end address does not come five lines ahead. Cases 2c to 2e fail when the unpacker holds four
+frame-start pointers in place of runs, 2f when one run's spacing loses a bit, 4b when a frame of five lines or fewer
+after an apply gets its end address only at its first pixel, and 5b when an underflow does not empty the window.
+The runs take about 10 seconds after a build of about 60 seconds.
 
 ``tests/track`` holds a bench of ``cyl_clk_track`` alone (``make -C tests/track``). Case 6a turns tracking off at
 eight timings from the sample's cycle to three cycles after its result, and requires that ``pll_ffw_upd`` is never

@@ -32,7 +32,7 @@ $(BUILD)/obj/Vstream_tb: stream_tb.sv stream_path.sv $(RTL) $(MODELS)
 	  -Mdir $(BUILD)/obj $(RTL) $(MODELS) stream_path.sv stream_tb.sv
 
 # stream path cases, one run each; a run without a result line fails
-CASES        := 1a 1a2 1b 1c 2 2b 3a 3b 4 5 5b
+CASES        := 1a 1a2 1b 1c 2 2b 2c 2d 2e 2f 3a 3b 4 4b 5 5b
 CASE_SECONDS ?= 300
 
 cases: $(BUILD)/cases/Vstream_cases_tb

@@ -181,7 +181,7 @@ module stream_cases_tb;
     if (skip) begin
       sent_bytes += 3 * skip_count;
     end
-    for (int i = frames.size() - 1; (i >= 0) && (i >= frames.size() - 8); i--) begin
+    for (int i = frames.size() - 1; (i >= 0) && (i >= frames.size() - 16); i--) begin
       if ((frames[i].fs_time >= 0.0) && (frames[i].time_low < 0.0) && (sent_bytes - frames[i].fs_total >= 2041)) begin
         frames[i].time_low = $realtime;
       end
@@ -1041,9 +1041,18 @@ module stream_cases_tb;
   // are held
   int queue_max = 0;
 
+  function automatic int held_frame_starts();
+    int count;
+    count = 0;
+    for (int i = 0; i < int'(u_stream.u_stream_out.u_unpacker.fs_runs); i++) begin
+      count += int'(u_stream.u_stream_out.u_unpacker.fs_count[i]);
+    end
+    return count;
+  endfunction
+
   always @(negedge pix_clk) begin
-    if (aligned && (int'(u_stream.u_stream_out.u_unpacker.fs_count) > queue_max)) begin
-      queue_max = int'(u_stream.u_stream_out.u_unpacker.fs_count);
+    if (aligned && (held_frame_starts() > queue_max)) begin
+      queue_max = held_frame_starts();
     end
   end
 
@@ -1368,6 +1377,314 @@ module stream_cases_tb;
     finish_case(faults);
   endtask
 
+  // 2c to 2e: counters when the source stops
+  int realign_at_stop   = 0;
+  int underflow_at_stop = 0;
+  int overflow_at_stop  = 0;
+  int occupancy_max     = 0;
+
+  always @(negedge pix_clk) begin
+    if (aligned && (int'(occupancy) > occupancy_max)) begin
+      occupancy_max = int'(occupancy);
+    end
+  end
+
+  // whole frames until the stream has been aligned for `count` frame times
+  task automatic send_aligned_frames(input real count);
+    while ((alignments.size() == 0) && (frames.size() < 64)) begin
+      send_frames(1);
+    end
+    while ((alignments.size() > 0) && ($realtime < alignments[0].time_start + count * frame_ps(pix_timing))) begin
+      send_frames(1);
+    end
+  endtask
+
+  task automatic stop_source();
+    realign_at_stop   = int'(cnt_realign);
+    underflow_at_stop = int'(cnt_underflow);
+    overflow_at_stop  = int'(cnt_overflow);
+    if (trace) begin
+      $display("trace %0.2f us: source stopped after frame %0d, %s", $realtime / US, frames.size() - 1,
+               counters_text());
+    end
+  endtask
+
+  // one alignment, then every frame shown and the only stop at the end of the last frame
+  function automatic string steady_faults(input int window);
+    string text;
+    bit    wrong;
+    int    first;
+    int    last;
+    int    window_last;
+    int    count;
+    int    early_stops;
+    int    early_underflows;
+    real   last_start;
+    first = (alignments.size() > 0) ? alignments[0].id : -1;
+    last  = frames.size() - 1;
+    text  = "";
+    wrong = (alignments.size() != 1) || (first < 0) || (realign_at_stop != 1) || (underflow_at_stop != 0)
+            || (overflow_at_stop != 0);
+    if (first >= 0) begin
+      text = missing_frames(first, last, 1'b1);
+    end
+
+    early_stops = 0;
+    foreach (stops[i]) begin
+      if (!stops[i].at_end || (stops[i].id != last)) begin
+        early_stops++;
+        if ((early_stops == 1) && stops[i].at_end) begin
+          text = {text, $sformatf("; stopped at the end of frame %0d (%0.2f us)", stops[i].id,
+                                  stops[i].time_stop / US)};
+        end else if (early_stops == 1) begin
+          text = {text, $sformatf("; stopped in frame %0d at cycle %0d of %0d (%0.2f us)", stops[i].id,
+                                  stops[i].cycle + 1, stops[i].cycles, stops[i].time_stop / US)};
+        end
+      end
+    end
+    if (early_stops > 1) begin
+      text = {text, $sformatf(" (%0d such stops)", early_stops)};
+    end
+
+    last_start = -1.0;
+    foreach (shown[i]) begin
+      if ((shown[i].id == last) && shown[i].complete) begin
+        last_start = shown[i].time_start;
+      end
+    end
+    early_underflows = 0;
+    foreach (underflow_times[i]) begin
+      if ((last_start < 0.0) || (underflow_times[i] < last_start)) begin
+        early_underflows++;
+      end
+    end
+    if (early_underflows > 0) begin
+      text = {text, $sformatf("; %0d underflows before frame %0d", early_underflows, last)};
+    end
+    if ((overflow_times.size() > 0) || (cnt_overflow != 16'd0)) begin
+      text = {text, $sformatf("; %0d overflows", overflow_times.size())};
+    end
+    text = {text, generic_faults($realtime)};
+    if (!wrong && (text == "")) begin
+      return "";
+    end
+
+    // figures from the first alignment on
+    count       = 0;
+    window_last = (first + window - 1 < last) ? first + window - 1 : last;
+    for (int id = first; (first >= 0) && (id <= window_last); id++) begin
+      count += frame_shown(id, 1'b1) ? 1 : 0;
+    end
+    return {$sformatf("%0d of frames %0d to %0d shown as sent, %0d alignments, ", count, first, window_last,
+                      alignments.size()),
+            $sformatf("cnt_realign %0d, cnt_underflow %0d, cnt_overflow %0d when the source stopped, ",
+                      realign_at_stop, underflow_at_stop, overflow_at_stop),
+            $sformatf("at most %0d words held%s", occupancy_max, text)};
+  endfunction
+
+  // 2c: frames of 48 words, so that more than four frame starts lie ahead of the head
+  task automatic case_short_frame_starts();
+    set_timing('{16, 4, 4, 40, 8, 1, 1, 1});
+    start_stream(pix_timing);
+    send_aligned_frames(40.0);
+    stop_source();
+    wait_frames(9.0);
+    finish_case(steady_faults(40));
+  endtask
+
+  // 2d: frames of 24 words
+  task automatic case_shorter_frame_starts();
+    set_timing('{8, 4, 4, 48, 8, 1, 1, 1});
+    start_stream(pix_timing);
+    send_aligned_frames(40.0);
+    stop_source();
+    wait_frames(14.0);
+    finish_case(steady_faults(40));
+  endtask
+
+  // 2e: frames of 90 words, the source moved 1.5 frames earlier once the stream is aligned
+  task automatic case_frame_starts_ahead();
+    set_timing('{20, 4, 4, 40, 12, 1, 1, 1});
+    start_stream(pix_timing);
+    send_aligned_frames(1.0);
+    slot_time -= 1.5 * frame_ps(pix_timing);
+    if (trace) begin
+      $display("trace %0.2f us: source moved 1.5 frames earlier", $realtime / US);
+    end
+    send_frames(12);
+    stop_source();
+    wait_frames(8.0);
+    finish_case(steady_faults(frames.size()));
+  endtask
+
+  // 2f: the frame size changes every two frames and each new timing reaches the pixel side while the panel shows
+  // the frame before it, so that frames of several sizes lie in the buffer at once
+  localparam timing_t SIZE_TIMINGS [5] = '{
+    '{16, 4, 4, 40, 8, 1, 1, 1},
+    '{16, 4, 4, 40, 6, 1, 1, 1},
+    '{12, 4, 4, 44, 7, 1, 1, 1},
+    '{20, 4, 4, 36, 5, 1, 1, 1},
+    '{20, 4, 4, 36, 8, 1, 1, 1}
+  };
+
+  int runs_max = 0;
+
+  always @(negedge pix_clk) begin
+    if (aligned && (int'(u_stream.u_stream_out.u_unpacker.fs_runs) > runs_max)) begin
+      runs_max = int'(u_stream.u_stream_out.u_unpacker.fs_runs);
+    end
+  end
+
+  // the link side alone: the router context unaligns and the source sends the new size from its next frame
+  task automatic set_link_timing(input timing_t t);
+    if ((t.h_active != link_h_active) || (t.v_active != link_v_active)) begin
+      ctx_aligned = 1'b0;
+    end
+    link_h_active = t.h_active;
+    link_v_active = t.v_active;
+    source_lines  = v_total(t);
+    line_ps       = real'(h_total(t)) * PIX_PS;
+  endtask
+
+  task automatic case_size_runs();
+    string faults;
+    int    first_ids[$];
+    int    choices[$];
+    real   limit;
+    set_timing(SIZE_TIMINGS[0]);
+    start_stream(pix_timing);
+    runs_max = 0;
+    send_aligned_frames(4.0);
+    fork
+      begin
+        for (int k = 1; k <= 15; k++) begin
+          first_ids.push_back(frames.size());
+          choices.push_back(k % 5);
+          set_link_timing(SIZE_TIMINGS[k % 5]);
+          send_frames(2);
+        end
+        stop_source();
+      end
+      begin
+        for (int k = 0; k < 15; k++) begin
+          wait (first_ids.size() > k);
+          limit = $realtime + 30.0 * frame_ps(pix_timing);
+          while (((shown.size() == 0) || (shown[shown.size() - 1].id < first_ids[k] - 1)) && ($realtime < limit)) begin
+            @(posedge pix_clk);
+          end
+          @(negedge pix_clk);
+          cfg_panel  = panel_word(SIZE_TIMINGS[choices[k]]);
+          pix_timing = SIZE_TIMINGS[choices[k]];
+          cfg_update = 1'b1;
+          @(negedge pix_clk);
+          cfg_update = 1'b0;
+          if (trace) begin
+            $display("trace %0.2f us: %s applied in frame %0d", $realtime / US, timing_text(pix_timing),
+                     first_ids[k] - 1);
+          end
+        end
+      end
+    join
+    wait_frames(10.0);
+    faults = steady_faults(frames.size());
+    if (runs_max < 3) begin
+      faults = {faults, $sformatf("; at most %0d runs of frame starts held while aligned", runs_max)};
+    end
+    if (trace) begin
+      $display("trace at most %0d runs of frame starts held while aligned", runs_max);
+    end
+    finish_case(faults);
+  endtask
+
+  // 4b: v_active changed to 1 while the panel shows frame 1, the last frame sent before a frame of one line whose
+  // start lies where frame 1 ends
+  localparam timing_t LONG_TIMINGS [3] = '{
+    '{3, 3, 4, 30, 400, 1, 1, 2},
+    '{1, 3, 4, 30, 1200, 1, 1, 2},
+    '{2, 3, 4, 30, 600, 1, 1, 2}
+  };
+
+  task automatic case_one_line_frame();
+    string   faults;
+    string   config_faults;
+    timing_t previous;
+    timing_t next;
+    int      failed;
+    int      last;
+    real     moment;
+    real     last_end;
+    faults = "";
+    failed = 0;
+    foreach (LONG_TIMINGS[k]) begin
+      previous      = LONG_TIMINGS[k];
+      next          = previous;
+      next.v_active = 1;
+      set_timing(previous);
+      start_stream(pix_timing);
+      send_frames(2);
+      while (((shown.size() == 0) || (shown[shown.size() - 1].id < 1))
+             && ($realtime < slot_time + frame_ps(previous))) begin
+        @(posedge pix_clk);
+      end
+      config_faults = "";
+      if ((shown.size() == 0) || (shown[shown.size() - 1].id != 1)) begin
+        config_faults = $sformatf("; the panel showed frame %0d, not frame 1, at the change",
+                                  (shown.size() > 0) ? shown[shown.size() - 1].id : -1);
+      end
+
+      // both sides at once
+      @(negedge pix_clk);
+      moment = $realtime;
+      set_timing(next);
+      cfg_update = 1'b1;
+      @(negedge pix_clk);
+      cfg_update = 1'b0;
+      if (trace) begin
+        $display("trace %0.2f us: v_active 1 applied", moment / US);
+      end
+      send_frames(1);
+      wait_until(moment + frame_ps(previous) + 4.0 * frame_ps(next));
+
+      last          = frames.size() - 1;
+      config_faults = {config_faults, generic_faults($realtime), missing_frames(0, last, 1'b1)};
+      last_end      = -1.0;
+      foreach (shown[i]) begin
+        if ((shown[i].id == last) && shown[i].complete) begin
+          last_end = shown[i].time_end;
+        end
+      end
+      if ((underflow_times.size() != 1) || (cnt_underflow != 16'd1)) begin
+        config_faults = {config_faults, $sformatf("; %0d underflow events, %s", underflow_times.size(),
+                                                  counters_text())};
+      end
+      if ((underflow_times.size() > 0) && ((last_end < 0.0) || (underflow_times[0] < last_end))) begin
+        config_faults = {config_faults, $sformatf("; underflow at %0.2f us, before the end of frame %0d",
+                                                  underflow_times[0] / US, last)};
+      end
+      foreach (stops[i]) begin
+        if (!stops[i].at_end || (stops[i].id != last)) begin
+          config_faults = {config_faults, $sformatf("; stopped in frame %0d at cycle %0d of %0d (%0.2f us)",
+                                                    stops[i].id, stops[i].cycle + 1, stops[i].cycles,
+                                                    stops[i].time_stop / US)};
+        end
+      end
+      if (config_faults != "") begin
+        config_faults = config_faults.substr(2, config_faults.len() - 1);
+      end
+      if (trace) begin
+        $display("trace %s: %s", timing_text(previous), config_faults);
+      end
+      if (config_faults != "") begin
+        failed++;
+        faults = {faults, $sformatf(" [%s, then v_active 1: %s]", timing_text(previous), config_faults)};
+      end
+    end
+    if (failed > 0) begin
+      faults = $sformatf("%0d of %0d timings fail%s", failed, $size(LONG_TIMINGS), faults);
+    end
+    finish_case(faults);
+  endtask
+
   initial begin : control
     real limit;
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -1387,9 +1704,14 @@ module stream_cases_tb;
       "1c":    case_size_change();
       "2":     case_small_frame();
       "2b":    case_queue_depth();
+      "2c":    case_short_frame_starts();
+      "2d":    case_shorter_frame_starts();
+      "2e":    case_frame_starts_ahead();
+      "2f":    case_size_runs();
       "3a":    case_source_ahead();
       "3b":    case_source_stops();
       "4":     case_narrow_frame();
+      "4b":    case_one_line_frame();
       "5":     case_disable_empty();
       "5b":    case_disable_pause();
       default: begin

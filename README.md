@@ -98,8 +98,6 @@ Open, each written down where it applies:
 - The sign-off's DRC leaves out the density rules, and no level has metal fill ([doc/integration.rst](doc/integration.rst)).
 - The grade's clock tracking holds its bound only with paced traffic; back-to-back lines miss it by up to 421 pixels
   of the 341 allowed ([runs/clock_tracking](runs/clock_tracking/clock_tracking.rst)).
-- A stream of frames shorter than 64 words (171 pixels) realigns every few frames, because the pixel side holds four
-  frame-start pointers ([doc/units/stream.rst](doc/units/stream.rst)).
 - The extra bench runs on every level's netlist only by hand; no metal-only fix has used the derivative's spare cells.
 
 Earlier releases: release 1.3 is commit `26d28cc` (all five levels on the RTL before the repair, signed off by runs
