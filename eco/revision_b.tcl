@@ -80,6 +80,8 @@ proc transition_drivers {fraction} {
   }
   return [dict keys $drivers]
 }
+# a driver that the base holds fixed, such as a buffer of the scan_en tree,
+# is resized in place and stays fixed
 set drivers {}
 foreach name [transition_drivers 0.85] {
   set inst [$block findInst $name]
@@ -91,9 +93,13 @@ foreach name [transition_drivers 0.85] {
     set candidate [[ord::get_db] findMaster $stem$stronger]
     if {$stronger > $drive && $candidate ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $stem$stronger] < 0} {
       puts "stronger driver for the extracted transition: $name [$master getName] -> $stem$stronger"
+      set fixed [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $candidate
       set_dont_touch [get_cells $name]
-      lappend drivers $name
+      if {!$fixed} {
+        lappend drivers $name
+      }
       break
     }
   }
