@@ -121,8 +121,8 @@ GRADE_BUILD := $(BUILD)/6g25
 GRADE_VARS := BUILD=$(GRADE_BUILD) RESULTS=$(GRADE_BUILD)/flow NETLIST=$(GRADE_BUILD)/syn/cyllene_des.v \
   DESIGN_JSON=design_6g25.json SDC_FUNC=constraints/func_6g25.sdc \
   SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_6g25.toml \
-  SLEW_MARGIN=12 ROUTE_HOLD_MARGIN=0.025 EARLY_CLOCK_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist GRT_PIN_RESERVE=0.15 \
-  BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
+  SLEW_MARGIN=12 ROUTE_HOLD_MARGIN=0.025 TRANSITION_LIMIT=0.8 EARLY_CLOCK_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist \
+  GRT_PIN_RESERVE=0.15 BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log \
   INTEGRATION_CONFIG="signoff/cyllene_des_6g25.limits.toml signoff/cyllene_des.common.toml"
 
 grade-%:
@@ -151,7 +151,8 @@ COMPACT_VARS := BUILD=$(COMPACT_BUILD) RESULTS=$(COMPACT_BUILD)/flow NETLIST=$(B
   SDC_EXTRA=constraints/revision_b.sdc SIGNOFF_CONFIG=signoff/cyllene_des_compact.toml \
   OUTLINE=$(COMPACT_OUTLINE) UTILIZATION= SPARE_PLAN=flow/spare_cells.plan LINE_COLUMN=$(COMPACT_COLUMN) \
   OUTLINE_ARGS="--die-area $(COMPACT_DIE_AREA) $(COMPACT_SHAPE) --spares flow/spare_cells.plan" \
-  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) SLEW_MARGIN=12 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.15 \
+  PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) SLEW_MARGIN=12 ROUTE_HOLD_MARGIN=0.025 TRANSITION_LIMIT=0.8 \
+  GRT_PIN_RESERVE=0.15 \
   INTEGRATION_CONFIG="signoff/cyllene_des_compact.limits.toml signoff/cyllene_des.common.toml"
 
 compact-%: $(BUILD)/syn/cyllene_des.v
@@ -182,7 +183,7 @@ LP_FINISH_STAGE ?= 6_3_recover
 LP_VARS := BUILD=$(LP_BUILD) RESULTS=$(LP_BUILD)/flow NETLIST=$(LP_BUILD)/syn/cyllene_des.v \
   DESIGN_JSON=design_lp.json SDC_FUNC=constraints/func_lp.sdc SDC_EXTRA=constraints/revision_b.sdc \
   SIGNOFF_CONFIG=signoff/cyllene_des_lp.toml UTILIZATION= GATING_CELL=sg13g2_slgcp_1 GATING_MIN_BITS=$(LP_GATING_MIN_BITS) \
-  SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 GRT_PIN_RESERVE=0.10 \
+  SPARE_PLAN=flow/spare_cells.plan SLEW_MARGIN=5 ROUTE_HOLD_MARGIN=0.025 TRANSITION_LIMIT=0.8 GRT_PIN_RESERVE=0.10 \
   BLOCK_FLOORPLAN_LOG=$(BUILD)/flow/1_floorplan.log FINISH_STAGE=$(LP_FINISH_STAGE) \
   INTEGRATION_CONFIG="signoff/cyllene_des_lp.limits.toml signoff/cyllene_des.common.toml"
 

@@ -149,25 +149,25 @@ their planned size in instances and the count of the synthesized netlist at ``NU
 =================== ========= ============================================================ ========== ===============
 module              clock     function                                                     estimate   count
 =================== ========= ============================================================ ========== ===============
-cyl_rx_front        link      port registers, marker search, lock, discard marking         900        353
-cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      409
-cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,165
-cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      964
-cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      743
+cyl_rx_front        link      port registers, marker search, lock, discard marking         900        356
+cyl_rs_syndrome     link      four syndromes, five symbols a cycle                         1,200      412
+cyl_rs_solver       link      key equation for up to two errors, at most five cycles       2,500      2,174
+cyl_rs_chien        link      five-lane Chien search and Forney evaluation                 2,500      952
+cyl_rs_buffer       link      three ``cyl_sram_sp64x64`` banks in rotation, correction     1,000      753
 cyl_descrambler     link      40-bit self-synchronizing descrambler                        300        300
 cyl_fwd_pipe        link      the serializer's two 96-bit stages                           200        192
-cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,371
-cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,700
-cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,649 and 1,620
-cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 2,104 and 2,110
-cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   863 and 885
-cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,343
-cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      5,987
-cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                144 and 925
-cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    681 and 334
-cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      96
-wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  387
-top level                     glue logic of ``cyllene_des``                                           243
+cyl_pkt_parser      link      pointer check, header extraction, two CRC-16 trees, counters 4,500      4,422
+cyl_vc_router       link      ``NUM_VC`` contexts, positions, fill, counters               1,200 each 4,676
+cyl_packer          link      pixels to 64-bit words, write pointer, frame start, overflow 1,800 each 1,573 and 1,589
+cyl_unpacker        pix       read pointer, occupancy, prefetch, clearing, underflow       1,000 each 5,959 for both
+cyl_panel_timing    pix       programmable timing, alignment, DE, HS and VS                500 each   1,856 for both
+cyl_clk_track       pix       PI loop on the master stream's occupancy                     1,000      1,341
+cyl_ahb_regs        hclk      AHB-Lite slave, registers, interrupt, crossings              4,500      6,010
+cyl_cfg_capture     link, pix configuration shadow of the link and of the pixel domain                1,063 for both
+cyl_cnt_capture     link, pix counter snapshot of the link and of the pixel domain                    1,015 for both
+cyl_event_sync      link, pix twelve event crossings to ``hclk``                                      97
+wrappers                      synchronizers, clock gates, SRAM wrappers, unit groups                  375
+top level                     glue logic of ``cyllene_des``                                           247
 =================== ========= ============================================================ ========== ===============
 
 ``cyl_rs_decoder`` groups the four decoder units and ``cyl_stream_out`` groups a stream's unpacker and panel timing.
@@ -179,23 +179,23 @@ Size
 ----
 
 The block is built with ``NUM_VC`` = 2, the default of the top level's parameter. At that size synthesis
-(``make synth``) gives 33,568 instances, counted as logic cells without buffers and tie cells by
-``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 490 instances.
+(``make synth``) gives 35,316 instances, counted as logic cells without buffers and tie cells by
+``scripts/cell_count.py``, and the count column above splits them by unit. Each context adds about 530 instances.
 
 =========== ================
 ``NUM_VC``  instances
 =========== ================
-2           33,568
-3           34,102
-4           34,830
-5           35,152
-6           35,805
-7           36,020
-8           36,527
+2           35,316
+3           35,956
+4           36,645
+5           36,941
+6           37,396
+7           37,895
+8           38,477
 =========== ================
 
 No allowed ``NUM_VC`` reaches the 31,000 instances that were planned, so the smallest one comes nearest, and the
-planned size is corrected from about 31,000 instances to 33,568. No function was added or removed to meet the plan.
+planned size is corrected from about 31,000 instances to 35,316. No function was added or removed to meet the plan.
 
 FEC latency
 -----------
@@ -426,8 +426,8 @@ The core is a rectangle of width to height 1.6. Its size follows from the synthe
 area at the start of placement, with every flip-flop counted as its scan flip-flop, is 52% of the placeable area,
 which is the core less each macro with a 20 um ring around it. ``flow/outline.py`` computes it, and the result is
 frozen at RTL freeze in ``flow/frozen_outline.tcl`` (52.01% with the netlist of the freeze), whose die the
-specification's limits hold. For the present netlist ``make outline-now`` computes a die of 1,990.08 x 1,251.18 um,
-2,489,948 um2, above the frozen 2,456,400 um2, and the frozen outline gives it a starting utilization of 53.23%. The
+specification's limits hold. For the present netlist ``make outline-now`` computes a die of 2,016.96 x 1,266.30 um,
+2,554,076 um2, above the frozen 2,456,400 um2, and the frozen outline gives it a starting utilization of 55.60%. The
 floorplan check (``make check-floorplan``) holds every level's die to its frozen outline and states the utilization.
 The sign-off figure ``utilisation_pct`` counts cells and macros over the whole core and reads about 62% at the
 start.
@@ -508,7 +508,10 @@ register by register.
 
 The base is built for this revision. Its repair after the clock tree works with a hold margin of 25 ps and a
 transition margin of 35%, and its hold repair on extracted wires after routing with 45 ps, so that few endpoints
-and nets are left for the revision's own edits. The budgets are 3% of the base's instances edited and hold buffers
+and nets are left for the revision's own edits. The route stage of every level times both corners on its
+extraction scaled as the sign-off scales it and first gives the next stronger cell of its kind to the driver of
+every net over 90% of the level's transition limit, since a net that the router takes round a macro can end far
+over the estimate that the repairs before routing judged. The budgets are 3% of the base's instances edited and hold buffers
 under 8% of the standard-cell area.
 
 RTL freeze
@@ -517,10 +520,11 @@ RTL freeze
 The RTL was frozen at commit ``d47c3fb``, after the first routed layout and sign-off runs, with ``NUM_VC`` = 2 and
 the outline of 1,975.20 x 1,243.62 um (die) that ``flow/outline.py`` computed from its netlist at 52% starting
 utilization, which ``flow/frozen_outline.tcl`` keeps. Changes followed for review findings DR-16 and DR-20 and for
-the repair of the stream path and clock tracking (commit ``dd075ff``), each named in its commit. A later change to
-the RTL needs a reason from a report, a review finding or a failing test, named in its commit message. The 6.25 Gb/s
+the repair of the stream path and clock tracking (commit ``dd075ff``) and for the frame starts held as runs and the
+next frame's lengths in vertical blanking (commit ``6cd367e``), each named in its commit. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, named in its commit message. The 6.25 Gb/s
 grade's parser loop (review finding SG-2, commit ``e26db90``) sits behind the grade's define, and the block's
-synthesized netlist stays byte-identical to the digest recorded from ``dd075ff``.
+synthesized netlist stays byte-identical to the digest recorded from ``6cd367e``.
 
 Speed grade 6.25 Gb/s
 =====================

@@ -699,7 +699,7 @@ fail.
 check                           what it holds                                            seen to fail (fault target)
 =============================== ======================================================== ===============================
 ``make base-netlist-check``     the base's synthesized netlist byte for byte against     one inverter one size larger
-                                the digest recorded from commit ``dd075ff``              (``base-netlist-fault``)
+                                the digest recorded from commit ``6cd367e``              (``base-netlist-fault``)
                                 (``tests/cases/base_netlist``); in CI
 ``make grade-parser-equiv``     the grade's parser equal to the block's in every output  one lane left out of the loop's
                                 and register, every cycle from reset (Yosys              third header byte, 8 cells

@@ -6,7 +6,7 @@ ECO_DB = $(ECO_RESULTS)/8_eco.odb
 
 .PHONY: eco eco-picture views
 
-$(ECO_DB): $(FINISH_DB) eco/revision_b.tcl $(SDC_REVISION) flow/timing_report.tcl flow/cell_area.tcl
+$(ECO_DB): $(FINISH_DB) eco/revision_b.tcl flow/extracted_slew.tcl $(SDC_REVISION) flow/timing_report.tcl flow/cell_area.tcl
 	@mkdir -p $(ECO_RESULTS)
 	BASE=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) SDC_REVISION=$(SDC_REVISION) FLOW_DIR=flow \
 	  RC_MAX_SCALE=$(RC_MAX_SCALE) RC_MIN_SCALE=$(RC_MIN_SCALE) \

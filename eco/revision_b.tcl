@@ -20,25 +20,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# The extraction rules are nominal. The sign-off scales every capacitance by
-# 1.12 at the slow corner and 0.88 at the fast one, so the ECO times and
-# repairs each corner on such a copy
-proc read_corner_extraction {nominal_spef} {
-  set in [open $nominal_spef]
-  set nominal [read $in]
-  close $in
-  if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
-    error "no capacitance unit of 1 PF in $nominal_spef"
-  }
-  foreach {corner scale} [list slow $::env(RC_MAX_SCALE) fast $::env(RC_MIN_SCALE)] {
-    regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled
-    set corner_spef [file rootname $nominal_spef]_$corner.spef
-    set spef_out [open $corner_spef w]
-    puts -nonewline $spef_out $scaled
-    close $spef_out
-    read_spef -corner $corner $corner_spef
-  }
-}
+source $::env(FLOW_DIR)/extracted_slew.tcl
 file copy -force $::env(BASE)/final.spef $out/8_eco_base.spef
 read_corner_extraction $out/8_eco_base.spef
 
@@ -59,51 +41,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $repo
 # judges nets on its own estimates, so drivers of nets over 0.68 ns (85% of
 # the limit) on the slow copy first get the next stronger cell of their kind
 set transition_limit 0.8
-proc transition_drivers {fraction} {
-  set threshold [format %.3f [expr {$fraction * $::transition_limit}]]
-  set_max_transition $threshold [current_design]
-  with_output_to_variable text {report_check_types -max_slew -violators -digits 3 -no_line_splits}
-  set_max_transition $::transition_limit [current_design]
-  set drivers {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit]} {
-      if {abs($limit - $threshold) > 0.0005} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-      if {$net ne ""} {
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-      }
-    }
-  }
-  return [dict keys $drivers]
-}
-# a driver that the base holds fixed, such as a buffer of the scan_en tree,
-# is resized in place and stays fixed
-set drivers {}
-foreach name [transition_drivers 0.85] {
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  if {![regexp {^(sg13g2_\w+_)(\d+)$} [$master getName] -> stem drive]} {
-    continue
-  }
-  foreach stronger {2 4 8 16} {
-    set candidate [[ord::get_db] findMaster $stem$stronger]
-    if {$stronger > $drive && $candidate ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $stem$stronger] < 0} {
-      puts "stronger driver for the extracted transition: $name [$master getName] -> $stem$stronger"
-      set fixed [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $candidate
-      set_dont_touch [get_cells $name]
-      if {!$fixed} {
-        lappend drivers $name
-      }
-      break
-    }
-  }
-}
+set drivers [stronger_drivers $block [transition_drivers 0.85 $transition_limit]]
 
 # then transitions and hold at both corners on the repair's estimates; at
 # 20 ps of margin one SRAM data input missed hold at the sign-off by 1 ps, so
@@ -169,7 +107,7 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $out/8_eco_round.spef
   read_corner_extraction $out/8_eco_round.spef
-  set over [transition_drivers 0.95]
+  set over [transition_drivers 0.95 $transition_limit]
   puts "transition round $round: [llength $over] drivers over 95% of the limit at the slow corner"
   if {[llength $over] == 0} {
     break

@@ -82,9 +82,13 @@ SLEW_MARGIN ?= 35
 HOLD_MARGIN ?= 0.025
 ROUTE_HOLD_MARGIN ?= 0.045
 
+# the signal nets' transition limit of the level's constraints, which the
+# route stage holds on the extraction scaled as the sign-off scales it
+TRANSITION_LIMIT ?= 1.2
+
 export DESIGN NETLIST SDC_FUNC RESULTS PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS LEAST_CHANNEL PLACE_DENSITY
-export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN EARLY_CLOCK_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
+export SLEW_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN TRANSITION_LIMIT EARLY_CLOCK_MACROS GRT_PIN_RESERVE BLOCK_FLOORPLAN_LOG
 export SPARE_PLAN LINE_COLUMN
 
 # one database a stage, each read by the next; a DEF beside each for pictures
@@ -171,7 +175,7 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/timing_report.tcl $(SDC_FUNC)
 $(GLOBAL_ROUTE_DB): $(CTS_DB) flow/global_route.tcl flow/timing_report.tcl
 	$(call run_stage,6_1_global_route,global_route)
 
-$(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl
+$(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl flow/extracted_slew.tcl
 	$(call run_stage,6_2_route,route)
 
 $(FINISH_DB): $(FINISH_INPUT) flow/finish.tcl flow/timing_report.tcl
@@ -261,6 +265,7 @@ block_views = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)
 # sign-off's do, with resistance nominal
 RC_MAX_SCALE ?= 1.12
 RC_MIN_SCALE ?= 0.88
+export RC_MAX_SCALE RC_MIN_SCALE
 
 define corner_parasitics
 $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) &: $(2) flow/extract.tcl

@@ -24,15 +24,27 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
 # there by 5 ps)
 set hold_margin $::env(ROUTE_HOLD_MARGIN)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] extracted_slew.tcl]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_2_route.spef
-read_spef $::env(RESULTS)/6_2_route.spef
+read_corner_extraction $::env(RESULTS)/6_2_route.spef
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# a net that the router took round a macro can end far over the estimate that
+# the repairs before routing judged, so the drivers of nets over 90% of the
+# transition limit on the slow copy get the next stronger cell of their kind,
+# held through the hold repair
+set transition_limit $::env(TRANSITION_LIMIT)
+set drivers [stronger_drivers $block [transition_drivers 0.9 $transition_limit]]
+puts "stronger drivers for the extracted transition: [llength $drivers]"
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+foreach name $drivers {
+  unset_dont_touch [get_cells $name]
+}
 detailed_placement
 
 # the wires of every net at a new, moved or resized cell are routed anew
