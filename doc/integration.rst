@@ -7,11 +7,12 @@ timed with 40 ps of hold uncertainty and a 1.2 ns transition limit on signal net
 base that holds 60 ps and 0.8 ns. Both have the same logic, outline, pins, clock tree and scan order, so a chip top
 can take either without changing its floorplan. The ports and their behaviour are specified in :doc:`interface`.
 
-The figures in this document belong to the layouts of release 1.0, which the fourth whole sign-off runs signed off
-(``runs/signoff/signoff.rst``, commit ``11027a5``), and to ``runs/eco/revision_b.rst`` for revision B's edits.
-Release 1.0.1 rebuilt the same layouts byte for byte and was signed off by the fifth runs, and release 1.1 rebuilt
-them again with the 6.25 Gb/s grade's layout (runs 40 to 43). Each table names the script or run that gave it.
-Where the two revisions differ, both are given.
+The figures in this document belong to the layouts of every level laid out again on the RTL of commit ``6cd367e`` with
+the route stage of commit ``26c04e6``, whose views are those of commit ``0056acf``. They come from the partial
+sign-off runs on these layouts, runs 89 (base), 90 (revision B), 91 (6.25 Gb/s grade), 92 (compact derivative) and 93
+(low-power revision), which leave out DRC, LVS, coverage and mutants, and from the flow's reports and scripts on the
+same layouts. The release sign-off (runs 94 to 98) takes the same DEFs byte for byte. Each table names the script or
+run that gave it. Where the two revisions differ, both are given.
 
 Outline and pins
 ================
@@ -70,11 +71,11 @@ VDD    y = 64.26 + 75.6 k um, k = 0 to 15          16
 
 The chip top must meet every strap at both ends, at the west and the east edge of the block. Sign-off feeds the grid
 at these points, 2 um inside each edge (``[power]`` sources in ``signoff/cyllene_des.common.toml``, which
-``scripts/power_sources.py`` writes from the final DEF). From them the static IR drop of the block is 0.28% on
-``VDD`` and 0.28% on ``VSS`` (3.3 mV at 1.20 V), in the fourth whole sign-off runs of both revisions alike.
-Because the drops of the levels add, the chip top's own drop up to the strap ends must stay
-within 2.72% per rail for the chip to keep 3% in total. A chip top that feeds the straps at one end only, or at fewer
-straps, makes the block's drop larger than this figure, which was not measured.
+``scripts/power_sources.py`` writes from the final DEF). From them the static IR drop of the block is 0.27% on ``VDD``
+(3.3 mV at 1.20 V) and 0.26% on ``VSS`` (3.1 mV), in runs 89 and 90 of both revisions alike. Because the drops of the
+levels add, the chip top's own drop up to the strap ends must stay within 2.72% on ``VDD`` and 2.73% on ``VSS`` for
+the chip to keep 3% in total. A chip top that feeds the straps at one end only, or at fewer straps, makes the block's
+drop larger than this figure, which was not measured.
 
 Layers over the block
 =====================
@@ -109,7 +110,7 @@ TM2.c, TM2.d                         TopMetal2  25% to 70%     whole chip
 
 The block's own density, measured on its GDS with the kit's cell and SRAM layouts, is given below over the whole
 block and over the windows of the same grid laid from the block's south-west corner, clipped to the block. The two
-revisions differ by at most 0.1 point. The last two columns give the points of density that fill in the block's area
+revisions differ by at most 0.2 point. The last two columns give the points of density that fill in the block's area
 must add, so that the block's area meets the whole-chip minimum by itself and so that the worst window inside it meets
 the window minimum. Fill elsewhere on the chip can make up the first but not the second, because the block holds
 whole windows. No layer is near a maximum.
@@ -117,19 +118,20 @@ whole windows. No layer is near a maximum.
 ========= ===== ================== ===================== =====================
 layer     block windows            to add, whole chip    to add, worst window
 ========= ===== ================== ===================== =====================
-Activ     34.6% 34.0% to 35.8%     0.4                   none
-GatPoly   21.5% 19.3% to 24.5%     none                  no window rule
-Metal1    28.8% 26.2% to 31.3%     6.2                   none
-Metal2    17.3% 7.8% to 27.1%      17.7                  17.2
-Metal3    21.0% 10.4% to 32.6%     14.0                  14.6
-Metal4    18.3% 6.0% to 30.1%      16.7                  19.0
-Metal5    12.7% 6.0% to 20.1%      22.3                  19.0
+Activ     34.9% 34.1% to 36.1%     0.1                   none
+GatPoly   21.0% 19.0% to 23.7%     none                  no window rule
+Metal1    29.5% 27.3% to 31.7%     5.5                   none
+Metal2    17.6% 8.2% to 27.2%      17.4                  16.8
+Metal3    21.5% 11.3% to 32.9%     13.5                  13.7
+Metal4    18.4% 6.0% to 30.2%      16.6                  19.0
+Metal5    13.3% 6.8% to 20.5%      21.7                  18.2
 TopMetal1 5.8%  5.7% to 6.0%       19.2                  no window rule
 TopMetal2 10.6% 10.5% to 11.0%     14.4                  no window rule
 ========= ===== ================== ===================== =====================
 
-``scripts/layer_density.py final.gds`` gives the densities. It combines the drawing, fill and slot layers as the
-deck does, but the chip's windows will fall elsewhere, so the window figures are estimates of the chip's.
+``scripts/layer_density.py final.gds`` gives the densities, here on the base's GDS of run 89. It combines the drawing,
+fill and slot layers as the deck does, but the chip's windows will fall elsewhere, so the window figures are estimates
+of the chip's.
 
 Clocks
 ======
@@ -153,18 +155,18 @@ the latest of them. The timing models carry these delays in their arcs.
 ======== ============ ================== ================== ==================
 revision clock        slow               typical            fast
 ======== ============ ================== ================== ==================
-base     ``link_clk`` 1.040 ns, 174 ps   0.668 ns, 109 ps   0.447 ns, 70 ps
-base     ``pix_clk``  1.468 ns, 107 ps   0.945 ns, 72 ps    0.628 ns, 58 ps
-base     ``hclk``     0.699 ns, 51 ps    0.452 ns, 35 ps    0.304 ns, 25 ps
-B        ``link_clk`` 1.040 ns, 185 ps   0.667 ns, 110 ps   0.447 ns, 72 ps
-B        ``pix_clk``  1.472 ns, 110 ps   0.948 ns, 74 ps    0.630 ns, 58 ps
-B        ``hclk``     0.699 ns, 51 ps    0.452 ns, 35 ps    0.304 ns, 25 ps
+base     ``link_clk`` 1.109 ns, 145 ps   0.716 ns, 97 ps    0.482 ns, 66 ps
+base     ``pix_clk``  1.330 ns, 131 ps   0.855 ns, 99 ps    0.568 ns, 69 ps
+base     ``hclk``     0.674 ns, 61 ps    0.437 ns, 37 ps    0.293 ns, 22 ps
+B        ``link_clk`` 1.108 ns, 141 ps   0.715 ns, 96 ps    0.482 ns, 67 ps
+B        ``pix_clk``  1.330 ns, 131 ps   0.855 ns, 99 ps    0.568 ns, 69 ps
+B        ``hclk``     0.674 ns, 61 ps    0.437 ns, 37 ps    0.293 ns, 22 ps
 ======== ============ ================== ================== ==================
 
-``link_clk`` has 3,696 registers, ``pix_clk`` 2,023 and ``hclk`` 1,657. The registers at the ports lie within 58 ps
-of their clock's mean at every corner in both revisions, and the slowest register clock pin has a 153 ps edge at the
-slow corner. The figures are those of ``flow/clock_report.tcl``, which ``make clock-report`` runs, on each revision's
-routed database with wires extracted by the flow's rules.
+``link_clk`` has 3,700 registers, ``pix_clk`` 2,437 and ``hclk`` 1,657. The registers at the ports lie within 77 ps of
+their clock's mean at every corner in both revisions, and the slowest register clock pin has a 198 ps edge at the slow
+corner (204 ps in revision B). The figures are those of ``flow/clock_report.tcl``, which ``make clock-report`` runs,
+on each revision's routed database with wires extracted by the flow's rules.
 
 Port budgets
 ============
@@ -343,17 +345,17 @@ that domain's clock. In shift mode ``scan_en`` and ``test_mode`` are 1 and every
 ====== ============ =========
 chain  clock        length
 ====== ============ =========
-0      ``link_clk`` 924
+0      ``link_clk`` 925
 1      ``hclk``     828
-2      ``link_clk`` 924
-3      ``pix_clk``  1,011
+2      ``link_clk`` 925
+3      ``pix_clk``  1,218
 4      ``hclk``     829
-5      ``link_clk`` 924
-6      ``pix_clk``  1,012
-7      ``link_clk`` 924
+5      ``link_clk`` 925
+6      ``pix_clk``  1,219
+7      ``link_clk`` 925
 ====== ============ =========
 
-The 7,376 scan flip-flops are every flip-flop of the block. The flow writes the order in DEF scan-chain form
+The 7,794 scan flip-flops are every flip-flop of the block. The flow writes the order in DEF scan-chain form
 (``scan_chains.def``), :doc:`scan_chains` describes it, and ``make scan-test`` shifts patterns through every chain
 of the placed netlist. Revision B keeps the order, and a trace of both routed netlists from each ``scan_in`` to its
 ``scan_out``, through the buffers and delay cells of repair, finds every link and these lengths in both.
@@ -362,9 +364,8 @@ Power
 =====
 
 At the bench's sustained workload (bench run ``workload``, with a link word in every 8.51 ns cycle for both panels),
-in the functional mode at the typical corner with extracted parasitics, the block draws 64.1 mW in the base and
-64.1 mW in revision B (fourth whole sign-off runs). This is the power that the IR figure above is
-computed for.
+in the functional mode at the typical corner with extracted parasitics, the block draws 66.5 mW in the base and
+66.6 mW in revision B (runs 89 and 90). This is the power that the IR figure above is computed for.
 
 Figures that rest on the SRAM models or are estimates
 ======================================================
@@ -378,16 +379,17 @@ every SRAM read goes straight into flip-flops. The figures below rest on the kit
 
    * - figure
      - rests on
-   * - SRAM clock to output at the slow corner, 5.15 to 5.29 ns (64x64) and 6.56 to 6.70 ns (512x32)
+   * - SRAM clock to output at the slow corner, 5.07 to 5.24 ns (64x64) and 6.46 to 6.59 ns (512x32)
      - The kit's Liberty of the two macros. It sets the slack of the internal read paths, which the models do not
        show.
-   * - hold slack at the fast corner, +0.025 ns (base) and +0.010 ns (revision B)
-     - The kit's SRAM Liberty, since the worst hold path ends at an SRAM data input. The kit gives both macros at
+   * - hold slack at the fast corner, +0.024 ns (base) and +0.046 ns (revision B)
+     - The kit's SRAM Liberty, since the base's worst hold path ends at an SRAM data input. Revision B's worst hold
+       path runs from ``fwd_in[76]`` to forwarding stage A and passes no macro. The kit gives both macros at
        the slow, typical and fast corners, but its fast models are at -55 C where the cells' are at -40 C, so the
        fast corner mixes the two temperatures.
-   * - power, 64.1 mW
+   * - power, 66.5 mW (base) and 66.6 mW (revision B)
      - Estimate in its SRAM part, which comes from the kit's Liberty power tables of the macros.
-   * - IR drop, 0.28% per rail
+   * - IR drop, 0.27% on ``VDD`` and 0.26% on ``VSS``
      - Estimate. It is static, at the workload's average power, with the SRAMs' current from their Liberty power.
    * - clock insertion delays at the typical and fast corners
      - The flow's one set of extraction rules, which the report uses at every corner.
@@ -408,20 +410,22 @@ figure                                  base                      revision B
 ======================================= ========================= ========================================
 hold uncertainty                        40 ps                     60 ps
 signal-net transition limit             1.2 ns                    0.8 ns
-worst signal transition, slow corner    1.017 ns                  0.713 ns
-setup slack, slow corner                +1.677 ns                 +1.677 ns
-hold slack, fast corner                 +0.025 ns at 40 ps        +0.010 ns at 60 ps
-cells added, resized, moved, removed    \-                        182, 50, 10, 0 (238, 0.554% of 42,939)
-hold buffers, share of cell area        0.79%                     0.94%
-standard-cell area                      792,588 um2               793,980 um2
-IR drop, VDD and VSS                    0.28%, 0.28%              0.28%, 0.28%
-power at the workload                   64.1 mW                   64.1 mW
+worst signal transition, slow corner    0.928 ns                  0.720 ns
+setup slack, slow corner                +1.983 ns                 +1.991 ns
+hold slack, fast corner                 +0.024 ns at 40 ps        +0.046 ns at 60 ps
+cells added, resized, moved, removed    \-                        220, 92, 19, 0 (318, 0.686% of 46,372)
+hold buffers, share of cell area        0.86%                     1.00%
+standard-cell area                      847,503 um2               849,297 um2
+IR drop, VDD and VSS                    0.27%, 0.26%              0.27%, 0.26%
+power at the workload                   66.5 mW                   66.6 mW
 ======================================= ========================= ========================================
 
-The figures come from ``runs/eco/revision_b.rst``. As ``make views`` writes them, the LEF abstracts of the two
-revisions differ only in the antenna figures of a few pins. The timing models differ where the ECO's cells lie on
-port paths, by up to 0.13 ns in a setup arc and 0.2 ns in the minimum period of ``pix_clk`` at the slow corner, so a
-chip top that changes revision times the block again with that revision's models.
+The figures come from runs 89 and 90, the edits from the ECO's report of this layout (``make eco``), and the shares of
+hold buffers from the standard-cell instances of each final DEF, counted as ``flow/cell_area.tcl`` counts them. As
+``make views`` writes them, the LEF abstracts of the two revisions differ only in the antenna figures of a few pins.
+The timing models differ where the ECO's cells lie on port paths, by up to 0.32 ns in a setup arc and 6 ps in the
+minimum period of ``link_clk`` at the slow corner, so a chip top that changes revision times the block again with that
+revision's models.
 
 Hand-off views
 ==============
@@ -466,9 +470,9 @@ same byte for byte from build to build.
 The models of both modes describe one cell, ``cyllene_des``, in libraries of different names
 (``cyllene_des_slow_1p08V_125C`` and ``cyllene_des_shift_slow_1p08V_125C`` at the slow corner), so a chip top reads
 the model of the mode that it times. Every port has the same kinds of arcs against the same clocks in both modes,
-and ``scan_en`` and ``test_mode`` have none in either. The scan ports' arcs of the two modes agree within 0.1 ps,
+and ``scan_en`` and ``test_mode`` have none in either. The scan ports' arcs of the two modes agree within 0.2 ps,
 because the scan paths are the same. The arcs of ``rst_n`` differ, because in shift ``test_mode`` passes it to every
-clear. At the slow corner its recovery checks require 3.7 to 5.8 ns in shift, against 1.24 ns at most in the
+clear. At the slow corner its recovery checks require 3.0 to 4.4 ns in shift, against 0.30 ns at most in the
 functional mode, where it reaches only the reset synchronizers.
 
 The models hold the block's 5% derates in their setup and hold checks but not in their clock-to-output arcs, and
@@ -480,9 +484,9 @@ and the hold uncertainty of the revision it takes, 40 ps for the base and 60 ps 
 every output in one, with the port budgets as the registers' external delays, once with the LEF and models and once
 flat with the routed netlist and each corner's SPEF, and compares each port's worst setup and hold slack. It also
 compares the LEF's pins with the routed DEF and checks that its obstructions cover every layer outside the pins. On
-the layouts of the README both revisions pass at all three corners. The largest disagreement, model minus flat, is
-38 ps (``ahb_hrdata`` at the slow corner). ``rst_n``, bounded as the exceptions table gives, reads 26 ps above flat
-timing at the slow corner in both revisions (23 ps typical, 20 ps fast).
+the layouts of runs 89 and 90 both revisions pass at all three corners. The largest disagreement, model minus flat, is
+-35 ps in the base and -36 ps in revision B (``scan_out[7]`` at the slow corner). ``rst_n``, bounded as the exceptions
+table gives, reads 12 ps above flat timing at the slow corner in both revisions (11 ps typical, 9 ps fast).
 
 The same target times a second top in scan shift, from the shift models and ``cyllene_des_shift.sdc``, with every
 clock at 40 ns, ``scan_en`` and ``test_mode`` held at 1 by case analysis and the shift budget of 10.0 ns on every
@@ -493,17 +497,18 @@ disagreements, model minus flat, are these:
 ======== =============== ============================ ============================ ==============
 revision corner          scan ports, setup            scan ports, hold             ``rst_n``
 ======== =============== ============================ ============================ ==============
-base     slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      +16 ps
-base     typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      +15 ps
-base     fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      +13 ps
-B        slow_1p08V_125C -35 ps (``scan_out[1]``)     -35 ps (``scan_in[1]``)      +16 ps
-B        typ_1p20V_25C   -31 ps (``scan_out[1]``)     -31 ps (``scan_in[1]``)      +15 ps
-B        fast_1p32V_m40C -27 ps (``scan_out[1]``)     -26 ps (``scan_in[1]``)      +13 ps
+base     slow_1p08V_125C -35 ps (``scan_out[7]``)     -31 ps (``scan_in[5]``)      +28 ps
+base     typ_1p20V_25C   -31 ps (``scan_out[7]``)     -28 ps (``scan_in[5]``)      +14 ps
+base     fast_1p32V_m40C -25 ps (``scan_out[7]``)     -24 ps (``scan_in[5]``)      +9 ps
+B        slow_1p08V_125C -36 ps (``scan_out[7]``)     -32 ps (``scan_in[5]``)      +28 ps
+B        typ_1p20V_25C   -30 ps (``scan_out[7]``)     -28 ps (``scan_in[5]``)      +14 ps
+B        fast_1p32V_m40C -25 ps (``scan_out[7]``)     -24 ps (``scan_in[5]``)      +9 ps
 ======== =============== ============================ ============================ ==============
 
-Chain 4 gives the same largest figures as chain 1, since both shift on ``hclk``, and the chains on ``pix_clk`` agree
-within 2 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models. The figures come from ``make integration-check`` on the layouts of release 1.0, and the clean-checkout
-build of release 1.0.1 gave the same. The run record is ``runs/integration/integration_check.rst``.
+The largest figures are those of the chains on ``link_clk``. The chains on ``hclk`` agree within 16 ps and those on
+``pix_clk`` within 21 ps. ``rst_n`` is timed with the bound that the exceptions table gives for the shift models. The
+figures come from ``make integration-check`` on the layouts of runs 89 and 90. The run record,
+``runs/integration/integration_check.rst``, describes the check on the layouts of release 1.0.
 
 Beside the views the block hands over the ECO script of revision B (``eco/revision_b.tcl``, run by ``make eco`` on
 the routed base), the clock-tracking results (``runs/clock_tracking``, made by ``python3 model/track_results.py``)
@@ -526,41 +531,42 @@ pin by pin. Its views are built by ``make grade-layout`` in ``build/6g25/flow/vi
   spread (:doc:`specification`, Paced traffic and clock tracking). A source that sends a line back to back from the
   start of its slot leaves the clock-tracking bound at this rate.
 - ``rst_n`` must reach the block within one link period, 6.4 ns.
-- Power and the IR budget follow the higher link clock: 77.2 mW at the grade's workload against the block's
-  64.1 mW, of which the clock tree takes 11.1 mW (block 8.7), registers 37.3 (31.4), other logic 6.7 (4.9) and the
-  macros 22.1 (19.0), and a static drop of 0.35% per rail against 0.28%, fed at the same strap ends.
+- Power and the IR budget follow the higher link clock: 78.9 mW at the grade's workload (run 91) against the block's
+  66.5 mW (run 89), of which the clock tree takes 11.4 mW (block 9.3), registers 39.1 (33.2), other logic 6.3 (5.1)
+  and the macros 22.1 (19.0), and a static drop of 0.35% on ``VDD`` and 0.31% on ``VSS`` against 0.27% and 0.26%, fed
+  at the same strap ends.
 
 ======================================= ============================ =====================================
 figure                                  block, base                  grade
 ======================================= ============================ =====================================
 ``link_clk`` period                     8.51 ns                      6.4 ns
 hold uncertainty, transition limit      40 ps, 1.2 ns                60 ps, 0.8 ns
-``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.085 / 0.702 / 0.482 ns
-``link_clk`` register spread            174 / 109 / 70 ps            146 / 97 / 60 ps
-``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.160 / 0.749 / 0.500 ns
-``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     0.601 / 0.385 / 0.260 ns
-port registers from their clock's mean  58 ps at most                110 ps at most (panel outputs, slow)
-forwarding stage B from the mean        within 58 ps                 72 ps (slow), 41 (typ), 22 (fast)
-power at the workload                   64.1 mW                      77.2 mW
-IR drop, VDD and VSS                    0.28%, 0.28%                 0.35%, 0.35%
+``link_clk`` insertion, slow/typ/fast   1.109 / 0.716 / 0.482 ns     1.050 / 0.680 / 0.469 ns
+``link_clk`` register spread            145 / 97 / 66 ps             130 / 86 / 56 ps
+``pix_clk`` insertion, slow/typ/fast    1.330 / 0.855 / 0.568 ns     1.167 / 0.752 / 0.505 ns
+``hclk`` insertion, slow/typ/fast       0.674 / 0.437 / 0.293 ns     0.668 / 0.430 / 0.288 ns
+port registers from their clock's mean  77 ps at most                124 ps at most (panel outputs, slow)
+forwarding stage B from the mean        within 43 ps                 34 ps (slow), 27 (typ), 24 (fast)
+power at the workload                   66.5 mW                      78.9 mW
+IR drop, VDD and VSS                    0.27%, 0.26%                 0.35%, 0.31%
 ======================================= ============================ =====================================
 
-The grade's insertion delays come from ``make grade-clock-report`` on its routed layout; the delay-buffer banks'
-clock pins take planned early branches and lead the registers' mean by 0.65 to 0.72 ns at the slow corner, which
-the timing models carry in their arcs like every other internal path. The chip-top check of the grade's views
-(``make grade-integration-check``) agrees on every port at the three corners, within 21 ps (``pnl1_de``) against the
-128 ps that 2% of 6.4 ns allows. ``rst_n``, bounded by 6.4 ns with the clock latency counted, agrees within 6 ps.
-In scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 16 ps, against 800 ps.
+The grade's insertion delays come from ``make grade-clock-report`` on its routed layout; the delay-buffer banks' clock
+pins take planned early branches and lead the registers' mean by 0.63 to 0.66 ns at the slow corner, which the timing
+models carry in their arcs like every other internal path. The chip-top check of the grade's views
+(``make grade-integration-check``) agrees on every port at the three corners, within 20 ps (``pnl0_vs``) against the
+128 ps that 2% of 6.4 ns allows. ``rst_n``, bounded by 6.4 ns with the clock latency counted, agrees within 10 ps. In
+scan shift the sixteen scan ports agree within 20 ps and ``rst_n`` within 15 ps, against 800 ps.
 
 Compact derivative
 ==================
 
 The derivative ``cyllene_des_compact`` is a new layout of the base's synthesized netlist in a smaller outline, with
 spare cells for a later metal-only fix. Its ports, their behaviour, budgets and modes, its scan chains (restitched,
-eight as before) and its clocks are the block's, and it holds revision B's 60 ps of hold uncertainty and 0.8 ns of
-signal transition from its first layout, so it serves either outcome of the aging review without an ECO. Its views
-are built by ``make compact-layout`` in ``build/compact/flow/views`` and kept in ``views/compact``. What differs for
-the chip top is this:
+eight as before, but with chain 2 on ``pix_clk`` and chain 3 on ``link_clk``) and its clocks are the block's, and it
+holds revision B's 60 ps of hold uncertainty and 0.8 ns of signal transition from its first layout, so it serves
+either outcome of the aging review without an ECO. Its views are built by ``make compact-layout`` in
+``build/compact/flow/views`` and kept in ``views/compact``. What differs for the chip top is this:
 
 - The die is 1,688.16 x 1,243.62 um (2,099,430 um2), 286.04 um narrower than the block's, at the same height. The
   west and east pins are at the block's positions; the east edge is at x = 1,688.16 um. The south pins keep their
@@ -569,7 +575,7 @@ the chip top is this:
 - The supply straps are the block's 17 ``VSS`` and 16 ``VDD`` TopMetal2 straps at the same heights and 75.6 um pitch,
   across the narrower die from x = 0 to 1,688.16 um. The chip top meets each at both ends; sign-off feeds them 2 um
   inside each edge, at x = 2.00 and 1,686.16 um (``signoff/cyllene_des_compact.power.toml``).
-- The cells are denser, 77.0% of the core less the macros' rings at sign-off against the block's 56.8%, so the
+- The cells are denser, 82.3% of the core less the macros' rings at sign-off against the block's 60.7%, so the
   power and drop per area rise a little; the figures are in the table below.
 
 ======================================= ============================ =====================================
@@ -577,28 +583,28 @@ figure                                  block, base                  compact der
 ======================================= ============================ =====================================
 die                                     1,975.20 x 1,243.62 um       1,688.16 x 1,243.62 um
 die area                                2,456,398 um2                2,099,430 um2
-utilization at the start (ringed,       52.08%, 61.47%               70.21%, 72.33%
+utilization at the start (ringed,       55.60%, 63.55%               74.92%, 74.72%
 cells and macros over the core)
-utilization at sign-off (same)          56.79%, 64.24%               77.01%, 75.78%
+utilization at sign-off (same)          60.72%, 66.52%               82.28%, 78.46%
 hold uncertainty, transition limit      40 ps, 1.2 ns                60 ps, 0.8 ns
-``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.080 / 0.693 / 0.462 ns
-``link_clk`` register spread            174 / 109 / 70 ps            152 / 103 / 79 ps
-``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.212 / 0.775 / 0.519 ns
-``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     0.688 / 0.440 / 0.297 ns
-port registers from their clock's mean  58 ps at most                103 ps at most (panel outputs, slow)
-forwarding stages A and B from the mean within 58 ps                 60 ps and 35 ps (slow)
-wire length                             2,490,358 um                 2,319,435 um
-power at the workload                   64.1 mW                      64.5 mW
-  clock tree, registers                 8.7 mW, 31.4 mW              9.1 mW, 31.3 mW
-  other logic, macros                   4.9 mW, 19.0 mW              5.0 mW, 19.0 mW
-IR drop, VDD and VSS                    0.28%, 0.28%                 0.31%, 0.23%
+``link_clk`` insertion, slow/typ/fast   1.109 / 0.716 / 0.482 ns     1.101 / 0.707 / 0.470 ns
+``link_clk`` register spread            145 / 97 / 66 ps             169 / 115 / 81 ps
+``pix_clk`` insertion, slow/typ/fast    1.330 / 0.855 / 0.568 ns     1.552 / 0.990 / 0.657 ns
+``hclk`` insertion, slow/typ/fast       0.674 / 0.437 / 0.293 ns     0.727 / 0.464 / 0.312 ns
+port registers from their clock's mean  77 ps at most                111 ps at most (panel outputs, slow)
+forwarding stages A and B from the mean within 43 ps                 73 ps and 40 ps (slow)
+wire length                             2,661,677 um                 2,533,460 um
+power at the workload                   66.5 mW                      67.4 mW
+  clock tree, registers                 9.3 mW, 33.2 mW              10.1 mW, 33.1 mW
+  other logic, macros                   5.1 mW, 19.0 mW              5.2 mW, 19.0 mW
+IR drop, VDD and VSS                    0.27%, 0.26%                 0.32%, 0.24%
 ======================================= ============================ =====================================
 
-The derivative's figures come from its whole sign-off (runs 48 and 53) and ``make compact-clock-report`` on run 47,
-the block's from the base's sign-off and its clock report. As for the block, the chip top's own drop up to the strap
-ends must stay within 3% less the derivative's drop per rail. ``make compact-integration-check`` agrees on every
-port at the three corners, within 27 ps (``pnl0_hs``) in the functional mode and 23 ps in scan shift, against 170 to
-400 ps and 800 ps.
+The derivative's figures come from run 92 and ``make compact-clock-report`` on its layout, the block's from run 89 and
+the base's clock report. The utilizations at the start are those of each layout's DEF before placement. As for the
+block, the chip top's own drop up to the strap ends must stay within 3% less the derivative's drop per rail.
+``make compact-integration-check`` agrees on every port at the three corners, within 21 ps (``scan_out[5]``) in the
+functional mode and 21 ps in scan shift, against 170 to 400 ps and 800 ps.
 
 The spare cells
 ---------------
@@ -677,37 +683,43 @@ behave as the block's and its budgets and modes are the block's, with revision B
 ``views/lp``. It carries the derivative's 30 groups of spare cells (Compact derivative, The spare cells) on the
 block's standard-cell area. What differs for the chip top is this:
 
-- Power at the workload is 55.96 mW against revision B's 64.12 mW, over the steady-state window 59.03 mW against
-  67.12 mW; the static drop is 0.26% on ``VDD`` and 0.24% on ``VSS``, fed at the same strap ends, so the chip top
-  keeps 2.74% and 2.76% of the 3% for its own drop (table below).
-- The clock tree is deeper, since its free branches are balanced to those behind the 541 added gates: the insertion
-  of each clock is 0.4 to 0.5 ns longer than the block's. The timing models carry it, and a chip top that balances
-  its own tree to the block's must take the revision's models.
-- The scan chains are restitched (eight, 828 to 1,012 flip-flops, balanced within each domain), so their order
-  differs from the block's; the chain lengths per domain are the block's. In shift every gate is open.
+- Power at the workload is 57.69 mW against revision B's 66.58 mW (runs 93 and 90). Over the steady-state window
+  it was 59.03 mW against 67.12 mW on the earlier layouts of runs 58 and 55, and the window was not measured on
+  these. The static drop is 0.27% on ``VDD`` and 0.26% on ``VSS``, fed at the same strap ends, so the chip top keeps
+  2.73% and 2.74% of the 3% for its own drop (table below).
+- The clock tree is deeper, since its free branches are balanced to those behind the 549 added gates: the insertion of
+  ``link_clk`` is 0.22 ns and that of ``hclk`` 0.29 ns longer than the block's at the slow corner, and that of
+  ``pix_clk`` 0.07 ns shorter. The timing models carry it, and a chip top that balances its own tree to the block's
+  must take the revision's models.
+- The scan chains are restitched (eight, 828 to 1,219 flip-flops, balanced within each domain), so their order differs
+  from the block's, and chain 2 shifts on ``pix_clk`` and chain 3 on ``link_clk``. The chains on ``hclk`` and
+  ``pix_clk`` have the block's lengths, and those on ``link_clk`` hold 924 or 925 flip-flops against the block's 925,
+  since the revision has 3,698 ``link_clk`` registers against 3,700. In shift every gate is open.
 
 ======================================= ============================ =====================================
 figure                                  revision B                   low-power revision
 ======================================= ============================ =====================================
-power at the workload                   64.1 mW                      56.0 mW
-  clock tree, registers                 8.7 mW, 31.4 mW              9.5 mW, 22.2 mW
-  other logic, macros                   5.0 mW, 19.0 mW              5.3 mW, 19.0 mW
-power, steady-state window              67.1 mW                      59.0 mW
-clock gates                             10                           551 (541 inferred, 3,032 bits)
-``link_clk`` insertion, slow/typ/fast   1.040 / 0.668 / 0.447 ns     1.540 / 0.987 / 0.659 ns
-``link_clk`` register spread            174 / 109 / 70 ps            213 / 136 / 98 ps
-``pix_clk`` insertion, slow/typ/fast    1.468 / 0.945 / 0.628 ns     1.341 / 0.865 / 0.579 ns
-``hclk`` insertion, slow/typ/fast       0.699 / 0.452 / 0.304 ns     1.155 / 0.738 / 0.491 ns
-port registers from their clock's mean  58 ps at most                106 ps at most (panel outputs, slow)
-forwarding stages A and B from the mean within 58 ps                 17 ps and 66 ps (slow)
-utilization at the start                52.08%                       50.33%
-wire length                             2,491,440 um                 2,455,845 um
-IR drop, VDD and VSS                    0.28%, 0.28%                 0.26%, 0.24%
+power at the workload                   66.6 mW                      57.7 mW
+  clock tree, registers                 9.3 mW, 33.2 mW              9.9 mW, 23.7 mW
+  other logic, macros                   5.1 mW, 19.0 mW              5.1 mW, 19.0 mW
+steady-state window, runs 55 and 58     67.1 mW                      59.0 mW
+clock gates                             10                           559 (549 inferred, 3,080 bits)
+``link_clk`` insertion, slow/typ/fast   1.108 / 0.715 / 0.482 ns     1.333 / 0.857 / 0.576 ns
+``link_clk`` register spread            141 / 96 / 67 ps             206 / 137 / 101 ps
+``pix_clk`` insertion, slow/typ/fast    1.330 / 0.855 / 0.568 ns     1.263 / 0.814 / 0.545 ns
+``hclk`` insertion, slow/typ/fast       0.674 / 0.437 / 0.293 ns     0.967 / 0.617 / 0.419 ns
+port registers from their clock's mean  77 ps at most                112 ps at most (panel outputs, slow)
+forwarding stages A and B from the mean within 44 ps                 64 ps and 94 ps (slow)
+utilization at the start                55.60%                       53.82%
+wire length                             2,647,587 um                 2,543,434 um
+IR drop, VDD and VSS                    0.27%, 0.26%                 0.27%, 0.26%
 ======================================= ============================ =====================================
 
-Revision B's clock figures are the block's, whose tree it keeps. Power per unit, beside the block's and revision
-B's, is in ``runs/lp/breakdown_lp.rst``, ``runs/lp/breakdown_base.rst`` and ``runs/lp/breakdown_revb.rst``; the
-five largest units of the revision are the decoder (11.7 mW, 8.5 of it macros), each stream (10.2 mW, 5.2 of it
-macros), the parser (4.3 mW) and the router (3.7 mW, revision B 4.9). The AHB slave, whose registers hold while the
-bus is idle, falls from 3.4 to 0.4 mW. ``make lp-integration-check`` agrees on every port at the three corners,
-within 34 ps (``pnl0_de``, slow) in the functional mode and 32 ps (``scan_out[5]``) in scan shift.
+Revision B's clock figures are those of ``flow/clock_report.tcl`` on its routed database, whose tree is the block's.
+Power per unit on the earlier layouts, beside the block's and revision B's, is in ``runs/lp/breakdown_lp.rst``,
+``runs/lp/breakdown_base.rst`` and ``runs/lp/breakdown_revb.rst`` (runs 58 and 55). On the layouts of runs 93 and 90,
+``scripts/power_breakdown.py`` (``make lp-breakdown``) finds that the five largest units of the revision are the
+decoder (11.7 mW, 8.5 of it macros), each stream (11.0 mW, 5.2 of it macros), the parser (4.2 mW) and the router
+(3.7 mW, revision B 4.9). The AHB slave, whose registers hold while the bus is idle, falls from 3.4 to 0.4 mW.
+``make lp-integration-check`` agrees on every port at the three corners, within 44 ps (``scan_out[7]``, slow) in the
+functional mode and 44 ps (``scan_out[7]``) in scan shift.
