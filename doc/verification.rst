@@ -331,17 +331,20 @@ control logic. A mutant is caught when a run fails or hangs.
 draw    needed      caught      by the design's bench
 ======= =========== =========== =======================
 all     26 of 30    26 of 30    24 of 30
-control 14 of 20    18 of 20    18 of 20
+control 14 of 20    17 of 20    17 of 20
 ======= =========== =========== =======================
 
 The all draw meets its bar with the checks on the kit cells described below, which run in a second build of the
 bench. The sign-off command counts that build for mutants and coverage but not at a release, where the design's
-bench alone catches 24 of 30. The whole runs leave 3, 7, 18 and 24 of the all draw and 91 and 92 of the control
-draw, and at a release 16 and 23 survive too (base, run 66). Mutant 7 stops a new frame-start pointer from being
-written into one slot of the unpacker's queue, which the bench's frames, long enough for two or three pointers, never
-fill; mutant 92 removes an underflow from the unpacker's flush, which matters only for a disabled stream whose data
-resume in the same frame. The stream unit bench catches both (cases 2b and 5b, ``make -C tests/stream cases``),
-which the sign-off's mutant runs do not include, and the top-level bench and its vectors are held as they are.
+bench alone catches 24 of 30. The whole runs leave 3, 7, 18 and 24 of the all draw and 91, 92 and 101 of the control
+draw (base, run 94). Mutant 7 holds bit 8 of the second run's frame-start spacing at 0 in the cycles that clear the
+runs, and mutant 101 leaves the runs' counts out of reset. A run's count is written when the run takes its first
+pointer and its spacing when it takes its second, before either is read, so neither mutant can change an output, but
+their proofs end without an answer under the command's CPU limit (below). Case 2f of the stream unit bench fails
+when the same bit is held at 0 where the spacing is written. Mutant 92 removes an underflow from the unpacker's
+flush, which matters only for a disabled stream whose data resume in the same frame, and the stream unit bench
+catches it (case 5b, ``make -C tests/stream cases``). The sign-off's mutant runs do not include the unit benches,
+and the top-level bench and its vectors are held as they are.
 
 These checks were added for mutants that had survived, and each was seen to fail on its mutant.
 
@@ -361,9 +364,10 @@ Survivors and their proofs
 
 The sign-off command replaces a survivor that a proof shows to change no output, and counts one whose proof ends
 without an answer as a survivor. On this design every survivor's proof ends without an answer inside the command,
-because each proof runs under a CPU limit of 20 s (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``) and
-its log stays empty. The survivors' proof inputs were kept while the command ran and each proof was run by hand with
-the same prover command and no limit, six at once beside other work on the machine:
+because each proof runs under a CPU limit of 20 s (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``; in
+run 94, 57 of the 78 command files say 20 and 21 say 21) and its log stays empty. For the survivors of release 1.3
+the proof inputs were kept while the command ran and each proof was run by hand with the same prover command and no
+limit, six at once beside other work on the machine:
 
 ======= ======================================================== ========== ==========================================
 mutant  change                                                   CPU time   outcome
