@@ -97,6 +97,17 @@ run NUM_VC change                                stage reached    setup ns    TN
 85  2      same: grade                           whole sign-off   +0.544 [3]_ 0   +0.059 [3]_ 0        0   831,826
 86  2      same: compact derivative              whole sign-off   +1.548 [3]_ 0   +0.048 [3]_ 0        0   820,907
 87  2      same: low-power revision [12]_        whole sign-off   +1.006 [3]_ 0   +0.052 [3]_ 0        0   797,370
+88  2      base on 6cd367e, first layout [13]_   partial sign-off +1.983 [3]_ 0   +0.042 [3]_ 0        0   847,280
+89  2      base, stronger drivers after routing  partial sign-off +1.984 [3]_ 0   +0.024 [3]_ 0        0   847,503
+90  2      revision B on run 89's base           partial sign-off +1.991 [3]_ 0   +0.046 [3]_ \-       0   849,297
+91  2      grade on 6cd367e                      partial sign-off +0.786 [3]_ 0   +0.060 [3]_ 0        0   855,187
+92  2      compact derivative on 6cd367e         partial sign-off +1.830 [3]_ 0   +0.037 [3]_ 0        0   858,218
+93  2      low-power revision on 6cd367e         partial sign-off +1.284 [3]_ 0   +0.049 [3]_ 0        0   831,407
+94  2      make signoff, clean checkout: base    whole sign-off   +1.984 [3]_ 0   +0.024 [3]_ 0        0   847,503
+95  2      same: revision B                      whole sign-off   +1.991 [3]_ 0   +0.046 [3]_ \-       0   849,297
+96  2      same: grade                           whole sign-off   +0.786 [3]_ 0   +0.060 [3]_ 0        0   855,187
+97  2      same: compact derivative              whole sign-off   +1.830 [3]_ 0   +0.037 [3]_ 0        0   858,218
+98  2      same: low-power revision              whole sign-off   +1.284 [3]_ 0   +0.049 [3]_ 0        0   831,407
 === ====== ===================================== ================ =========== === =========== ======== === ============
 
 .. [1] At the start of placement, scan flip-flops counted.
@@ -119,6 +130,9 @@ run NUM_VC change                                stage reached    setup ns    TN
    are committed again, ``--only rebuilt`` passed on the same build.
 .. [11] Both levels; the grade's figures, the derivative's +1.639 ns and +0.065 ns. Neither has a pin over 0.76 ns
    on its extraction scaled as the sign-off's slow corner.
+.. [13] Failed ``electrical`` alone on one net at 1.297 ns against 1.2 ns; the area is the sign-off's figure to its
+   five digits. Runs 88 to 93 left out ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``drc`` and ``lvs``
+   (run 93 ran ``bench`` and ``goals``), and every check that ran in runs 89 to 93 passed.
 
 Records:
 
@@ -170,5 +184,8 @@ Records:
   placed by mistake at the derivative's density (``signoff/signoff.rst``, ``lp/layout.rst``)
 - runs 83 to 87: ``make signoff`` in a clean checkout of ``9fb007f`` (``signoff/signoff.rst``, SIGNOFF PASS on four
   levels, the low-power revision failed ``rebuilt`` alone)
+- runs 88 to 98: Every level on the RTL of ``6cd367e`` (frame starts held as runs), the base's transition miss on a
+  net taken round the delay-buffer banks and the route stage's stronger drivers, and ``make signoff`` in a clean
+  checkout of ``0056acf`` (``signoff/signoff.rst``)
 - Hand-off views at a chip top, models against flat timing and the abstract against the DEF
   (``integration/integration_check.rst``)

@@ -8,7 +8,7 @@ it off (runs 46 to 49 of ``runs/runs.rst``): ``make compact-finish`` from the ba
 
 .. image:: layout.png
    :width: 560
-   :alt: routed layout of cyllene_des_compact, run 47
+   :alt: routed layout of cyllene_des_compact, run 97
 
 First route (run 46)
 ====================

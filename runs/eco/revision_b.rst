@@ -198,3 +198,37 @@ is at data input 22 of decoder bank 0, the net of the diagnosis, now behind the 
 ``VDD`` and 0.26% on ``VSS``, port registers within 165 ps of their mean (``pnl_hs`` of stream 0, slow), clock
 pins 97 ps at typical, power 65.59 mW at the workload. ``make eco-equiv`` proved revision B's final netlist equal to
 the base's (EQUIVALENT, exit 0).
+
+On the base of the stream-path RTL with frame starts held as runs (runs 90 and 95)
+==================================================================================
+
+``make eco`` on the base of ``6cd367e`` first stopped in its first step::
+
+  stronger driver for the extracted transition: scan_en_buffer_0_465 sg13g2_buf_2 -> sg13g2_buf_4
+  [ERROR ODB-0368] Attempt to change master of dont_touch instance scan_en_buffer_0_465
+
+The base holds the buffers of the ``scan_en`` tree ``dont_touch``, and on this layout one of them drove a net over
+85% of the 0.8 ns limit on the scaled extraction. The step now releases such a driver for the swap, holds it again
+and leaves it held after the hold repair (``7ca5f71``). Its procs moved to ``flow/extracted_slew.tcl``, which the
+route stage sources too (``26c04e6``), without a change to what the ECO does. The ECO then gave 45 drivers a
+stronger cell, needed one round after routing and ended with no pin over 95% of the limit.
+
+=============================================== ===============================
+figure                                          runs 90 and 95 (ECO of ``0056acf``)
+=============================================== ===============================
+cells added, resized, moved (none removed)      220, 92, 19
+edited, percent of the base's instances         0.686% of 46,372
+hold buffers and delay cells, cell area         1.00%
+worst signal transition, slow (sign-off)        0.7196 ns (``u_rs_decoder.u_buffer._0851_/B``)
+setup slack, slow (sign-off)                    +1.991 ns (base +1.984)
+hold slack, fast, at 60 ps (sign-off)           +0.046 ns (``fwd_in[76]``)
+cell area (sign-off)                            849,297 um2
+verdict                                         SIGNOFF PASS, 31 passed (run 95)
+=============================================== ===============================
+
+Run 95 is revision B's whole sign-off in ``make signoff`` in a clean checkout of ``0056acf``::
+
+  SIGNOFF PASS cyllene_des_revb: 31 passed; not applicable: levels, faults, record
+
+``frozen`` found no change to the ports, logic, clock tree, pins, pin order or outline of the base, and ``make
+eco-equiv`` in the same ``make signoff`` proved the final netlist equal to the base's.

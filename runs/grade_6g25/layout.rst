@@ -12,7 +12,7 @@ of the clock's worst slack.
 
 .. image:: layout.png
    :width: 640
-   :alt: routed layout of cyllene_des_6g25, run 34
+   :alt: routed layout of cyllene_des_6g25, run 96
 
 Released RTL at 6.4 ns (run 26)
 ===============================

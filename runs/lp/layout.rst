@@ -9,7 +9,7 @@ with the sign-off's ``power`` on the routed layout (runs 56 to 59 of ``runs/runs
 
 .. image:: layout.png
    :width: 560
-   :alt: routed layout of cyllene_des_lp, run 58
+   :alt: routed layout of cyllene_des_lp, run 98
 
 What synthesis takes as an enable
 =================================
