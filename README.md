@@ -21,7 +21,8 @@ four frame-start pointers, so a stream whose buffer held more than four frame st
 realigned every few frames, and the first frame of a new timing got its end address only at its first pixel, so a
 one-line frame of 18 bytes or less after a timing change lost a pixel and underflowed. The pointers are now held as
 runs of equal spacing, and the timing generator gives the next frame's lines and width in vertical blanking. Cases
-2c to 2f and 4b of the stream unit bench fail on the RTL before it and pass on it. Every level was laid out again on
+2c to 2e and 4b of the stream unit bench fail on the RTL before it and pass on it, and case 2f holds four runs at
+once. Every level was laid out again on
 it, with a route stage that gives a stronger cell to the driver of every net over 90% of the transition limit on the
 extraction scaled as the sign-off scales it (`26c04e6`; the base's first layout had one net at 1.297 ns against
 1.2, run 88). Revision B's ECO (`eco/revision_b.tcl`) runs on the new base; no script or patch of an ECO or metal
@@ -39,8 +40,8 @@ the project's checks, each with exit 0, and gave SIGNOFF PASS at every level:
 | low-power revision `cyllene_des_lp` | **SIGNOFF PASS**, 30 passed | 98 |
 
 The figures below come from those runs ([runs/runs.rst](runs/runs.rst), with the reports' lines in
-[runs/signoff/signoff.rst](runs/signoff/signoff.rst)), at commit `0056acf`; the commits after it change documents
-and run records only.
+[runs/signoff/signoff.rst](runs/signoff/signoff.rst)), at commit `0056acf`; the commits after it change documents,
+run records and `signoff/pending` only.
 
 | requirement | target | base | revision B | grade 6.25 Gb/s | compact derivative | low-power revision | run |
 |---|---|---|---|---|---|---|---|
